@@ -1,0 +1,485 @@
+..
+   ==========================================================================
+   specification.rst -- Silene-GSR block specification
+   ==========================================================================
+
+=================================
+Silene-GSR Specification
+=================================
+
+.. sectnum::
+
+Design
+======
+
+Silene-GSR is the Gaussian-splatting training rasterizer of a headset 3D-capture
+accelerator. It renders one screen tile of depth-sorted Gaussians per forward
+pass and back-propagates the per-pixel loss gradient through the same tile in a
+backward pass. It is delivered as an ASAP7 hard macro at 900 MHz.
+
+The block has two levels. The top, ``silene_gsr``, holds the four AXI4-Stream
+ports, the sequencer, the record broadcast, the pixel input and output paths,
+the reduction tree, the group cache with its eight SRAMs and the register port.
+Sixteen copies of one hardened tile, ``gsr_lane``, each own one pixel row of
+the screen tile.
+
+The main parameters are listed below.
+
+===================  ==========================  ===============================
+Parameter            Value                       Note
+===================  ==========================  ===============================
+``LANES``            16                          one tile per pixel row
+``PIXELS``           16 (8 to 16 accepted)       pixels per lane, set at freeze
+Screen tile          16 rows by ``PIXELS``       lane *r* owns row *r*
+Item slot            ``PIXELS`` core cycles      one item per slot per pass
+Group cache          16 entries, 4 sets, 4 ways  64 bits per pixel per entry
+SRAM                 8 x ``fakeram_256x128``     SRAM *k* holds lanes 2k, 2k+1
+Core clock ``clk``   1.111 ns (900 MHz)          SS, 0.63 V, 100 C
+``cfg_clk``          10 ns (100 MHz)             asynchronous to ``clk``
+===================  ==========================  ===============================
+
+``PIXELS`` is defined once, in ``gsr_pkg``, from the macro ``GSR_PIXELS``
+(default 16). The reference model takes it as an argument.
+
+Fixed-point conventions
+=======================
+
+Every quantity is an integer with an implied binary point. ``uI.F`` is
+unsigned with I integer and F fraction bits, ``sI.F`` is two's complement with
+I integer bits including the sign. The operators below are used throughout and
+are exact on integers.
+
+==================  ==========================================================
+Operator            Meaning
+==================  ==========================================================
+``rne(x, s)``       x / 2^s rounded to nearest, ties to even (s > 0)
+``sat(x, n)``       x limited to the range of an n-bit two's complement value
+``wrap(x)``         x modulo 2^32, as a 32-bit two's complement value
+==================  ==========================================================
+
+``rne`` is symmetric, so ``rne(-x, s) = -rne(x, s)``. All multiplications are
+full products of their operands. The reference model (``model/gsr_model.py``)
+is the executable form of sections 3 to 6 and is bit-exact with the RTL.
+
+Pixel arithmetic
+================
+
+Record fields
+-------------
+
+The Gaussian fields used by a lane are listed below. Positions are relative to
+the screen tile's origin, in pixels. The centre of pixel (row *r*, column *x*)
+is at (x + 0.5, r + 0.5).
+
+=============  ========  =====================================================
+Field          Format    Meaning
+=============  ========  =====================================================
+``mx, my``     s8.8      mean position
+``ca, cb, cc`` s4.12     conic (inverse 2D covariance) a, b, c
+``op``         u0.12     opacity
+``cr, cg, cb`` u0.12     colour
+``bg``         u0.12     background colour, one per channel, from the header
+``dl``         s4.12     loss gradient per channel, from the loss stream
+=============  ========  =====================================================
+
+Alpha evaluation
+----------------
+
+For each pixel the lane computes, in order:
+
+1. ``px = 256x + 128``, ``py = 256r + 128`` and ``dx = px - mx``,
+   ``dy = py - my``. The pixel lies outside the Gaussian's window, and the
+   item is skipped for it, unless both offsets lie in [-32767, 32767].
+2. ``xx = rne(dx*dx, 6)``, ``xy = rne(dx*dy, 6)``, ``yy = rne(dy*dy, 6)``
+   (u14.10 and s15.10).
+3. ``qs = ca*xx + 2*cb*xy + cc*yy`` (22 fraction bits) and
+   ``q = rne(qs, 12)`` (10 fraction bits). A negative q is taken as 0. The item
+   is skipped for the pixel if q >= 32768 (q >= 32).
+4. Exponent: ``k = q >> 7``, ``f = q & 127``,
+   ``G = E[k] - rne((E[k] - E[k+1]) * f, 7)`` (u1.16), where
+   ``E[j] = round(65536 * exp(-j/16))`` for j = 0 to 256, rounded half to even
+   in double precision. G approximates exp(-q/2).
+5. ``ar = rne(op * G, 12)`` (u0.16).
+6. Clamp: if ar > 64881 (0.99) then alpha = 64881 and the pixel is
+   *clamped*, else alpha = ar.
+7. Skip: the item is skipped for the pixel if ``255 * ar < 65536``
+   (alpha below 1/255).
+
+Transmittance and termination
+-----------------------------
+
+Transmittance T is u1.24 (25 bits), so the termination threshold of 0.0001 is
+``TMIN = 1678`` LSB, and the smallest accepted alpha moves T near the threshold
+by at least 6 LSB. Colour sums C, group colour Cg and background colour B are
+u2.24 (26 bits).
+
+Forward pass
+------------
+
+A pass starts with T = 2^24, C = 0, ``last = 0`` and the pixel open. For each
+item with index i that is not skipped for an open pixel:
+
+1. ``w = rne(alpha * T, 16)``, ``Tn = T - w``.
+2. If ``Tn < TMIN`` the pixel ends. The item is not blended and T stays.
+3. Otherwise ``T = Tn``, ``C[ch] += rne(w * c[ch], 12)`` for each channel,
+   the same amount is added to ``Cg[ch]`` when the item lies inside a cached
+   group, and ``last = i + 1``.
+
+At a cached group's begin record each pixel sets ``Tg = T`` and ``Cg = 0``. At
+its end record each pixel produces the cache word below, one pixel per cycle.
+
+===========  ============================================================
+Bits         Cache word field
+===========  ============================================================
+[24:0]       Tg, the transmittance ahead of the group (u1.24)
+[37:25]      ``rne(Cg[r], 12)``, red added by the group (u1.12)
+[50:38]      ``rne(Cg[g], 12)``
+[63:51]      ``rne(Cg[b], 12)``
+===========  ============================================================
+
+Rendered colour
+---------------
+
+At the end of a forward pass each pixel produces
+``out[ch] = min(rne(C[ch] + rne(T * bg[ch], 12), 8), 65535)`` (u0.16) and
+``t16 = min(rne(T, 8), 65535)``.
+
+Backward pass
+-------------
+
+At the backward header each pixel keeps its final T and sets
+``B[ch] = rne(T * bg[ch], 12)``. For each item with index i and
+``i < last`` that is not skipped for the pixel:
+
+1. ``om = 65536 - alpha`` and ``R = recip(om)`` (u7.16, section 3.7).
+2. ``K = rne(alpha * R, 16)``, ``Ti = min(rne(T * R, 16), 2^24)``,
+   ``w = rne(T * K, 16)``.
+3. Colour gradient ``gc[ch] = rne(w * dl[ch], 20)``.
+4. ``Bq[ch] = rne(B[ch] * R, 16)``, ``Tc[ch] = rne(Ti * c[ch], 12)``,
+   ``da = sat(sum over ch of rne((Tc[ch] - Bq[ch]) * dl[ch], 20), 24)``.
+   A clamped pixel has ``da = 0``.
+5. ``go = rne(da * G, 16)``, ``dg = rne(da * op, 12)``,
+   ``dq = -rne(dg * G, 17)``.
+6. ``gca = sat(rne(dq * xx, 10), 32)``, ``gcb = sat(rne(dq * xy, 9), 32)``,
+   ``gcc = sat(rne(dq * yy, 10), 32)``.
+7. ``gx = rne(ca*dx + cb*dy, 12)``, ``gy = rne(cb*dx + cc*dy, 12)``,
+   ``gmx = sat(-rne(dq * gx, 7), 32)``, ``gmy = sat(-rne(dq * gy, 7), 32)``.
+8. State: ``T = Ti`` and ``B[ch] += rne(w * c[ch], 12)``.
+
+Pixels that are skipped, or whose ``last`` is at most i, give zero gradients and
+keep their state. All nine gradients have 16 fraction bits (s16.16). A lane
+sums each over its pixels with ``wrap``, and the reduction tree sums the lanes
+the same way, so the result does not depend on the order.
+
+For a cached group with index i, each pixel with ``i < last`` takes
+``T = word[24:0]`` and ``B[ch] += field[ch] << 12`` from its cache word. No
+reciprocal is taken and no gradient is produced.
+
+Reciprocal
+----------
+
+``recip(om)`` for om in [655, 65278] normalizes, seeds from a table and takes
+one Newton step:
+
+1. ``s = 15 - msb(om)``, ``dn = om << s`` (dn in [32768, 65535]).
+2. ``j = (dn >> 8) & 127``, ``y0 = S[j]``, where
+   ``S[j] = round(65536 / (0.5 + (2j + 1) / 512))``, rounded half to even.
+3. ``e = rne(dn * y0, 16)``, ``y1 = rne(y0 * (131072 - e), 16)``.
+4. ``R = y1 << s``.
+
+Accuracy
+--------
+
+The model compares every case against a floating-point evaluation of the same
+Gaussians (``model/check_float.py``). The bound that this comparison holds is
+given in the table below, as absolute error in the stated unit.
+
+=================================  =========================================
+Quantity                           Bound against floating point
+=================================  =========================================
+rendered colour                    0.004 per channel
+recovered T of every item          2% of T, or 2 TMIN, whichever is larger
+colour gradient per Gaussian       2% of its magnitude plus 0.002
+=================================  =========================================
+
+Streams
+=======
+
+All four streams are AXI4-Stream on ``clk``. A transfer happens on a rising
+edge where ``_tvalid`` and ``_tready`` are both high. No stream accepts or
+presents a transfer while the core is in reset.
+
+Gaussian stream
+---------------
+
+``s_gauss_tuser`` gives the record kind. ``s_gauss_tlast`` marks the last
+record of a pass.
+
+======  ===============  =====================================================
+tuser   Kind             Fields of ``s_gauss_tdata``
+======  ===============  =====================================================
+0       header           [0] direction (0 forward, 1 backward),
+                         [27:16] bg red, [43:32] bg green, [59:48] bg blue
+1       Gaussian         [15:0] mx, [31:16] my, [47:32] ca, [63:48] cb,
+                         [79:64] cc, [91:80] op, [103:92] red,
+                         [115:104] green, [127:116] blue
+2       group begin      [15:0] group ID (forward only)
+3       group end        none (forward only)
+4       group            [15:0] group ID (backward only)
+5 to 7  reserved
+======  ===============  =====================================================
+
+Bits not listed are ignored. A header starts a pass, and a header with
+``tlast`` is an empty pass. A record that is not valid where it arrives (a
+reserved kind, a group begin, group end or header inside a backward pass, a
+group record in a forward pass, a header inside a pass, or any record outside
+a pass but a header) is dropped and sets error bit ``KIND``.
+
+Loss stream
+-----------
+
+``s_dloss`` carries one beat per pixel in raster order (row 0 pixel 0 first),
+16 x ``PIXELS`` beats, with ``tlast`` on the last. Bits [15:0], [31:16] and
+[47:32] are the red, green and blue loss gradients (s4.12), and [63:48] are
+ignored. Beats are accepted only in the load phase of a backward pass. A
+``tlast`` on any other beat, or none on the last, sets error bit ``DLOSS``; the
+beats are counted regardless.
+
+Colour stream
+-------------
+
+``m_color`` presents one beat per pixel in raster order after each forward
+pass, with ``tlast`` on the last. Bits [15:0], [31:16] and [47:32] are the
+rendered red, green and blue (u0.16) and [63:48] the final transmittance
+``t16``.
+
+Gradient stream
+---------------
+
+``m_grad`` presents one record of three beats for each backward Gaussian, in
+arrival order, with ``tlast`` on the third. A backward group record produces
+none.
+
+=====  =========================================================================
+Beat   Fields of ``m_grad_tdata``
+=====  =========================================================================
+0      [31:0] colour red, [63:32] green, [95:64] blue, [127:96] opacity
+1      [31:0] conic a, [63:32] conic b, [95:64] conic c, [127:96] mean x
+2      [31:0] mean y, [47:32] item index, [48] error flag, other bits 0
+=====  =========================================================================
+
+Operation
+=========
+
+Items and indices
+-----------------
+
+Every Gaussian outside a cached group is one item, and a cached group is one
+item. In a forward pass items are numbered from 0 in arrival order, and N, the
+number of items, is kept for the backward pass. In a backward pass the items
+are numbered from N - 1 down. The host sends the backward items in exactly the
+reverse order of the forward pass, with a cached group as one group record and
+each Gaussian of an overflowed group on its own.
+
+Sequencer and item slots
+------------------------
+
+The sequencer takes one record at a time and issues lane commands, each of
+which occupies one item slot of ``PIXELS`` cycles. A slot sweeps the lane's
+pixels in order, one per cycle. Slots follow each other without a gap while
+records arrive, so a long pass takes one Gaussian per ``PIXELS`` cycles.
+
+===============  ==========================================================
+Record           Slots
+===============  ==========================================================
+forward header   one (state set to the pass start)
+Gaussian         one
+group begin      one if cached (Tg and Cg set), none if overflowed
+group end        one if cached (cache words written), none if overflowed
+end of forward   sixteen colour slots, one lane each, in row order
+backward header  load phase (16 x PIXELS beats), then one (B set)
+group record     one on a hit, none on a miss
+===============  ==========================================================
+
+A backward Gaussian is issued only while the sequencer holds a credit from the
+gradient FIFO, and a colour slot only while it holds ``PIXELS`` credits from
+the colour FIFO. An empty slot is the only flow control: the lanes never stall.
+The gradient FIFO holds every record that can be in flight at ``PIXELS`` = 8,
+plus one.
+
+Group cache
+-----------
+
+The cache has 16 entries in 4 sets of 4 ways. The set is bits [1:0] of the
+group ID. All tags are cleared by a forward header.
+
+A group begin allocates the next free way of its set in arrival order, and the
+tag becomes valid when the group end has written the entry. A begin finds its
+group *overflowed* if its set has no free way, or if its ID is already
+allocated in this pass. An overflowed group is blended as ordinary Gaussians,
+each an item, with no cache write. The host can predict both cases from the
+group IDs.
+
+A backward group record hits when its ID has a valid tag in its set. It then
+loads each lane's words for that entry. A miss is transparent.
+
+The cache word of lane *l*, pixel *p*, entry *e* is held in SRAM *l/2*, at
+address ``e * 16 + p``, in bits [63:0] for an even lane and [127:64] for an
+odd one. A read takes three core cycles from the address register to the
+lane's input register.
+
+Errors
+------
+
+The error register holds one sticky bit for each case below. Each is also a
+*pass error*: every gradient record issued after it in the same backward
+pass carries the error flag. An error in a forward pass flags every gradient
+record of the next backward pass, because the cache entries and item indices
+that it left are not trustworthy.
+
+=====  ==========  ============================================================
+Bit    Name        Case
+=====  ==========  ============================================================
+0      ``NOBEGIN`` group end without a begin (record dropped)
+1      ``NESTED``  group begin inside a group (record dropped)
+2      ``OPEN``    pass ends inside a group (group closed, tag left invalid)
+3      ``MISS``    backward group record misses (transparent)
+4      ``KIND``    record not valid where it arrives (dropped)
+5      ``DLOSS``   ``tlast`` of the loss stream misplaced
+=====  ==========  ============================================================
+
+Register port
+=============
+
+The register port runs on ``cfg_clk`` with a four-phase handshake. The host
+raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, the
+block raises ``reg_ack`` with ``reg_rdata`` valid, the host lowers ``reg_req``
+and the block lowers ``reg_ack``. The host starts the next access only after
+``reg_ack`` is low. No register has a read side effect, so a repeated access is
+harmless. ``reg_addr`` is a byte address, and bits [1:0] are ignored.
+
+The registers are listed below. Unlisted addresses read 0 and ignore writes.
+
+======  ============  ======  =================================================
+Addr    Name          Access  Contents
+======  ============  ======  =================================================
+0x00    ``ID``        RO      0x47535201
+0x04    ``CONFIG``    RO      [7:0] PIXELS, [15:8] LANES, [23:16] cache entries
+0x08    ``STATUS``    RO      [0] pass active, [1] backward, [2] load phase
+0x0C    ``ERROR``     W1C     sticky error bits (section 5.4)
+0x10    ``ITEMS``     RO      [15:0] N of the last forward pass
+0x14    ``PASSES``    RO      [15:0] forward passes, [31:16] backward passes
+0x18    ``OVERFLOW``  RO      [15:0] overflowed groups in the last forward pass
+0x1C    ``SCRATCH``   RW      32 bits for the host
+======  ============  ======  =================================================
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+``clk`` runs at 1.111 ns and ``cfg_clk`` at 10 ns, asynchronous to each other.
+The only crossing is the register port. In scan shift both run at 10 ns.
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` are active low. Each is synchronized by two
+registers in its own domain and then distributed synchronously, through one
+register stage in the top and one in each tile. Every register has a
+synchronous reset or none. In ``test_mode`` the synchronized resets follow
+their pins directly.
+
+===============  ===================  ========================================
+Reset            Minimum length       What it clears
+===============  ===================  ========================================
+``rst_n``        8 ``clk`` cycles     sequencer, lanes, cache tags, FIFOs,
+                                      streams, register file (``gsr_regs``)
+``cfg_rst_n``    4 ``cfg_clk`` cycles both halves of the register port
+===============  ===================  ========================================
+
+A reset of ``rst_n`` alone aborts the pass in progress. The streams hold
+``_tready`` and ``_tvalid`` low until it ends, and the error, count and scratch
+registers return to 0. A register access that arrives while the core is in
+reset waits, with ``reg_ack`` low, and is carried out once the reset ends. An
+acknowledge that was raised before the core reset stays raised, with its data
+unchanged, until ``reg_req`` falls.
+
+A reset of ``cfg_rst_n`` alone lowers ``reg_ack`` and abandons an access in
+progress. A write that is in progress when it starts is either carried out
+once or not at all. The core and its streams carry on.
+
+Modes
+-----
+
+======  ===========================================  ======================
+Mode    Pins                                         Clocks
+======  ===========================================  ======================
+func    ``scan_en`` = 0, ``test_mode`` = 0           1.111 ns and 10 ns
+shift   ``scan_en`` = 1, ``test_mode`` = 1           10 ns and 10 ns
+======  ===========================================  ======================
+
+Scan
+----
+
+The top has nine chains: ``scan_in[k]`` to ``scan_out[k]``, chains 0 to 7 on
+``clk`` and chain 8 on ``cfg_clk``. Each tile has two chains on ``clk``. Top
+chain k threads a share of the top's registers and then both chains of tiles
+2k and 2k+1. Scan flops are inserted after the floorplan and stitched by
+location, so the RTL carries the ports and the tile threading only.
+
+Lane interface
+==============
+
+Each tile port is registered inside the tile next to its pin. A command is
+presented for one cycle on ``cmd``; the lane takes it into its port register
+at edge t0 and sweeps pixel p in the cycle after edge t0 + 1 + p.
+
+=================  ====  =====  ===============================================
+Port               Dir   Width  Meaning
+=================  ====  =====  ===============================================
+``clk``            in    1      core clock
+``rst``            in    1      synchronous reset, active high
+``scan_en``        in    1      scan shift enable
+``test_mode``      in    1      test mode
+``scan_in``        in    2      chain inputs
+``scan_out``       out   2      chain outputs
+``lane_row``       in    4      row index, tied at the top
+``cmd``            in    4      lane command, 0 when idle
+``cmd_index``      in    16     item index, or the selected row for colour
+``cmd_group``      in    1      Gaussian lies inside a cached group
+``cmd_rec``        in    128    record fields as on the Gaussian stream
+``cache_rdata``    in    64     cache word of the current pixel
+``dloss_we``       in    1      loss gradient write
+``dloss_pixel``    in    4      pixel written
+``dloss_data``     in    48     loss gradient, three s4.12
+``pix_valid``      out   1      ``pix_data`` holds a word
+``pix_data``       out   64     cache word or rendered colour of one pixel
+``sum_valid``      out   1      ``sum_data`` holds a beat of lane sums
+``sum_data``       out   96     three 32-bit lane sums
+=================  ====  =====  ===============================================
+
+The commands are listed below. ``FINIT``, ``COLOR`` and ``BINIT`` carry the
+pass's background colour in ``cmd_rec``, in the header's bit positions.
+
+=====  ===========  ===========================================================
+Code   Command      Action per pixel
+=====  ===========  ===========================================================
+0      none
+1      ``FINIT``    forward pass start
+2      ``FGAUSS``   evaluate and blend
+3      ``FBEGIN``   Tg = T, Cg = 0
+4      ``FEND``     cache word on ``pix_data``
+5      ``COLOR``    rendered colour on ``pix_data``, only in row ``cmd_index``
+6      ``BINIT``    B from T and the background
+7      ``BGAUSS``   gradients, recovery, lane sums on ``sum_data``
+8      ``BGROUP``   T and B from ``cache_rdata``
+=====  ===========  ===========================================================
+
+The lane's fixed latencies, in cycles after the command edge t0, are given in
+``gsr_pkg``: pixel p's word on ``pix_data`` at ``LANE_PIX_LAT + p``, the lane
+sums on ``sum_data`` in three beats from ``LANE_SUM_LAT``, and pixel p's cache
+word must be at the ``cache_rdata`` pin before edge ``LANE_CACHE_LAT + p``. The
+sum beats are ordered as the gradient record's fields: colour red, green,
+blue; opacity, conic a, conic b; conic c, mean x, mean y.
