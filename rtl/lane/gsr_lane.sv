@@ -1,0 +1,506 @@
+// ============================================================================
+// gsr_lane.sv -- one pixel row of the rasterizer
+// ============================================================================
+
+module gsr_lane
+  import gsr_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         test_mode,
+  input  logic [1:0]   scan_in,
+  output logic [1:0]   scan_out,
+  input  logic [3:0]   lane_row,
+  input  logic [3:0]   cmd,
+  input  logic [15:0]  cmd_index,
+  input  logic         cmd_group,
+  input  logic [127:0] cmd_rec,
+  input  logic [63:0]  cache_rdata,
+  input  logic         dloss_we,
+  input  logic [3:0]   dloss_pixel,
+  input  logic [47:0]  dloss_data,
+  output logic         pix_valid,
+  output logic [63:0]  pix_data,
+  output logic         sum_valid,
+  output logic [95:0]  sum_data
+);
+
+  // ==========================================================================
+  // Reset distribution
+  // ==========================================================================
+  logic rst_held;
+  logic reset;
+
+  always_ff @(posedge clk) begin
+    rst_held <= rst;
+  end
+
+  assign reset    = test_mode ? rst : rst_held;
+  assign scan_out = 2'b00;
+
+  // ==========================================================================
+  // Port registers
+  // ==========================================================================
+  logic         command_start;
+  logic [3:0]   command_held;
+  logic [15:0]  index_held;
+  logic         group_held;
+  logic [127:0] record;
+  logic [3:0]   row;
+  logic [63:0]  cache_word;
+  logic         loss_write;
+  logic [3:0]   loss_pixel;
+  logic [47:0]  loss_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      command_start <= 1'b0;
+      loss_write    <= 1'b0;
+    end else begin
+      command_start <= cmd != CMD_NONE;
+      loss_write    <= dloss_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd != CMD_NONE) begin
+      command_held <= cmd;
+      index_held   <= cmd_index;
+      group_held   <= cmd_group;
+      record       <= cmd_rec;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row         <= lane_row;
+    cache_word  <= cache_rdata;
+    loss_pixel  <= dloss_pixel;
+    loss_data   <= dloss_data;
+  end
+
+  // ==========================================================================
+  // Pixel sweep and control pipeline
+  // ==========================================================================
+  localparam int CONTROL_DEPTH = 30;
+
+  logic [CONTROL_DEPTH:1] valid_pipe;
+  logic [CONTROL_DEPTH:1] first_pipe;
+  logic [CONTROL_DEPTH:1] last_pipe;
+  logic [3:0]             command_pipe [CONTROL_DEPTH:1];
+  logic [3:0]             column;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid_pipe <= '0;
+      first_pipe <= '0;
+      last_pipe  <= '0;
+      column     <= '0;
+    end else begin
+      if (command_start) begin
+        valid_pipe[1] <= 1'b1;
+        first_pipe[1] <= 1'b1;
+        last_pipe[1]  <= PIXELS == 1;
+        column        <= '0;
+      end else if (valid_pipe[1] && !last_pipe[1]) begin
+        first_pipe[1] <= 1'b0;
+        last_pipe[1]  <= 32'(column) == PIXELS - 2;
+        column        <= column + 4'd1;
+      end else begin
+        valid_pipe[1] <= 1'b0;
+        first_pipe[1] <= 1'b0;
+        last_pipe[1]  <= 1'b0;
+      end
+      valid_pipe[CONTROL_DEPTH:2] <= valid_pipe[CONTROL_DEPTH-1:1];
+      first_pipe[CONTROL_DEPTH:2] <= first_pipe[CONTROL_DEPTH-1:1] & valid_pipe[CONTROL_DEPTH-1:1];
+      last_pipe[CONTROL_DEPTH:2]  <= last_pipe[CONTROL_DEPTH-1:1] & valid_pipe[CONTROL_DEPTH-1:1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_start) begin
+      command_pipe[1] <= command_held;
+    end
+    for (int stage = 2; stage <= CONTROL_DEPTH; stage++) begin
+      command_pipe[stage] <= command_pipe[stage-1];
+    end
+  end
+
+  logic [3:0] early_column;
+  logic [3:0] late_column;
+
+  always_ff @(posedge clk) begin
+    if (valid_pipe[22]) begin
+      early_column <= first_pipe[22] ? 4'd0 : early_column + 4'd1;
+    end
+    if (valid_pipe[28]) begin
+      late_column <= first_pipe[28] ? 4'd0 : late_column + 4'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Item fields, each copy loaded with the command's pixel 0
+  // ==========================================================================
+  logic [15:0]      item_conic_a_4;
+  logic [15:0]      item_conic_b_4;
+  logic [15:0]      item_conic_c_4;
+
+  always_ff @(posedge clk) begin
+    if (first_pipe[3]) begin
+      item_conic_a_4 <= record[47:32];
+      item_conic_b_4 <= record[63:48];
+      item_conic_c_4 <= record[79:64];
+    end
+  end
+
+  logic [15:0]      item_mean_x_8;
+  logic [15:0]      item_mean_y_8;
+  logic [15:0]      item_conic_a_8;
+  logic [15:0]      item_conic_b_8;
+  logic [15:0]      item_conic_c_8;
+  logic [11:0]      item_opacity_8;
+  logic [2:0][11:0] item_color_8;
+  logic [2:0][11:0] item_shade_8;
+  logic [15:0]      item_index_8;
+  logic             item_group_8;
+  logic             item_row_8;
+
+  always_ff @(posedge clk) begin
+    if (first_pipe[7]) begin
+      item_mean_x_8  <= record[15:0];
+      item_mean_y_8  <= record[31:16];
+      item_conic_a_8 <= record[47:32];
+      item_conic_b_8 <= record[63:48];
+      item_conic_c_8 <= record[79:64];
+      item_opacity_8 <= record[91:80];
+      item_color_8   <= record[127:92];
+      if (command_held == CMD_COLOR || command_held == CMD_BINIT) begin
+        item_shade_8 <= {record[59:48], record[43:32], record[27:16]};
+      end else begin
+        item_shade_8 <= record[127:92];
+      end
+      item_index_8   <= index_held;
+      item_group_8   <= group_held;
+      item_row_8     <= index_held[3:0] == row;
+    end
+  end
+
+  logic [11:0]      item_opacity_10;
+
+  always_ff @(posedge clk) begin
+    if (first_pipe[9]) begin
+      item_opacity_10 <= item_opacity_8;
+    end
+  end
+
+  logic [15:0]      item_mean_x_16;
+  logic [15:0]      item_mean_y_16;
+  logic [15:0]      item_conic_a_16;
+  logic [15:0]      item_conic_b_16;
+  logic [15:0]      item_conic_c_16;
+  logic [11:0]      item_opacity_16;
+  logic [2:0][11:0] item_color_16;
+  logic [2:0][11:0] item_shade_16;
+  logic [15:0]      item_index_16;
+  logic             item_group_16;
+  logic             item_row_16;
+
+  always_ff @(posedge clk) begin
+    if (first_pipe[15]) begin
+      item_mean_x_16  <= item_mean_x_8;
+      item_mean_y_16  <= item_mean_y_8;
+      item_conic_a_16 <= item_conic_a_8;
+      item_conic_b_16 <= item_conic_b_8;
+      item_conic_c_16 <= item_conic_c_8;
+      item_opacity_16 <= item_opacity_8;
+      item_color_16   <= item_color_8;
+      item_shade_16   <= item_shade_8;
+      item_index_16   <= item_index_8;
+      item_group_16   <= item_group_8;
+      item_row_16     <= item_row_8;
+    end
+  end
+
+  logic [15:0]      item_mean_x_23;
+  logic [15:0]      item_mean_y_23;
+  logic [15:0]      item_conic_a_23;
+  logic [15:0]      item_conic_b_23;
+  logic [15:0]      item_conic_c_23;
+  logic [11:0]      item_opacity_23;
+  logic [2:0][11:0] item_color_23;
+  logic [2:0][11:0] item_shade_23;
+  logic [15:0]      item_index_23;
+  logic             item_group_23;
+  logic             item_row_23;
+
+  always_ff @(posedge clk) begin
+    if (first_pipe[22]) begin
+      item_mean_x_23  <= item_mean_x_16;
+      item_mean_y_23  <= item_mean_y_16;
+      item_conic_a_23 <= item_conic_a_16;
+      item_conic_b_23 <= item_conic_b_16;
+      item_conic_c_23 <= item_conic_c_16;
+      item_opacity_23 <= item_opacity_16;
+      item_color_23   <= item_color_16;
+      item_shade_23   <= item_shade_16;
+      item_index_23   <= item_index_16;
+      item_group_23   <= item_group_16;
+      item_row_23     <= item_row_16;
+    end
+  end
+
+  logic [2:0][11:0] item_shade_27;
+  logic             item_group_29;
+  logic             item_row_29;
+
+  always_ff @(posedge clk) begin
+    if (first_pipe[26]) begin
+      item_shade_27 <= item_shade_23;
+    end
+    if (first_pipe[28]) begin
+      item_group_29 <= item_group_23;
+      item_row_29   <= item_row_23;
+    end
+  end
+
+  logic [15:0]      item_mean_x_30;
+  logic [15:0]      item_mean_y_30;
+  logic [15:0]      item_conic_a_30;
+  logic [15:0]      item_conic_b_30;
+  logic [15:0]      item_conic_c_30;
+  logic [11:0]      item_opacity_30;
+  logic [2:0][11:0] item_color_30;
+
+  always_ff @(posedge clk) begin
+    if (first_pipe[29]) begin
+      item_mean_x_30  <= item_mean_x_23;
+      item_mean_y_30  <= item_mean_y_23;
+      item_conic_a_30 <= item_conic_a_23;
+      item_conic_b_30 <= item_conic_b_23;
+      item_conic_c_30 <= item_conic_c_23;
+      item_opacity_30 <= item_opacity_23;
+      item_color_30   <= item_color_23;
+    end
+  end
+
+  // ==========================================================================
+  // Alpha and reciprocal
+  // ==========================================================================
+  logic [16:0] gauss;
+  logic [15:0] alpha;
+  logic        clamped;
+  logic        skip;
+  logic [15:0] alpha_late;
+  logic [22:0] recip;
+  logic [22:0] gain;
+
+  lane_alpha u_alpha (
+    .clk      (clk),
+    .lane_row (row),
+    .column   (column),
+    .mean_x   (record[15:0]),
+    .mean_y   (record[31:16]),
+    .conic_a  (item_conic_a_4),
+    .conic_b  (item_conic_b_4),
+    .conic_c  (item_conic_c_4),
+    .opacity  (item_opacity_10),
+    .gauss    (gauss),
+    .alpha    (alpha),
+    .clamped  (clamped),
+    .skip     (skip)
+  );
+
+  lane_recip u_recip (
+    .clk        (clk),
+    .alpha      (alpha),
+    .alpha_late (alpha_late),
+    .recip      (recip),
+    .gain       (gain)
+  );
+
+  // ==========================================================================
+  // Pixel-term delays
+  // ==========================================================================
+  logic [16:0] gauss_pipe   [28];
+  logic [9:0]  skip_pipe;
+  logic [16:0] clamped_pipe;
+  logic [22:0] recip_pipe   [7];
+
+  always_ff @(posedge clk) begin
+    gauss_pipe[0] <= gauss;
+    for (int stage = 1; stage < 28; stage++) begin
+      gauss_pipe[stage] <= gauss_pipe[stage-1];
+    end
+    skip_pipe    <= {skip_pipe[8:0], skip};
+    clamped_pipe <= {clamped_pipe[15:0], clamped};
+    recip_pipe[0] <= recip;
+    for (int stage = 1; stage < 7; stage++) begin
+      recip_pipe[stage] <= recip_pipe[stage-1];
+    end
+  end
+
+  // ==========================================================================
+  // Per-pixel state
+  // ==========================================================================
+  logic [24:0]      early_transmit;
+  logic [16:0]      early_last;
+  logic             early_open;
+  logic [2:0][25:0] late_color;
+  logic [2:0][25:0] late_group_color;
+  logic [24:0]      late_group_transmit;
+  logic [2:0][25:0] late_behind;
+  logic [2:0][15:0] late_loss;
+
+  logic             write_transmit;
+  logic [24:0]      transmit_data;
+  logic             write_forward;
+  logic [2:0][25:0] color_data;
+  logic [16:0]      last_data;
+  logic             write_open;
+  logic             open_data;
+  logic             write_group;
+  logic [24:0]      group_transmit_data;
+  logic [2:0][25:0] group_color_data;
+  logic             write_behind;
+  logic [2:0][25:0] behind_data;
+
+  lane_pixstate u_pixstate (
+    .clk                 (clk),
+    .scan_en             (scan_en),
+    .early_column        (early_column),
+    .early_transmit      (early_transmit),
+    .early_last          (early_last),
+    .early_open          (early_open),
+    .late_column         (late_column),
+    .late_color          (late_color),
+    .late_group_color    (late_group_color),
+    .late_group_transmit (late_group_transmit),
+    .late_behind         (late_behind),
+    .late_loss           (late_loss),
+    .write_transmit      (write_transmit),
+    .transmit_data       (transmit_data),
+    .write_forward       (write_forward),
+    .color_data          (color_data),
+    .last_data           (last_data),
+    .write_open          (write_open),
+    .open_data           (open_data),
+    .write_group         (write_group),
+    .group_transmit_data (group_transmit_data),
+    .group_color_data    (group_color_data),
+    .write_behind        (write_behind),
+    .behind_data         (behind_data),
+    .loss_write          (loss_write),
+    .loss_pixel          (loss_pixel),
+    .loss_data           (loss_data)
+  );
+
+  // ==========================================================================
+  // Blend and state update
+  // ==========================================================================
+  logic [31:0] weight;
+  logic [24:0] transmit_next;
+  logic        blended;
+  logic        closed;
+  logic        active;
+  logic        below;
+  logic [16:0] last_next;
+
+  lane_blend u_blend (
+    .clk            (clk),
+    .command        (command_pipe[23]),
+    .index          (item_index_23),
+    .alpha          (alpha_late),
+    .gain           (gain),
+    .recip          (recip),
+    .skip           (skip_pipe[9]),
+    .early_transmit (early_transmit),
+    .early_last     (early_last),
+    .early_open     (early_open),
+    .weight         (weight),
+    .transmit_next  (transmit_next),
+    .blended        (blended),
+    .closed         (closed),
+    .active         (active),
+    .below          (below),
+    .last_next      (last_next)
+  );
+
+  lane_accum u_accum (
+    .clk                 (clk),
+    .rst                 (reset),
+    .weight              (weight),
+    .shade               (item_shade_27),
+    .valid               (valid_pipe[29]),
+    .command             (command_pipe[29]),
+    .in_group            (item_group_29),
+    .row_match           (item_row_29),
+    .transmit_next       (transmit_next),
+    .blended             (blended),
+    .closed              (closed),
+    .active              (active),
+    .below               (below),
+    .last_next           (last_next),
+    .cache_word          (cache_word),
+    .late_color          (late_color),
+    .late_group_color    (late_group_color),
+    .late_group_transmit (late_group_transmit),
+    .late_behind         (late_behind),
+    .write_transmit      (write_transmit),
+    .transmit_data       (transmit_data),
+    .write_forward       (write_forward),
+    .color_data          (color_data),
+    .last_data           (last_data),
+    .write_open          (write_open),
+    .open_data           (open_data),
+    .write_group         (write_group),
+    .group_transmit_data (group_transmit_data),
+    .group_color_data    (group_color_data),
+    .write_behind        (write_behind),
+    .behind_data         (behind_data),
+    .pix_valid           (pix_valid),
+    .pix_data            (pix_data)
+  );
+
+  // ==========================================================================
+  // Gradients
+  // ==========================================================================
+  logic [31:0] weight_pipe [3];
+  logic [24:0] transmit_late;
+  logic        active_late;
+
+  always_ff @(posedge clk) begin
+    weight_pipe[0] <= weight;
+    weight_pipe[1] <= weight_pipe[0];
+    weight_pipe[2] <= weight_pipe[1];
+    transmit_late  <= transmit_next;
+    active_late    <= active;
+  end
+
+  lane_grad u_grad (
+    .clk            (clk),
+    .rst            (reset),
+    .lane_row       (row),
+    .valid          (valid_pipe[30]),
+    .first          (first_pipe[30]),
+    .last           (last_pipe[30]),
+    .command        (command_pipe[30]),
+    .mean_x         (item_mean_x_30),
+    .mean_y         (item_mean_y_30),
+    .conic_a        (item_conic_a_30),
+    .conic_b        (item_conic_b_30),
+    .conic_c        (item_conic_c_30),
+    .opacity        (item_opacity_30),
+    .shade          (item_color_30),
+    .late_behind    (late_behind),
+    .late_loss      (late_loss),
+    .weight         (weight_pipe[2]),
+    .recip          (recip_pipe[6]),
+    .transmit_ahead (transmit_late),
+    .active         (active_late),
+    .clamped        (clamped_pipe[16]),
+    .gauss          (gauss_pipe[27]),
+    .sum_valid      (sum_valid),
+    .sum_data       (sum_data)
+  );
+
+endmodule

@@ -1,0 +1,496 @@
+// ============================================================================
+// lane_grad.sv -- backward gradients and lane sums
+// ============================================================================
+
+module lane_grad
+  import gsr_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [3:0]       lane_row,
+
+  // control and item at the late state stage
+  input  logic             valid,
+  input  logic             first,
+  input  logic             last,
+  input  logic [3:0]       command,
+  input  logic [15:0]      mean_x,
+  input  logic [15:0]      mean_y,
+  input  logic [15:0]      conic_a,
+  input  logic [15:0]      conic_b,
+  input  logic [15:0]      conic_c,
+  input  logic [11:0]      opacity,
+  input  logic [2:0][11:0] shade,
+
+  // pixel terms at the late state stage
+  input  logic [2:0][25:0] late_behind,
+  input  logic [2:0][15:0] late_loss,
+  input  logic [31:0]      weight,
+  input  logic [22:0]      recip,
+  input  logic [24:0]      transmit_ahead,
+  input  logic             active,
+  input  logic             clamped,
+  input  logic [16:0]      gauss,
+
+  output logic             sum_valid,
+  output logic [95:0]      sum_data
+);
+
+  // ==========================================================================
+  // Control pipeline, index 0 at the late state stage
+  // ==========================================================================
+  localparam int DEPTH = 19;
+
+  logic [DEPTH-1:0] valid_pipe;
+  logic [DEPTH-1:0] first_pipe;
+  logic [DEPTH-1:0] done_pipe;
+  logic [DEPTH-1:0] active_pipe;
+  logic [DEPTH-1:0] clamped_pipe;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_pipe <= '0;
+      first_pipe <= '0;
+      done_pipe  <= '0;
+    end else begin
+      valid_pipe <= {valid_pipe[DEPTH-2:0], valid};
+      first_pipe <= {first_pipe[DEPTH-2:0], valid && first};
+      done_pipe  <= {done_pipe[DEPTH-2:0], valid && last && command == CMD_BGAUSS};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    active_pipe  <= {active_pipe[DEPTH-2:0], active};
+    clamped_pipe <= {clamped_pipe[DEPTH-2:0], clamped};
+  end
+
+  // ==========================================================================
+  // Item fields
+  // ==========================================================================
+  logic [2:0][11:0] shade_late;
+  logic [11:0]      opacity_late;
+  logic [15:0]      mean_x_late;
+  logic [15:0]      offset_y_late;
+  logic [15:0]      conic_a_late;
+  logic [15:0]      conic_b_late;
+  logic [15:0]      conic_c_late;
+  logic [15:0]      mean_x_column;
+  logic [15:0]      offset_y_column;
+  logic [15:0]      conic_a_column;
+  logic [15:0]      conic_b_column;
+  logic [15:0]      conic_c_column;
+
+  always_ff @(posedge clk) begin
+    shade_late <= shade;
+  end
+
+  // loaded with pixel 0 eight stages on
+  always_ff @(posedge clk) begin
+    if (first_pipe[6]) begin
+      opacity_late  <= opacity;
+      mean_x_late   <= mean_x;
+      offset_y_late <= 16'({lane_row, 8'h80} - mean_y);
+      conic_a_late  <= conic_a;
+      conic_b_late  <= conic_b;
+      conic_c_late  <= conic_c;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mean_x_column <= mean_x_late;
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_pipe[8]) begin
+      offset_y_column <= offset_y_late;
+      conic_a_column  <= conic_a_late;
+      conic_b_column  <= conic_b_late;
+      conic_c_column  <= conic_c_late;
+    end
+  end
+
+  // ==========================================================================
+  // Colour gradients and background behind
+  // ==========================================================================
+  logic [2:0][25:0] behind;
+  logic [2:0][15:0] loss;
+  logic [2:0][15:0] loss_pipe [4];
+  logic [24:0]      transmit;
+  logic [2:0][32:0] behind_ahead;
+  logic [2:0][28:0] color_gradient;
+  logic [2:0][24:0] own;
+
+  always_ff @(posedge clk) begin
+    behind   <= late_behind;
+    loss     <= late_loss;
+    transmit <= transmit_ahead;
+  end
+
+  always_ff @(posedge clk) begin
+    loss_pipe[0] <= loss;
+    for (int stage = 1; stage < 4; stage++) begin
+      loss_pipe[stage] <= loss_pipe[stage-1];
+    end
+  end
+
+  for (genvar channel = 0; channel < 3; channel++) begin : g_channel
+    lane_mult #(
+      .A_WIDTH (26), .B_WIDTH (23), .A_SIGNED (1'b0), .B_SIGNED (1'b0),
+      .SHIFT (16), .OUT_WIDTH (33), .STAGES (3)
+    ) u_behind_ahead (
+      .clk     (clk),
+      .a       (behind[channel]),
+      .b       (recip),
+      .product (behind_ahead[channel])
+    );
+
+    lane_mult #(
+      .A_WIDTH (32), .B_WIDTH (16), .A_SIGNED (1'b0),
+      .SHIFT (20), .OUT_WIDTH (29), .STAGES (3)
+    ) u_color_gradient (
+      .clk     (clk),
+      .a       (weight),
+      .b       (loss[channel]),
+      .product (color_gradient[channel])
+    );
+
+    lane_mult #(
+      .A_WIDTH (25), .B_WIDTH (12), .A_SIGNED (1'b0), .B_SIGNED (1'b0),
+      .SHIFT (12), .OUT_WIDTH (25), .STAGES (2)
+    ) u_own (
+      .clk     (clk),
+      .a       (transmit),
+      .b       (shade_late[channel]),
+      .product (own[channel])
+    );
+  end
+
+  // ==========================================================================
+  // Alpha gradient
+  // ==========================================================================
+  logic [2:0][33:0] difference;
+  logic [2:0][29:0] alpha_term;
+  logic [31:0]      alpha_sum;
+  logic [23:0]      alpha_gradient;
+
+  always_ff @(posedge clk) begin
+    for (int channel = 0; channel < 3; channel++) begin
+      difference[channel] <= 34'(own[channel]) - 34'(behind_ahead[channel]);
+    end
+  end
+
+  for (genvar channel = 0; channel < 3; channel++) begin : g_alpha_term
+    lane_mult #(
+      .A_WIDTH (34), .B_WIDTH (16),
+      .SHIFT (20), .OUT_WIDTH (30), .STAGES (3)
+    ) u_alpha_term (
+      .clk     (clk),
+      .a       (difference[channel]),
+      .b       (loss_pipe[3][channel]),
+      .product (alpha_term[channel])
+    );
+  end
+
+  assign alpha_sum = 32'(signed'(alpha_term[0])) + 32'(signed'(alpha_term[1])) + 32'(signed'(alpha_term[2]));
+
+  always_ff @(posedge clk) begin
+    if (!active_pipe[6] || clamped_pipe[6]) begin
+      alpha_gradient <= '0;
+    end else if ($signed(alpha_sum) > 32'sd8388607) begin
+      alpha_gradient <= 24'h7FFFFF;
+    end else if ($signed(alpha_sum) < -32'sd8388608) begin
+      alpha_gradient <= 24'h800000;
+    end else begin
+      alpha_gradient <= alpha_sum[23:0];
+    end
+  end
+
+  // ==========================================================================
+  // Opacity and quadratic-form gradients
+  // ==========================================================================
+  logic [16:0] gauss_pipe [2];
+  logic [23:0] gauss_gradient;
+  logic [24:0] opacity_gradient;
+  logic [23:0] quad_gradient;
+
+  always_ff @(posedge clk) begin
+    gauss_pipe[0] <= gauss;
+    gauss_pipe[1] <= gauss_pipe[0];
+  end
+
+  lane_mult #(
+    .A_WIDTH (24), .B_WIDTH (12), .B_SIGNED (1'b0),
+    .SHIFT (12), .OUT_WIDTH (24), .STAGES (2)
+  ) u_gauss_gradient (
+    .clk     (clk),
+    .a       (alpha_gradient),
+    .b       (opacity_late),
+    .product (gauss_gradient)
+  );
+
+  lane_mult #(
+    .A_WIDTH (24), .B_WIDTH (17), .B_SIGNED (1'b0),
+    .SHIFT (16), .OUT_WIDTH (25), .STAGES (3)
+  ) u_opacity_gradient (
+    .clk     (clk),
+    .a       (alpha_gradient),
+    .b       (gauss),
+    .product (opacity_gradient)
+  );
+
+  // minus the quadratic-form gradient
+  lane_mult #(
+    .A_WIDTH (24), .B_WIDTH (17), .B_SIGNED (1'b0),
+    .SHIFT (17), .OUT_WIDTH (24), .STAGES (3)
+  ) u_quad_gradient (
+    .clk     (clk),
+    .a       (gauss_gradient),
+    .b       (gauss_pipe[1]),
+    .product (quad_gradient)
+  );
+
+  // ==========================================================================
+  // Offsets of the pixel again
+  // ==========================================================================
+  logic [3:0]  column;
+  logic [15:0] offset_x;
+  logic [23:0] square_x;
+  logic [24:0] mixed;
+  logic [23:0] square_y;
+  logic [31:0] product_ax;
+  logic [31:0] product_bx;
+  logic [31:0] product_by;
+  logic [31:0] product_cy;
+
+  always_ff @(posedge clk) begin
+    if (valid_pipe[7]) begin
+      column <= first_pipe[7] ? 4'd0 : column + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offset_x <= 16'({column, 8'h80} - mean_x_column);
+  end
+
+  lane_mult #(
+    .A_WIDTH (16), .B_WIDTH (16), .SHIFT (6), .OUT_WIDTH (24), .STAGES (2)
+  ) u_square_x (
+    .clk     (clk),
+    .a       (offset_x),
+    .b       (offset_x),
+    .product (square_x)
+  );
+
+  lane_mult #(
+    .A_WIDTH (16), .B_WIDTH (16), .SHIFT (6), .OUT_WIDTH (25), .STAGES (2)
+  ) u_mixed (
+    .clk     (clk),
+    .a       (offset_x),
+    .b       (offset_y_column),
+    .product (mixed)
+  );
+
+  lane_mult #(
+    .A_WIDTH (16), .B_WIDTH (16), .SHIFT (6), .OUT_WIDTH (24), .STAGES (2)
+  ) u_square_y (
+    .clk     (clk),
+    .a       (offset_y_column),
+    .b       (offset_y_column),
+    .product (square_y)
+  );
+
+  lane_mult #(
+    .A_WIDTH (16), .B_WIDTH (16), .OUT_WIDTH (32), .STAGES (2)
+  ) u_product_ax (
+    .clk     (clk),
+    .a       (conic_a_column),
+    .b       (offset_x),
+    .product (product_ax)
+  );
+
+  lane_mult #(
+    .A_WIDTH (16), .B_WIDTH (16), .OUT_WIDTH (32), .STAGES (2)
+  ) u_product_bx (
+    .clk     (clk),
+    .a       (conic_b_column),
+    .b       (offset_x),
+    .product (product_bx)
+  );
+
+  lane_mult #(
+    .A_WIDTH (16), .B_WIDTH (16), .OUT_WIDTH (32), .STAGES (2)
+  ) u_product_by (
+    .clk     (clk),
+    .a       (conic_b_column),
+    .b       (offset_y_column),
+    .product (product_by)
+  );
+
+  lane_mult #(
+    .A_WIDTH (16), .B_WIDTH (16), .OUT_WIDTH (32), .STAGES (2)
+  ) u_product_cy (
+    .clk     (clk),
+    .a       (conic_c_column),
+    .b       (offset_y_column),
+    .product (product_cy)
+  );
+
+  logic signed [32:0] slope_x_sum;
+  logic signed [32:0] slope_y_sum;
+  logic signed [32:0] slope_x_biased;
+  logic signed [32:0] slope_y_biased;
+  logic [20:0]        slope_x;
+  logic [20:0]        slope_y;
+  logic [23:0]        square_x_late;
+  logic [24:0]        mixed_late;
+  logic [23:0]        square_y_late;
+
+  assign slope_x_sum    = 33'(signed'(product_ax)) + 33'(signed'(product_by));
+  assign slope_y_sum    = 33'(signed'(product_bx)) + 33'(signed'(product_cy));
+  assign slope_x_biased = slope_x_sum + 33'sd2048;
+  assign slope_y_biased = slope_y_sum + 33'sd2048;
+
+  always_ff @(posedge clk) begin
+    slope_x       <= {slope_x_biased[32:13], slope_x_biased[12] & (|slope_x_biased[11:0])};
+    slope_y       <= {slope_y_biased[32:13], slope_y_biased[12] & (|slope_y_biased[11:0])};
+    square_x_late <= square_x;
+    mixed_late    <= mixed;
+    square_y_late <= square_y;
+  end
+
+  // ==========================================================================
+  // Conic and mean gradients
+  // ==========================================================================
+  logic [4:0][39:0] shape_gradient;
+
+  lane_mult #(
+    .A_WIDTH (24), .B_WIDTH (24), .B_SIGNED (1'b0),
+    .SHIFT (10), .NEGATE (1'b1), .OUT_WIDTH (40), .STAGES (3)
+  ) u_conic_a (
+    .clk     (clk),
+    .a       (quad_gradient),
+    .b       (square_x_late),
+    .product (shape_gradient[0])
+  );
+
+  lane_mult #(
+    .A_WIDTH (24), .B_WIDTH (25),
+    .SHIFT (9), .NEGATE (1'b1), .OUT_WIDTH (40), .STAGES (3)
+  ) u_conic_b (
+    .clk     (clk),
+    .a       (quad_gradient),
+    .b       (mixed_late),
+    .product (shape_gradient[1])
+  );
+
+  lane_mult #(
+    .A_WIDTH (24), .B_WIDTH (24), .B_SIGNED (1'b0),
+    .SHIFT (10), .NEGATE (1'b1), .OUT_WIDTH (40), .STAGES (3)
+  ) u_conic_c (
+    .clk     (clk),
+    .a       (quad_gradient),
+    .b       (square_y_late),
+    .product (shape_gradient[2])
+  );
+
+  lane_mult #(
+    .A_WIDTH (24), .B_WIDTH (21),
+    .SHIFT (7), .OUT_WIDTH (40), .STAGES (3)
+  ) u_mean_x (
+    .clk     (clk),
+    .a       (quad_gradient),
+    .b       (slope_x),
+    .product (shape_gradient[3])
+  );
+
+  lane_mult #(
+    .A_WIDTH (24), .B_WIDTH (21),
+    .SHIFT (7), .OUT_WIDTH (40), .STAGES (3)
+  ) u_mean_y (
+    .clk     (clk),
+    .a       (quad_gradient),
+    .b       (slope_y),
+    .product (shape_gradient[4])
+  );
+
+  // ==========================================================================
+  // Lane sums
+  // ==========================================================================
+  logic [2:0][31:0] color_total;
+  logic [31:0]      opacity_total;
+  logic [4:0][31:0] shape_total;
+  logic [4:0][31:0] shape_clipped;
+
+  for (genvar term = 0; term < 5; term++) begin : g_clip
+    logic signed [39:0] wide;
+
+    assign wide = shape_gradient[term];
+
+    always_comb begin
+      if (wide > 40'sd2147483647) begin
+        shape_clipped[term] = 32'h7FFFFFFF;
+      end else if (wide < -40'sd2147483648) begin
+        shape_clipped[term] = 32'h80000000;
+      end else begin
+        shape_clipped[term] = wide[31:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_pipe[2]) begin
+      for (int channel = 0; channel < 3; channel++) begin
+        color_total[channel] <= (first_pipe[2] ? 32'd0 : color_total[channel])
+                              + (active_pipe[2] ? 32'(signed'(color_gradient[channel])) : 32'd0);
+      end
+    end
+    if (valid_pipe[10]) begin
+      opacity_total <= (first_pipe[10] ? 32'd0 : opacity_total) + 32'(signed'(opacity_gradient));
+    end
+    if (valid_pipe[15]) begin
+      for (int term = 0; term < 5; term++) begin
+        shape_total[term] <= (first_pipe[15] ? 32'd0 : shape_total[term]) + shape_clipped[term];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Sum beats
+  // ==========================================================================
+  logic [2:0][31:0] color_held;
+  logic [2:0][31:0] color_late;
+  logic [31:0]      opacity_held;
+  logic [4:0][31:0] shape_held;
+
+  always_ff @(posedge clk) begin
+    if (done_pipe[3]) begin
+      color_held <= color_total;
+    end
+    if (done_pipe[11]) begin
+      color_late   <= color_held;
+      opacity_held <= opacity_total;
+    end
+    if (done_pipe[16]) begin
+      shape_held <= shape_total;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= done_pipe[16] || done_pipe[17] || done_pipe[18];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (done_pipe[16]) begin
+      sum_data <= color_late;
+    end else if (done_pipe[17]) begin
+      sum_data <= {shape_held[1], shape_held[0], opacity_held};
+    end else begin
+      sum_data <= {shape_held[4], shape_held[3], shape_held[2]};
+    end
+  end
+
+endmodule
