@@ -1,0 +1,104 @@
+# ============================================================================
+# Makefile -- synthesis and layout flow of the hardened blocks
+# ============================================================================
+# Targets for each design D with a flow/D/design.mk (gsr_lane now):
+#
+#   D-synth       synthesis                          build/D/1_synth.v
+#   D-floorplan   floorplan, scan flops, power grid  build/D/4_pdn.odb
+#   D-gpl         global placement, scan stitching   build/D/5_2_stitch.odb
+#   D-place       repair and detailed placement      build/D/7_place.{odb,def,v,png}
+#   D-check       floorplan and scan check of the placed block
+#   D-equiv       equivalence of the placed netlist with the RTL
+#   D-early       sign-off's early checks on the placed DEF
+#   clean-D       removes build/D
+#
+#   synth floorplan gpl place check equiv early   the same for gsr_lane
+#   ci-flow       gsr_lane through global placement in a fresh folder, then
+#                 the flow checks (constraints, supplies, macros, log messages)
+#   test-checks   feeds each flow check a bad input and expects it to fail
+#
+# A stage reruns only when the content of one of its inputs or settings
+# changes (flow/common/stages.mk), so an edit restarts the flow at the first
+# stage that it touches.
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.SECONDARY:
+
+include tools/tools.mk
+include flow/common/asap7.mk
+include flow/common/stages.mk
+
+DESIGNS := $(patsubst flow/%/design.mk,%,$(wildcard flow/*/design.mk))
+include $(foreach design,$(DESIGNS),flow/$(design)/design.mk)
+
+# ----------------------------------------------------------------------------
+# Targets of each design
+# ----------------------------------------------------------------------------
+define design_targets
+.PHONY: $(1)-synth $(1)-floorplan $(1)-gpl $(1)-place $(1)-check $(1)-equiv $(1)-early clean-$(1)
+
+$(1)-synth: $(BUILD_ROOT)/$(1)/1_synth.v
+$(1)-floorplan: $(BUILD_ROOT)/$(1)/4_pdn.odb
+$(1)-gpl: $(BUILD_ROOT)/$(1)/5_2_stitch.odb
+$(1)-place: $(BUILD_ROOT)/$(1)/7_place.odb $(BUILD_ROOT)/$(1)/7_place.png
+
+$(1)-check: $(BUILD_ROOT)/$(1)/7_place.odb
+	$$(call check_floorplan,$(1),$(BUILD_ROOT)/$(1)/7_place.def,$(BUILD_ROOT)/$(1)/reports/check_floorplan.txt)
+
+$(1)-equiv: $(BUILD_ROOT)/$(1)/7_place.odb
+	$$(call equiv_flow,$(1),$(BUILD_ROOT)/$(1)/7_place.v)
+
+$(1)-early: $(BUILD_ROOT)/$(1)/7_place.odb
+	signoff run $$($(1).SIGNOFF) --early $(BUILD_ROOT)/$(1)/7_place.def
+
+clean-$(1):
+	rm -rf $(BUILD_ROOT)/$(1)
+endef
+
+$(foreach design,$(DESIGNS),$(eval $(call design_targets,$(design))))
+
+.PHONY: synth floorplan gpl place check equiv early
+synth: gsr_lane-synth
+floorplan: gsr_lane-floorplan
+gpl: gsr_lane-gpl
+place: gsr_lane-place
+check: gsr_lane-check
+equiv: gsr_lane-equiv
+early: gsr_lane-early
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+# $(call check_floorplan,DESIGN,DEF,REPORT)
+check_floorplan = python3 scripts/check_floorplan.py --def $(2) \
+  --tech-lef $(KIT_TECH_LEF) $(addprefix --cell-lef ,$(KIT_CELL_LEFS)) --site $(KIT_SITE) \
+  --utilization $($(1).CORE_UTILIZATION) --aspect $($(1).CORE_ASPECT_RATIO) \
+  --margin $($(1).CORE_MARGIN_X) $($(1).CORE_MARGIN_Y) --max-layer $($(1).TOP_LAYER) \
+  $(foreach side,$($(1).PIN_SIDES),--side '$(side)') --settings flow/$(1)/design.mk \
+  --scan-chains $(words $($(1).SCAN_IN_PORTS)) --scan-clock $($(1).SCAN_CLOCK) \
+  --scan-enable $($(1).SCAN_ENABLE_PORT) $(foreach pattern,$($(1).SCAN_NO_END),--no-end '$(pattern)') 2>&1 | tee $(3)
+
+# ----------------------------------------------------------------------------
+# Flow checks
+# ----------------------------------------------------------------------------
+# $(call check_stage,DESIGN,ODB,LOG): constraints, supplies and macros
+check_stage = BUILD_DIR=$(dir $(2)) REPORTS_DIR=$(dir $(2))reports \
+  FLOW_COMMON=$(FLOW_COMMON) FLOW_SDC=$($(1).FUNC_SDC) TOP=$($(1).TOP) CHECK_ODB=$(2) \
+  $(call run_pnr,$(FLOW_COMMON)/check_stage.tcl,$(3))
+
+# $(call check_logs,LOGS): no log line that tools/log_failures.txt lists
+check_logs = python3 $(FLOW_COMMON)/check_logs.py $(LOG_FAILURES) $(1)
+
+CI_ROOT := build/gsr_lane/ci
+
+.PHONY: ci-flow ci-flow-checks
+ci-flow:
+	rm -rf $(CI_ROOT)
+	$(MAKE) --no-print-directory BUILD_ROOT=$(CI_ROOT) ci-flow-checks
+
+ci-flow-checks: $(BUILD_ROOT)/gsr_lane/5_2_stitch.odb
+	$(call check_stage,gsr_lane,$<,$(BUILD_ROOT)/gsr_lane/logs/check_stage.log)
+	$(call check_logs,$(sort $(wildcard $(BUILD_ROOT)/gsr_lane/logs/*.log)))

@@ -1,0 +1,134 @@
+# ============================================================================
+# stages.mk -- stage rules shared by every hardened block
+# ============================================================================
+# A design D provides flow/D/design.mk with its settings (D.NAME) and the
+# stage scripts flow/D/<stage>.tcl. Its results go to $(BUILD_ROOT)/D/.
+#
+# Every stage keeps a stamp beside its result with the hashes of its inputs
+# and settings. Make decides by dates which recipes to look at; the recipe
+# then reruns the stage only if a hash differs, and otherwise touches the
+# result, so that a change of date alone never costs a run.
+
+BUILD_ROOT  ?= build
+STAGE_PY    := python3 flow/common/stage.py
+DESIGN_PY   := python3 flow/common/design.py
+FLOW_COMMON := flow/common
+# Inputs of every stage besides its own script and settings
+COMMON_TCL  := $(FLOW_COMMON)/util.tcl $(FLOW_COMMON)/scan.tcl
+FLOW_MAKEFILES := tools/tools.mk $(FLOW_COMMON)/asap7.mk
+
+# ----------------------------------------------------------------------------
+# Settings of each stage
+# ----------------------------------------------------------------------------
+SYNTH_SETTINGS     := TOP SYNTH_EFFORT SYNTH_KEEP SYNTH_AIM
+FLOORPLAN_SETTINGS := TOP CORE_UTILIZATION CORE_ASPECT_RATIO CORE_WIDTH_STEP CORE_HEIGHT_STEP \
+                      CORE_MARGIN_X CORE_MARGIN_Y REPAIR_GROWTH TAP_DISTANCE \
+                      IO_PLACER_H IO_PLACER_V PIN_CORNER_AVOIDANCE PIN_MIN_DISTANCE PDN_STRAP_PITCH
+SCAN_SETTINGS      := TOP SCAN_ENABLE_PORT SCAN_IN_PORTS SCAN_OUT_PORTS SCAN_CLOCK \
+                      SCAN_STRIP_WIDTH SCAN_NO_END
+PDN_SETTINGS       := TOP PDN_RAIL_WIDTH PDN_STRAP_LAYER PDN_STRAP_WIDTH PDN_STRAP_SPACING PDN_STRAP_PITCH
+GPL_SETTINGS       := TOP PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN
+REPAIR_SETTINGS    := TOP PORT_BUFFER MAX_WIRE_LENGTH SLEW_MARGIN CAP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+DPL_SETTINGS       := TOP DPL_MAX_DISPLACEMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+# $(call stage_env,DESIGN,NAMES): NAME='value' words ahead of a command
+stage_env = $(foreach name,$(2),$(name)='$($(1).$(name))')
+# $(call stage_set,DESIGN,NAMES): the same values for the stamp
+stage_set = $(foreach name,$(2),--set '$(name)=$($(1).$(name))')
+
+# Environment of every layout stage of design $*
+layout_env = BUILD_DIR=$(BUILD_ROOT)/$* REPORTS_DIR=$(BUILD_ROOT)/$*/reports FLOW_COMMON=$(FLOW_COMMON) \
+  FLOW_SDC=$($*.FUNC_SDC) TOP=$($*.TOP)
+
+# $(call stage,LABEL,SETTINGS,COMMAND): the recipe of one stage of design $*
+define stage
+@mkdir -p $(@D)/logs $(@D)/reports
+@if [ -f $@ ] && $(STAGE_PY) check $@.stamp $(call stage_set,$*,$(2)) $^; then \
+    echo "$* $(1): inputs unchanged, $@ kept"; \
+    touch $@; \
+else \
+    echo "$* $(1): running"; \
+    rm -f $@.stamp; \
+    { $(3); } || { echo "$* $(1): failed"; exit 1; }; \
+    $(STAGE_PY) write $@.stamp $(call stage_set,$*,$(2)) $^; \
+fi
+endef
+
+.SECONDEXPANSION:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+design_files = $(shell $(DESIGN_PY) $($(1).DESIGN_JSON) files 2>/dev/null)
+
+$(BUILD_ROOT)/%/1_synth.v: $$($$*.DESIGN_JSON) $$(call design_files,$$*) $$($$*.FUNC_SDC) \
+                   tools/synth.tcl $$(FLOW_MAKEFILES)
+	$(call stage,synthesis,$(SYNTH_SETTINGS),\
+	  $(DESIGN_PY) $($*.DESIGN_JSON) files > $(@D)/synth_files.f && \
+	  $(DESIGN_PY) $($*.DESIGN_JSON) inc > $(@D)/synth_inc.f && \
+	  $(DESIGN_PY) $($*.DESIGN_JSON) defines > $(@D)/synth_defines.f && \
+	  rm -rf $(@D)/synth && \
+	  SYN_TOP=$($*.TOP) SYN_OUT=$(@D)/synth SYN_REPORTS=$(@D)/reports \
+	  SYN_FILES=$(@D)/synth_files.f SYN_INC=$(@D)/synth_inc.f SYN_DEFINES=$(@D)/synth_defines.f \
+	  SYN_SDC=$($*.FUNC_SDC) SYN_LIBS='$(KIT_LIBS_SS)' SYN_LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS)' \
+	  SYN_SET_RC=$(KIT_SET_RC) SYN_DONT_USE='$(KIT_DONT_USE)' SYN_CLOCK_GATE=$(KIT_CLOCK_GATE) \
+	  SYN_TIE_HIGH='$(KIT_TIE_HIGH)' SYN_TIE_LOW='$(KIT_TIE_LOW)' \
+	  SYN_EFFORT=$($*.SYNTH_EFFORT) SYN_KEEP='$($*.SYNTH_KEEP)' SYN_AIM=$($*.SYNTH_AIM) \
+	  $(call run_synth,$(@D)/logs/1_synth.log) && \
+	  cp $(@D)/synth/$($*.TOP).v $@)
+
+# ----------------------------------------------------------------------------
+# Floorplan, scan flops and power grid
+# ----------------------------------------------------------------------------
+$(BUILD_ROOT)/%/2_floorplan.odb: $(BUILD_ROOT)/%/1_synth.v flow/%/2_floorplan.tcl $$($$*.FUNC_SDC) $$(COMMON_TCL) \
+                         $$(FLOW_MAKEFILES)
+	$(call stage,floorplan,$(FLOORPLAN_SETTINGS),\
+	  $(layout_env) $(call stage_env,$*,$(FLOORPLAN_SETTINGS)) \
+	  $(call run_pnr,flow/$*/2_floorplan.tcl,$(@D)/logs/2_floorplan.log))
+
+$(BUILD_ROOT)/%/3_scan.odb: $(BUILD_ROOT)/%/2_floorplan.odb flow/%/3_scan.tcl $$($$*.FUNC_SDC) $$(COMMON_TCL) \
+                    $$(FLOW_MAKEFILES)
+	$(call stage,scan flops,$(SCAN_SETTINGS),\
+	  $(layout_env) $(call stage_env,$*,$(SCAN_SETTINGS)) \
+	  $(call run_pnr,flow/$*/3_scan.tcl,$(@D)/logs/3_scan.log))
+
+$(BUILD_ROOT)/%/4_pdn.odb: $(BUILD_ROOT)/%/3_scan.odb flow/%/4_pdn.tcl $$($$*.FUNC_SDC) $$(COMMON_TCL) \
+                   $$(FLOW_MAKEFILES)
+	$(call stage,power grid,$(PDN_SETTINGS),\
+	  $(layout_env) $(call stage_env,$*,$(PDN_SETTINGS)) \
+	  $(call run_pnr,flow/$*/4_pdn.tcl,$(@D)/logs/4_pdn.log))
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+$(BUILD_ROOT)/%/5_1_gpl.odb: $(BUILD_ROOT)/%/4_pdn.odb flow/%/5_1_gpl.tcl $$($$*.FUNC_SDC) $$(COMMON_TCL) \
+                     $$(FLOW_MAKEFILES)
+	$(call stage,global placement,$(GPL_SETTINGS),\
+	  $(layout_env) $(call stage_env,$*,$(GPL_SETTINGS)) \
+	  $(call run_pnr,flow/$*/5_1_gpl.tcl,$(@D)/logs/5_1_gpl.log))
+
+$(BUILD_ROOT)/%/5_2_stitch.odb: $(BUILD_ROOT)/%/5_1_gpl.odb flow/%/5_2_stitch.tcl $$($$*.FUNC_SDC) $$(COMMON_TCL) \
+                        $$(FLOW_MAKEFILES)
+	$(call stage,scan stitching,$(SCAN_SETTINGS),\
+	  $(layout_env) $(call stage_env,$*,$(SCAN_SETTINGS)) \
+	  $(call run_pnr,flow/$*/5_2_stitch.tcl,$(@D)/logs/5_2_stitch.log))
+
+$(BUILD_ROOT)/%/6_repair.odb: $(BUILD_ROOT)/%/5_2_stitch.odb flow/%/6_repair.tcl $$($$*.FUNC_SDC) $$(COMMON_TCL) \
+                      $$(FLOW_MAKEFILES)
+	$(call stage,placement repair,$(REPAIR_SETTINGS),\
+	  $(layout_env) $(call stage_env,$*,$(REPAIR_SETTINGS)) \
+	  $(call run_pnr,flow/$*/6_repair.tcl,$(@D)/logs/6_repair.log))
+
+$(BUILD_ROOT)/%/7_place.odb: $(BUILD_ROOT)/%/6_repair.odb flow/%/7_place.tcl $$($$*.FUNC_SDC) $$(COMMON_TCL) \
+                     $$(FLOW_MAKEFILES)
+	$(call stage,detailed placement,$(DPL_SETTINGS),\
+	  $(layout_env) $(call stage_env,$*,$(DPL_SETTINGS)) \
+	  $(call run_pnr,flow/$*/7_place.tcl,$(@D)/logs/7_place.log))
+
+# The picture is drawn by OpenROAD from the DEF, since it reads no database
+# of the layout tool.
+$(BUILD_ROOT)/%/7_place.png: $(BUILD_ROOT)/%/7_place.odb $(FLOW_COMMON)/picture.tcl
+	$(call stage,picture,TOP,\
+	  QT_QPA_PLATFORM=offscreen KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEFS='$(KIT_CELL_LEFS)' \
+	  PICTURE_DEF=$(BUILD_ROOT)/$*/7_place.def PICTURE_PNG=$@ \
+	  openroad -exit -no_splash $(FLOW_COMMON)/picture.tcl 2>&1 | tee $(@D)/logs/7_picture.log)

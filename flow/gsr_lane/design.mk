@@ -1,0 +1,85 @@
+# ============================================================================
+# design.mk -- gsr_lane settings by stage of the flow
+# ============================================================================
+
+gsr_lane.TOP         := gsr_lane
+gsr_lane.DESIGN_JSON := designs/gsr_lane.json
+gsr_lane.FUNC_SDC    := constraints/gsr_lane.func.sdc
+gsr_lane.SHIFT_SDC   := constraints/gsr_lane.shift.sdc
+gsr_lane.SIGNOFF     := signoff/gsr_lane.toml
+
+# ----------------------------------------------------------------------------
+# Floorplan targets, held by scripts/check_floorplan.py
+# ----------------------------------------------------------------------------
+# Highest layer of any signal, pin or supply wire of the tile
+gsr_lane.TOP_LAYER := M5
+# Edge, pin layer and ports: cache side west, broadcast and reduction east,
+# clock, reset, scan and row index south
+gsr_lane.PIN_SIDES := \
+  left:M4:cache_rdata*,pix_valid,pix_data* \
+  right:M4:cmd*,dloss_*,sum_* \
+  bottom:M5:clk,rst,scan_en,test_mode,scan_in*,scan_out*,lane_row*
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+gsr_lane.SYNTH_EFFORT := medium
+gsr_lane.SYNTH_KEEP   := none
+# Share of the period that synthesis aims at, leaving room for the setup
+# of the scan flops that replace its flip-flops
+gsr_lane.SYNTH_AIM    := 0.96
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Utilization of the placed scan netlist before the clock tree, in percent,
+# with the growth from placement repair estimated from the last run.
+gsr_lane.CORE_UTILIZATION  := 58
+gsr_lane.REPAIR_GROWTH     := 1.5
+# Core width over height
+gsr_lane.CORE_ASPECT_RATIO := 1.5
+# Steps in um: 8 sites and 9 M5 tracks across, 8 rows and 45 M4 tracks up
+gsr_lane.CORE_WIDTH_STEP   := 0.432
+gsr_lane.CORE_HEIGHT_STEP  := 2.16
+# Keep-out between core and die edge, in um
+gsr_lane.CORE_MARGIN_X     := 1.296
+gsr_lane.CORE_MARGIN_Y     := 1.08
+gsr_lane.TAP_DISTANCE      := 25
+gsr_lane.IO_PLACER_H       := M4
+gsr_lane.IO_PLACER_V       := M5
+gsr_lane.PIN_CORNER_AVOIDANCE := 2.0
+gsr_lane.PIN_MIN_DISTANCE  := 2
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+gsr_lane.SCAN_ENABLE_PORT := scan_en
+gsr_lane.SCAN_IN_PORTS    := scan_in[0] scan_in[1]
+gsr_lane.SCAN_OUT_PORTS   := scan_out[0] scan_out[1]
+gsr_lane.SCAN_CLOCK       := clk
+gsr_lane.SCAN_STRIP_WIDTH := 5.4
+# Registers that may not end a chain: first stages of synchronizers
+gsr_lane.SCAN_NO_END      := *u_sync*stage*0*
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+gsr_lane.PDN_RAIL_WIDTH    := 0.018
+gsr_lane.PDN_STRAP_LAYER   := M5
+gsr_lane.PDN_STRAP_WIDTH   := 0.12
+gsr_lane.PDN_STRAP_SPACING := 0.072
+gsr_lane.PDN_STRAP_PITCH   := 5.4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+gsr_lane.MIN_ROUTING_LAYER      := M2
+gsr_lane.MAX_ROUTING_LAYER      := M5
+gsr_lane.PLACE_DENSITY          := 0.65
+gsr_lane.GPL_TIMING_DRIVEN      := 1
+gsr_lane.GPL_ROUTABILITY_DRIVEN := 1
+gsr_lane.PORT_BUFFER            := BUFx4_ASAP7_75t_R
+gsr_lane.MAX_WIRE_LENGTH        := 0
+gsr_lane.SLEW_MARGIN            := 10
+gsr_lane.CAP_MARGIN             := 10
+gsr_lane.DPL_MAX_DISPLACEMENT   := 10
