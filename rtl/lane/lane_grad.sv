@@ -69,43 +69,29 @@ module lane_grad
   // ==========================================================================
   logic [2:0][11:0] shade_late;
   logic [11:0]      opacity_late;
-  logic [15:0]      mean_x_late;
   logic [15:0]      offset_y_late;
   logic [15:0]      conic_a_late;
   logic [15:0]      conic_b_late;
-  logic [15:0]      conic_c_late;
-  logic [15:0]      mean_x_column;
-  logic [15:0]      offset_y_column;
-  logic [15:0]      conic_a_column;
-  logic [15:0]      conic_b_column;
-  logic [15:0]      conic_c_column;
+  logic [15:0]      offset_y_row;
+  logic [15:0]      conic_a_row;
+  logic [15:0]      conic_b_row;
 
   always_ff @(posedge clk) begin
     shade_late <= shade;
   end
 
-  // loaded with pixel 0 eight stages on
+  // loaded with pixel 0, at most eight stages apart
   always_ff @(posedge clk) begin
     if (first_pipe[6]) begin
       opacity_late  <= opacity;
-      mean_x_late   <= mean_x;
       offset_y_late <= 16'({lane_row, 8'h80} - mean_y);
       conic_a_late  <= conic_a;
       conic_b_late  <= conic_b;
-      conic_c_late  <= conic_c;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    mean_x_column <= mean_x_late;
-  end
-
-  always_ff @(posedge clk) begin
     if (first_pipe[8]) begin
-      offset_y_column <= offset_y_late;
-      conic_a_column  <= conic_a_late;
-      conic_b_column  <= conic_b_late;
-      conic_c_column  <= conic_c_late;
+      offset_y_row <= offset_y_late;
+      conic_a_row  <= conic_a_late;
+      conic_b_row  <= conic_b_late;
     end
   end
 
@@ -250,112 +236,136 @@ module lane_grad
   );
 
   // ==========================================================================
-  // Offsets of the pixel again
+  // Item products for pixel 0, one multiplier over seven cycles
   // ==========================================================================
-  logic [3:0]  column;
-  logic [15:0] offset_x;
-  logic [23:0] square_x;
-  logic [24:0] mixed;
-  logic [23:0] square_y;
-  logic [31:0] product_ax;
-  logic [31:0] product_bx;
-  logic [31:0] product_by;
-  logic [31:0] product_cy;
+  logic signed [16:0] start_x;
+  logic signed [16:0] start_y;
+  logic [16:0]        factor_a;
+  logic [16:0]        factor_b;
+  logic [33:0]        item_product;
+  logic [33:0]        item_biased;
+  logic [27:0]        item_rounded;
+
+  assign start_x = 17'sd128 - 17'(signed'(mean_x));
+  assign start_y = $signed({5'd0, lane_row, 8'h80}) - 17'(signed'(mean_y));
+
+  always_comb begin
+    case (1'b1)
+      first_pipe[1] : begin factor_a = start_x;                 factor_b = start_y; end
+      first_pipe[2] : begin factor_a = start_y;                 factor_b = start_y; end
+      first_pipe[3] : begin factor_a = 17'(signed'(conic_a));   factor_b = start_x; end
+      first_pipe[4] : begin factor_a = 17'(signed'(conic_b));   factor_b = start_y; end
+      first_pipe[5] : begin factor_a = 17'(signed'(conic_b));   factor_b = start_x; end
+      first_pipe[6] : begin factor_a = 17'(signed'(conic_c));   factor_b = start_y; end
+      default       : begin factor_a = start_x;                 factor_b = start_x; end
+    endcase
+  end
+
+  lane_mult #(
+    .A_WIDTH (17), .B_WIDTH (17), .OUT_WIDTH (34), .STAGES (2)
+  ) u_item (
+    .clk     (clk),
+    .a       (factor_a),
+    .b       (factor_b),
+    .product (item_product)
+  );
+
+  // rne(item_product, 6) for the squares and the mixed term
+  assign item_biased  = item_product + 34'd32;
+  assign item_rounded = {item_biased[33:7], item_biased[6] & (|item_biased[5:0])};
+
+  logic signed [16:0] start_x_held;
+  logic signed [25:0] square_x_start;
+  logic signed [25:0] mixed_start;
+  logic [23:0]        square_y_start;
+  logic signed [32:0] slope_x_start;
+  logic signed [32:0] slope_y_start;
 
   always_ff @(posedge clk) begin
-    if (valid_pipe[7]) begin
-      column <= first_pipe[7] ? 4'd0 : column + 4'd1;
+    if (first_pipe[2]) begin
+      start_x_held   <= start_x;
+      square_x_start <= item_rounded[25:0];
+    end
+    if (first_pipe[3]) begin
+      mixed_start <= item_rounded[25:0];
+    end
+    if (first_pipe[4]) begin
+      square_y_start <= item_rounded[23:0];
+    end
+    if (first_pipe[5]) begin
+      slope_x_start <= item_product[32:0];
+    end
+    if (first_pipe[6]) begin
+      slope_x_start <= slope_x_start + item_product[32:0];
+    end
+    if (first_pipe[7]) begin
+      slope_y_start <= item_product[32:0];
+    end
+    if (first_pipe[8]) begin
+      slope_y_start <= slope_y_start + item_product[32:0];
     end
   end
 
-  always_ff @(posedge clk) begin
-    offset_x <= 16'({column, 8'h80} - mean_x_column);
-  end
-
-  lane_mult #(
-    .A_WIDTH (16), .B_WIDTH (16), .SHIFT (6), .OUT_WIDTH (24), .STAGES (2)
-  ) u_square_x (
-    .clk     (clk),
-    .a       (offset_x),
-    .b       (offset_x),
-    .product (square_x)
-  );
-
-  lane_mult #(
-    .A_WIDTH (16), .B_WIDTH (16), .SHIFT (6), .OUT_WIDTH (25), .STAGES (2)
-  ) u_mixed (
-    .clk     (clk),
-    .a       (offset_x),
-    .b       (offset_y_column),
-    .product (mixed)
-  );
-
-  lane_mult #(
-    .A_WIDTH (16), .B_WIDTH (16), .SHIFT (6), .OUT_WIDTH (24), .STAGES (2)
-  ) u_square_y (
-    .clk     (clk),
-    .a       (offset_y_column),
-    .b       (offset_y_column),
-    .product (square_y)
-  );
-
-  lane_mult #(
-    .A_WIDTH (16), .B_WIDTH (16), .OUT_WIDTH (32), .STAGES (2)
-  ) u_product_ax (
-    .clk     (clk),
-    .a       (conic_a_column),
-    .b       (offset_x),
-    .product (product_ax)
-  );
-
-  lane_mult #(
-    .A_WIDTH (16), .B_WIDTH (16), .OUT_WIDTH (32), .STAGES (2)
-  ) u_product_bx (
-    .clk     (clk),
-    .a       (conic_b_column),
-    .b       (offset_x),
-    .product (product_bx)
-  );
-
-  lane_mult #(
-    .A_WIDTH (16), .B_WIDTH (16), .OUT_WIDTH (32), .STAGES (2)
-  ) u_product_by (
-    .clk     (clk),
-    .a       (conic_b_column),
-    .b       (offset_y_column),
-    .product (product_by)
-  );
-
-  lane_mult #(
-    .A_WIDTH (16), .B_WIDTH (16), .OUT_WIDTH (32), .STAGES (2)
-  ) u_product_cy (
-    .clk     (clk),
-    .a       (conic_c_column),
-    .b       (offset_y_column),
-    .product (product_cy)
-  );
-
+  // ==========================================================================
+  // Pixel offsets along the row
+  // ==========================================================================
+  // Each step adds a multiple of 64 with an even quotient to the unrounded
+  // square and mixed term, so their rounded values step exactly as well.
+  logic signed [16:0] offset_x;
+  logic signed [25:0] square_x;
+  logic signed [25:0] mixed;
   logic signed [32:0] slope_x_sum;
   logic signed [32:0] slope_y_sum;
+
+  always_ff @(posedge clk) begin
+    if (first_pipe[9]) begin
+      offset_x    <= start_x_held;
+      square_x    <= square_x_start;
+      mixed       <= mixed_start;
+      slope_x_sum <= slope_x_start;
+      slope_y_sum <= slope_y_start;
+    end else if (valid_pipe[9]) begin
+      offset_x    <= offset_x + 17'sd256;
+      square_x    <= square_x + (26'(offset_x) <<< 3) + 26'sd1024;
+      mixed       <= mixed + (26'(signed'(offset_y_row)) <<< 2);
+      slope_x_sum <= slope_x_sum + (33'(signed'(conic_a_row)) <<< 8);
+      slope_y_sum <= slope_y_sum + (33'(signed'(conic_b_row)) <<< 8);
+    end
+  end
+
   logic signed [32:0] slope_x_biased;
   logic signed [32:0] slope_y_biased;
+  logic [20:0]        slope_x_early;
+  logic [20:0]        slope_y_early;
   logic [20:0]        slope_x;
   logic [20:0]        slope_y;
+  logic [23:0]        square_x_early;
+  logic [24:0]        mixed_early;
   logic [23:0]        square_x_late;
   logic [24:0]        mixed_late;
   logic [23:0]        square_y_late;
 
-  assign slope_x_sum    = 33'(signed'(product_ax)) + 33'(signed'(product_by));
-  assign slope_y_sum    = 33'(signed'(product_bx)) + 33'(signed'(product_cy));
   assign slope_x_biased = slope_x_sum + 33'sd2048;
   assign slope_y_biased = slope_y_sum + 33'sd2048;
 
   always_ff @(posedge clk) begin
-    slope_x       <= {slope_x_biased[32:13], slope_x_biased[12] & (|slope_x_biased[11:0])};
-    slope_y       <= {slope_y_biased[32:13], slope_y_biased[12] & (|slope_y_biased[11:0])};
-    square_x_late <= square_x;
-    mixed_late    <= mixed;
-    square_y_late <= square_y;
+    slope_x_early  <= {slope_x_biased[32:13], slope_x_biased[12] & (|slope_x_biased[11:0])};
+    slope_y_early  <= {slope_y_biased[32:13], slope_y_biased[12] & (|slope_y_biased[11:0])};
+    square_x_early <= square_x[23:0];
+    mixed_early    <= mixed[24:0];
+  end
+
+  always_ff @(posedge clk) begin
+    slope_x       <= slope_x_early;
+    slope_y       <= slope_y_early;
+    square_x_late <= square_x_early;
+    mixed_late    <= mixed_early;
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_pipe[11]) begin
+      square_y_late <= square_y_start;
+    end
   end
 
   // ==========================================================================

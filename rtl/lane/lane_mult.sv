@@ -22,11 +22,9 @@ module lane_mult #(
   // ==========================================================================
   // Sizes
   // ==========================================================================
-  localparam int CHUNKS      = (STAGES > 2) ? 4 : 2;
-  localparam int CHUNK_WIDTH = (B_WIDTH + CHUNKS - 1) / CHUNKS;
-  localparam int PAD_WIDTH   = CHUNKS * CHUNK_WIDTH - B_WIDTH;
+  localparam int CHUNK_WIDTH = (B_WIDTH + 1) / 2;
+  localparam int PAD_WIDTH   = 2 * CHUNK_WIDTH - B_WIDTH;
   localparam int PART_WIDTH  = A_WIDTH + CHUNK_WIDTH + 2;
-  localparam int PAIR_WIDTH  = PART_WIDTH + CHUNK_WIDTH + 1;
   localparam int FULL_WIDTH  = A_WIDTH + B_WIDTH + 3;
 
   localparam logic [FULL_WIDTH-1:0] HALF = (SHIFT > 0) ? FULL_WIDTH'(1) << (SHIFT - 1) : '0;
@@ -35,63 +33,43 @@ module lane_mult #(
   // ==========================================================================
   // Operands
   // ==========================================================================
-  logic signed [A_WIDTH:0]             a_operand;
-  logic [CHUNKS*CHUNK_WIDTH-1:0]       b_padded;
+  logic signed [A_WIDTH:0]       a_operand;
+  logic [2*CHUNK_WIDTH-1:0]      b_padded;
+  logic signed [CHUNK_WIDTH:0]   b_low;
+  logic signed [CHUNK_WIDTH:0]   b_high;
 
   assign a_operand = A_SIGNED ? {a[A_WIDTH-1], a} : {1'b0, a};
 
   if (PAD_WIDTH == 0) begin : g_exact
     assign b_padded = b;
   end else begin : g_padded
-    assign b_padded = {{PAD_WIDTH{B_SIGNED & b[B_WIDTH-1]}}, b};
+    assign b_padded = {B_SIGNED & b[B_WIDTH-1], b};
+  end
+
+  assign b_low  = {1'b0, b_padded[CHUNK_WIDTH-1:0]};
+  assign b_high = {B_SIGNED & b_padded[2*CHUNK_WIDTH-1], b_padded[2*CHUNK_WIDTH-1:CHUNK_WIDTH]};
+
+  // ==========================================================================
+  // Stage 1: partial products of the two halves of b
+  // ==========================================================================
+  logic signed [PART_WIDTH-1:0] part_low;
+  logic signed [PART_WIDTH-1:0] part_high;
+
+  always_ff @(posedge clk) begin
+    part_low  <= a_operand * b_low;
+    part_high <= a_operand * b_high;
   end
 
   // ==========================================================================
-  // Stage 1: partial products
-  // ==========================================================================
-  logic signed [PART_WIDTH-1:0] part [CHUNKS];
-
-  for (genvar index = 0; index < CHUNKS; index++) begin : g_part
-    logic signed [CHUNK_WIDTH:0] digit;
-
-    if (B_SIGNED && index == CHUNKS - 1) begin : g_top
-      assign digit = {b_padded[index*CHUNK_WIDTH+CHUNK_WIDTH-1], b_padded[index*CHUNK_WIDTH +: CHUNK_WIDTH]};
-    end else begin : g_low
-      assign digit = {1'b0, b_padded[index*CHUNK_WIDTH +: CHUNK_WIDTH]};
-    end
-
-    always_ff @(posedge clk) begin
-      part[index] <= a_operand * digit;
-    end
-  end
-
-  // ==========================================================================
-  // Middle stage: pairs of partial products
+  // Stage 2: sum, sign, offset and rounding
   // ==========================================================================
   logic signed [FULL_WIDTH-1:0] total;
-
-  if (STAGES > 2) begin : g_three
-    logic signed [PAIR_WIDTH-1:0] pair [CHUNKS/2];
-
-    for (genvar index = 0; index < CHUNKS / 2; index++) begin : g_pair
-      always_ff @(posedge clk) begin
-        pair[index] <= PAIR_WIDTH'(part[2*index]) + (PAIR_WIDTH'(part[2*index+1]) <<< CHUNK_WIDTH);
-      end
-    end
-
-    assign total = FULL_WIDTH'(pair[0]) + (FULL_WIDTH'(pair[1]) <<< (2 * CHUNK_WIDTH));
-  end else begin : g_two
-    assign total = FULL_WIDTH'(part[0]) + (FULL_WIDTH'(part[1]) <<< CHUNK_WIDTH);
-  end
-
-  // ==========================================================================
-  // Last stage: sign, offset and rounding
-  // ==========================================================================
   logic signed [FULL_WIDTH-1:0] biased;
   logic signed [FULL_WIDTH-1:0] shifted;
   logic [FULL_WIDTH-1:0]        rounded;
 
-  assign biased = NEGATE ? $signed(BIAS) - total : $signed(BIAS) + total;
+  assign total   = FULL_WIDTH'(part_low) + (FULL_WIDTH'(part_high) <<< CHUNK_WIDTH);
+  assign biased  = NEGATE ? $signed(BIAS) - total : $signed(BIAS) + total;
   assign shifted = biased >>> SHIFT;
 
   // A tie leaves the low bits of the biased sum at zero; clearing bit 0 of
@@ -102,8 +80,20 @@ module lane_mult #(
     assign rounded = shifted;
   end
 
-  always_ff @(posedge clk) begin
-    product <= rounded[OUT_WIDTH-1:0];
+  // ==========================================================================
+  // Output, one more stage for wide products
+  // ==========================================================================
+  if (STAGES > 2) begin : g_three
+    logic [OUT_WIDTH-1:0] early;
+
+    always_ff @(posedge clk) begin
+      early   <= rounded[OUT_WIDTH-1:0];
+      product <= early;
+    end
+  end else begin : g_two
+    always_ff @(posedge clk) begin
+      product <= rounded[OUT_WIDTH-1:0];
+    end
   end
 
 endmodule
