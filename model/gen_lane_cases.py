@@ -30,7 +30,7 @@ WIDTHS = {"t": 25, "c": 26, "cg": 26, "b": 26, "tg": 25, "last": 17}
 
 # A loss write must not reach the pins from a BGAUSS command edge until the
 # lane has read every pixel's loss for it; the generator keeps this margin.
-LOSS_QUIET = 48
+LOSS_QUIET = 64
 
 
 # ----------------------------------------------------------------------------

@@ -53,10 +53,10 @@ package gsr_pkg;
   // Lane latencies, in cycles after the command edge t0
   // ==========================================================================
   // pixel p's word on pix_data at LANE_PIX_LAT + p
-  localparam int LANE_PIX_LAT   = 31;
+  localparam int LANE_PIX_LAT   = 34;
   // first of the three sum beats on sum_data
-  localparam int LANE_SUM_LAT   = PIXELS + 47;
+  localparam int LANE_SUM_LAT   = PIXELS + 50;
   // pixel p's cache word must be at cache_rdata before edge LANE_CACHE_LAT + p
-  localparam int LANE_CACHE_LAT = 29;
+  localparam int LANE_CACHE_LAT = 32;
 
 endpackage

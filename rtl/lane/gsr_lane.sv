@@ -80,9 +80,20 @@ module gsr_lane
   end
 
   // ==========================================================================
+  // Pipeline stages, counted in cycles after the command edge for pixel 0
+  // ==========================================================================
+  localparam int GAUSS_DONE  = 13;
+  localparam int ALPHA_DONE  = 16;
+  localparam int RECIP_DONE  = ALPHA_DONE + 10;
+  localparam int WEIGHT_DONE = RECIP_DONE + 4;
+  localparam int UPDATE      = RECIP_DONE + 6;
+  localparam int GRAD_START  = UPDATE + 1;
+  localparam int GRAD_GAUSS  = GRAD_START + 8;
+
+  // ==========================================================================
   // Pixel sweep and control pipeline
   // ==========================================================================
-  localparam int CONTROL_DEPTH = 30;
+  localparam int CONTROL_DEPTH = GRAD_START;
 
   logic [CONTROL_DEPTH:1] valid_pipe;
   logic [CONTROL_DEPTH:1] first_pipe;
@@ -130,26 +141,26 @@ module gsr_lane
   logic [3:0] late_column;
 
   always_ff @(posedge clk) begin
-    if (valid_pipe[22]) begin
-      early_column <= first_pipe[22] ? 4'd0 : early_column + 4'd1;
+    if (valid_pipe[RECIP_DONE-1]) begin
+      early_column <= first_pipe[RECIP_DONE-1] ? 4'd0 : early_column + 4'd1;
     end
-    if (valid_pipe[28]) begin
-      late_column <= first_pipe[28] ? 4'd0 : late_column + 4'd1;
+    if (valid_pipe[UPDATE-1]) begin
+      late_column <= first_pipe[UPDATE-1] ? 4'd0 : late_column + 4'd1;
     end
   end
 
   // ==========================================================================
   // Item fields, each copy loaded with the command's pixel 0
   // ==========================================================================
-  logic [15:0]      item_conic_a_4;
-  logic [15:0]      item_conic_b_4;
-  logic [15:0]      item_conic_c_4;
+  // A copy may be loaded at most eight stages after the one it is taken from,
+  // because the next command can overwrite that one eight cycles later.
+  logic [2:0][11:0] shade;
 
-  always_ff @(posedge clk) begin
-    if (first_pipe[3]) begin
-      item_conic_a_4 <= record[47:32];
-      item_conic_b_4 <= record[63:48];
-      item_conic_c_4 <= record[79:64];
+  always_comb begin
+    if (command_held == CMD_COLOR || command_held == CMD_BINIT) begin
+      shade = {record[59:48], record[43:32], record[27:16]};
+    end else begin
+      shade = record[127:92];
     end
   end
 
@@ -159,7 +170,6 @@ module gsr_lane
   logic [15:0]      item_conic_b_8;
   logic [15:0]      item_conic_c_8;
   logic [11:0]      item_opacity_8;
-  logic [2:0][11:0] item_color_8;
   logic [2:0][11:0] item_shade_8;
   logic [15:0]      item_index_8;
   logic             item_group_8;
@@ -173,23 +183,22 @@ module gsr_lane
       item_conic_b_8 <= record[63:48];
       item_conic_c_8 <= record[79:64];
       item_opacity_8 <= record[91:80];
-      item_color_8   <= record[127:92];
-      if (command_held == CMD_COLOR || command_held == CMD_BINIT) begin
-        item_shade_8 <= {record[59:48], record[43:32], record[27:16]};
-      end else begin
-        item_shade_8 <= record[127:92];
-      end
+      item_shade_8   <= shade;
       item_index_8   <= index_held;
       item_group_8   <= group_held;
       item_row_8     <= index_held[3:0] == row;
     end
   end
 
-  logic [11:0]      item_opacity_10;
+  logic [15:0]      item_conic_a_10;
+  logic [11:0]      item_opacity_13;
 
   always_ff @(posedge clk) begin
     if (first_pipe[9]) begin
-      item_opacity_10 <= item_opacity_8;
+      item_conic_a_10 <= item_conic_a_8;
+    end
+    if (first_pipe[GAUSS_DONE-1]) begin
+      item_opacity_13 <= item_opacity_8;
     end
   end
 
@@ -199,7 +208,6 @@ module gsr_lane
   logic [15:0]      item_conic_b_16;
   logic [15:0]      item_conic_c_16;
   logic [11:0]      item_opacity_16;
-  logic [2:0][11:0] item_color_16;
   logic [2:0][11:0] item_shade_16;
   logic [15:0]      item_index_16;
   logic             item_group_16;
@@ -213,7 +221,6 @@ module gsr_lane
       item_conic_b_16 <= item_conic_b_8;
       item_conic_c_16 <= item_conic_c_8;
       item_opacity_16 <= item_opacity_8;
-      item_color_16   <= item_color_8;
       item_shade_16   <= item_shade_8;
       item_index_16   <= item_index_8;
       item_group_16   <= item_group_8;
@@ -221,65 +228,81 @@ module gsr_lane
     end
   end
 
-  logic [15:0]      item_mean_x_23;
-  logic [15:0]      item_mean_y_23;
-  logic [15:0]      item_conic_a_23;
-  logic [15:0]      item_conic_b_23;
-  logic [15:0]      item_conic_c_23;
-  logic [11:0]      item_opacity_23;
-  logic [2:0][11:0] item_color_23;
-  logic [2:0][11:0] item_shade_23;
-  logic [15:0]      item_index_23;
-  logic             item_group_23;
-  logic             item_row_23;
+  logic [15:0]      item_mean_x_24;
+  logic [15:0]      item_mean_y_24;
+  logic [15:0]      item_conic_a_24;
+  logic [15:0]      item_conic_b_24;
+  logic [15:0]      item_conic_c_24;
+  logic [11:0]      item_opacity_24;
+  logic [2:0][11:0] item_shade_24;
+  logic [15:0]      item_index_24;
+  logic             item_group_24;
+  logic             item_row_24;
 
   always_ff @(posedge clk) begin
-    if (first_pipe[22]) begin
-      item_mean_x_23  <= item_mean_x_16;
-      item_mean_y_23  <= item_mean_y_16;
-      item_conic_a_23 <= item_conic_a_16;
-      item_conic_b_23 <= item_conic_b_16;
-      item_conic_c_23 <= item_conic_c_16;
-      item_opacity_23 <= item_opacity_16;
-      item_color_23   <= item_color_16;
-      item_shade_23   <= item_shade_16;
-      item_index_23   <= item_index_16;
-      item_group_23   <= item_group_16;
-      item_row_23     <= item_row_16;
+    if (first_pipe[23]) begin
+      item_mean_x_24  <= item_mean_x_16;
+      item_mean_y_24  <= item_mean_y_16;
+      item_conic_a_24 <= item_conic_a_16;
+      item_conic_b_24 <= item_conic_b_16;
+      item_conic_c_24 <= item_conic_c_16;
+      item_opacity_24 <= item_opacity_16;
+      item_shade_24   <= item_shade_16;
+      item_index_24   <= item_index_16;
+      item_group_24   <= item_group_16;
+      item_row_24     <= item_row_16;
     end
   end
 
-  logic [2:0][11:0] item_shade_27;
-  logic             item_group_29;
-  logic             item_row_29;
+  logic [15:0]      item_mean_x_recip;
+  logic [15:0]      item_mean_y_recip;
+  logic [15:0]      item_conic_a_recip;
+  logic [15:0]      item_conic_b_recip;
+  logic [15:0]      item_conic_c_recip;
+  logic [11:0]      item_opacity_recip;
+  logic [2:0][11:0] item_shade_recip;
+  logic [15:0]      item_index_recip;
+  logic [2:0][11:0] item_shade_weight;
+  logic             item_group_update;
+  logic             item_row_update;
 
   always_ff @(posedge clk) begin
-    if (first_pipe[26]) begin
-      item_shade_27 <= item_shade_23;
+    if (first_pipe[RECIP_DONE-1]) begin
+      item_mean_x_recip  <= item_mean_x_24;
+      item_mean_y_recip  <= item_mean_y_24;
+      item_conic_a_recip <= item_conic_a_24;
+      item_conic_b_recip <= item_conic_b_24;
+      item_conic_c_recip <= item_conic_c_24;
+      item_opacity_recip <= item_opacity_24;
+      item_shade_recip   <= item_shade_24;
+      item_index_recip   <= item_index_24;
     end
-    if (first_pipe[28]) begin
-      item_group_29 <= item_group_23;
-      item_row_29   <= item_row_23;
+    if (first_pipe[WEIGHT_DONE-1]) begin
+      item_shade_weight <= item_shade_24;
+    end
+    if (first_pipe[UPDATE-1]) begin
+      item_group_update <= item_group_24;
+      item_row_update   <= item_row_24;
     end
   end
 
-  logic [15:0]      item_mean_x_30;
-  logic [15:0]      item_mean_y_30;
-  logic [15:0]      item_conic_a_30;
-  logic [15:0]      item_conic_b_30;
-  logic [15:0]      item_conic_c_30;
-  logic [11:0]      item_opacity_30;
-  logic [2:0][11:0] item_color_30;
+  logic [15:0]      item_mean_x_grad;
+  logic [15:0]      item_mean_y_grad;
+  logic [15:0]      item_conic_a_grad;
+  logic [15:0]      item_conic_b_grad;
+  logic [15:0]      item_conic_c_grad;
+  logic [11:0]      item_opacity_grad;
+  logic [2:0][11:0] item_shade_grad;
 
   always_ff @(posedge clk) begin
-    if (first_pipe[29]) begin
-      item_mean_x_30  <= item_mean_x_23;
-      item_mean_y_30  <= item_mean_y_23;
-      item_conic_a_30 <= item_conic_a_23;
-      item_conic_b_30 <= item_conic_b_23;
-      item_conic_c_30 <= item_conic_c_23;
-      item_opacity_30 <= item_opacity_23;
-      item_color_30   <= item_color_23;
+    if (first_pipe[GRAD_START-1]) begin
+      item_mean_x_grad  <= item_mean_x_recip;
+      item_mean_y_grad  <= item_mean_y_recip;
+      item_conic_a_grad <= item_conic_a_recip;
+      item_conic_b_grad <= item_conic_b_recip;
+      item_conic_c_grad <= item_conic_c_recip;
+      item_opacity_grad <= item_opacity_recip;
+      item_shade_grad   <= item_shade_recip;
     end
   end
 
@@ -295,19 +318,21 @@ module gsr_lane
   logic [22:0] gain;
 
   lane_alpha u_alpha (
-    .clk      (clk),
-    .lane_row (row),
-    .column   (column),
-    .mean_x   (record[15:0]),
-    .mean_y   (record[31:16]),
-    .conic_a  (item_conic_a_4),
-    .conic_b  (item_conic_b_4),
-    .conic_c  (item_conic_c_4),
-    .opacity  (item_opacity_10),
-    .gauss    (gauss),
-    .alpha    (alpha),
-    .clamped  (clamped),
-    .skip     (skip)
+    .clk          (clk),
+    .start        (command_start),
+    .lane_row     (row),
+    .column       (column),
+    .mean_x       (record[15:0]),
+    .mean_y       (record[31:16]),
+    .conic_a      (record[47:32]),
+    .conic_b      (record[63:48]),
+    .conic_c      (record[79:64]),
+    .conic_a_late (item_conic_a_10),
+    .opacity      (item_opacity_13),
+    .gauss        (gauss),
+    .alpha        (alpha),
+    .clamped      (clamped),
+    .skip         (skip)
   );
 
   lane_recip u_recip (
@@ -321,20 +346,25 @@ module gsr_lane
   // ==========================================================================
   // Pixel-term delays
   // ==========================================================================
-  logic [16:0] gauss_pipe   [28];
-  logic [9:0]  skip_pipe;
-  logic [16:0] clamped_pipe;
-  logic [22:0] recip_pipe   [7];
+  localparam int GAUSS_DELAY   = GRAD_GAUSS - GAUSS_DONE;
+  localparam int SKIP_DELAY    = RECIP_DONE - ALPHA_DONE;
+  localparam int CLAMPED_DELAY = GRAD_START - ALPHA_DONE;
+  localparam int RECIP_DELAY   = GRAD_START - RECIP_DONE;
+
+  logic [16:0]              gauss_pipe   [GAUSS_DELAY];
+  logic [SKIP_DELAY-1:0]    skip_pipe;
+  logic [CLAMPED_DELAY-1:0] clamped_pipe;
+  logic [22:0]              recip_pipe   [RECIP_DELAY];
 
   always_ff @(posedge clk) begin
     gauss_pipe[0] <= gauss;
-    for (int stage = 1; stage < 28; stage++) begin
+    for (int stage = 1; stage < GAUSS_DELAY; stage++) begin
       gauss_pipe[stage] <= gauss_pipe[stage-1];
     end
-    skip_pipe    <= {skip_pipe[8:0], skip};
-    clamped_pipe <= {clamped_pipe[15:0], clamped};
+    skip_pipe    <= {skip_pipe[SKIP_DELAY-2:0], skip};
+    clamped_pipe <= {clamped_pipe[CLAMPED_DELAY-2:0], clamped};
     recip_pipe[0] <= recip;
-    for (int stage = 1; stage < 7; stage++) begin
+    for (int stage = 1; stage < RECIP_DELAY; stage++) begin
       recip_pipe[stage] <= recip_pipe[stage-1];
     end
   end
@@ -407,12 +437,12 @@ module gsr_lane
 
   lane_blend u_blend (
     .clk            (clk),
-    .command        (command_pipe[23]),
-    .index          (item_index_23),
+    .command        (command_pipe[RECIP_DONE]),
+    .index          (item_index_recip),
     .alpha          (alpha_late),
     .gain           (gain),
     .recip          (recip),
-    .skip           (skip_pipe[9]),
+    .skip           (skip_pipe[SKIP_DELAY-1]),
     .early_transmit (early_transmit),
     .early_last     (early_last),
     .early_open     (early_open),
@@ -429,11 +459,11 @@ module gsr_lane
     .clk                 (clk),
     .rst                 (reset),
     .weight              (weight),
-    .shade               (item_shade_27),
-    .valid               (valid_pipe[29]),
-    .command             (command_pipe[29]),
-    .in_group            (item_group_29),
-    .row_match           (item_row_29),
+    .shade               (item_shade_weight),
+    .valid               (valid_pipe[UPDATE]),
+    .command             (command_pipe[UPDATE]),
+    .in_group            (item_group_update),
+    .row_match           (item_row_update),
     .transmit_next       (transmit_next),
     .blended             (blended),
     .closed              (closed),
@@ -480,25 +510,25 @@ module gsr_lane
     .clk            (clk),
     .rst            (reset),
     .lane_row       (row),
-    .valid          (valid_pipe[30]),
-    .first          (first_pipe[30]),
-    .last           (last_pipe[30]),
-    .command        (command_pipe[30]),
-    .mean_x         (item_mean_x_30),
-    .mean_y         (item_mean_y_30),
-    .conic_a        (item_conic_a_30),
-    .conic_b        (item_conic_b_30),
-    .conic_c        (item_conic_c_30),
-    .opacity        (item_opacity_30),
-    .shade          (item_color_30),
+    .valid          (valid_pipe[GRAD_START]),
+    .first          (first_pipe[GRAD_START]),
+    .last           (last_pipe[GRAD_START]),
+    .command        (command_pipe[GRAD_START]),
+    .mean_x         (item_mean_x_grad),
+    .mean_y         (item_mean_y_grad),
+    .conic_a        (item_conic_a_grad),
+    .conic_b        (item_conic_b_grad),
+    .conic_c        (item_conic_c_grad),
+    .opacity        (item_opacity_grad),
+    .shade          (item_shade_grad),
     .late_behind    (late_behind),
     .late_loss      (late_loss),
     .weight         (weight_pipe[2]),
-    .recip          (recip_pipe[6]),
+    .recip          (recip_pipe[RECIP_DELAY-1]),
     .transmit_ahead (transmit_late),
     .active         (active_late),
-    .clamped        (clamped_pipe[16]),
-    .gauss          (gauss_pipe[27]),
+    .clamped        (clamped_pipe[CLAMPED_DELAY-1]),
+    .gauss          (gauss_pipe[GAUSS_DELAY-1]),
     .sum_valid      (sum_valid),
     .sum_data       (sum_data)
   );
