@@ -106,24 +106,26 @@ module gsr_cache
   // ==========================================================================
   // Sweep starts
   // ==========================================================================
-  logic [WRITE_STAGES-1:0]      write_delay;
-  logic [WRITE_STAGES-1:0][3:0] write_delay_entry;
-  logic [READ_STAGES-1:0]       read_delay;
-  logic [READ_STAGES-1:0][3:0]  read_delay_entry;
+  // Group ends and group records belong to different passes, so their
+  // sweeps share one line for the entry.
+  localparam int SWEEP_STAGES = WRITE_STAGES > READ_STAGES ? WRITE_STAGES : READ_STAGES;
+
+  logic [SWEEP_STAGES-1:0]      write_delay;
+  logic [SWEEP_STAGES-1:0]      read_delay;
+  logic [SWEEP_STAGES-1:0][3:0] delay_entry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_delay <= '0;
       read_delay  <= '0;
     end else begin
-      write_delay <= {write_delay[WRITE_STAGES-2:0], cmd == CMD_FEND};
-      read_delay  <= {read_delay[READ_STAGES-2:0], cmd == CMD_BGROUP};
+      write_delay <= {write_delay[SWEEP_STAGES-2:0], cmd == CMD_FEND};
+      read_delay  <= {read_delay[SWEEP_STAGES-2:0], cmd == CMD_BGROUP};
     end
   end
 
   always_ff @(posedge clk) begin
-    write_delay_entry <= {write_delay_entry[WRITE_STAGES-2:0], entry};
-    read_delay_entry  <= {read_delay_entry[READ_STAGES-2:0], entry};
+    delay_entry <= {delay_entry[SWEEP_STAGES-2:0], entry};
   end
 
   // ==========================================================================
@@ -162,9 +164,9 @@ module gsr_cache
 
   always_ff @(posedge clk) begin
     if (write_start)
-      sweep_entry <= write_delay_entry[WRITE_STAGES-1];
+      sweep_entry <= delay_entry[WRITE_STAGES-1];
     else if (read_start)
-      sweep_entry <= read_delay_entry[READ_STAGES-1];
+      sweep_entry <= delay_entry[READ_STAGES-1];
     fill_entry <= sweep_entry;
   end
 
@@ -251,12 +253,12 @@ module gsr_cache
   end
 
   read_latency : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     read_owed_next <= 5'sd0
   );
 
   sweep_overlap : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     write_start || read_start |-> !sweep_active || sweep_last
   );
 

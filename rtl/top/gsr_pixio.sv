@@ -341,19 +341,26 @@ module gsr_pixio
     end
   end
 
+  always_comb begin
+    color_data = '0;
+    for (int slot = 0; slot < COLOR_DEPTH; slot++) begin
+      if (read_ptr == 6'(slot))
+        color_data = color_data | fifo_entry[slot];
+    end
+  end
+
   assign color_valid = fill != 7'd0;
-  assign color_data  = fifo_entry[read_ptr];
 
   // ==========================================================================
   // Checks
   // ==========================================================================
   color_present : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     window_active |-> merge_valid
   );
 
   color_room : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     push |-> fill != 7'(COLOR_DEPTH)
   );
 

@@ -24,24 +24,39 @@ module gsr_reduce
   output logic                   grad_credit
 );
 
-  // three independent 32-bit sums per beat
+  // Each beat holds three independent 32-bit sums, so carries stop at the
+  // field boundaries.
   function automatic logic [95:0] add3(input logic [95:0] left, input logic [95:0] right);
     add3[31:0]  = left[31:0] + right[31:0];
     add3[63:32] = left[63:32] + right[63:32];
     add3[95:64] = left[95:64] + right[95:64];
   endfunction
 
+  typedef struct packed {
+    logic [95:0] sum;
+    logic [95:0] carry;
+  } redundant_t;
+
+  function automatic redundant_t compress(input logic [95:0] first, input logic [95:0] second,
+                                          input logic [95:0] third);
+    logic [95:0] majority;
+    majority       = (first & second) | (first & third) | (second & third);
+    compress.sum   = first ^ second ^ third;
+    compress.carry = {majority[94:64], 1'b0, majority[62:32], 1'b0, majority[30:0], 1'b0};
+  endfunction
+
   // ==========================================================================
   // Sum registers at the tile boundary
   // ==========================================================================
-  logic [LANES-1:0]       sum_valid;
+  // one valid bit per tile row, from the row's first lane
+  logic [3:0]             sum_valid;
   logic [LANES-1:0][95:0] sum_word;
 
   always_ff @(posedge clk) begin
     if (rst)
       sum_valid <= '0;
     else
-      sum_valid <= lane_sum_valid;
+      sum_valid <= {lane_sum_valid[6], lane_sum_valid[4], lane_sum_valid[2], lane_sum_valid[0]};
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_sum
@@ -65,110 +80,87 @@ module gsr_reduce
   // ==========================================================================
   // Adder tree
   // ==========================================================================
-  // Level 1 adds the two lanes of one SRAM, level 2 the west and east pairs
-  // of a tile row, levels 3 and 4 the rows.
-  logic [7:0]       pair_valid;
-  logic [7:0][95:0] pair_sum;
-  logic [3:0]       row_valid;
-  logic [3:0][95:0] row_sum;
-  logic [1:0]       half_valid;
-  logic [1:0][95:0] half_sum;
+  // The sums stay in carry-save form until the last stage. Stage 1 takes the
+  // four lanes of a tile row, stage 2 the four rows, stage 3 adds the pair.
+  logic             row_valid;
+  redundant_t [3:0] row_part;
+  logic             column_valid;
+  redundant_t       column_part;
   logic             total_valid;
   logic [95:0]      total_sum;
 
-  for (genvar pair = 0; pair < 8; pair++) begin : g_pair
-    logic        pair_clk;
-    logic [95:0] sum_q;
-
-    always_ff @(posedge clk) begin
-      if (rst)
-        pair_valid[pair] <= 1'b0;
-      else
-        pair_valid[pair] <= sum_valid[2 * pair];
-    end
-
-    gsr_clock_gate u_pair_gate (
-      .clk       (clk),
-      .enable    (sum_valid[2 * pair]),
-      .scan_en   (scan_en),
-      .gated_clk (pair_clk)
-    );
-
-    always_ff @(posedge pair_clk) begin
-      sum_q <= add3(sum_word[2 * pair], sum_word[2 * pair + 1]);
-    end
-
-    assign pair_sum[pair] = sum_q;
-  end
-
   for (genvar row = 0; row < 4; row++) begin : g_row
-    logic        row_clk;
-    logic [95:0] sum_q;
-
-    always_ff @(posedge clk) begin
-      if (rst)
-        row_valid[row] <= 1'b0;
-      else
-        row_valid[row] <= pair_valid[row];
-    end
+    logic       row_clk;
+    redundant_t first;
+    redundant_t second;
+    redundant_t part_q;
 
     gsr_clock_gate u_row_gate (
       .clk       (clk),
-      .enable    (pair_valid[row]),
+      .enable    (sum_valid[row]),
       .scan_en   (scan_en),
       .gated_clk (row_clk)
     );
 
+    assign first  = compress(sum_word[2 * row], sum_word[2 * row + 1], sum_word[2 * row + 8]);
+    assign second = compress(first.sum, first.carry, sum_word[2 * row + 9]);
+
     always_ff @(posedge row_clk) begin
-      sum_q <= add3(pair_sum[row], pair_sum[row + 4]);
+      part_q <= second;
     end
 
-    assign row_sum[row] = sum_q;
+    assign row_part[row] = part_q;
   end
 
-  for (genvar half = 0; half < 2; half++) begin : g_half
-    logic        half_clk;
-    logic [95:0] sum_q;
+  redundant_t column_first;
+  redundant_t column_second;
+  redundant_t column_third;
+  redundant_t column_fourth;
+  redundant_t column_fifth;
+  redundant_t column_out;
+  logic       column_clk;
+  logic       total_clk;
 
-    always_ff @(posedge clk) begin
-      if (rst)
-        half_valid[half] <= 1'b0;
-      else
-        half_valid[half] <= row_valid[2 * half];
-    end
-
-    gsr_clock_gate u_half_gate (
-      .clk       (clk),
-      .enable    (row_valid[2 * half]),
-      .scan_en   (scan_en),
-      .gated_clk (half_clk)
-    );
-
-    always_ff @(posedge half_clk) begin
-      sum_q <= add3(row_sum[2 * half], row_sum[2 * half + 1]);
-    end
-
-    assign half_sum[half] = sum_q;
-  end
-
-  logic total_clk;
+  // eight vectors to two in four levels
+  assign column_first  = compress(row_part[0].sum, row_part[0].carry, row_part[1].sum);
+  assign column_second = compress(row_part[1].carry, row_part[2].sum, row_part[2].carry);
+  assign column_third  = compress(column_first.sum, column_first.carry, column_second.sum);
+  assign column_fourth = compress(column_second.carry, row_part[3].sum, row_part[3].carry);
+  assign column_fifth  = compress(column_third.sum, column_third.carry, column_fourth.sum);
+  assign column_out    = compress(column_fifth.sum, column_fifth.carry, column_fourth.carry);
 
   always_ff @(posedge clk) begin
-    if (rst)
-      total_valid <= 1'b0;
-    else
-      total_valid <= half_valid[0];
+    if (rst) begin
+      row_valid    <= 1'b0;
+      column_valid <= 1'b0;
+      total_valid  <= 1'b0;
+    end else begin
+      row_valid    <= sum_valid[0];
+      column_valid <= row_valid;
+      total_valid  <= column_valid;
+    end
+  end
+
+  gsr_clock_gate u_column_gate (
+    .clk       (clk),
+    .enable    (row_valid),
+    .scan_en   (scan_en),
+    .gated_clk (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    column_part <= column_out;
   end
 
   gsr_clock_gate u_total_gate (
     .clk       (clk),
-    .enable    (half_valid[0]),
+    .enable    (column_valid),
     .scan_en   (scan_en),
     .gated_clk (total_clk)
   );
 
   always_ff @(posedge total_clk) begin
-    total_sum <= add3(half_sum[0], half_sum[1]);
+    total_sum <= add3(column_part.sum, column_part.carry);
   end
 
   // ==========================================================================
@@ -260,15 +252,28 @@ module gsr_reduce
   // Output beats
   // ==========================================================================
   logic [2:0][95:0] head_sum;
+  logic [15:0]      head_index;
+  logic             head_error;
   logic [127:0]     head_beat;
 
-  assign head_sum = entry_sum[read_ptr];
+  always_comb begin
+    head_sum   = '0;
+    head_index = 16'd0;
+    head_error = 1'b0;
+    for (int slot = 0; slot < GRAD_DEPTH; slot++) begin
+      if (read_ptr == PTR_BITS'(slot)) begin
+        head_sum   = head_sum | entry_sum[slot];
+        head_index = head_index | entry_index[slot];
+        head_error = head_error | entry_error[slot];
+      end
+    end
+  end
 
   always_comb begin
     case (out_beat)
       2'd0:    head_beat = {head_sum[1][31:0], head_sum[0]};
       2'd1:    head_beat = {head_sum[2][63:0], head_sum[1][95:32]};
-      default: head_beat = {79'd0, entry_error[read_ptr], entry_index[read_ptr], head_sum[2][95:64]};
+      default: head_beat = {79'd0, head_error, head_index, head_sum[2][95:64]};
     endcase
   end
 
@@ -279,7 +284,7 @@ module gsr_reduce
   // Checks
   // ==========================================================================
   lanes_aligned : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     lane_sum_valid == '0 || lane_sum_valid == '1
   );
 

@@ -50,14 +50,12 @@ module silene_gsr
   localparam int BCAST_LAT = 2;
 
   // issue to gradient FIFO write: broadcast, lane, three beats, sum
-  // registers and four adder levels
-  localparam int GRAD_FLIGHT = BCAST_LAT + LANE_SUM_LAT + 3 + 1 + 4;
+  // registers and three adder stages
+  localparam int GRAD_FLIGHT = BCAST_LAT + LANE_SUM_LAT + 3 + 1 + 3;
   localparam int GRAD_DEPTH  = (GRAD_FLIGHT + 7) / 8 + 1;
 
-  // issue to credit return of a colour word: broadcast, lane, pixel, row
-  // and merge registers, FIFO write, pop and credit registers
-  localparam int COLOR_TRIP  = BCAST_LAT + LANE_PIX_LAT + 3 + 1 + 2;
-  localparam int COLOR_DEPTH = COLOR_TRIP + PIXELS;
+  // two colour slots in flight
+  localparam int COLOR_DEPTH = 2 * PIXELS;
 
   localparam int DRAIN_CYCLES = BCAST_LAT + LANE_SUM_LAT + 6;
 
