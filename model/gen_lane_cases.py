@@ -466,6 +466,8 @@ CASES = [
     ("p8_flow", 8, 9, "flow", 801),
     ("p8_corner", 8, 15, "corner", 802),
     ("p8_fuzz", 8, 3, "fuzz", 803),
+    ("p12_flow", 12, 7, "flow", 1201),
+    ("p12_fuzz", 12, 12, "fuzz", 1202),
 ]
 
 

@@ -41,14 +41,27 @@ module lane_pixstate #(
   input  logic [2:0][15:0] loss_data
 );
 
-  logic [24:0]      transmit       [PIXELS];
-  logic [16:0]      last           [PIXELS];
-  logic             open           [PIXELS];
-  logic [2:0][25:0] color          [PIXELS];
-  logic [24:0]      group_transmit [PIXELS];
-  logic [2:0][25:0] group_color    [PIXELS];
-  logic [2:0][25:0] behind         [PIXELS];
-  logic [2:0][15:0] loss           [PIXELS];
+  // Read views of all sixteen columns; those past PIXELS read as zero, so
+  // that every column number has a defined value.
+  logic [24:0]      transmit       [16];
+  logic [16:0]      last           [16];
+  logic             open           [16];
+  logic [2:0][25:0] color          [16];
+  logic [24:0]      group_transmit [16];
+  logic [2:0][25:0] group_color    [16];
+  logic [2:0][25:0] behind         [16];
+  logic [2:0][15:0] loss           [16];
+
+  for (genvar pixel = PIXELS; pixel < 16; pixel++) begin : g_absent
+    assign transmit[pixel]       = '0;
+    assign last[pixel]           = '0;
+    assign open[pixel]           = '0;
+    assign color[pixel]          = '0;
+    assign group_transmit[pixel] = '0;
+    assign group_color[pixel]    = '0;
+    assign behind[pixel]         = '0;
+    assign loss[pixel]           = '0;
+  end
 
   // ==========================================================================
   // Pixel registers

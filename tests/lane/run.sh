@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh -- builds and runs the lane testbench for 16 and 8 pixels
+# run.sh -- builds and runs the lane testbench for 16, 8 and 12 pixels
 # ============================================================================
 set -euo pipefail
 
@@ -8,7 +8,7 @@ root="$(cd "$(dirname "$0")/../.." && pwd)"
 build="${root}/build/rtl_lane/tb"
 cases="${LANE_CASES:-${root}/tests/cases/lane}"
 threads="${LANE_THREADS:-4}"
-only_pixels="${LANE_PIXELS:-16 8}"
+only_pixels="${LANE_PIXELS:-16 8 12}"
 
 sources=(
   "${root}/rtl/gsr_pkg.sv"
