@@ -111,7 +111,7 @@ module gsr_lane
       if (command_start) begin
         valid_pipe[1] <= 1'b1;
         first_pipe[1] <= 1'b1;
-        last_pipe[1]  <= PIXELS == 1;
+        last_pipe[1]  <= 1'b0;
         column        <= '0;
       end else if (valid_pipe[1] && !last_pipe[1]) begin
         first_pipe[1] <= 1'b0;
@@ -123,17 +123,23 @@ module gsr_lane
         last_pipe[1]  <= 1'b0;
       end
       valid_pipe[CONTROL_DEPTH:2] <= valid_pipe[CONTROL_DEPTH-1:1];
-      first_pipe[CONTROL_DEPTH:2] <= first_pipe[CONTROL_DEPTH-1:1] & valid_pipe[CONTROL_DEPTH-1:1];
-      last_pipe[CONTROL_DEPTH:2]  <= last_pipe[CONTROL_DEPTH-1:1] & valid_pipe[CONTROL_DEPTH-1:1];
+      first_pipe[CONTROL_DEPTH:2] <= first_pipe[CONTROL_DEPTH-1:1];
+      last_pipe[CONTROL_DEPTH:2]  <= last_pipe[CONTROL_DEPTH-1:1];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (command_start) begin
-      command_pipe[1] <= command_held;
-    end
-    for (int stage = 2; stage <= CONTROL_DEPTH; stage++) begin
-      command_pipe[stage] <= command_pipe[stage-1];
+    if (reset) begin
+      for (int stage = 1; stage <= CONTROL_DEPTH; stage++) begin
+        command_pipe[stage] <= CMD_NONE;
+      end
+    end else begin
+      if (command_start) begin
+        command_pipe[1] <= command_held;
+      end
+      for (int stage = 2; stage <= CONTROL_DEPTH; stage++) begin
+        command_pipe[stage] <= command_pipe[stage-1];
+      end
     end
   end
 
@@ -141,11 +147,16 @@ module gsr_lane
   logic [3:0] late_column;
 
   always_ff @(posedge clk) begin
-    if (valid_pipe[RECIP_DONE-1]) begin
-      early_column <= first_pipe[RECIP_DONE-1] ? 4'd0 : early_column + 4'd1;
-    end
-    if (valid_pipe[UPDATE-1]) begin
-      late_column <= first_pipe[UPDATE-1] ? 4'd0 : late_column + 4'd1;
+    if (reset) begin
+      early_column <= '0;
+      late_column  <= '0;
+    end else begin
+      if (valid_pipe[RECIP_DONE-1]) begin
+        early_column <= first_pipe[RECIP_DONE-1] ? 4'd0 : early_column + 4'd1;
+      end
+      if (valid_pipe[UPDATE-1]) begin
+        late_column <= first_pipe[UPDATE-1] ? 4'd0 : late_column + 4'd1;
+      end
     end
   end
 
@@ -319,6 +330,7 @@ module gsr_lane
 
   lane_alpha u_alpha (
     .clk          (clk),
+    .rst          (reset),
     .start        (command_start),
     .lane_row     (row),
     .column       (column),

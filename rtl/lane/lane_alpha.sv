@@ -4,6 +4,7 @@
 
 module lane_alpha (
   input  logic        clk,
+  input  logic        rst,
   input  logic        start,
   input  logic [3:0]  lane_row,
   input  logic [3:0]  column,
@@ -67,7 +68,11 @@ module lane_alpha (
   logic [27:0]        offset_rounded;
 
   always_ff @(posedge clk) begin
-    start_pipe <= {start_pipe[7:0], start};
+    if (rst) begin
+      start_pipe <= '0;
+    end else begin
+      start_pipe <= {start_pipe[7:0], start};
+    end
   end
 
   assign start_x = 17'sd128 - $signed({mean_x[15], mean_x});

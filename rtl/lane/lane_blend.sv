@@ -49,6 +49,8 @@ module lane_blend
     below_item  <= {1'b0, index} < early_last;
     active_item <= !skip && ({1'b0, index} < early_last);
     last_item   <= {1'b0, index} + 17'd1;
+    // Other commands weight by one, so the weight passes T on to the
+    // accumulator for the colour, the group start and the background.
     case (command)
       CMD_FGAUSS : factor <= 23'(alpha);
       CMD_BGAUSS : factor <= gain;

@@ -9,7 +9,7 @@ module lane_grad
   input  logic             rst,
   input  logic [3:0]       lane_row,
 
-  // control and item at the late state stage
+  // control and item, one stage after the state write
   input  logic             valid,
   input  logic             first,
   input  logic             last,
@@ -22,9 +22,11 @@ module lane_grad
   input  logic [11:0]      opacity,
   input  logic [2:0][11:0] shade,
 
-  // pixel terms at the late state stage
+  // state read in the write cycle
   input  logic [2:0][25:0] late_behind,
   input  logic [2:0][15:0] late_loss,
+
+  // pixel terms, one stage after the state write
   input  logic [31:0]      weight,
   input  logic [22:0]      recip,
   input  logic [24:0]      transmit_ahead,
@@ -37,7 +39,7 @@ module lane_grad
 );
 
   // ==========================================================================
-  // Control pipeline, index 0 at the late state stage
+  // Control pipeline, index 0 one stage after the inputs
   // ==========================================================================
   localparam int DEPTH = 19;
 
