@@ -66,12 +66,16 @@ module gsr_axis_skid #(
   // ==========================================================================
   // Data
   // ==========================================================================
-  logic main_clk;
-  logic spare_clk;
+  // The top bit carries tlast, which is reset so that it is never unknown.
+  logic             main_clk;
+  logic             spare_clk;
+  logic [WIDTH-1:0] main_next;
+
+  assign main_next = spare_valid ? spare_data : s_data;
 
   gsr_clock_gate u_main_gate (
     .clk       (clk),
-    .enable    (main_load),
+    .enable    (main_load | rst),
     .scan_en   (scan_en),
     .gated_clk (main_clk)
   );
@@ -84,10 +88,14 @@ module gsr_axis_skid #(
   );
 
   always_ff @(posedge main_clk) begin
-    if (spare_valid)
-      main_data <= spare_data;
+    if (rst)
+      main_data[WIDTH-1] <= 1'b0;
     else
-      main_data <= s_data;
+      main_data[WIDTH-1] <= main_next[WIDTH-1];
+  end
+
+  always_ff @(posedge main_clk) begin
+    main_data[WIDTH-2:0] <= main_next[WIDTH-2:0];
   end
 
   always_ff @(posedge spare_clk) begin
