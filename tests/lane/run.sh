@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh -- builds and runs the lane testbench for 16, 8 and 12 pixels
+# run.sh -- runs the lane testbench for each lane size
 # ============================================================================
 set -euo pipefail
 
