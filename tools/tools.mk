@@ -36,12 +36,26 @@ run_pnr = FLOW_HOOKS=$(TOOLS_DIR)/hooks \
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
-# $(call run_equiv,JOB,LOG): run in the job's own folder, which must be a
-# real path, with its inputs one folder below
-run_equiv = cd $(dir $(1)) && eqcheck --config $(notdir $(1)) --threads $(EQUIV_THREADS) 2>&1 | tee $(2)
+# eqcheck refuses paths through a link and inputs in its working folder, so
+# the job runs in the real build folder with its inputs one folder below.
+equiv_dir = $(realpath $(BUILD_ROOT))/$(1)/$(if $(3),$(3),equiv)
+scan_out_buses = $(sort $(foreach port,$($(1).SCAN_OUT_PORTS),$(firstword $(subst [, ,$(port)))))
 
-# Keys of the equivalence job: TOP, REFERENCE, NETLIST, LIBS, HINTS, WALL_S
-equiv_job = $(TOOLS_DIR)/equiv_job.py
+# $(call equiv_flow,DESIGN,NETLIST[,FOLDER]): the netlist against the
+# design's RTL, with scan off and the scan outputs taken off both; only
+# exit 0 passes
+equiv_flow = \
+  rm -rf $(equiv_dir) && mkdir -p $(equiv_dir)/in && \
+  $(call write_reference,$($(1).TOP),$(KIT_LIBS_SS),$(BUILD_ROOT)/$(1)/synth_files.f,$(BUILD_ROOT)/$(1)/synth_inc.f,\
+    $(BUILD_ROOT)/$(1)/synth_defines.f,$(scan_out_buses),$(equiv_dir)/in/reference.v,$(equiv_dir)/reference.log) && \
+  python3 $(TOOLS_DIR)/remove_ports.py $(2) $(scan_out_buses) > $(equiv_dir)/in/netlist.v && \
+  cp -r $(BUILD_ROOT)/$(1)/synth/stages $(equiv_dir)/in/stages && \
+  python3 $(TOOLS_DIR)/equiv_job.py --top $($(1).TOP) --reference in/reference.v --netlist in/netlist.v \
+    $(addprefix --lib ,$(KIT_LIBS_SS)) --hints in/stages --clock $($(1).SCAN_CLOCK) \
+    --hold $($(1).SCAN_ENABLE_PORT)=0 --wall $(EQUIV_WALL_S) --threads $(EQUIV_THREADS) > $(equiv_dir)/job.yaml && \
+  cd $(equiv_dir) && eqcheck --config job.yaml 2>&1 | tee run.log
+
+EQUIV_WALL_S ?= 1800
 
 # ----------------------------------------------------------------------------
 # Simulation
