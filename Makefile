@@ -34,6 +34,10 @@ include flow/common/stages.mk
 DESIGNS := $(patsubst flow/%/design.mk,%,$(wildcard flow/*/design.mk))
 include $(foreach design,$(DESIGNS),flow/$(design)/design.mk)
 
+# A block with rules of its own keeps them in flow/NAME/NAME.mk.
+OWN_FLOWS := $(foreach dir,$(filter-out flow/common/,$(wildcard flow/*/)),$(wildcard $(dir)$(notdir $(dir:/=)).mk))
+include $(OWN_FLOWS)
+
 # ----------------------------------------------------------------------------
 # Targets of each design
 # ----------------------------------------------------------------------------
@@ -72,21 +76,21 @@ early: gsr_lane-early
 # ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------
-# $(call check_floorplan,DESIGN,DEF,REPORT)
+# $(call check_floorplan,DESIGN,DEF,REPORT[,MORE OPTIONS])
 check_floorplan = python3 scripts/check_floorplan.py --def $(2) \
   --tech-lef $(KIT_TECH_LEF) $(addprefix --cell-lef ,$(KIT_CELL_LEFS)) --site $(KIT_SITE) \
   --utilization $($(1).CORE_UTILIZATION) --aspect $($(1).CORE_ASPECT_RATIO) \
   --margin $($(1).CORE_MARGIN_X) $($(1).CORE_MARGIN_Y) --max-layer $($(1).TOP_LAYER) \
   $(foreach side,$($(1).PIN_SIDES),--side '$(side)') --settings flow/$(1)/design.mk \
   --scan-chains $(words $($(1).SCAN_IN_PORTS)) --scan-clock $($(1).SCAN_CLOCK) \
-  --scan-enable $($(1).SCAN_ENABLE_PORT) $(foreach pattern,$($(1).SCAN_NO_END),--no-end '$(pattern)') 2>&1 | tee $(3)
+  --scan-enable $($(1).SCAN_ENABLE_PORT) $(foreach pattern,$($(1).SCAN_NO_END),--no-end '$(pattern)') $(4) 2>&1 | tee $(3)
 
 # ----------------------------------------------------------------------------
 # Flow checks
 # ----------------------------------------------------------------------------
-# $(call check_stage,DESIGN,ODB,LOG): constraints, supplies and macros
-check_stage = BUILD_DIR=$(dir $(2)) REPORTS_DIR=$(dir $(2))reports \
-  FLOW_COMMON=$(FLOW_COMMON) FLOW_SDC=$($(1).FUNC_SDC) TOP=$($(1).TOP) CHECK_ODB=$(2) \
+# $(call check_stage,DESIGN,ODB,LOG[,SDC]): constraints, supplies and macros
+check_stage = BUILD_DIR=$(dir $(2)) REPORTS_DIR=$(dir $(3))reports \
+  FLOW_COMMON=$(FLOW_COMMON) FLOW_SDC=$(if $(4),$(4),$($(1).FUNC_SDC)) TOP=$($(1).TOP) CHECK_ODB=$(2) \
   $(call run_pnr,$(FLOW_COMMON)/check_stage.tcl,$(3))
 
 # $(call check_logs,LOGS): no log line that tools/log_failures.txt lists
@@ -102,3 +106,56 @@ ci-flow:
 ci-flow-checks: $(BUILD_ROOT)/gsr_lane/5_2_stitch.odb
 	$(call check_stage,gsr_lane,$<,$(BUILD_ROOT)/gsr_lane/logs/check_stage.log)
 	$(call check_logs,$(sort $(wildcard $(BUILD_ROOT)/gsr_lane/logs/*.log)))
+
+# ----------------------------------------------------------------------------
+# Tests of the flow checks
+# ----------------------------------------------------------------------------
+# Each check first passes the lane as built, then gets a bad input and must
+# fail on it.
+TEST_DIR := build/gsr_lane/test
+LANE     := $(BUILD_ROOT)/gsr_lane
+
+# $(call expect_fail,WHAT,COMMAND)
+expect_fail = if ( $(2) ) > $(TEST_DIR)/last.log 2>&1; then \
+    echo "test-checks: $(1): passed a bad input"; exit 1; \
+  else \
+    echo "test-checks: $(1): failed as it should"; tail -3 $(TEST_DIR)/last.log; \
+  fi
+
+break_stage = FLOW_COMMON=$(FLOW_COMMON) BREAK_KIND=$(1) BREAK_IN=$(2) BREAK_OUT=$(3) \
+  BREAK_MACRO=$(KIT_SRAM) BREAK_MACRO_LEF=$(KIT_SRAM_LEF) \
+  $(call run_pnr,$(FLOW_COMMON)/break_stage.tcl,$(TEST_DIR)/break_$(1).log)
+
+.PHONY: test-checks
+test-checks: $(LANE)/5_2_stitch.odb $(LANE)/7_place.odb
+	rm -rf $(TEST_DIR) && mkdir -p $(TEST_DIR)/reports
+	@echo "test-checks: the lane as built passes"
+	$(call check_stage,gsr_lane,$(LANE)/5_2_stitch.odb,$(TEST_DIR)/good_stage.log) > /dev/null
+	$(call check_logs,$(TEST_DIR)/good_stage.log) > /dev/null
+	$(call check_floorplan,gsr_lane,$(LANE)/7_place.def,$(TEST_DIR)/good_floorplan.txt) > /dev/null
+	@# A constraint that names nothing
+	sed '$$a set_false_path -from [get_ports no_such_port]' $(gsr_lane.FUNC_SDC) > $(TEST_DIR)/no_match.sdc
+	$(call check_stage,gsr_lane,$(LANE)/5_2_stitch.odb,$(TEST_DIR)/no_match.log,$(TEST_DIR)/no_match.sdc) > /dev/null
+	@$(call expect_fail,constraint naming nothing,$(call check_logs,$(TEST_DIR)/no_match.log))
+	@# Outputs without a delay
+	grep -v 'set_output_delay' $(gsr_lane.FUNC_SDC) > $(TEST_DIR)/no_output_delay.sdc
+	@$(call expect_fail,unconstrained endpoints,$(call check_stage,gsr_lane,$(LANE)/5_2_stitch.odb,$(TEST_DIR)/no_output_delay.log,$(TEST_DIR)/no_output_delay.sdc))
+	@# A cell off its supply
+	$(call break_stage,supply,$(LANE)/5_2_stitch.odb,$(TEST_DIR)/supply.odb) > /dev/null
+	@$(call expect_fail,unconnected supply,$(call check_stage,gsr_lane,$(TEST_DIR)/supply.odb,$(TEST_DIR)/supply.log))
+	@# A macro across the core's edge
+	$(call break_stage,macro,$(LANE)/5_2_stitch.odb,$(TEST_DIR)/macro.odb) > /dev/null
+	@$(call expect_fail,illegal macro,$(call check_stage,gsr_lane,$(TEST_DIR)/macro.odb,$(TEST_DIR)/macro.log))
+	@# Floorplan: a west pin moved to M6, and a utilization target missed
+	awk '/^PINS/ { pins = 1 } /^END PINS/ { pins = 0 } \
+	  pins && !done && /LAYER M4/ { sub(/LAYER M4/, "LAYER M6"); done = 1 } { print }' \
+	  $(LANE)/7_place.def > $(TEST_DIR)/pin_m6.def
+	@$(call expect_fail,pin above M5,$(call check_floorplan,gsr_lane,$(TEST_DIR)/pin_m6.def,$(TEST_DIR)/pin_m6.txt))
+	@$(call expect_fail,utilization,$(call check_floorplan,gsr_lane,$(LANE)/7_place.def,$(TEST_DIR)/util.txt,--utilization 70))
+	@# Floorplan: one scan link cut
+	sed '0,/ SI )/s// SX )/' $(LANE)/7_place.def > $(TEST_DIR)/chain_cut.def
+	@$(call expect_fail,scan chain cut,$(call check_floorplan,gsr_lane,$(TEST_DIR)/chain_cut.def,$(TEST_DIR)/chain_cut.txt))
+	@# Equivalence: one gate of the placed netlist changed
+	sed '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(LANE)/7_place.v > $(TEST_DIR)/mutant.v
+	@$(call expect_fail,equivalence,$(call equiv_flow,gsr_lane,$(TEST_DIR)/mutant.v,equiv_mutant))
+	@echo "test-checks: all bad inputs failed"
