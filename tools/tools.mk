@@ -6,6 +6,8 @@
 # equivalence checker.
 
 TOOLS_DIR := tools
+# Tool-specific additions to the layout stages, one file per stage
+HOOKS_DIR := $(TOOLS_DIR)/hooks
 
 SYNTH_THREADS ?= 8
 PNR_THREADS   ?= 8
@@ -30,7 +32,7 @@ write_reference = gatesyn ref --top $(1) $(addprefix --lib ,$(2)) \
 # Layout
 # ----------------------------------------------------------------------------
 # $(call run_pnr,SCRIPT,LOG): a layout stage in OpenROAD's Tcl
-run_pnr = FLOW_HOOKS=$(TOOLS_DIR)/hooks \
+run_pnr = FLOW_HOOKS=$(HOOKS_DIR) \
   laypnr -exit -no_splash -threads $(PNR_THREADS) $(1) 2>&1 | tee $(2)
 
 # ----------------------------------------------------------------------------
