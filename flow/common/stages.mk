@@ -80,19 +80,19 @@ $(BUILD_ROOT)/%/1_synth.v: $$($$*.DESIGN_JSON) $$(call design_files,$$*) $$($$*.
 # ----------------------------------------------------------------------------
 # Floorplan, scan flops and power grid
 # ----------------------------------------------------------------------------
-$(BUILD_ROOT)/%/2_floorplan.odb: $(BUILD_ROOT)/%/1_synth.v flow/%/2_floorplan.tcl $$($$*.FUNC_SDC) $$(COMMON_TCL) \
+$(BUILD_ROOT)/%/2_floorplan.odb: $(BUILD_ROOT)/%/1_synth.v flow/%/2_floorplan.tcl $$(wildcard $(HOOKS_DIR)/2_floorplan.tcl) $$($$*.FUNC_SDC) $$(COMMON_TCL) \
                          $$(FLOW_MAKEFILES)
 	$(call stage,floorplan,$(FLOORPLAN_SETTINGS),\
 	  $(layout_env) $(call stage_env,$*,$(FLOORPLAN_SETTINGS)) \
 	  $(call run_pnr,flow/$*/2_floorplan.tcl,$(@D)/logs/2_floorplan.log))
 
-$(BUILD_ROOT)/%/3_scan.odb: $(BUILD_ROOT)/%/2_floorplan.odb flow/%/3_scan.tcl $$($$*.FUNC_SDC) $$(COMMON_TCL) \
+$(BUILD_ROOT)/%/3_scan.odb: $(BUILD_ROOT)/%/2_floorplan.odb flow/%/3_scan.tcl $$(wildcard $(HOOKS_DIR)/3_scan.tcl) $$($$*.FUNC_SDC) $$(COMMON_TCL) \
                     $$(FLOW_MAKEFILES)
 	$(call stage,scan flops,$(SCAN_SETTINGS),\
 	  $(layout_env) $(call stage_env,$*,$(SCAN_SETTINGS)) \
 	  $(call run_pnr,flow/$*/3_scan.tcl,$(@D)/logs/3_scan.log))
 
-$(BUILD_ROOT)/%/4_pdn.odb: $(BUILD_ROOT)/%/3_scan.odb flow/%/4_pdn.tcl $$($$*.FUNC_SDC) $$(COMMON_TCL) \
+$(BUILD_ROOT)/%/4_pdn.odb: $(BUILD_ROOT)/%/3_scan.odb flow/%/4_pdn.tcl $$(wildcard $(HOOKS_DIR)/4_pdn.tcl) $$($$*.FUNC_SDC) $$(COMMON_TCL) \
                    $$(FLOW_MAKEFILES)
 	$(call stage,power grid,$(PDN_SETTINGS),\
 	  $(layout_env) $(call stage_env,$*,$(PDN_SETTINGS)) \
@@ -101,25 +101,25 @@ $(BUILD_ROOT)/%/4_pdn.odb: $(BUILD_ROOT)/%/3_scan.odb flow/%/4_pdn.tcl $$($$*.FU
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-$(BUILD_ROOT)/%/5_1_gpl.odb: $(BUILD_ROOT)/%/4_pdn.odb flow/%/5_1_gpl.tcl $$($$*.FUNC_SDC) $$(COMMON_TCL) \
+$(BUILD_ROOT)/%/5_1_gpl.odb: $(BUILD_ROOT)/%/4_pdn.odb flow/%/5_1_gpl.tcl $$(wildcard $(HOOKS_DIR)/5_1_gpl.tcl) $$($$*.FUNC_SDC) $$(COMMON_TCL) \
                      $$(FLOW_MAKEFILES)
 	$(call stage,global placement,$(GPL_SETTINGS),\
 	  $(layout_env) $(call stage_env,$*,$(GPL_SETTINGS)) \
 	  $(call run_pnr,flow/$*/5_1_gpl.tcl,$(@D)/logs/5_1_gpl.log))
 
-$(BUILD_ROOT)/%/5_2_stitch.odb: $(BUILD_ROOT)/%/5_1_gpl.odb flow/%/5_2_stitch.tcl $$($$*.FUNC_SDC) $$(COMMON_TCL) \
+$(BUILD_ROOT)/%/5_2_stitch.odb: $(BUILD_ROOT)/%/5_1_gpl.odb flow/%/5_2_stitch.tcl $$(wildcard $(HOOKS_DIR)/5_2_stitch.tcl) $$($$*.FUNC_SDC) $$(COMMON_TCL) \
                         $$(FLOW_MAKEFILES)
 	$(call stage,scan stitching,$(SCAN_SETTINGS),\
 	  $(layout_env) $(call stage_env,$*,$(SCAN_SETTINGS)) \
 	  $(call run_pnr,flow/$*/5_2_stitch.tcl,$(@D)/logs/5_2_stitch.log))
 
-$(BUILD_ROOT)/%/6_repair.odb: $(BUILD_ROOT)/%/5_2_stitch.odb flow/%/6_repair.tcl $$($$*.FUNC_SDC) $$(COMMON_TCL) \
+$(BUILD_ROOT)/%/6_repair.odb: $(BUILD_ROOT)/%/5_2_stitch.odb flow/%/6_repair.tcl $$(wildcard $(HOOKS_DIR)/6_repair.tcl) $$($$*.FUNC_SDC) $$(COMMON_TCL) \
                       $$(FLOW_MAKEFILES)
 	$(call stage,placement repair,$(REPAIR_SETTINGS),\
 	  $(layout_env) $(call stage_env,$*,$(REPAIR_SETTINGS)) \
 	  $(call run_pnr,flow/$*/6_repair.tcl,$(@D)/logs/6_repair.log))
 
-$(BUILD_ROOT)/%/7_place.odb: $(BUILD_ROOT)/%/6_repair.odb flow/%/7_place.tcl $$($$*.FUNC_SDC) $$(COMMON_TCL) \
+$(BUILD_ROOT)/%/7_place.odb: $(BUILD_ROOT)/%/6_repair.odb flow/%/7_place.tcl $$(wildcard $(HOOKS_DIR)/7_place.tcl) $$($$*.FUNC_SDC) $$(COMMON_TCL) \
                      $$(FLOW_MAKEFILES)
 	$(call stage,detailed placement,$(DPL_SETTINGS),\
 	  $(layout_env) $(call stage_env,$*,$(DPL_SETTINGS)) \

@@ -46,7 +46,15 @@ proc load_stage {odb} {
     load_constraints
 }
 
+# Additions of the tools to a stage, from FLOW_HOOKS/<stage>.tcl
+proc run_hooks {name} {
+    if {![info exists ::env(FLOW_HOOKS)]} return
+    set hook [file join $::env(FLOW_HOOKS) $name.tcl]
+    if {[file exists $hook]} { source $hook }
+}
+
 proc save_stage {name {with_def 0}} {
+    run_hooks $name
     write_db [stage_file $name.odb]
     if {$with_def} { write_def [stage_file $name.def] }
 }
