@@ -105,7 +105,8 @@ ci-flow:
 
 ci-flow-checks: $(BUILD_ROOT)/gsr_lane/5_2_stitch.odb
 	$(call check_stage,gsr_lane,$<,$(BUILD_ROOT)/gsr_lane/logs/check_stage.log)
-	$(call check_logs,$(sort $(wildcard $(BUILD_ROOT)/gsr_lane/logs/*.log)))
+	$(call check_stage,gsr_lane,$<,$(BUILD_ROOT)/gsr_lane/logs/check_stage_shift.log,$(gsr_lane.SHIFT_SDC))
+	$(call check_logs,$(BUILD_ROOT)/gsr_lane/logs/*.log)
 
 # ----------------------------------------------------------------------------
 # Tests of the flow checks
