@@ -62,8 +62,8 @@ EQUIV_WALL_S ?= 1800
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
-# $(call run_sim,FILE_LIST,TOP,SEED,LOG)
-run_sim = poppy sim -f $(1) --top $(2) --seed $(3) 2>&1 | tee $(4)
+# $(call run_sim,FILE_LIST,TOP,SEED,LOG): poppy's command line is in sim_cmd.sh
+run_sim = $(TOOLS_DIR)/sim_cmd.sh $(1) $(2) $(3) 2>&1 | tee $(4)
 
 # ----------------------------------------------------------------------------
 # Messages
