@@ -1,0 +1,283 @@
+# ============================================================================
+# silene_gsr.mk -- top level flow through placement, settings by stage
+# ============================================================================
+# Targets, each restarting from the first stage whose inputs changed:
+#
+#   silene_gsr-tile        tile abstract and timing model   build/silene_gsr/0_tile.{lef,lib}
+#   silene_gsr-synth       synthesis, tiles and SRAMs as macros   1_synth.v
+#   silene_gsr-floorplan   floorplan and power grid          3_pdn.odb
+#   silene_gsr-gpl         scan flops, global placement, stitching   5_2_stitch.odb
+#   silene_gsr-place       repair and detailed placement     7_place.{odb,def,v,png}
+#   silene_gsr-check       floorplan, pin and scan check of the placed top
+#   silene_gsr-check-flow  constraints, supplies and macros of the placed top
+#   silene_gsr-test-checks feeds both checks bad inputs and expects failures
+#   silene_gsr-early       sign-off's early checks on the placed DEF
+#   clean-silene_gsr       removes build/silene_gsr
+#
+# The tile views come from the lane flow's placed database. Run the lane
+# first, or pass -o build/gsr_lane/7_place.odb to keep it as it is.
+
+TOP_BUILD := $(BUILD_ROOT)/silene_gsr
+TOP_FLOW  := flow/silene_gsr
+
+silene_gsr.TOP         := silene_gsr
+silene_gsr.DESIGN_JSON := design.json
+silene_gsr.FUNC_SDC    := constraints/silene_gsr.func.sdc
+silene_gsr.SHIFT_SDC   := constraints/silene_gsr.shift.sdc
+silene_gsr.SIGNOFF     := signoff/silene_gsr.toml
+
+# ----------------------------------------------------------------------------
+# Macro views
+# ----------------------------------------------------------------------------
+# The SRAM has one view for every corner; the tile's are written from its
+# placed database by stage 0 until its own flow delivers signed views.
+SRAM_LEF := $(KIT_DIR)/lef/fakeram_256x128.lef
+SRAM_LIB := $(KIT_LIB_DIR)/fakeram_256x128.lib
+TILE_LEF := $(TOP_BUILD)/0_tile.lef
+TILE_LIB := $(TOP_BUILD)/0_tile.lib
+
+silene_gsr.TILE_DB  := $(BUILD_ROOT)/gsr_lane/7_place.odb
+silene_gsr.TILE_SDC := constraints/gsr_lane.func.sdc
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+silene_gsr.SYNTH_EFFORT := medium
+silene_gsr.SYNTH_KEEP   := none
+silene_gsr.SYNTH_AIM    := 0.96
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Core margin and top margin: five rows. Channels between tiles are held to
+# 12 um; the gap beside each SRAM column holds its data registers. The band
+# along the south edge holds the stream logic, sequencer and tree roots.
+silene_gsr.FP_CORE_MARGIN  := 1.35
+silene_gsr.FP_TOP_MARGIN   := 1.35
+silene_gsr.FP_CHANNEL      := 12.0
+silene_gsr.FP_SRAM_GAP     := 12.0
+silene_gsr.FP_BAND         := 40.0
+silene_gsr.FP_HALO         := 1.0
+silene_gsr.FP_TAP_DISTANCE := 25
+silene_gsr.FP_PIN_ORDER    := $(TOP_FLOW)/pin_order.txt
+silene_gsr.FP_SOUTH_LAYER  := M5
+silene_gsr.FP_WEST_LAYER   := M4
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+silene_gsr.PDN_M5_PITCH      := 10.8
+silene_gsr.PDN_MESH_PITCH    := 20.16
+silene_gsr.PDN_SRAM_M5_PITCH := 4.32
+
+# ----------------------------------------------------------------------------
+# Placement, scan and repair
+# ----------------------------------------------------------------------------
+silene_gsr.FLOW_ROUTING_LAYERS := M2-M7
+silene_gsr.GPL_DENSITY         := 0.6
+silene_gsr.GPL_PAD             := 1
+silene_gsr.SCAN_BIN            := 20
+silene_gsr.SCAN_OUT_BUFFER     := BUFx2_ASAP7_75t_R
+silene_gsr.REPAIR_PORT_BUFFER  := $(KIT_PORT_BUFFER)
+silene_gsr.REPAIR_SLEW_MARGIN  := 10
+silene_gsr.REPAIR_CAP_MARGIN   := 10
+# Longest unbuffered wire in um; 0 leaves wire length to the slew limits,
+# because a bound of 200 um slowed the reset tree by 200 ps.
+silene_gsr.REPAIR_MAX_WIRE_LENGTH := 0
+silene_gsr.REPAIR_SETUP_MARGIN := 0
+silene_gsr.REPAIR_COPY_REGISTERS := any
+
+# Ports without a port budget in functional mode: bounded by set_max_delay
+silene_gsr.ASYNC_PORTS := rst_n cfg_rst_n scan_in* scan_out*
+
+TOP_FLOORPLAN_SETTINGS := FP_CORE_MARGIN FP_TOP_MARGIN FP_CHANNEL FP_SRAM_GAP FP_BAND FP_HALO \
+                          FP_TAP_DISTANCE FP_PIN_ORDER FP_SOUTH_LAYER FP_WEST_LAYER
+TOP_PDN_SETTINGS       := PDN_M5_PITCH PDN_MESH_PITCH PDN_SRAM_M5_PITCH
+TOP_GPL_SETTINGS       := FLOW_ROUTING_LAYERS GPL_DENSITY GPL_PAD
+TOP_STITCH_SETTINGS    := SCAN_BIN SCAN_OUT_BUFFER
+TOP_REPAIR_SETTINGS    := FLOW_ROUTING_LAYERS REPAIR_PORT_BUFFER REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN \
+                          REPAIR_MAX_WIRE_LENGTH REPAIR_SETUP_MARGIN REPAIR_COPY_REGISTERS
+TOP_TILE_SETTINGS      := TILE_DB TILE_SDC
+
+# Each stage's settings are written to a file of their own, which changes,
+# and so restarts the flow at that stage, only when one of them changes.
+TOP_SETTINGS := $(TOP_BUILD)/settings
+top_settings_text = $(foreach name,$(2),$(name)=$($(1).$(name)))
+
+$(TOP_SETTINGS)/%.txt: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(call top_settings_text,silene_gsr,$(TOP_$*_SETTINGS)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+TOP_SYNTH_SETTINGS    := $(SYNTH_SETTINGS)
+TOP_SCAN_SETTINGS     := TOP
+TOP_PLACE_SETTINGS    := FLOW_ROUTING_LAYERS REPAIR_MAX_WIRE_LENGTH
+
+# Inputs of every layout stage of the top
+TOP_LAYOUT_INPUTS := $(TOP_FLOW)/load.tcl $(TILE_LEF) $(TILE_LIB) $(silene_gsr.FUNC_SDC) $(FLOW_MAKEFILES)
+
+top_env = FLOW_TECH_LEF=$(KIT_TECH_LEF) \
+  FLOW_LEFS='$(KIT_CELL_LEFS) $(SRAM_LEF) $(TILE_LEF)' \
+  FLOW_LIBS='$(KIT_LIBS_SS) $(SRAM_LIB) $(TILE_LIB)' \
+  FLOW_SET_RC=$(KIT_SET_RC) FLOW_TRACKS=$(KIT_TRACKS) FLOW_SITE=$(KIT_SITE) \
+  FLOW_TAP_CELL=$(KIT_TAP_CELL) FLOW_DONT_USE='$(KIT_DONT_USE)' \
+  FLOW_SDC=$(silene_gsr.FUNC_SDC) FLOW_REPORTS=$(TOP_BUILD)/reports FLOW_THREADS=$(PNR_THREADS)
+
+# $(call top_stage,LABEL,SETTINGS,SCRIPT,IN,OUT): one layout stage of the top
+top_stage = $(call stage,$(1),$(2),\
+  $(top_env) $(call stage_env,$*,$(2)) FLOW_IN=$(4) FLOW_OUT=$(5) \
+  $(call run_pnr,$(3),$(@D)/logs/$(notdir $(5)).log))
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: silene_gsr-tile silene_gsr-synth silene_gsr-floorplan silene_gsr-gpl silene_gsr-place \
+        silene_gsr-check silene_gsr-check-flow silene_gsr-test-checks silene_gsr-early clean-silene_gsr
+
+silene_gsr-tile: $(TILE_LIB)
+silene_gsr-synth: $(TOP_BUILD)/1_synth.v
+silene_gsr-floorplan: $(TOP_BUILD)/3_pdn.odb
+silene_gsr-gpl: $(TOP_BUILD)/5_2_stitch.odb
+silene_gsr-place: $(TOP_BUILD)/7_place.odb $(TOP_BUILD)/7_place.png
+
+clean-silene_gsr:
+	rm -rf $(TOP_BUILD)
+
+# ----------------------------------------------------------------------------
+# Tile views
+# ----------------------------------------------------------------------------
+$(TILE_LEF): $(TILE_LIB)
+	@test -f $@
+
+$(TOP_BUILD)/0_tile.lib: $(BUILD_ROOT)/%/0_tile.lib: $$($$*.TILE_DB) $$($$*.TILE_SDC) $(TOP_FLOW)/0_tile.tcl $(TOP_SETTINGS)/TILE.txt \
+                         $(TOP_FLOW)/load.tcl $(FLOW_MAKEFILES)
+	$(call stage,tile views,$(TOP_TILE_SETTINGS),\
+	  $(top_env) $(call stage_env,$*,$(TOP_TILE_SETTINGS)) KIT_CELL_LEFS='$(KIT_CELL_LEFS)' \
+	  KIT_LIBS_SS='$(KIT_LIBS_SS)' FLOW_OUT=$(@D)/0_tile \
+	  $(call run_pnr,$(TOP_FLOW)/0_tile.tcl,$(@D)/logs/0_tile.log))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The lane RTL stays out: its tiles and the SRAMs are cells of their Liberty
+# views, read last because the first library sets the time unit.
+top_files = $(filter-out rtl/lane/%,$(shell $(DESIGN_PY) $(silene_gsr.DESIGN_JSON) files 2>/dev/null))
+
+$(TOP_BUILD)/1_synth.v: $(BUILD_ROOT)/%/1_synth.v: $$($$*.DESIGN_JSON) $$(top_files) $$($$*.FUNC_SDC) \
+                        $(TILE_LIB) tools/synth.tcl $(FLOW_MAKEFILES) $(TOP_SETTINGS)/SYNTH.txt
+	$(call stage,synthesis,$(TOP_SYNTH_SETTINGS),\
+	  printf '%s\n' $(top_files) > $(@D)/synth_files.f && \
+	  : > $(@D)/synth_inc.f && \
+	  $(DESIGN_PY) $($*.DESIGN_JSON) defines > $(@D)/synth_defines.f && \
+	  rm -rf $(@D)/synth && \
+	  SYN_TOP=$($*.TOP) SYN_OUT=$(@D)/synth SYN_REPORTS=$(@D)/reports \
+	  SYN_FILES=$(@D)/synth_files.f SYN_INC=$(@D)/synth_inc.f SYN_DEFINES=$(@D)/synth_defines.f \
+	  SYN_SDC=$($*.FUNC_SDC) SYN_LIBS='$(KIT_LIBS_SS) $(SRAM_LIB) $(TILE_LIB)' \
+	  SYN_LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SRAM_LEF) $(TILE_LEF)' \
+	  SYN_SET_RC=$(KIT_SET_RC) SYN_DONT_USE='$(KIT_DONT_USE)' SYN_CLOCK_GATE=$(KIT_CLOCK_GATE) \
+	  SYN_TIE_HIGH='$(KIT_TIE_HIGH)' SYN_TIE_LOW='$(KIT_TIE_LOW)' \
+	  SYN_EFFORT=$($*.SYNTH_EFFORT) SYN_KEEP='$($*.SYNTH_KEEP)' SYN_AIM=$($*.SYNTH_AIM) \
+	  $(call run_synth,$(@D)/logs/1_synth.log) && \
+	  cp $(@D)/synth/$($*.TOP).v $@)
+
+# ----------------------------------------------------------------------------
+# Floorplan and power grid
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/2_floorplan.odb: $(BUILD_ROOT)/%/2_floorplan.odb: $(BUILD_ROOT)/%/1_synth.v \
+                              $(TOP_FLOW)/2_floorplan.tcl $$($$*.FP_PIN_ORDER) $(TOP_SETTINGS)/FLOORPLAN.txt $(TOP_LAYOUT_INPUTS)
+	$(call top_stage,floorplan,$(TOP_FLOORPLAN_SETTINGS),$(TOP_FLOW)/2_floorplan.tcl,$<,$(@D)/2_floorplan)
+
+$(TOP_BUILD)/3_pdn.odb: $(BUILD_ROOT)/%/3_pdn.odb: $(BUILD_ROOT)/%/2_floorplan.odb $(TOP_FLOW)/3_pdn.tcl $(TOP_SETTINGS)/PDN.txt \
+                        $(TOP_LAYOUT_INPUTS)
+	$(call top_stage,power grid,$(TOP_PDN_SETTINGS),$(TOP_FLOW)/3_pdn.tcl,$<,$(@D)/3_pdn)
+
+# ----------------------------------------------------------------------------
+# Scan flops and placement
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/4_scan.odb: $(BUILD_ROOT)/%/4_scan.odb: $(BUILD_ROOT)/%/3_pdn.odb $(TOP_FLOW)/4_scan.tcl $(TOP_SETTINGS)/SCAN.txt \
+                         $(TOP_LAYOUT_INPUTS)
+	$(call top_stage,scan flops,$(TOP_SCAN_SETTINGS),$(TOP_FLOW)/4_scan.tcl,$<,$(@D)/4_scan)
+
+$(TOP_BUILD)/5_1_gpl.odb: $(BUILD_ROOT)/%/5_1_gpl.odb: $(BUILD_ROOT)/%/4_scan.odb $(TOP_FLOW)/5_1_gpl.tcl $(TOP_SETTINGS)/GPL.txt \
+                          $(TOP_LAYOUT_INPUTS)
+	$(call top_stage,global placement,$(TOP_GPL_SETTINGS),$(TOP_FLOW)/5_1_gpl.tcl,$<,$(@D)/5_1_gpl)
+
+$(TOP_BUILD)/5_2_stitch.odb: $(BUILD_ROOT)/%/5_2_stitch.odb: $(BUILD_ROOT)/%/5_1_gpl.odb \
+                             $(TOP_FLOW)/5_2_stitch.tcl $(TOP_SETTINGS)/STITCH.txt $(TOP_LAYOUT_INPUTS)
+	$(call top_stage,scan stitching,$(TOP_STITCH_SETTINGS),$(TOP_FLOW)/5_2_stitch.tcl,$<,$(@D)/5_2_stitch)
+
+$(TOP_BUILD)/6_repair.odb: $(BUILD_ROOT)/%/6_repair.odb: $(BUILD_ROOT)/%/5_2_stitch.odb \
+                           $(TOP_FLOW)/6_repair.tcl $(TOP_SETTINGS)/REPAIR.txt $(TOP_LAYOUT_INPUTS)
+	$(call top_stage,placement repair,$(TOP_REPAIR_SETTINGS),$(TOP_FLOW)/6_repair.tcl,$<,$(@D)/6_repair)
+
+$(TOP_BUILD)/7_place.odb: $(BUILD_ROOT)/%/7_place.odb: $(BUILD_ROOT)/%/6_repair.odb $(TOP_FLOW)/7_place.tcl $(TOP_SETTINGS)/PLACE.txt \
+                          $(TOP_LAYOUT_INPUTS)
+	$(call top_stage,detailed placement,$(TOP_PLACE_SETTINGS),$(TOP_FLOW)/7_place.tcl,$<,$(@D)/7_place)
+
+# The picture is drawn by OpenROAD from the DEF, since it reads no database
+# of the layout tool.
+$(TOP_BUILD)/7_place.png: $(BUILD_ROOT)/%/7_place.png: $(BUILD_ROOT)/%/7_place.odb $(TOP_FLOW)/picture.tcl
+	$(call stage,picture,TOP,\
+	  QT_QPA_PLATFORM=offscreen FLOW_TECH_LEF=$(KIT_TECH_LEF) \
+	  FLOW_LEFS='$(KIT_CELL_LEFS) $(SRAM_LEF) $(TILE_LEF)' \
+	  PICTURE_DEF=$(@D)/7_place.def PICTURE_PNG=$@ PICTURE_WIDTH=1600 \
+	  openroad -exit -no_splash $(TOP_FLOW)/picture.tcl 2>&1 | tee $(@D)/logs/7_picture.log)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# $(call check_top_floorplan,DEF,REPORT)
+check_top_floorplan = python3 scripts/check_floorplan_top.py --def $(1) \
+  $(addprefix --lef ,$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SRAM_LEF) $(TILE_LEF)) \
+  --pin-order $(silene_gsr.FP_PIN_ORDER) --max-channel $(silene_gsr.FP_CHANNEL) \
+  --settings $(TOP_FLOW)/silene_gsr.mk --routing-layers $(silene_gsr.FLOW_ROUTING_LAYERS) \
+  2>&1 | tee $(2)
+
+silene_gsr-check: $(TOP_BUILD)/7_place.odb
+	$(call check_top_floorplan,$(TOP_BUILD)/7_place.def,$(TOP_BUILD)/reports/check_floorplan.txt)
+
+# $(call check_top_flow,ODB,SDC,NAME,LOG_DIR): constraints, supplies and macros in one mode
+check_top_flow = $(top_env) CHECK_ODB=$(1) CHECK_SDC=$(2) CHECK_NAME=$(3) \
+  ASYNC_PORTS='$(silene_gsr.ASYNC_PORTS)' \
+  $(call run_pnr,$(TOP_FLOW)/check.tcl,$(4)/check_$(3).log)
+
+silene_gsr-check-flow: $(TOP_BUILD)/7_place.odb
+	$(call check_top_flow,$<,$(silene_gsr.FUNC_SDC),func,$(TOP_BUILD)/logs)
+	$(call check_top_flow,$<,$(silene_gsr.SHIFT_SDC),shift,$(TOP_BUILD)/logs)
+	$(call check_logs,$(TOP_BUILD)/logs/[0-7]_*.log $(TOP_BUILD)/logs/check_*.log)
+
+silene_gsr-early: $(TOP_BUILD)/7_place.odb
+	signoff run $(silene_gsr.SIGNOFF) --early $(TOP_BUILD)/7_place.def
+
+# ----------------------------------------------------------------------------
+# Checks seen to fail
+# ----------------------------------------------------------------------------
+# Each bad input must fail its check; one that passes stops the target.
+TOP_BAD := $(TOP_BUILD)/bad
+TOP_BAD_DEFS := mirrored_tile turned_sram wide_channel swapped_pins high_pin broken_chain
+
+# $(call expect_failure,LABEL,COMMAND)
+expect_failure = if ( $(2) ) > $(TOP_BAD)/$(1).log 2>&1; then \
+  echo "$(1): the check passed a bad input"; exit 1; else echo "$(1): failed as it should"; fi
+
+silene_gsr-test-checks: $(TOP_BUILD)/7_place.odb
+	@rm -rf $(TOP_BAD) && mkdir -p $(TOP_BAD)
+	@$(foreach fault,$(TOP_BAD_DEFS),\
+	  python3 $(TOP_FLOW)/bad_def.py $(fault) $(TOP_BUILD)/7_place.def $(TOP_BAD)/$(fault).def && \
+	  $(call expect_failure,$(fault),$(call check_top_floorplan,$(TOP_BAD)/$(fault).def,/dev/null));)
+	@$(call expect_failure,high_routing_layer,\
+	  $(subst --routing-layers M2-M7,--routing-layers M2-M8,$(call check_top_floorplan,$(TOP_BUILD)/7_place.def,/dev/null)))
+	@$(foreach damage,supply overlap,\
+	  $(top_env) CHECK_ODB=$< CHECK_DAMAGE=$(damage) CHECK_OUT=$(TOP_BAD)/$(damage).odb \
+	    $(call run_pnr,$(TOP_FLOW)/damage.tcl,$(TOP_BAD)/damage_$(damage).log) && \
+	  $(call expect_failure,$(damage),$(call check_top_flow,$(TOP_BAD)/$(damage).odb,$(silene_gsr.FUNC_SDC),$(damage),$(TOP_BAD)));)
+	@sed 's/get_ports {rst_n cfg_rst_n}/get_ports {rst_n cfg_reset_n}/' $(silene_gsr.FUNC_SDC) > $(TOP_BAD)/unmatched.sdc
+	@$(call expect_failure,unmatched_name,{ $(call check_top_flow,$<,$(TOP_BAD)/unmatched.sdc,unmatched,$(TOP_BAD)) || true; } && \
+	  $(call check_logs,$(TOP_BAD)/check_unmatched.log))
+	@grep -v 'set_input_delay.*stream_inputs' $(silene_gsr.FUNC_SDC) > $(TOP_BAD)/no_budget.sdc
+	@$(call expect_failure,missing_budget,$(call check_top_flow,$<,$(TOP_BAD)/no_budget.sdc,budget,$(TOP_BAD)))
+	@grep -v 'create_clock -name cfg_clk' $(silene_gsr.FUNC_SDC) | sed 's/{clk cfg_clk}/clk/' > $(TOP_BAD)/no_clock.sdc
+	@$(call expect_failure,unclocked,$(call check_top_flow,$<,$(TOP_BAD)/no_clock.sdc,clock,$(TOP_BAD)))
