@@ -44,21 +44,27 @@ module gsr_cache
   logic [ENTRIES-1:0]       tag_valid;
   logic [1:0]               set;
   logic [WAYS-1:0]          way_alloc;
-  logic [WAYS-1:0]          way_match;
-  logic [WAYS-1:0]          way_hit;
+  logic [ENTRIES-1:0]       entry_match;
   logic [1:0]               free_way;
   logic [1:0]               hit_way;
+  logic                     any_match;
+  logic                     any_hit;
   logic                     fill_done;
   logic [3:0]               fill_entry;
 
   assign set = lookup_id[1:0];
 
+  // every tag is compared at once, so the set only selects results
   always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      way_alloc[way] = tag_alloc[set * WAYS + way];
-      way_match[way] = way_alloc[way] && tag_id[set * WAYS + way] == lookup_id[15:2];
-      way_hit[way]   = way_match[way] && tag_valid[set * WAYS + way];
+    for (int index = 0; index < ENTRIES; index++) begin
+      entry_match[index] = tag_alloc[index] && tag_id[index] == lookup_id[15:2];
     end
+  end
+
+  always_comb begin
+    way_alloc = tag_alloc[set * WAYS +: WAYS];
+    any_match = |entry_match[set * WAYS +: WAYS];
+    any_hit   = |(entry_match[set * WAYS +: WAYS] & tag_valid[set * WAYS +: WAYS]);
   end
 
   // ways fill in arrival order, so the next free way is the count of used ones
@@ -73,15 +79,18 @@ module gsr_cache
   always_comb begin
     hit_way = 2'd0;
     for (int way = 0; way < WAYS; way++) begin
-      if (way_hit[way])
+      if (entry_match[set * WAYS + way] && tag_valid[set * WAYS + way])
         hit_way = 2'(way);
     end
   end
 
-  assign free       = !(|way_match) && !(&way_alloc);
-  assign free_entry = {set, free_way};
-  assign hit        = |way_hit;
-  assign hit_entry  = {set, hit_way};
+  // The answer is registered and belongs to the ID of the previous cycle.
+  always_ff @(posedge clk) begin
+    free       <= !any_match && !(&way_alloc);
+    free_entry <= {set, free_way};
+    hit        <= any_hit;
+    hit_entry  <= {set, hit_way};
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

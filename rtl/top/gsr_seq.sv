@@ -85,6 +85,8 @@ module gsr_seq
   logic                  pass_error;
   logic [3:0]            color_row;
   logic [5:0]            errors_q;
+  logic                  lookup_ready;
+  logic [15:0]           start_index;
 
   state_t                state_next;
   logic                  end_after_next;
@@ -96,6 +98,8 @@ module gsr_seq
   logic                  pass_error_next;
   logic [3:0]            color_row_next;
   logic [15:0]           items_next;
+  logic [15:0]           start_next;
+  logic                  step_up;
   logic [15:0]           overflows_next;
   logic                  take_header;
   logic                  end_forward;
@@ -105,11 +109,15 @@ module gsr_seq
   logic                  slot_free;
   logic                  color_ready;
   logic [127:0]          bg_rec;
+  logic [15:0]           index_up;
+  logic [15:0]           index_down;
 
   assign slot_free   = slot_timer == 4'd0;
   assign color_ready = color_credits >= COLOR_BITS'(PIXELS);
   assign bg_rec      = {68'd0, bg_blue, 4'd0, bg_green, 4'd0, bg_red, 16'd0};
   assign cache_id    = rec_data[15:0];
+  assign index_up    = index + 16'd1;
+  assign index_down  = index - 16'd1;
 
   // ==========================================================================
   // Record decode and issue
@@ -125,6 +133,8 @@ module gsr_seq
     pass_error_next   = pass_error;
     color_row_next    = color_row;
     items_next        = items;
+    start_next        = start_index;
+    step_up           = 1'b0;
     overflows_next    = overflows;
     take_header       = 1'b0;
     end_forward       = 1'b0;
@@ -150,7 +160,7 @@ module gsr_seq
           rec_pop         = 1'b1;
           take_header     = 1'b1;
           pass_error_next = tile_error;
-          index_next      = items - 16'd1;
+          index_next      = start_index;
           end_after_next  = rec_last;
           state_next      = S_DRAIN;
         end else if (rec_valid && slot_free) begin
@@ -178,8 +188,10 @@ module gsr_seq
                 rec_pop   = 1'b1;
                 cmd       = CMD_FGAUSS;
                 cmd_group = group_cached;
-                if (!group_cached)
-                  index_next = index + 16'd1;
+                if (!group_cached) begin
+                  index_next = index_up;
+                  step_up    = 1'b1;
+                end
               end
             end
             KIND_BEGIN: begin
@@ -187,6 +199,8 @@ module gsr_seq
                 rec_pop            = 1'b1;
                 raise              = 1'b1;
                 errors[ERR_NESTED] = 1'b1;
+              end else if (!lookup_ready) begin
+                rec_pop = 1'b0;
               end else if (!cache_free) begin
                 rec_pop         = 1'b1;
                 group_open_next = 1'b1;
@@ -211,7 +225,8 @@ module gsr_seq
               end else if (slot_free) begin
                 rec_pop           = 1'b1;
                 cmd               = CMD_FEND;
-                index_next        = index + 16'd1;
+                index_next        = index_up;
+                step_up           = 1'b1;
                 group_open_next   = 1'b0;
                 group_cached_next = 1'b0;
               end
@@ -233,20 +248,22 @@ module gsr_seq
               if (slot_free && grad_credits != GRAD_BITS'(0)) begin
                 rec_pop    = 1'b1;
                 cmd        = CMD_BGAUSS;
-                index_next = index - 16'd1;
+                index_next = index_down;
               end
             end
             KIND_GROUP: begin
-              if (!cache_hit) begin
+              if (!lookup_ready) begin
+                rec_pop = 1'b0;
+              end else if (!cache_hit) begin
                 rec_pop          = 1'b1;
                 raise            = 1'b1;
                 errors[ERR_MISS] = 1'b1;
-                index_next       = index - 16'd1;
+                index_next       = index_down;
               end else if (slot_free) begin
                 rec_pop     = 1'b1;
                 cmd         = CMD_BGROUP;
                 cache_entry = cache_hit_entry;
-                index_next  = index - 16'd1;
+                index_next  = index_down;
               end
             end
             default: begin
@@ -304,18 +321,27 @@ module gsr_seq
         tile_error_next = 1'b1;
     end
 
-    // a group still open at the end of a forward pass is closed as an item
+    // A group still open at the end of a forward pass is closed as an item.
+    // The record itself never counts an item then, so one step is enough.
     if (end_forward) begin
       if (group_open_next) begin
         errors[ERR_OPEN] = 1'b1;
         pass_error_next  = 1'b1;
         tile_error_next  = 1'b1;
-        if (group_cached_next)
-          index_next = index_next + 16'd1;
+        if (group_cached_next) begin
+          index_next = index_up;
+          step_up    = 1'b1;
+        end
       end
       group_open_next   = 1'b0;
       group_cached_next = 1'b0;
-      items_next        = index_next;
+      if (state == S_IDLE) begin
+        items_next = 16'd0;
+        start_next = 16'hFFFF;
+      end else begin
+        items_next = step_up ? index_up : index;
+        start_next = step_up ? index : index_down;
+      end
       color_row_next    = 4'd0;
       state_next        = S_COLOR;
     end
@@ -343,7 +369,9 @@ module gsr_seq
       pass_error      <= 1'b0;
       color_row       <= 4'd0;
       errors_q        <= 6'd0;
+      lookup_ready    <= 1'b0;
       items           <= 16'd0;
+      start_index     <= 16'hFFFF;
       overflows       <= 16'd0;
       forward_passes  <= 16'd0;
       backward_passes <= 16'd0;
@@ -358,7 +386,10 @@ module gsr_seq
       pass_error     <= pass_error_next;
       color_row      <= color_row_next;
       errors_q       <= errors;
+      // the cache answers for the waiting record one cycle later
+      lookup_ready   <= rec_valid && !rec_pop;
       items          <= items_next;
+      start_index    <= start_next;
       overflows      <= overflows_next;
 
       if (cmd != CMD_NONE)
@@ -371,14 +402,19 @@ module gsr_seq
       else if (idle_timer != DRAIN_BITS'(DRAIN_CYCLES))
         idle_timer <= idle_timer + DRAIN_BITS'(1);
 
-      grad_credits <= grad_credits
-                    - GRAD_BITS'(cmd == CMD_BGAUSS)
-                    + GRAD_BITS'(grad_credit);
+      // credit sums are formed ahead of the issue decision
+      case ({cmd == CMD_BGAUSS, grad_credit})
+        2'b10:   grad_credits <= grad_credits - GRAD_BITS'(1);
+        2'b01:   grad_credits <= grad_credits + GRAD_BITS'(1);
+        default: grad_credits <= grad_credits;
+      endcase
 
-      if (cmd == CMD_COLOR)
-        color_credits <= color_credits - COLOR_BITS'(PIXELS) + COLOR_BITS'(color_credit);
-      else
-        color_credits <= color_credits + COLOR_BITS'(color_credit);
+      case ({cmd == CMD_COLOR, color_credit})
+        2'b10:   color_credits <= color_credits - COLOR_BITS'(PIXELS);
+        2'b11:   color_credits <= color_credits - COLOR_BITS'(PIXELS - 1);
+        2'b01:   color_credits <= color_credits + COLOR_BITS'(1);
+        default: color_credits <= color_credits;
+      endcase
 
       if (end_forward)
         forward_passes <= forward_passes + 16'd1;
