@@ -67,7 +67,7 @@ set_clock_gating -cells [setting SYN_CLOCK_GATE]
 # ----------------------------------------------------------------------------
 read_sdc -read_dir [setting SYN_SDC_DIR] [setting SYN_SDC]
 
-# Scan flops, swapped in after synthesis, need some 30 ps more setup than
+# Scan flops, swapped in after synthesis, need some 20 ps more setup than
 # the plain flops that synthesis times, so it aims below the period.
 set_layout_estimate -figures [list aim [setting SYN_AIM 1.0]]
 
