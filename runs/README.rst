@@ -1,0 +1,17 @@
+..
+   ==========================================================================
+   README.rst -- layout runs and their main figures
+   ==========================================================================
+
+====
+Runs
+====
+
+Each run has a record ``runs/NAME.rst``. Slacks are at SS in ns, cells are
+the placed instances, and area is the cell area in um2.
+
+=========================  =======  ========  ===============  =======  =====  ========  ========  =====  ======  ======
+Run                        Commit   Level     Stage reached    WNS      TNS    Hold WNS  Overflow  DRC    Cells   Area
+=========================  =======  ========  ===============  =======  =====  ========  ========  =====  ======  ======
+gsr_lane-first-placement   d5d5865  gsr_lane  detailed place   +0.029   0.000  +0.027    --        --     68812   11374
+=========================  =======  ========  ===============  =======  =====  ========  ========  =====  ======  ======
