@@ -153,10 +153,11 @@ At the backward header each pixel keeps its final T and sets
 
 1. ``om = 65536 - alpha`` and ``R = recip(om)`` (u7.16, section 3.7).
 2. ``K = rne(alpha * R, 16)``, ``Ti = min(rne(T * R, 16), 2^24)``,
-   ``w = rne(T * K, 16)``.
+   ``w = min(rne(T * K, 16), 2^24)``.
 3. Colour gradient ``gc[ch] = rne(w * dl[ch], 20)``.
-4. ``Bq[ch] = rne(B[ch] * R, 16)``, ``Tc[ch] = rne(Ti * c[ch], 12)``,
-   ``da = sat(sum over ch of rne((Tc[ch] - Bq[ch]) * dl[ch], 20), 24)``.
+4. ``Bq[ch] = rne(rne(B[ch], 8) * R, 16)`` and
+   ``Tc[ch] = rne(Ti * c[ch], 20)`` (both 16 fraction bits), then
+   ``da = sat(sum over ch of rne((Tc[ch] - Bq[ch]) * dl[ch], 12), 24)``.
    A clamped pixel has ``da = 0``.
 5. ``go = rne(da * G, 16)``, ``dg = rne(da * op, 12)``,
    ``dq = -rne(dg * G, 17)``.
@@ -172,7 +173,7 @@ sums each over its pixels with ``wrap``, and the reduction tree sums the lanes
 the same way, so the result does not depend on the order.
 
 For a cached group with index i, each pixel with ``i < last`` takes
-``T = word[24:0]`` and ``B[ch] += field[ch] << 12`` from its cache word. No
+``T = min(word[24:0], 2^24)`` and ``B[ch] += field[ch] << 12`` from its cache word. No
 reciprocal is taken and no gradient is produced.
 
 Reciprocal
@@ -275,7 +276,7 @@ Items and indices
 -----------------
 
 Every Gaussian outside a cached group is one item, and a cached group is one
-item. In a forward pass items are numbered from 0 in arrival order, and N, the
+item. A forward pass holds at most 65,535 items. In a forward pass items are numbered from 0 in arrival order, and N, the
 number of items, is kept for the backward pass. In a backward pass the items
 are numbered from N - 1 down. The host sends the backward items in exactly the
 reverse order of the forward pass, with a cached group as one group record and

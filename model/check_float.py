@@ -66,15 +66,15 @@ def float_alpha(g, row, column, term):
     q = max(a * dx * dx + 2 * b * dx * dy + c * dy * dy, 0.0)
     gauss = math.exp(-q / 2)
     alpha = 0.99 if term.clamped else g["op"] / 4096.0 * gauss
-    return alpha
+    return alpha, gauss
 
 
 def check_scene(name, scene, pixels, bg):
     worst = dict(color=0.0, t=0.0, grad=0.0)
     failures = 0
     dl = [0.3, -0.2, 0.1]
-    grad_fixed = [[0.0] * 3 for _ in scene]
-    grad_float = [[0.0] * 3 for _ in scene]
+    grad_fixed = [[0.0] * 4 for _ in scene]
+    grad_float = [[0.0] * 4 for _ in scene]
     for row in range(m.LANES):
         for column in range(pixels):
             pixel = m.Pixel()
@@ -89,8 +89,9 @@ def check_scene(name, scene, pixels, bg):
                 m.forward_gauss(pixel, gauss, row, column, index, False)
                 blended = pixel.last == index + 1 and before[0] != index + 1
                 if blended:
-                    alpha = float_alpha(g, row, column, term)
-                    history.append((index, alpha, t_float, [x / 4096.0 for x in gauss.color]))
+                    alpha, gauss_value = float_alpha(g, row, column, term)
+                    history.append((index, alpha, t_float, [x / 4096.0 for x in gauss.color],
+                                    gauss_value, term.clamped))
                     for channel in range(3):
                         c_float[channel] += alpha * t_float * gauss.color[channel] / 4096.0
                     t_float *= 1 - alpha
@@ -110,19 +111,23 @@ def check_scene(name, scene, pixels, bg):
                 gauss = m.Gaussian(m.pack_gaussian(**scene[index]))
                 grads = m.backward_gauss(pixel, gauss, row, column, index)
                 recovered[index] = pixel.t / m.T_ONE
-                for channel in range(3):
+                for channel in range(4):
                     grad_fixed[index][channel] += grads[channel] / 65536.0
-            for index, alpha, t_ahead, color in reversed(history):
+            for index, alpha, t_ahead, color, gauss_value, clamped in reversed(history):
                 error = abs(recovered[index] - t_ahead)
                 allowed = max(T_RELATIVE_BOUND * t_ahead, T_FLOOR)
                 worst["t"] = max(worst["t"], error / max(t_ahead, T_FLOOR))
                 if error > allowed:
                     failures += 1
+                d_alpha = sum(dl[ch] * (t_ahead * color[ch] - behind[ch] / (1 - alpha))
+                              for ch in range(3))
+                if not clamped:
+                    grad_float[index][3] += d_alpha * gauss_value
                 for channel in range(3):
                     grad_float[index][channel] += alpha * t_ahead * dl[channel]
                     behind[channel] += alpha * t_ahead * color[channel]
     for index in range(len(scene)):
-        for channel in range(3):
+        for channel in range(4):
             fixed, exact = grad_fixed[index][channel], grad_float[index][channel]
             error = abs(fixed - exact)
             worst["grad"] = max(worst["grad"], error / (abs(exact) + GRAD_FLOOR))

@@ -237,14 +237,14 @@ def backward_gauss(pixel, gauss, row, column, index):
     reciprocal = recip(65536 - term.alpha)
     gain = rne(term.alpha * reciprocal, 16)
     t_ahead = min(rne(pixel.t * reciprocal, 16), T_ONE)
-    weight = rne(pixel.t * gain, 16)
+    weight = min(rne(pixel.t * gain, 16), T_ONE)
     grad = [0] * 9
     alpha_sum = 0
     for channel in range(3):
         grad[channel] = rne(weight * pixel.dl[channel], 20)
-        behind = rne(pixel.b[channel] * reciprocal, 16)
-        own = rne(t_ahead * gauss.color[channel], 12)
-        alpha_sum += rne((own - behind) * pixel.dl[channel], 20)
+        behind = rne(rne(pixel.b[channel], 8) * reciprocal, 16)
+        own = rne(t_ahead * gauss.color[channel], 20)
+        alpha_sum += rne((own - behind) * pixel.dl[channel], 12)
     d_alpha = 0 if term.clamped else sat(alpha_sum, 24)
     grad[3] = rne(d_alpha * term.g, 16)
     d_g = rne(d_alpha * gauss.op, 12)
@@ -265,7 +265,7 @@ def backward_gauss(pixel, gauss, row, column, index):
 def backward_group(pixel, word, index):
     if index >= pixel.last:
         return
-    pixel.t = word & 0x1FFFFFF
+    pixel.t = min(word & 0x1FFFFFF, T_ONE)
     for channel in range(3):
         pixel.b[channel] += ((word >> (25 + 13 * channel)) & 0x1FFF) << 12
 
