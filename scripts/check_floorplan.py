@@ -4,8 +4,8 @@
 # ============================================================================
 """Hold a placed DEF and the flow's settings to the floorplan targets.
 
-Checks: utilization of the core, aspect of the die, keep-out margins, pin
-sides and layers, routing layers of pins, supply wires and settings, and the
+Checks: utilization of the core, well taps, aspect of the die, keep-out
+margins, pin sides and layers, routing layers of pins, supply wires and settings, and the
 scan chains (count, cover, clock, enable, last stage). Prints one line per
 check and exits 1 if any fails or cannot be made.
 """
@@ -216,6 +216,29 @@ def check_area(report, design, cells, core, target, tolerance):
     report.line("keep-out cells", f"{len(outside)} cells outside the core", "0", not outside)
     for name in outside[:5]:
         print(f"    outside the core: {name}")
+
+
+def check_taps(report, design, cells, limit):
+    """Every cell within the limit (um) of a well tap in its own row."""
+    dbu = design["dbu"]
+    taps = defaultdict(list)
+    others = []
+    for name, (master, place) in design["components"].items():
+        if place is None or "SPACER" in cells[master]["class"]:
+            continue
+        box = component_box(design, cells, name)
+        centre = (box[0] + box[2]) / 2
+        if "WELLTAP" in cells[master]["class"]:
+            taps[box[1]].append(centre)
+        else:
+            others.append((box[1], centre))
+    worst = 0.0
+    for row, centre in others:
+        if not taps[row]:
+            worst = float("inf")
+            break
+        worst = max(worst, min(abs(centre - tap) for tap in taps[row]) / dbu)
+    report.line("well taps", f"farthest cell {worst:.1f} um from a tap", f"at most {limit:g} um", worst <= limit)
 
 
 def check_outline(report, design, core, aspect, tolerance, margins):
@@ -435,6 +458,7 @@ def main():
     parser.add_argument("--aspect-tolerance", type=float, default=0.05)
     parser.add_argument("--margin", type=float, nargs=2, required=True)
     parser.add_argument("--max-layer", required=True)
+    parser.add_argument("--tap-distance", type=float, default=30.0)
     parser.add_argument("--side", type=parse_side, action="append", default=[])
     parser.add_argument("--settings")
     parser.add_argument("--scan-chains", type=int, default=2)
@@ -461,6 +485,7 @@ def main():
 
         print(f"{'check':<24} {'found':<34} {'target':<26} verdict")
         check_area(report, design, cells, core, args.utilization, args.utilization_tolerance)
+        check_taps(report, design, cells, args.tap_distance)
         check_outline(report, design, core, args.aspect, args.aspect_tolerance, args.margin)
         check_pins(report, design, args.side, layers, args.max_layer)
         check_layers(report, design, layers, args.max_layer, args.settings)

@@ -53,10 +53,10 @@ proc run_hooks {name} {
     if {[file exists $hook]} { source $hook }
 }
 
-proc save_stage {name {with_def 0}} {
+proc save_stage {name} {
     run_hooks $name
     write_db [stage_file $name.odb]
-    if {$with_def} { write_def [stage_file $name.def] }
+    write_def [stage_file $name.def]
 }
 
 # ----------------------------------------------------------------------------

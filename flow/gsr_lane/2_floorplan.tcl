@@ -143,5 +143,5 @@ foreach {name gap slot} $south_pins {
 place_pins -hor_layers [setting IO_PLACER_H] -ver_layers [setting IO_PLACER_V] \
     -corner_avoidance [setting PIN_CORNER_AVOIDANCE] -min_distance [setting PIN_MIN_DISTANCE] -min_distance_in_tracks
 
-save_stage 2_floorplan 1
+save_stage 2_floorplan
 report_stage 2_floorplan

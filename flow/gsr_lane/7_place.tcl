@@ -17,6 +17,6 @@ report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fan
     > [report_file 7_place_setup.txt]
 report_checks -path_delay min -group_path_count 10 > [report_file 7_place_hold.txt]
 
-save_stage 7_place 1
+save_stage 7_place
 write_verilog -remove_cells [list [setting KIT_TAP_CELL]] [stage_file 7_place.v]
 report_stage 7_place
