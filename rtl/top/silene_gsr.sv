@@ -49,15 +49,18 @@ module silene_gsr
   // root and tile row registers ahead of the lane's port register
   localparam int BCAST_LAT = 2;
 
-  // issue to gradient FIFO write: broadcast, lane, three beats, sum
-  // registers and three adder stages
+  // The gradient FIFO holds the records in flight from issue to FIFO write
+  // (broadcast, lane, three beats, sum registers, three adder stages) at one
+  // record every 8 cycles, plus one.
   localparam int GRAD_FLIGHT = BCAST_LAT + LANE_SUM_LAT + 3 + 1 + 3;
   localparam int GRAD_DEPTH  = (GRAD_FLIGHT + 7) / 8 + 1;
 
   // two colour slots in flight
   localparam int COLOR_DEPTH = 2 * PIXELS;
 
-  localparam int DRAIN_CYCLES = BCAST_LAT + LANE_SUM_LAT + 6;
+  // A loss load starts only once the last command's lane sums are out, so
+  // no loss write reaches a pixel that a backward Gaussian still reads.
+  localparam int DRAIN_CYCLES = BCAST_LAT + LANE_SUM_LAT + 3;
 
   // ==========================================================================
   // Resets
