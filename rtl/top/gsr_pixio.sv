@@ -6,7 +6,7 @@ module gsr_pixio
   import gsr_pkg::*;
 #(
   parameter int BCAST_LAT   = 2,
-  parameter int COLOR_DEPTH = 40
+  parameter int COLOR_DEPTH = 32
 ) (
   input  logic                   clk,
   input  logic                   rst,

@@ -5,7 +5,7 @@
 module gsr_reduce
   import gsr_pkg::*;
 #(
-  parameter int GRAD_DEPTH = 6
+  parameter int GRAD_DEPTH = 11
 ) (
   input  logic                   clk,
   input  logic                   rst,

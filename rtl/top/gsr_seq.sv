@@ -5,9 +5,9 @@
 module gsr_seq
   import gsr_pkg::*;
 #(
-  parameter int GRAD_CREDITS  = 6,
-  parameter int COLOR_CREDITS = 40,
-  parameter int DRAIN_CYCLES  = 32
+  parameter int GRAD_CREDITS  = 11,
+  parameter int COLOR_CREDITS = 32,
+  parameter int DRAIN_CYCLES  = 71
 ) (
   input  logic         clk,
   input  logic         rst,
