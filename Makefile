@@ -154,6 +154,7 @@ test-checks: $(LANE)/5_2_stitch.odb $(LANE)/7_place.odb
 	@$(call expect_fail,pin above M5,$(call check_floorplan,gsr_lane,$(TEST_DIR)/pin_m6.def,$(TEST_DIR)/pin_m6.txt))
 	@$(call expect_fail,utilization,$(call check_floorplan,gsr_lane,$(LANE)/7_place.def,$(TEST_DIR)/util.txt,--utilization 70))
 	@$(call expect_fail,well taps,$(call check_floorplan,gsr_lane,$(LANE)/7_place.def,$(TEST_DIR)/taps.txt,--tap-distance 10))
+	@$(call expect_fail,chain end,$(call check_floorplan,gsr_lane,$(LANE)/7_place.def,$(TEST_DIR)/chain_end.txt,--no-end '*'))
 	@# Floorplan: one scan link cut
 	sed '0,/ SI )/s// SX )/' $(LANE)/7_place.def > $(TEST_DIR)/chain_cut.def
 	@$(call expect_fail,scan chain cut,$(call check_floorplan,gsr_lane,$(TEST_DIR)/chain_cut.def,$(TEST_DIR)/chain_cut.txt))

@@ -59,7 +59,8 @@ gsr_lane.SCAN_OUT_PORTS   := scan_out[0] scan_out[1]
 gsr_lane.SCAN_CLOCK       := clk
 gsr_lane.SCAN_STRIP_WIDTH := 5.4
 # Registers that may not end a chain: first stages of synchronizers
-gsr_lane.SCAN_NO_END      := *u_sync*stage*0*
+# (gsr_sync's first_stage)
+gsr_lane.SCAN_NO_END      := *first_stage*
 
 # ----------------------------------------------------------------------------
 # Power grid
