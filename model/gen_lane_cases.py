@@ -26,7 +26,7 @@ CMD_BGAUSS = 7
 CMD_BGROUP = 8
 
 # State widths of the lane (spec section on transmittance and termination)
-WIDTHS = {"t": 25, "c": 26, "cg": 26, "b": 26, "tg": 25, "last": 17}
+WIDTHS = {"t": 25, "c": 26, "cg": 26, "b": 26, "tg": 25, "last": 16}
 
 # A loss write must not reach the pins from a BGAUSS command edge until the
 # lane has read every pixel's loss for it; the generator keeps this margin.
@@ -324,7 +324,7 @@ def scenario_flow(lane, source):
     rng = lane.rng
     for _ in range(6):
         forward_backward_pass(lane, source, rng.randrange(4, 40))
-    forward_backward_pass(lane, source, 6, start_index=65530)
+    forward_backward_pass(lane, source, 6, start_index=65529)
     forward_backward_pass(lane, source, 0)
 
 

@@ -385,7 +385,7 @@ module gsr_lane
   // Per-pixel state
   // ==========================================================================
   logic [24:0]      early_transmit;
-  logic [16:0]      early_last;
+  logic [15:0]      early_last;
   logic             early_open;
   logic [2:0][25:0] late_color;
   logic [2:0][25:0] late_group_color;
@@ -397,7 +397,7 @@ module gsr_lane
   logic [24:0]      transmit_data;
   logic             write_forward;
   logic [2:0][25:0] color_data;
-  logic [16:0]      last_data;
+  logic [15:0]      last_data;
   logic             write_open;
   logic             open_data;
   logic             write_group;
@@ -439,13 +439,13 @@ module gsr_lane
   // ==========================================================================
   // Blend and state update
   // ==========================================================================
-  logic [31:0] weight;
+  logic [24:0] weight;
   logic [24:0] transmit_next;
   logic        blended;
   logic        closed;
   logic        active;
   logic        below;
-  logic [16:0] last_next;
+  logic [15:0] last_next;
 
   lane_blend u_blend (
     .clk            (clk),
@@ -506,7 +506,7 @@ module gsr_lane
   // ==========================================================================
   // Gradients
   // ==========================================================================
-  logic [31:0] weight_pipe [3];
+  logic [24:0] weight_pipe [3];
   logic [24:0] transmit_late;
   logic        active_late;
 

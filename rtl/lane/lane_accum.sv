@@ -9,7 +9,7 @@ module lane_accum
   input  logic             rst,
 
   // weight stage
-  input  logic [31:0]      weight,
+  input  logic [24:0]      weight,
   input  logic [2:0][11:0] shade,
 
   // write stage
@@ -22,7 +22,7 @@ module lane_accum
   input  logic             closed,
   input  logic             active,
   input  logic             below,
-  input  logic [16:0]      last_next,
+  input  logic [15:0]      last_next,
   input  logic [63:0]      cache_word,
 
   input  logic [2:0][25:0] late_color,
@@ -34,7 +34,7 @@ module lane_accum
   output logic [24:0]      transmit_data,
   output logic             write_forward,
   output logic [2:0][25:0] color_data,
-  output logic [16:0]      last_data,
+  output logic [15:0]      last_data,
   output logic             write_open,
   output logic             open_data,
   output logic             write_group,
@@ -53,13 +53,13 @@ module lane_accum
   // ==========================================================================
   // Weighted colour
   // ==========================================================================
-  logic [2:0][31:0] addend;
+  logic [2:0][25:0] addend;
   logic [24:0]      transmit_pipe [2];
 
   for (genvar channel = 0; channel < 3; channel++) begin : g_addend
     lane_mult #(
-      .A_WIDTH (32), .B_WIDTH (12), .A_SIGNED (1'b0), .B_SIGNED (1'b0),
-      .SHIFT (12), .OUT_WIDTH (32), .STAGES (2)
+      .A_WIDTH (25), .B_WIDTH (12), .A_SIGNED (1'b0), .B_SIGNED (1'b0),
+      .SHIFT (12), .OUT_WIDTH (26), .STAGES (2)
     ) u_addend (
       .clk     (clk),
       .a       (weight),
@@ -69,7 +69,7 @@ module lane_accum
   end
 
   always_ff @(posedge clk) begin
-    transmit_pipe[0] <= weight[24:0];
+    transmit_pipe[0] <= weight;
     transmit_pipe[1] <= transmit_pipe[0];
   end
 
@@ -100,13 +100,13 @@ module lane_accum
     if (is_finit) begin
       transmit_data = T_ONE;
     end else if (is_bgroup) begin
-      transmit_data = cache_word[24:0];
+      transmit_data = cache_word[24] ? T_ONE : cache_word[24:0];
     end else begin
       transmit_data = transmit_next;
     end
   end
 
-  assign last_data = is_finit ? 17'd0 : last_next;
+  assign last_data = is_finit ? 16'd0 : last_next;
   assign open_data = is_finit;
 
   always_comb begin
@@ -124,16 +124,16 @@ module lane_accum
 
     assign restored = {1'b0, cache_word[25+13*channel +: 13], 12'd0};
 
-    assign color_data[channel]       = is_finit ? '0 : late_color[channel] + addend[channel][25:0];
-    assign group_color_data[channel] = (is_finit || is_fbegin) ? '0 : late_group_color[channel] + addend[channel][25:0];
+    assign color_data[channel]       = is_finit ? '0 : late_color[channel] + addend[channel];
+    assign group_color_data[channel] = (is_finit || is_fbegin) ? '0 : late_group_color[channel] + addend[channel];
 
     always_comb begin
       if (is_binit) begin
-        behind_data[channel] = addend[channel][25:0];
+        behind_data[channel] = addend[channel];
       end else if (is_bgroup) begin
         behind_data[channel] = late_behind[channel] + restored;
       end else begin
-        behind_data[channel] = late_behind[channel] + addend[channel][25:0];
+        behind_data[channel] = late_behind[channel] + addend[channel];
       end
     end
   end

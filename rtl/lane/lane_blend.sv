@@ -14,16 +14,16 @@ module lane_blend
   input  logic        skip,
 
   input  logic [24:0] early_transmit,
-  input  logic [16:0] early_last,
+  input  logic [15:0] early_last,
   input  logic        early_open,
 
-  output logic [31:0] weight,
+  output logic [24:0] weight,
   output logic [24:0] transmit_next,
   output logic        blended,
   output logic        closed,
   output logic        active,
   output logic        below,
-  output logic [16:0] last_next
+  output logic [15:0] last_next
 );
 
   localparam logic [24:0] T_ONE = 25'd16777216;
@@ -39,16 +39,16 @@ module lane_blend
   logic        open_item;
   logic        below_item;
   logic        active_item;
-  logic [16:0] last_item;
+  logic [15:0] last_item;
 
   always_ff @(posedge clk) begin
     transmit    <= early_transmit;
     recip_held  <= recip;
     forward     <= command == CMD_FGAUSS;
     open_item   <= !skip && early_open;
-    below_item  <= {1'b0, index} < early_last;
-    active_item <= !skip && ({1'b0, index} < early_last);
-    last_item   <= {1'b0, index} + 17'd1;
+    below_item  <= index < early_last;
+    active_item <= !skip && (index < early_last);
+    last_item   <= index + 16'd1;
     // Other commands weight by one, so the weight passes T on to the
     // accumulator for the colour, the group start and the background.
     case (command)
@@ -61,17 +61,23 @@ module lane_blend
   // ==========================================================================
   // Weight and recovered transmittance
   // ==========================================================================
+  logic [31:0] product;
   logic [31:0] ahead;
 
   lane_mult #(
     .A_WIDTH (25), .B_WIDTH (23), .A_SIGNED (1'b0), .B_SIGNED (1'b0),
-    .SHIFT (16), .OUT_WIDTH (32), .STAGES (3)
+    .SHIFT (16), .OUT_WIDTH (32), .STAGES (2)
   ) u_weight (
     .clk     (clk),
     .a       (transmit),
     .b       (factor),
-    .product (weight)
+    .product (product)
   );
+
+  // only the backward weight can pass one
+  always_ff @(posedge clk) begin
+    weight <= (product > 32'(T_ONE)) ? T_ONE : product[24:0];
+  end
 
   lane_mult #(
     .A_WIDTH (25), .B_WIDTH (23), .A_SIGNED (1'b0), .B_SIGNED (1'b0),
@@ -91,7 +97,7 @@ module lane_blend
   logic [2:0]  open_pipe;
   logic [3:0]  active_pipe;
   logic [3:0]  below_pipe;
-  logic [16:0] last_pipe [4];
+  logic [15:0] last_pipe [4];
   logic [24:0] remaining;
   logic        ends;
   logic [24:0] transmit_early;
@@ -112,7 +118,7 @@ module lane_blend
     end
   end
 
-  assign remaining = transmit_pipe[2] - weight[24:0];
+  assign remaining = transmit_pipe[2] - weight;
   assign ends      = remaining < T_MIN;
 
   always_ff @(posedge clk) begin

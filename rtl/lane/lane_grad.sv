@@ -27,7 +27,7 @@ module lane_grad
   input  logic [2:0][15:0] late_loss,
 
   // pixel terms, one stage after the state write
-  input  logic [31:0]      weight,
+  input  logic [24:0]      weight,
   input  logic [22:0]      recip,
   input  logic [24:0]      transmit_ahead,
   input  logic             active,
@@ -100,16 +100,26 @@ module lane_grad
   // ==========================================================================
   // Colour gradients and background behind
   // ==========================================================================
-  logic [2:0][25:0] behind;
+  logic [2:0][18:0] behind;
   logic [2:0][15:0] loss;
   logic [2:0][15:0] loss_pipe [4];
   logic [24:0]      transmit;
-  logic [2:0][32:0] behind_ahead;
-  logic [2:0][28:0] color_gradient;
-  logic [2:0][24:0] own;
+  logic [2:0][24:0] behind_ahead;
+  logic [2:0][20:0] color_gradient;
+  logic [2:0][15:0] own;
+
+  // rne(B, 8) as the state is read
+  for (genvar channel = 0; channel < 3; channel++) begin : g_behind
+    logic [25:0] biased;
+
+    assign biased = late_behind[channel] + 26'd128;
+
+    always_ff @(posedge clk) begin
+      behind[channel] <= {biased[25:9], biased[8] & (|biased[7:0])};
+    end
+  end
 
   always_ff @(posedge clk) begin
-    behind   <= late_behind;
     loss     <= late_loss;
     transmit <= transmit_ahead;
   end
@@ -123,8 +133,8 @@ module lane_grad
 
   for (genvar channel = 0; channel < 3; channel++) begin : g_channel
     lane_mult #(
-      .A_WIDTH (26), .B_WIDTH (23), .A_SIGNED (1'b0), .B_SIGNED (1'b0),
-      .SHIFT (16), .OUT_WIDTH (33), .STAGES (3)
+      .A_WIDTH (19), .B_WIDTH (23), .A_SIGNED (1'b0), .B_SIGNED (1'b0),
+      .SHIFT (16), .OUT_WIDTH (25), .STAGES (3)
     ) u_behind_ahead (
       .clk     (clk),
       .a       (behind[channel]),
@@ -133,8 +143,8 @@ module lane_grad
     );
 
     lane_mult #(
-      .A_WIDTH (32), .B_WIDTH (16), .A_SIGNED (1'b0),
-      .SHIFT (20), .OUT_WIDTH (29), .STAGES (3)
+      .A_WIDTH (25), .B_WIDTH (16), .A_SIGNED (1'b0),
+      .SHIFT (20), .OUT_WIDTH (21), .STAGES (3)
     ) u_color_gradient (
       .clk     (clk),
       .a       (weight),
@@ -144,7 +154,7 @@ module lane_grad
 
     lane_mult #(
       .A_WIDTH (25), .B_WIDTH (12), .A_SIGNED (1'b0), .B_SIGNED (1'b0),
-      .SHIFT (12), .OUT_WIDTH (25), .STAGES (2)
+      .SHIFT (20), .OUT_WIDTH (16), .STAGES (2)
     ) u_own (
       .clk     (clk),
       .a       (transmit),
@@ -156,21 +166,21 @@ module lane_grad
   // ==========================================================================
   // Alpha gradient
   // ==========================================================================
-  logic [2:0][33:0] difference;
+  logic [2:0][25:0] difference;
   logic [2:0][29:0] alpha_term;
   logic [31:0]      alpha_sum;
   logic [23:0]      alpha_gradient;
 
   always_ff @(posedge clk) begin
     for (int channel = 0; channel < 3; channel++) begin
-      difference[channel] <= 34'(own[channel]) - 34'(behind_ahead[channel]);
+      difference[channel] <= 26'(own[channel]) - 26'(behind_ahead[channel]);
     end
   end
 
   for (genvar channel = 0; channel < 3; channel++) begin : g_alpha_term
     lane_mult #(
-      .A_WIDTH (34), .B_WIDTH (16),
-      .SHIFT (20), .OUT_WIDTH (30), .STAGES (3)
+      .A_WIDTH (26), .B_WIDTH (16),
+      .SHIFT (12), .OUT_WIDTH (30), .STAGES (3)
     ) u_alpha_term (
       .clk     (clk),
       .a       (difference[channel]),

@@ -11,7 +11,7 @@ module lane_pixstate #(
   // early read
   input  logic [3:0]       early_column,
   output logic [24:0]      early_transmit,
-  output logic [16:0]      early_last,
+  output logic [15:0]      early_last,
   output logic             early_open,
 
   // late read and write
@@ -26,7 +26,7 @@ module lane_pixstate #(
   input  logic [24:0]      transmit_data,
   input  logic             write_forward,
   input  logic [2:0][25:0] color_data,
-  input  logic [16:0]      last_data,
+  input  logic [15:0]      last_data,
   input  logic             write_open,
   input  logic             open_data,
   input  logic             write_group,
@@ -44,7 +44,7 @@ module lane_pixstate #(
   // Read views of all sixteen columns; those past PIXELS read as zero, so
   // that every column number has a defined value.
   logic [24:0]      transmit       [16];
-  logic [16:0]      last           [16];
+  logic [15:0]      last           [16];
   logic             open           [16];
   logic [2:0][25:0] color          [16];
   logic [24:0]      group_transmit [16];
@@ -120,7 +120,7 @@ module lane_pixstate #(
     );
 
     logic [24:0]      transmit_reg;
-    logic [16:0]      last_reg;
+    logic [15:0]      last_reg;
     logic             open_reg;
     logic [2:0][25:0] color_reg;
     logic [24:0]      group_transmit_reg;
