@@ -63,13 +63,23 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=groups",
+      "+test=precision",
+      "+test=fields",
+      "+test=backpressure",
+      "+test=backpressure +seed=2",
+      "+test=resets",
+      "+test=registers",
+      "+test=groups +random_ready +input_gaps +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/gsr_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "gsr_lane"
   ],
   "platform": "asap7",
   "flow": {

@@ -53,7 +53,8 @@
     "plusargs": [
       "+test=workload"
     ],
-    "instance": "dut.u_lane[0].u_lane"
+    "instance": "dut.u_lane[0].u_lane",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/gsr_model.py",

@@ -306,7 +306,14 @@ A backward Gaussian is issued only while the sequencer holds a credit from the
 gradient FIFO, and a colour slot only while it holds ``PIXELS`` credits from
 the colour FIFO. An empty slot is the only flow control: the lanes never stall.
 The gradient FIFO holds every record that can be in flight at ``PIXELS`` = 8,
-plus one.
+plus one, and the colour FIFO holds two colour slots (2 x ``PIXELS`` words).
+Records that need no slot (a dropped record, the begin or end of an overflowed
+group, a missed group record) are taken one per cycle.
+
+The load phase of a backward pass starts only after the lanes have put out the
+sums of the last command before it, so that no loss write lands while a
+Gaussian of the previous pass is still reading the loss gradients. It then
+takes exactly 16 x ``PIXELS`` beats, all of them before the lanes' ``BINIT``.
 
 Group cache
 -----------
@@ -360,13 +367,19 @@ and the block lowers ``reg_ack``. The host starts the next access only after
 harmless. ``reg_addr`` is a byte address, and bits [1:0] are ignored.
 
 The registers are listed below. Unlisted addresses read 0 and ignore writes.
+``STATUS`` bit 0 is set from a header until the last slot of the pass has been
+issued, colour readout included. Bit 1 is set from a backward header to the
+end of that pass, and bit 2 from a backward header to the end of its load
+phase. ``ITEMS`` changes at the end of a forward pass and ``OVERFLOW`` counts
+from the forward header on. A write of 1 to an ``ERROR`` bit in the cycle that
+the same error occurs leaves the bit set.
 
 ======  ============  ======  =================================================
 Addr    Name          Access  Contents
 ======  ============  ======  =================================================
 0x00    ``ID``        RO      0x47535201
 0x04    ``CONFIG``    RO      [7:0] PIXELS, [15:8] LANES, [23:16] cache entries
-0x08    ``STATUS``    RO      [0] pass active, [1] backward, [2] load phase
+0x08    ``STATUS``    RO      [0] pass active, [1] backward, [2] loading
 0x0C    ``ERROR``     W1C     sticky error bits (section 5.4)
 0x10    ``ITEMS``     RO      [15:0] N of the last forward pass
 0x14    ``PASSES``    RO      [15:0] forward passes, [31:16] backward passes
@@ -409,7 +422,8 @@ unchanged, until ``reg_req`` falls.
 
 A reset of ``cfg_rst_n`` alone lowers ``reg_ack`` and abandons an access in
 progress. A write that is in progress when it starts is either carried out
-once or not at all. The core and its streams carry on.
+once or not at all, because the core half waits for ``reg_req`` to fall before
+it takes another request. The core and its streams carry on.
 
 Modes
 -----
@@ -462,7 +476,10 @@ Port               Dir   Width  Meaning
 =================  ====  =====  ===============================================
 
 The commands are listed below. ``FINIT``, ``COLOR`` and ``BINIT`` carry the
-pass's background colour in ``cmd_rec``, in the header's bit positions.
+pass's background colour in ``cmd_rec``, in the header's bit positions, with
+the other bits 0. Per-pixel state is not reset, because every pass starts with
+``FINIT`` or ``BINIT`` and a loss write precedes every read of the loss
+gradient.
 
 =====  ===========  ===========================================================
 Code   Command      Action per pixel

@@ -1,0 +1,34 @@
+# ============================================================================
+# gsr_lane.toml -- sign-off configuration of the lane tile
+# ============================================================================
+
+include = "signoff/gsr_lane.limits.toml"
+design  = "designs/gsr_lane.json"
+
+[files]
+synth = "build/gsr_lane/1_synth.v"
+def   = "build/gsr_lane/final.def"
+gds   = "build/gsr_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/gsr_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gsr_lane.shift.sdc"]
+
+# port budgets: the tile keeps 30% of the period at each port
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.778]
+output_ns = [0.0, 0.778]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location"
