@@ -72,8 +72,8 @@ set_output_delay {*}$cfg_side -min 0.0    [get_ports {scan_out[8]}]
 # ----------------------------------------------------------------------------
 # Streams on clk (south edge)
 # ----------------------------------------------------------------------------
-# The functional ports keep their budgets, so the paths that the chains load
-# and unload through the port registers stay timed.
+# The functional ports keep the delays of functional mode, so that none is
+# left without one, but carry no data while the chains shift.
 set stream_inputs [get_ports {
     s_gauss_tdata[*] s_gauss_tuser[*] s_gauss_tlast s_gauss_tvalid
     s_dloss_tdata[*] s_dloss_tlast s_dloss_tvalid
@@ -100,6 +100,12 @@ set_input_delay  {*}$cfg_side -max 4500.0 $register_inputs
 set_input_delay  {*}$cfg_side -min 0.0    $register_inputs
 set_output_delay {*}$cfg_side -max 4500.0 $register_outputs
 set_output_delay {*}$cfg_side -min 0.0    $register_outputs
+
+# With scan_en high every register takes its chain input, so nothing that
+# enters or leaves by a functional port is captured while the chains shift.
+# Functional mode times these paths.
+set_false_path -from [concat $stream_inputs $register_inputs]
+set_false_path -to [concat $stream_outputs $register_outputs]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and cfg_clk
