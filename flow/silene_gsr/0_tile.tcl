@@ -2,13 +2,15 @@
 # 0_tile.tcl -- abstract and timing model of the placed lane tile
 # ============================================================================
 # Stands in for the tile's signed views until its own flow writes them. The
-# model has ideal clocks, so its figures are estimates.
+# model has ideal clocks, so its figures are estimates. Each corner is written
+# in a session of its own, because with several corners loaded every model
+# takes the slow clock-to-output.
 
 source [file join [file dirname [info script]] load.tcl]
 
 read_lef [setting FLOW_TECH_LEF]
 foreach lef [setting KIT_CELL_LEFS] { read_lef $lef }
-foreach lib [setting KIT_LIBS_SS] { read_liberty $lib }
+foreach lib [setting TILE_KIT_LIBS] { read_liberty $lib }
 read_db [setting TILE_DB]
 
 # The abstract would count the port driver into every arc.
@@ -18,5 +20,6 @@ source [setting FLOW_SET_RC]
 estimate_parasitics -placement
 
 set out [setting FLOW_OUT]
+set corner [setting TILE_CORNER]
 write_abstract_lef -bloat_occupied_layers $out.lef
-write_timing_model -library_name gsr_lane_ss -cell_name gsr_lane $out.lib
+write_timing_model -library_name gsr_lane_$corner -cell_name gsr_lane ${out}_$corner.lib

@@ -3,7 +3,7 @@
 # ============================================================================
 # Targets, each restarting from the first stage whose inputs changed:
 #
-#   silene_gsr-tile        tile abstract and timing model   build/silene_gsr/0_tile.{lef,lib}
+#   silene_gsr-tile        tile abstract and timing models  build/silene_gsr/0_tile{.lef,_ss.lib,_tt.lib,_ff.lib}
 #   silene_gsr-synth       synthesis, tiles and SRAMs as macros   1_synth.v
 #   silene_gsr-floorplan   floorplan and power grid          3_pdn.odb
 #   silene_gsr-gpl         scan flops, global placement, stitching   5_2_stitch.odb
@@ -33,8 +33,10 @@ silene_gsr.SIGNOFF     := signoff/silene_gsr.toml
 # placed database by stage 0 until its own flow delivers signed views.
 SRAM_LEF := $(KIT_DIR)/lef/fakeram_256x128.lef
 SRAM_LIB := $(KIT_LIB_DIR)/fakeram_256x128.lib
-TILE_LEF := $(TOP_BUILD)/0_tile.lef
-TILE_LIB := $(TOP_BUILD)/0_tile.lib
+TILE_LEF    := $(TOP_BUILD)/0_tile.lef
+TILE_LIB    := $(TOP_BUILD)/0_tile_ss.lib
+TILE_LIB_TT := $(TOP_BUILD)/0_tile_tt.lib
+TILE_LIB_FF := $(TOP_BUILD)/0_tile_ff.lib
 
 silene_gsr.TILE_DB  := $(BUILD_ROOT)/gsr_lane/7_place.odb
 silene_gsr.TILE_SDC := constraints/gsr_lane.func.sdc
@@ -137,7 +139,7 @@ top_stage = $(call stage,$(1),$(2),\
 .PHONY: silene_gsr-tile silene_gsr-synth silene_gsr-floorplan silene_gsr-gpl silene_gsr-place \
         silene_gsr-check silene_gsr-check-flow silene_gsr-test-checks silene_gsr-early clean-silene_gsr
 
-silene_gsr-tile: $(TILE_LIB)
+silene_gsr-tile: $(TILE_LIB) $(TILE_LIB_TT) $(TILE_LIB_FF)
 silene_gsr-synth: $(TOP_BUILD)/1_synth.v
 silene_gsr-floorplan: $(TOP_BUILD)/3_pdn.odb
 silene_gsr-gpl: $(TOP_BUILD)/5_2_stitch.odb
@@ -152,12 +154,19 @@ clean-silene_gsr:
 $(TILE_LEF): $(TILE_LIB)
 	@test -f $@
 
-$(TOP_BUILD)/0_tile.lib: $(BUILD_ROOT)/%/0_tile.lib: $$($$*.TILE_DB) $$($$*.TILE_SDC) $(TOP_FLOW)/0_tile.tcl $(TOP_SETTINGS)/TILE.txt \
-                         $(TOP_FLOW)/load.tcl $(FLOW_MAKEFILES)
+$(TILE_LIB_TT) $(TILE_LIB_FF): $(TILE_LIB)
+	@test -f $@
+
+# $(call tile_view,CORNER,KIT_LIBS)
+tile_view = $(top_env) $(call stage_env,$*,$(TOP_TILE_SETTINGS)) KIT_CELL_LEFS='$(KIT_CELL_LEFS)' \
+  TILE_KIT_LIBS='$(2)' TILE_CORNER=$(1) FLOW_OUT=$(@D)/0_tile \
+  $(call run_pnr,$(TOP_FLOW)/0_tile.tcl,$(@D)/logs/0_tile_$(1).log)
+
+$(TOP_BUILD)/0_tile_ss.lib: $(BUILD_ROOT)/%/0_tile_ss.lib: $$($$*.TILE_DB) $$($$*.TILE_SDC) $(TOP_FLOW)/0_tile.tcl \
+                            $(TOP_SETTINGS)/TILE.txt $(TOP_FLOW)/load.tcl $(FLOW_MAKEFILES)
 	$(call stage,tile views,$(TOP_TILE_SETTINGS),\
-	  $(top_env) $(call stage_env,$*,$(TOP_TILE_SETTINGS)) KIT_CELL_LEFS='$(KIT_CELL_LEFS)' \
-	  KIT_LIBS_SS='$(KIT_LIBS_SS)' FLOW_OUT=$(@D)/0_tile \
-	  $(call run_pnr,$(TOP_FLOW)/0_tile.tcl,$(@D)/logs/0_tile.log))
+	  $(call tile_view,ff,$(KIT_LIBS_FF)) && $(call tile_view,tt,$(KIT_LIBS_TT)) && \
+	  $(call tile_view,ss,$(KIT_LIBS_SS)))
 
 # ----------------------------------------------------------------------------
 # Synthesis
