@@ -209,7 +209,6 @@ module lane_grad
   logic [16:0] gauss_pipe [2];
   logic [23:0] gauss_gradient;
   logic [24:0] opacity_gradient;
-  logic [23:0] quad_gradient;
 
   always_ff @(posedge clk) begin
     gauss_pipe[0] <= gauss;
@@ -237,15 +236,25 @@ module lane_grad
   );
 
   // minus the quadratic-form gradient
+  logic [23:0]      quad_product;
+  logic [4:0][23:0] quad_copy;
+
   lane_mult #(
     .A_WIDTH (24), .B_WIDTH (17), .B_SIGNED (1'b0),
-    .SHIFT (17), .OUT_WIDTH (24), .STAGES (3)
+    .SHIFT (17), .OUT_WIDTH (24), .STAGES (2)
   ) u_quad_gradient (
     .clk     (clk),
     .a       (gauss_gradient),
     .b       (gauss_pipe[1]),
-    .product (quad_gradient)
+    .product (quad_product)
   );
+
+  // One copy for each of the five products below, to spare the fan-out
+  always_ff @(posedge clk) begin
+    for (int term = 0; term < 5; term++) begin
+      quad_copy[term] <= quad_product;
+    end
+  end
 
   // ==========================================================================
   // Item products for pixel 0, one multiplier over seven cycles
@@ -390,7 +399,7 @@ module lane_grad
     .SHIFT (10), .NEGATE (1'b1), .OUT_WIDTH (40), .STAGES (3)
   ) u_conic_a (
     .clk     (clk),
-    .a       (quad_gradient),
+    .a       (quad_copy[0]),
     .b       (square_x_late),
     .product (shape_gradient[0])
   );
@@ -400,7 +409,7 @@ module lane_grad
     .SHIFT (9), .NEGATE (1'b1), .OUT_WIDTH (40), .STAGES (3)
   ) u_conic_b (
     .clk     (clk),
-    .a       (quad_gradient),
+    .a       (quad_copy[1]),
     .b       (mixed_late),
     .product (shape_gradient[1])
   );
@@ -410,7 +419,7 @@ module lane_grad
     .SHIFT (10), .NEGATE (1'b1), .OUT_WIDTH (40), .STAGES (3)
   ) u_conic_c (
     .clk     (clk),
-    .a       (quad_gradient),
+    .a       (quad_copy[2]),
     .b       (square_y_late),
     .product (shape_gradient[2])
   );
@@ -420,7 +429,7 @@ module lane_grad
     .SHIFT (7), .OUT_WIDTH (40), .STAGES (3)
   ) u_mean_x (
     .clk     (clk),
-    .a       (quad_gradient),
+    .a       (quad_copy[3]),
     .b       (slope_x),
     .product (shape_gradient[3])
   );
@@ -430,7 +439,7 @@ module lane_grad
     .SHIFT (7), .OUT_WIDTH (40), .STAGES (3)
   ) u_mean_y (
     .clk     (clk),
-    .a       (quad_gradient),
+    .a       (quad_copy[4]),
     .b       (slope_y),
     .product (shape_gradient[4])
   );

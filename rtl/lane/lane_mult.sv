@@ -11,7 +11,8 @@ module lane_mult #(
   parameter bit          NEGATE    = 1'b0,
   parameter logic [63:0] OFFSET    = '0,
   parameter int          OUT_WIDTH = 32,
-  parameter int          STAGES    = 2
+  parameter int          STAGES    = 2,
+  parameter bit          SPLIT     = 1'b0
 ) (
   input  logic                 clk,
   input  logic [A_WIDTH-1:0]   a,
@@ -22,53 +23,59 @@ module lane_mult #(
   // ==========================================================================
   // Sizes
   // ==========================================================================
-  localparam int CHUNK_WIDTH = (B_WIDTH + 1) / 2;
-  localparam int PAD_WIDTH   = 2 * CHUNK_WIDTH - B_WIDTH;
-  localparam int PART_WIDTH  = A_WIDTH + CHUNK_WIDTH + 2;
-  localparam int FULL_WIDTH  = A_WIDTH + B_WIDTH + 3;
+  localparam int PRODUCT_WIDTH = A_WIDTH + B_WIDTH;
+  localparam int FULL_WIDTH    = PRODUCT_WIDTH + 3;
 
   localparam logic [FULL_WIDTH-1:0] HALF = (SHIFT > 0) ? FULL_WIDTH'(1) << (SHIFT - 1) : '0;
   localparam logic [FULL_WIDTH-1:0] BIAS = FULL_WIDTH'(OFFSET) + HALF;
 
   // ==========================================================================
-  // Operands
+  // Stage 1: product, whole or as two partial products
   // ==========================================================================
-  logic signed [A_WIDTH:0]       a_operand;
-  logic [2*CHUNK_WIDTH-1:0]      b_padded;
-  logic signed [CHUNK_WIDTH:0]   b_low;
-  logic signed [CHUNK_WIDTH:0]   b_high;
+  // SPLIT halves the depth of the first stage, for operands that reach many
+  // multipliers and arrive late.
+  logic signed [A_WIDTH:0]         a_operand;
+  logic signed [B_WIDTH:0]         b_operand;
+  logic signed [PRODUCT_WIDTH-1:0] full;
 
   assign a_operand = A_SIGNED ? {a[A_WIDTH-1], a} : {1'b0, a};
+  assign b_operand = B_SIGNED ? {b[B_WIDTH-1], b} : {1'b0, b};
 
-  if (PAD_WIDTH == 0) begin : g_exact
-    assign b_padded = b;
-  end else begin : g_padded
-    assign b_padded = {B_SIGNED & b[B_WIDTH-1], b};
+  if (SPLIT) begin : g_split
+    localparam int CHUNK_WIDTH = (B_WIDTH + 1) / 2;
+    localparam int PART_WIDTH  = A_WIDTH + CHUNK_WIDTH + 2;
+
+    logic [2*CHUNK_WIDTH-1:0]     b_padded;
+    logic signed [CHUNK_WIDTH:0]  b_low;
+    logic signed [CHUNK_WIDTH:0]  b_high;
+    logic signed [PART_WIDTH-1:0] part_low;
+    logic signed [PART_WIDTH-1:0] part_high;
+
+    assign b_padded = (2*CHUNK_WIDTH)'(b_operand);
+    assign b_low    = {1'b0, b_padded[CHUNK_WIDTH-1:0]};
+    assign b_high   = {B_SIGNED & b_padded[2*CHUNK_WIDTH-1], b_padded[2*CHUNK_WIDTH-1:CHUNK_WIDTH]};
+
+    always_ff @(posedge clk) begin
+      part_low  <= a_operand * b_low;
+      part_high <= a_operand * b_high;
+    end
+
+    assign full = PRODUCT_WIDTH'(part_low) + (PRODUCT_WIDTH'(part_high) <<< CHUNK_WIDTH);
+  end else begin : g_whole
+    always_ff @(posedge clk) begin
+      full <= PRODUCT_WIDTH'(a_operand * b_operand);
+    end
   end
 
-  assign b_low  = {1'b0, b_padded[CHUNK_WIDTH-1:0]};
-  assign b_high = {B_SIGNED & b_padded[2*CHUNK_WIDTH-1], b_padded[2*CHUNK_WIDTH-1:CHUNK_WIDTH]};
-
   // ==========================================================================
-  // Stage 1: partial products of the two halves of b
-  // ==========================================================================
-  logic signed [PART_WIDTH-1:0] part_low;
-  logic signed [PART_WIDTH-1:0] part_high;
-
-  always_ff @(posedge clk) begin
-    part_low  <= a_operand * b_low;
-    part_high <= a_operand * b_high;
-  end
-
-  // ==========================================================================
-  // Stage 2: sum, sign, offset and rounding
+  // Stage 2: sign, offset and rounding
   // ==========================================================================
   logic signed [FULL_WIDTH-1:0] total;
   logic signed [FULL_WIDTH-1:0] biased;
   logic signed [FULL_WIDTH-1:0] shifted;
   logic [FULL_WIDTH-1:0]        rounded;
 
-  assign total   = FULL_WIDTH'(part_low) + (FULL_WIDTH'(part_high) <<< CHUNK_WIDTH);
+  assign total   = FULL_WIDTH'(full);
   assign biased  = NEGATE ? $signed(BIAS) - total : $signed(BIAS) + total;
   assign shifted = biased >>> SHIFT;
 
@@ -83,12 +90,14 @@ module lane_mult #(
   // ==========================================================================
   // Output, one more stage for wide products
   // ==========================================================================
+  // The extra stage holds the complement, so that each flop's inverted
+  // output drives the next one without an inverter between them.
   if (STAGES > 2) begin : g_three
     logic [OUT_WIDTH-1:0] early;
 
     always_ff @(posedge clk) begin
-      early   <= rounded[OUT_WIDTH-1:0];
-      product <= early;
+      early   <= ~rounded[OUT_WIDTH-1:0];
+      product <= ~early;
     end
   end else begin : g_two
     always_ff @(posedge clk) begin
