@@ -21,14 +21,10 @@ set_timing_derate -late  -net_delay  1.05
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Functional mode holds the scan enable and the test mode low. The flow can
-# leave them free (SDC_SCAN_FREE) so that shift paths stay in view for repair.
-if {![info exists ::env(SDC_SCAN_FREE)]} {
-    # Functional mode: scan shift is off
-    set_case_analysis 0 [get_ports scan_en]
-    # Functional mode: test mode is off, resets come from their registers
-    set_case_analysis 0 [get_ports test_mode]
-}
+# Functional mode: scan shift is off
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode: test mode is off, resets come from their registers
+set_case_analysis 0 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
 # Electrical environment
