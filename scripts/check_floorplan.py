@@ -4,10 +4,7 @@
 # ============================================================================
 """Hold a placed DEF and the flow's settings to the floorplan targets.
 
-Checks: utilization of the core, well taps, aspect of the die, keep-out
-margins, pin sides and layers, routing layers of pins, supply wires and settings, and the
-scan chains (count, cover, clock, enable, last stage). Prints one line per
-check and exits 1 if any fails or cannot be made.
+A check that cannot be made counts as failed.
 """
 
 import argparse

@@ -1,9 +1,6 @@
 # ============================================================================
 # check_stage.tcl -- constraint, supply and macro checks of a saved stage
 # ============================================================================
-# Fails on an unconstrained endpoint or any other gap that check_setup
-# finds, on a supply pin off its net or a grid that is not whole, and on a
-# macro that is unplaced, outside the core, off the grid or overlapping.
 source $::env(FLOW_COMMON)/util.tcl
 
 load_stage $::env(CHECK_ODB)

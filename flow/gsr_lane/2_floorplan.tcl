@@ -38,7 +38,6 @@ foreach lib [$db getLibs] {
     if {[set site [$lib findSite [setting KIT_SITE]]] ne "NULL"} break
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set site_width [expr {double([$site getWidth]) / $dbu}]
 set tap_area [master_area [$db findMaster [setting KIT_TAP_CELL]]]
 
 set utilization [expr {[setting CORE_UTILIZATION] / 100.0}]
