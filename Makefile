@@ -13,8 +13,9 @@
 #   clean-D       removes build/D
 #
 #   synth floorplan gpl place check equiv early   the same for gsr_lane
-#   ci-flow       gsr_lane through global placement in a fresh folder, then
-#                 the flow checks (constraints, supplies, macros, log messages)
+#   ci-flow       gsr_lane through global placement and scan stitching in a
+#                 fresh folder, then the flow checks (constraints in both
+#                 modes, supplies, macros, log messages)
 #   test-checks   feeds each flow check a bad input and expects it to fail
 #
 # A stage reruns only when the content of one of its inputs or settings
