@@ -1,10 +1,11 @@
 # ============================================================================
 # check.tcl -- constraints, supplies and macros of a saved top stage
 # ============================================================================
-# Fails on an endpoint that no path constrains, a port with no budget that
-# is not one of the asynchronous ports, any other gap that check_setup finds,
-# a supply pin off its net, a broken grid, and a macro that is unplaced,
-# outside the core, off the grid or overlapping another.
+# Fails on a port with no budget that is not one of the asynchronous ports,
+# any gap that check_setup finds besides unconstrained endpoints, a supply
+# pin off its net, a broken grid, and a macro that is unplaced, outside the
+# core, off the grid or overlapping another. Endpoints that no path of this
+# mode reaches are listed, since another mode may time them.
 
 source [file join [file dirname [info script]] load.tcl]
 
@@ -20,8 +21,8 @@ set failures {}
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# Endpoints that check_setup lists as unconstrained pass only where a path
-# delay bound (set_max_delay from an asynchronous port) still reaches them.
+# An endpoint that check_setup lists as unconstrained is still timed where a
+# path delay bound (set_max_delay from an asynchronous port) reaches it.
 tee -variable findings {check_setup -verbose}
 set report [open [setting FLOW_REPORTS]/check_setup_$mode.txt w]
 puts -nonewline $report $findings
@@ -29,7 +30,7 @@ close $report
 
 set async_ports [setting ASYNC_PORTS]
 set section ""
-set unconstrained 0
+set untimed {}
 foreach line [split $findings "\n"] {
     if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> section]} {
         if {![regexp {(input ports missing|output ports missing|unconstrained endpoints)} $section]} {
@@ -46,14 +47,15 @@ foreach line [split $findings "\n"] {
     } elseif {[regexp {unconstrained endpoints} $section]} {
         set object [expr {[string first / $name] >= 0 ? [get_pins $name] : [get_ports $name]}]
         tee -variable path -quiet [list report_checks -to $object -format end]
-        if {![regexp {\((MET|VIOLATED)\)} $path]} {
-            lappend failures "$name is timed by no path"
-            incr unconstrained
-        }
+        if {![regexp {\((MET|VIOLATED)\)} $path]} { lappend untimed $name }
     } else {
         lappend failures "check_setup: $name"
     }
 }
+
+set handle [open [setting FLOW_REPORTS]/untimed_$mode.txt w]
+foreach name $untimed { puts $handle $name }
+close $handle
 
 # ----------------------------------------------------------------------------
 # Supplies
@@ -106,7 +108,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
-puts "check $mode: [llength $macros] macros, $off_net supply pins off their nets, $unconstrained untimed endpoints"
+puts "check $mode: [llength $macros] macros, $off_net supply pins off their nets, [llength $untimed] endpoints untimed in this mode"
 foreach failure [lrange $failures 0 49] { puts "check $mode: FAIL $failure" }
 if {[llength $failures]} { stage_fail "check $mode: [llength $failures] failures" }
 puts "check $mode: PASS"

@@ -256,6 +256,7 @@ check_top_flow = $(top_env) CHECK_ODB=$(1) CHECK_SDC=$(2) CHECK_NAME=$(3) \
 silene_gsr-check-flow: $(TOP_BUILD)/7_place.odb
 	$(call check_top_flow,$<,$(silene_gsr.FUNC_SDC),func,$(TOP_BUILD)/logs)
 	$(call check_top_flow,$<,$(silene_gsr.SHIFT_SDC),shift,$(TOP_BUILD)/logs)
+	python3 $(TOP_FLOW)/untimed.py $(TOP_BUILD)/reports/untimed_func.txt $(TOP_BUILD)/reports/untimed_shift.txt
 	$(call check_logs,$(TOP_BUILD)/logs/[0-7]_*.log $(TOP_BUILD)/logs/check_*.log)
 
 silene_gsr-early: $(TOP_BUILD)/7_place.odb
@@ -290,3 +291,7 @@ silene_gsr-test-checks: $(TOP_BUILD)/7_place.odb
 	@$(call expect_failure,missing_budget,$(call check_top_flow,$<,$(TOP_BAD)/no_budget.sdc,budget,$(TOP_BAD)))
 	@grep -v 'create_clock -name cfg_clk' $(silene_gsr.FUNC_SDC) | sed 's/{clk cfg_clk}/clk/' > $(TOP_BAD)/no_clock.sdc
 	@$(call expect_failure,unclocked,$(call check_top_flow,$<,$(TOP_BAD)/no_clock.sdc,clock,$(TOP_BAD)))
+	@# shift mode alone leaves the port registers untimed, as if functional mode did too
+	@$(call check_top_flow,$<,$(silene_gsr.SHIFT_SDC),shift,$(TOP_BAD)) > /dev/null
+	@$(call expect_failure,untimed_everywhere,\
+	  python3 $(TOP_FLOW)/untimed.py $(TOP_BUILD)/reports/untimed_shift.txt $(TOP_BUILD)/reports/untimed_shift.txt)
