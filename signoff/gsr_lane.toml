@@ -27,6 +27,14 @@ output_ns = [0.0, 0.778]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
