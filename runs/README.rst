@@ -14,4 +14,5 @@ the placed instances, and area is the cell area in um2.
 Run                        Commit   Level     Stage reached    WNS      TNS    Hold WNS  Overflow  DRC    Cells   Area
 =========================  =======  ========  ===============  =======  =====  ========  ========  =====  ======  ======
 gsr_lane-first-placement   d5d5865  gsr_lane  detailed place   +0.029   0.000  +0.027    --        --     68812   11374
+silene_gsr-first-place     5cc7196  top       detailed place   +0.047   0.000  +0.028    --        --     61717   8631
 =========================  =======  ========  ===============  =======  =====  ========  ========  =====  ======  ======
