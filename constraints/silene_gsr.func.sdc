@@ -88,8 +88,9 @@ set_output_delay {*}$cfg_side -min 0.0    $register_outputs
 # ----------------------------------------------------------------------------
 # The register port hands its request and acknowledge through synchronizers,
 # and its address, data and read data are held stable while they are sampled.
-# Each crossing is bounded by one core period, with no hold check, so the
-# handshake stays within the synchronizers' settling time.
+# Each crossing is bounded by one core period and has no hold check, so that
+# every held value has settled before the synchronized request or acknowledge
+# that qualifies it.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
@@ -98,8 +99,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 # ----------------------------------------------------------------------------
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
-# Each reset pin feeds only the first stage of its synchronizers, so its path
-# is bounded by one core period and has no hold check.
+# In functional mode each reset pin reaches only the first stage of its
+# synchronizers, so its path is bounded by one core period and has no hold
+# check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
