@@ -29,7 +29,7 @@ The main parameters are listed below.
 Parameter            Value                       Note
 ===================  ==========================  ===============================
 ``LANES``            16                          one tile per pixel row
-``PIXELS``           16 (8 to 16 accepted)       pixels per lane, set at freeze
+``PIXELS``           8 (8 to 16 accepted)        pixels per lane (section 1.1)
 Screen tile          16 rows by ``PIXELS``       lane *r* owns row *r*
 Item slot            ``PIXELS`` core cycles      one item per slot per pass
 Group cache          16 entries, 4 sets, 4 ways  64 bits per pixel per entry
@@ -38,8 +38,30 @@ Core clock ``clk``   1.111 ns (900 MHz)          SS, 0.63 V, 100 C
 ``cfg_clk``          10 ns (100 MHz)             asynchronous to ``clk``
 ===================  ==========================  ===============================
 
-``PIXELS`` is defined once, in ``gsr_pkg``, from the macro ``GSR_PIXELS``
-(default 16). The reference model takes it as an argument.
+``PIXELS`` is defined once, in ``gsr_pkg``, from the macro ``GSR_PIXELS``.
+The reference model takes it as an argument.
+
+Sizing
+------
+
+``PIXELS`` was set after the first synthesis of the whole RTL to the value in
+its range that brings the total cell count nearest 430,000. The counts of that
+synthesis (SS libraries, flow settings) are given below.
+
+===================  ===============  ===============
+Level                PIXELS = 16      PIXELS = 8
+===================  ===============  ===============
+``gsr_lane``         63,316           58,400
+``silene_gsr`` own   27,225           about 26,900
+Total                1,040,281        about 961,300
+===================  ===============  ===============
+
+Both totals lie above 430,000, so the nearest is ``PIXELS`` = 8 and the default
+of ``GSR_PIXELS`` is 8. The screen tile is then 16 rows by 8 columns and the
+item slot is 8 cycles. The lane is more than twice the planned 26,000 cells,
+because the gradient stage carries 24 to 32-bit products to hold the accuracy
+stated in section 3.8. The top's own count at 8 pixels is estimated from its
+16-pixel synthesis less the smaller colour FIFO.
 
 Fixed-point conventions
 =======================

@@ -3,7 +3,7 @@
 // ============================================================================
 
 `ifndef GSR_PIXELS
-`define GSR_PIXELS 16
+`define GSR_PIXELS 8
 `endif
 
 package gsr_pkg;
