@@ -466,6 +466,70 @@ chain k threads a share of the top's registers and then both chains of tiles
 2k and 2k+1. Scan flops are inserted after the floorplan and stitched by
 location, so the RTL carries the ports and the tile threading only.
 
+Floorplan, clocks and power
+===========================
+
+Floorplan
+---------
+
+The die holds a 4 by 4 array of ``gsr_lane`` tiles, two columns of four SRAMs at
+the west and east edges, and a band along the south edge. Tile row j holds
+lanes 2j and 2j+1 in columns 0 and 1 and lanes 2j+8 and 2j+9 in columns 2 and
+3, so SRAM k stands beside the tile row that holds its two lanes. The west
+column serves tile columns 0 and 1 and the east column serves columns 2 and 3.
+The east half of the array is mirrored about the vertical axis, so that every
+tile's cache pins face its SRAM column. SRAM pin edges face the tiles.
+
+The band along the south edge holds the stream slices, the sequencer, the
+roots of the broadcast and reduction trees and the pixel paths. The register
+port and reset synchronizers sit at its west end, next to their pins. The
+broadcast and reduction buses run up the vertical channels with one register
+stage for each tile row.
+
+The outline follows from the tile, whose core is sized so that the placed scan
+netlist after placement repair and before the clock tree fills 58% of it. The
+die width is two core margins, two SRAM widths, two gaps beside the SRAM
+columns, four tiles and three channels. The height is the margins, the south
+band, four tiles and three channels. Channels are 12 um wide. The outline is
+fixed at RTL freeze and given in the README with the run that measured it.
+
+Pins
+----
+
+All four streams are on the south edge, in the order of the pin-order file
+``flow/silene_gsr/pin_order.txt`` (``s_gauss``, ``s_dloss``, ``m_color``,
+``m_grad``, each bus in bit order, west to east). The register port, clocks,
+resets and scan pins are on the west edge. A tile has its cache pins on its
+west edge, its broadcast, loss and reduction pins on its east edge, and its
+clock, reset, scan and row pins on its south edge, with ``clk`` at the middle.
+
+Layers
+------
+
+Tiles route signals on M1 to M5 and carry their supply straps on M5 as block
+pins. The top routes signals up to M7 and carries its supply mesh on M8 and M9.
+
+Clocks
+------
+
+``clk`` enters on the west edge and runs on upper metal, at double width and
+spacing, to the centre of the tile array. An H-tree then reaches the sixteen
+tile clock pins. The top's registers are balanced to the tiles' insertion
+delay. The SRAM clock pins are clocked about 60 ps ahead of the tile registers,
+because the SRAM's 50 ps input hold at FF would otherwise need about a
+thousand hold buffers, and the read path keeps ample setup slack. ``cfg_clk``
+has a tree of its own in the south band.
+
+Power
+-----
+
+Power enters through a bump array on M9. VDD bumps stand on a 50 um square
+grid and VSS bumps on the same grid offset by 25 um in x and y. Each bump is a
+16 by 16 um pad, and its current enters the M9 straps under it. The static drop
+limit of 2% of the supply per rail is split into 0.5% inside a tile and 1.5%
+in the top, because the drops add. Each SRAM is taken at 3 mW (read every
+cycle) and each tile at the power of its own sign-off run.
+
 Lane interface
 ==============
 
