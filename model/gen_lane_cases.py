@@ -28,9 +28,22 @@ CMD_BGROUP = 8
 # State widths of the lane (spec section on transmittance and termination)
 WIDTHS = {"t": 25, "c": 26, "cg": 26, "b": 26, "tg": 25, "last": 16}
 
-# A loss write must not reach the pins from a BGAUSS command edge until the
-# lane has read every pixel's loss for it; the generator keeps this margin.
+# The lane reads a pixel's colour or loss registers up to 48 cycles after a
+# command edge, and a loss write replaces them, so loss writes keep this
+# distance from the last command (the sequencer keeps 71 cycles).
 LOSS_QUIET = 64
+
+# Fields that share registers in the lane: the colour sums with the loss
+# gradients, the group colour with the background behind. Each command reads
+# only the meaning that it expects, which the command order guarantees.
+HOLDS_COLOR = "colour sum"
+HOLDS_LOSS = "loss gradient"
+HOLDS_GROUP = "group colour"
+HOLDS_BEHIND = "background behind"
+
+
+class OrderError(Exception):
+    """A command sequence that the sequencer never issues."""
 
 
 # ----------------------------------------------------------------------------
@@ -140,7 +153,8 @@ class Lane:
         self.sums = []
         self.cycle = 0
         self.last_command = -(1 << 20)
-        self.last_backward = -(1 << 20)
+        self.color_holds = [None] * pixels
+        self.shared_holds = [None] * pixels
 
     # timing
 
@@ -196,11 +210,10 @@ class Lane:
     def command(self, command, index=0, group=0, record=0, loss=None, words=None):
         cycle = max(self.cycle + 1, self.last_command + self.gap(self.pixels))
         line = len(self.lines)
+        self.check_order(command, index)
         self.apply(command, index, group, record, words, line)
         self.emit(cycle, command, index, group, record, loss)
         self.last_command = cycle
-        if command == CMD_BGAUSS:
-            self.last_backward = cycle
         self.check_widths()
 
     def apply(self, command, index, group, record, words, line):
@@ -242,26 +255,44 @@ class Lane:
                 model.backward_group(pixel, words[column], index)
             self.cache.extend(words)
 
-    def loss_write(self, pixel, values, with_command=None):
-        """A loss write alone, or on the same cycle as a command."""
-        if with_command is not None:
-            command, index, group, record = with_command
-            earliest = max(self.cycle + 1, self.last_command + self.gap(self.pixels),
-                           self.last_backward + LOSS_QUIET)
-            line = len(self.lines)
-            if pixel < self.pixels:
-                self.state[pixel].dl = list(values)
-            self.apply(command, index, group, record, None, line)
-            self.emit(earliest, command, index, group, record, (pixel, values))
-            self.last_command = earliest
-            if command == CMD_BGAUSS:
-                self.last_backward = earliest
-            self.check_widths()
-            return
-        earliest = max(self.cycle + 1, self.last_backward + LOSS_QUIET)
+    def check_order(self, command, index):
+        """Raises OrderError where a command would read a shared field that
+        holds the other meaning, and records what each write leaves."""
+        def need(holds, meaning, pixels):
+            for pixel in pixels:
+                if holds[pixel] != meaning:
+                    raise OrderError(f"command {command} at line {len(self.lines)} reads the {meaning} "
+                                     f"of pixel {pixel}, which holds {holds[pixel]}")
+
+        every = range(self.pixels)
+        taken = [column for column in every if index < self.state[column].last]
+        if command == CMD_FINIT:
+            self.color_holds = [HOLDS_COLOR] * self.pixels
+            self.shared_holds = [HOLDS_GROUP] * self.pixels
+        elif command == CMD_FGAUSS:
+            need(self.color_holds, HOLDS_COLOR, every)
+            need(self.shared_holds, HOLDS_GROUP, every)
+        elif command == CMD_FBEGIN:
+            self.shared_holds = [HOLDS_GROUP] * self.pixels
+        elif command == CMD_FEND:
+            need(self.shared_holds, HOLDS_GROUP, every)
+        elif command == CMD_COLOR:
+            if index & 0xF == self.row:
+                need(self.color_holds, HOLDS_COLOR, every)
+        elif command == CMD_BINIT:
+            self.shared_holds = [HOLDS_BEHIND] * self.pixels
+        elif command == CMD_BGAUSS:
+            need(self.color_holds, HOLDS_LOSS, taken)
+            need(self.shared_holds, HOLDS_BEHIND, taken)
+        elif command == CMD_BGROUP:
+            need(self.shared_holds, HOLDS_BEHIND, taken)
+
+    def loss_write(self, pixel, values):
+        earliest = max(self.cycle + 1, self.last_command + LOSS_QUIET)
         cycle = earliest + (self.rng.randrange(0, 3) if self.rng.random() < 0.3 else 0)
         if pixel < self.pixels:
             self.state[pixel].dl = list(values)
+            self.color_holds[pixel] = HOLDS_LOSS
         self.emit(cycle, loss=(pixel, values))
 
     def idle(self, cycles):
@@ -380,37 +411,62 @@ def scenario_corner(lane, source):
     # a backward Gaussian that no pixel took
     lane.command(CMD_BGAUSS, index=65535, record=source.make("near"))
 
+    # background behind at the top of its range
+    for _ in range(2):
+        scenario_full_behind(lane, source)
+
+
+def scenario_full_behind(lane, source):
+    """Brings B of every pixel into its top 128 values, where rne(B, 8) needs
+    all 19 bits, and then takes a backward Gaussian."""
+    rng = lane.rng
+    white = [4095, 4095, 4095]
+    lane.command(CMD_FINIT, record=header_record(white))
+    lane.command(CMD_FGAUSS, index=0, record=model.pack_gaussian(
+        128 * lane.pixels, 256 * lane.row + 128, 64, 0, 64, 4095, [4095, 2048, 0]))
+    lane.command(CMD_COLOR, index=lane.row, record=header_record(white))
+
+    # first backward pass: a group record sets each T, chosen so that the
+    # background of the next pass lies within 128 of a multiple of 4096
+    # from the top
+    transmit = []
+    for _ in range(lane.pixels):
+        while True:
+            value = rng.randrange(1 << 23, 1 << 24)
+            if model.rne(value * 4095, 12) % 4096 >= 3968:
+                break
+        transmit.append(value)
+    for pixel in range(lane.pixels):
+        lane.loss_write(pixel, random_loss(rng))
+    lane.command(CMD_BINIT, record=header_record(white))
+    lane.command(CMD_BGROUP, index=0, words=transmit)
+
+    # second backward pass: two group records fill B up
+    for pixel in range(lane.pixels):
+        lane.loss_write(pixel, random_loss(rng))
+    lane.command(CMD_BINIT, record=header_record(white))
+    for half in range(2):
+        words = []
+        for pixel in lane.state:
+            steps = ((1 << 26) - 1 - pixel.b[0]) // 4096
+            field = steps // 2 if half == 0 else steps
+            words.append(pixel.t | field << 25 | field << 38 | field << 51)
+        lane.command(CMD_BGROUP, index=0, words=words)
+    assert all(pixel.b[0] >= (1 << 26) - 128 for pixel in lane.state)
+    lane.command(CMD_BGAUSS, index=0, record=model.pack_gaussian(
+        128 * lane.pixels, 256 * lane.row + 128, 64, 0, 64, 4095, [0, 0, 0]))
+
 
 def scenario_fuzz(lane, source, count):
-    """Commands in any order, each kept only if the state stays in range."""
+    """Passes in the sequencer's command order with random fields, groups and
+    timing, each command kept only if the state stays in range."""
     rng = lane.rng
-    # the lane's state has no reset: set every field before the first use
-    lane.command(CMD_FINIT, record=header_record(random_background(rng)))
-    lane.command(CMD_BINIT, record=header_record(random_background(rng)))
-    for pixel in range(16):
-        lane.loss_write(pixel, random_loss(rng))
     issued = 0
-    while issued < count:
-        command = rng.choices(
-            [CMD_FINIT, CMD_FGAUSS, CMD_FBEGIN, CMD_FEND, CMD_COLOR, CMD_BINIT, CMD_BGAUSS, CMD_BGROUP],
-            [2, 30, 4, 4, 4, 4, 20, 6])[0]
-        index = rng.choice([rng.randrange(64), rng.randrange(65536), 65535, 0])
-        group = rng.randrange(2)
-        if command in (CMD_FINIT, CMD_COLOR, CMD_BINIT):
-            record = rng.getrandbits(128) if rng.random() < 0.5 else header_record(random_background(rng))
-        elif command in (CMD_FGAUSS, CMD_BGAUSS):
-            record = source.make()
-        else:
-            record = rng.getrandbits(128)
-        if command == CMD_COLOR and rng.random() < 0.5:
-            index = (index & ~0xF) | lane.row
-        words = None
-        if command == CMD_BGROUP:
-            words = [rng.getrandbits(64) for _ in range(lane.pixels)]
-            if rng.random() < 0.7 and lane.pix:
-                words = [entry[0] for entry in lane.pix[-lane.pixels:]]
 
-        def action(state, command=command, index=index, group=group, record=record, words=words):
+    def issue(command, index=0, group=0, record=0, words=None):
+        nonlocal issued
+
+        def action(state):
             saved = lane.state
             lane.state = state
             pix, sums, cache = len(lane.pix), len(lane.sums), len(lane.cache)
@@ -419,14 +475,59 @@ def scenario_fuzz(lane, source, count):
             lane.state = saved
 
         if not lane.fits(action):
-            continue
-        if rng.random() < 0.1 and command not in (CMD_BGAUSS, CMD_BGROUP):
-            lane.loss_write(rng.randrange(16), random_loss(rng), (command, index, group, record))
-        else:
-            lane.command(command, index=index, group=group, record=record, words=words)
-        if rng.random() < 0.05:
-            lane.loss_write(rng.randrange(16), random_loss(rng))
+            return False
+        lane.command(command, index=index, group=group, record=record, words=words)
         issued += 1
+        return True
+
+    def header():
+        return rng.getrandbits(128) if rng.random() < 0.5 else header_record(random_background(rng))
+
+    def cache_words():
+        pick = rng.random()
+        if pick < 0.5 and lane.pix:
+            return [entry[0] for entry in lane.pix[-lane.pixels:]]
+        if pick < 0.8:
+            return [rng.getrandbits(64) for _ in range(lane.pixels)]
+        # large fields drive the background behind towards the top of its range
+        return [rng.randrange(1 << 25) | rng.randrange(6000, 8192) << 25 | rng.randrange(6000, 8192) << 38
+                | rng.randrange(6000, 8192) << 51 for _ in range(lane.pixels)]
+
+    forward = True
+    while issued < count:
+        if forward:
+            issue(CMD_FINIT, record=header())
+            index = rng.choice([0, 0, rng.randrange(65535 - 64)])
+            for _ in range(rng.randrange(0, 24)):
+                kind = rng.choices(["gauss", "cached", "overflow", "open"], [60, 25, 10, 3])[0]
+                if kind in ("cached", "open"):
+                    issue(CMD_FBEGIN, record=rng.getrandbits(128))
+                    for _ in range(rng.randrange(0, 5)):
+                        issue(CMD_FGAUSS, index=index, group=1, record=source.make())
+                    if kind == "open":
+                        break
+                    issue(CMD_FEND, record=rng.getrandbits(128))
+                    index += 1
+                else:
+                    for _ in range(1 if kind == "gauss" else rng.randrange(1, 5)):
+                        if issue(CMD_FGAUSS, index=index, record=source.make()):
+                            index += 1
+            rows = list(range(16)) if rng.random() < 0.3 else sorted(set(rng.sample(range(16), 3) + [lane.row]))
+            for row in rows:
+                issue(CMD_COLOR, index=rng.randrange(4096) << 4 | row, record=header())
+        else:
+            order = list(range(lane.pixels + rng.randrange(0, 3)))
+            rng.shuffle(order)
+            for pixel in order:
+                lane.loss_write(pixel % 16, random_loss(rng))
+            issue(CMD_BINIT, record=header())
+            for _ in range(rng.randrange(0, 30)):
+                index = rng.choice([rng.randrange(64), rng.randrange(65536), 65535, 0])
+                if rng.random() < 0.8:
+                    issue(CMD_BGAUSS, index=index, record=source.make())
+                else:
+                    issue(CMD_BGROUP, index=index, words=cache_words())
+        forward = rng.random() < 0.6
 
 
 SCENARIOS = {

@@ -143,19 +143,19 @@ module gsr_lane
     end
   end
 
-  logic [3:0] early_column;
-  logic [3:0] late_column;
+  logic [PIXELS-1:0] early_select;
+  logic [PIXELS-1:0] late_select;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      early_column <= '0;
-      late_column  <= '0;
+      early_select <= '0;
+      late_select  <= '0;
     end else begin
       if (valid_pipe[RECIP_DONE-1]) begin
-        early_column <= first_pipe[RECIP_DONE-1] ? 4'd0 : early_column + 4'd1;
+        early_select <= first_pipe[RECIP_DONE-1] ? PIXELS'(1) : early_select << 1;
       end
       if (valid_pipe[UPDATE-1]) begin
-        late_column <= first_pipe[UPDATE-1] ? 4'd0 : late_column + 4'd1;
+        late_select <= first_pipe[UPDATE-1] ? PIXELS'(1) : late_select << 1;
       end
     end
   end
@@ -388,10 +388,9 @@ module gsr_lane
   logic [15:0]      early_last;
   logic             early_open;
   logic [2:0][25:0] late_color;
-  logic [2:0][25:0] late_group_color;
-  logic [24:0]      late_group_transmit;
-  logic [2:0][25:0] late_behind;
   logic [2:0][15:0] late_loss;
+  logic [2:0][25:0] late_shared;
+  logic [24:0]      late_group_transmit;
 
   logic             write_transmit;
   logic [24:0]      transmit_data;
@@ -402,23 +401,20 @@ module gsr_lane
   logic             open_data;
   logic             write_group;
   logic [24:0]      group_transmit_data;
-  logic [2:0][25:0] group_color_data;
-  logic             write_behind;
-  logic [2:0][25:0] behind_data;
+  logic             write_shared;
+  logic [2:0][25:0] shared_data;
 
   lane_pixstate u_pixstate (
     .clk                 (clk),
     .scan_en             (scan_en),
-    .early_column        (early_column),
+    .early_select        (early_select),
     .early_transmit      (early_transmit),
     .early_last          (early_last),
     .early_open          (early_open),
-    .late_column         (late_column),
+    .late_select         (late_select),
     .late_color          (late_color),
-    .late_group_color    (late_group_color),
+    .late_shared         (late_shared),
     .late_group_transmit (late_group_transmit),
-    .late_behind         (late_behind),
-    .late_loss           (late_loss),
     .write_transmit      (write_transmit),
     .transmit_data       (transmit_data),
     .write_forward       (write_forward),
@@ -428,13 +424,15 @@ module gsr_lane
     .open_data           (open_data),
     .write_group         (write_group),
     .group_transmit_data (group_transmit_data),
-    .group_color_data    (group_color_data),
-    .write_behind        (write_behind),
-    .behind_data         (behind_data),
+    .write_shared        (write_shared),
+    .shared_data         (shared_data),
     .loss_write          (loss_write),
     .loss_pixel          (loss_pixel),
     .loss_data           (loss_data)
   );
+
+  // backward passes keep the loss gradients in the colour registers
+  assign late_loss = 48'(late_color);
 
   // ==========================================================================
   // Blend and state update
@@ -484,9 +482,8 @@ module gsr_lane
     .last_next           (last_next),
     .cache_word          (cache_word),
     .late_color          (late_color),
-    .late_group_color    (late_group_color),
+    .late_shared         (late_shared),
     .late_group_transmit (late_group_transmit),
-    .late_behind         (late_behind),
     .write_transmit      (write_transmit),
     .transmit_data       (transmit_data),
     .write_forward       (write_forward),
@@ -496,9 +493,8 @@ module gsr_lane
     .open_data           (open_data),
     .write_group         (write_group),
     .group_transmit_data (group_transmit_data),
-    .group_color_data    (group_color_data),
-    .write_behind        (write_behind),
-    .behind_data         (behind_data),
+    .write_shared        (write_shared),
+    .shared_data         (shared_data),
     .pix_valid           (pix_valid),
     .pix_data            (pix_data)
   );
@@ -533,7 +529,7 @@ module gsr_lane
     .conic_c        (item_conic_c_grad),
     .opacity        (item_opacity_grad),
     .shade          (item_shade_grad),
-    .late_behind    (late_behind),
+    .late_behind    (late_shared),
     .late_loss      (late_loss),
     .weight         (weight_pipe[2]),
     .recip          (recip_pipe[RECIP_DELAY-1]),

@@ -26,9 +26,8 @@ module lane_accum
   input  logic [63:0]      cache_word,
 
   input  logic [2:0][25:0] late_color,
-  input  logic [2:0][25:0] late_group_color,
+  input  logic [2:0][25:0] late_shared,
   input  logic [24:0]      late_group_transmit,
-  input  logic [2:0][25:0] late_behind,
 
   output logic             write_transmit,
   output logic [24:0]      transmit_data,
@@ -39,9 +38,8 @@ module lane_accum
   output logic             open_data,
   output logic             write_group,
   output logic [24:0]      group_transmit_data,
-  output logic [2:0][25:0] group_color_data,
-  output logic             write_behind,
-  output logic [2:0][25:0] behind_data,
+  output logic             write_shared,
+  output logic [2:0][25:0] shared_data,
 
   // pixel words
   output logic             pix_valid,
@@ -93,8 +91,9 @@ module lane_accum
   assign write_transmit = is_finit || (is_fgauss && blended) || (is_bgauss && active) || (is_bgroup && below);
   assign write_forward  = is_finit || (is_fgauss && blended);
   assign write_open     = is_finit || (is_fgauss && closed);
-  assign write_group    = is_finit || is_fbegin || (is_fgauss && blended && in_group);
-  assign write_behind   = is_binit || (is_bgauss && active) || (is_bgroup && below);
+  assign write_group    = is_finit || is_fbegin;
+  assign write_shared   = is_finit || is_fbegin || (is_fgauss && blended && in_group)
+                       || is_binit || (is_bgauss && active) || (is_bgroup && below);
 
   always_comb begin
     if (is_finit) begin
@@ -109,33 +108,23 @@ module lane_accum
   assign last_data = is_finit ? 16'd0 : last_next;
   assign open_data = is_finit;
 
-  always_comb begin
-    if (is_finit) begin
-      group_transmit_data = '0;
-    end else if (is_fbegin) begin
-      group_transmit_data = transmit_pipe[1];
-    end else begin
-      group_transmit_data = late_group_transmit;
-    end
-  end
+  assign group_transmit_data = is_fbegin ? transmit_pipe[1] : '0;
 
+  // The shared field holds the group colour in a forward pass and the
+  // background behind in a backward one.
   for (genvar channel = 0; channel < 3; channel++) begin : g_channel
     logic [25:0] restored;
+    logic [25:0] shared_base;
+    logic [25:0] shared_step;
 
     assign restored = {1'b0, cache_word[25+13*channel +: 13], 12'd0};
 
-    assign color_data[channel]       = is_finit ? '0 : late_color[channel] + addend[channel];
-    assign group_color_data[channel] = (is_finit || is_fbegin) ? '0 : late_group_color[channel] + addend[channel];
+    assign color_data[channel] = is_finit ? '0 : late_color[channel] + addend[channel];
 
-    always_comb begin
-      if (is_binit) begin
-        behind_data[channel] = addend[channel];
-      end else if (is_bgroup) begin
-        behind_data[channel] = late_behind[channel] + restored;
-      end else begin
-        behind_data[channel] = late_behind[channel] + addend[channel];
-      end
-    end
+    assign shared_base = (is_finit || is_fbegin || is_binit) ? '0 : late_shared[channel];
+    assign shared_step = is_bgroup ? restored : addend[channel];
+
+    assign shared_data[channel] = (is_finit || is_fbegin) ? '0 : shared_base + shared_step;
   end
 
   // ==========================================================================
@@ -151,7 +140,7 @@ module lane_accum
   for (genvar channel = 0; channel < 3; channel++) begin : g_word
     logic [25:0] biased;
 
-    assign biased = late_group_color[channel] + 26'd2048;
+    assign biased = late_shared[channel] + 26'd2048;
 
     always_ff @(posedge clk) begin
       total[channel]         <= 27'(late_color[channel]) + 27'(addend[channel]);

@@ -33,6 +33,7 @@ module lane_blend
   // State read
   // ==========================================================================
   logic [24:0] transmit;
+  logic [24:0] transmit_copy;
   logic [22:0] factor;
   logic [22:0] recip_held;
   logic        forward;
@@ -41,14 +42,16 @@ module lane_blend
   logic        active_item;
   logic [15:0] last_item;
 
+  // T is held twice, once for each product, to halve the fan-out
   always_ff @(posedge clk) begin
-    transmit    <= early_transmit;
-    recip_held  <= recip;
-    forward     <= command == CMD_FGAUSS;
-    open_item   <= !skip && early_open;
-    below_item  <= index < early_last;
-    active_item <= !skip && (index < early_last);
-    last_item   <= index + 16'd1;
+    transmit      <= early_transmit;
+    transmit_copy <= early_transmit;
+    recip_held    <= recip;
+    forward       <= command == CMD_FGAUSS;
+    open_item     <= !skip && early_open;
+    below_item    <= index < early_last;
+    active_item   <= !skip && (index < early_last);
+    last_item     <= index + 16'd1;
     // Other commands weight by one, so the weight passes T on to the
     // accumulator for the colour, the group start and the background.
     case (command)
@@ -84,7 +87,7 @@ module lane_blend
     .SHIFT (16), .OUT_WIDTH (32), .STAGES (3)
   ) u_ahead (
     .clk     (clk),
-    .a       (transmit),
+    .a       (transmit_copy),
     .b       (recip_held),
     .product (ahead)
   );

@@ -110,12 +110,12 @@ module lane_grad
 
   // rne(B, 8) as the state is read
   for (genvar channel = 0; channel < 3; channel++) begin : g_behind
-    logic [25:0] biased;
+    logic [26:0] biased;
 
-    assign biased = late_behind[channel] + 26'd128;
+    assign biased = 27'(late_behind[channel]) + 27'd128;
 
     always_ff @(posedge clk) begin
-      behind[channel] <= {biased[25:9], biased[8] & (|biased[7:0])};
+      behind[channel] <= {biased[26:9], biased[8] & (|biased[7:0])};
     end
   end
 
