@@ -59,7 +59,8 @@ ID_VALUE = 0x47535201
 # ----------------------------------------------------------------------------
 # program  [255:240] colour beats before it   [239:224] gradient beats before it
 #          [223:216] segment  [215:212] action  [210:208] kind  [204] last
-#          [199:192] check mask  [191:184] status  [159:128] aux  [127:0] data
+#          [199:192] check mask  [191:184] status  [183:160] loss beats taken
+#          [159:128] aux  [127:0] data
 # loss     [95:80] program word that releases it  [79:72] segment  [64] last
 #          [63:0] data
 # colour   [79:72] segment  [64] last  [63:0] data
@@ -88,12 +89,13 @@ class Case:
         self.grads = []
         self.items = []
         self.group_id = None
-        self.saturations = {24: 0, 32: 0}
+        self.saturations = {}
         self.fixed = False
+        self.forward_start = 0
 
     # -- low-level emission --------------------------------------------------
 
-    def emit(self, action, kind=0, last=False, data=0, aux=0, mask=0, status=0):
+    def emit(self, action, kind=0, last=False, data=0, aux=0, mask=0, status=0, taken=0):
         word = len(self.colors) << 240
         word |= len(self.grads) << 224
         word |= self.segment << 216
@@ -102,6 +104,7 @@ class Case:
         word |= (1 if last else 0) << 204
         word |= mask << 192
         word |= status << 184
+        word |= taken << 160
         word |= (aux & 0xFFFFFFFF) << 128
         word |= data & ((1 << 128) - 1)
         self.program.append(word)
@@ -132,6 +135,7 @@ class Case:
         if starts_forward:
             self.items = []
             self.group_id = None
+            self.forward_start = position
         if forward and kind == model.KIND_BEGIN and not open_before and block.group_cached:
             self.group_id = data & 0xFFFF
         if forward and block.index != index_before:
@@ -141,7 +145,7 @@ class Case:
                 self.items.append((model.KIND_GROUP, self.group_id))
 
         if starts_backward:
-            gate = position if release is None else release
+            gate = self.forward_start if release is None else release
             for beat, (value, beat_last) in enumerate(loss):
                 self.loss.append((gate, self.segment, beat_last, value))
         for number, color in enumerate(block.colors[colors_before:]):
@@ -154,6 +158,7 @@ class Case:
 
     def check(self, hold_load=False, fixed=None):
         block = self.block
+        taken = len(self.loss) - (model.LANES * self.pixels if hold_load else 0)
         status = 0
         if block.pass_active:
             status = 1 | (2 if block.backward else 0) | (4 if hold_load else 0)
@@ -164,7 +169,7 @@ class Case:
         data |= (block.items_forward & 0xFFFF) << 32
         data |= ((block.passes_forward & 0xFFFF) | (block.passes_backward & 0xFFFF) << 16) << 64
         data |= (block.overflows & 0xFFFF) << 96
-        return self.emit(CHECK, data=data, mask=mask, status=status)
+        return self.emit(CHECK, data=data, mask=mask, status=status, taken=taken)
 
     def clear(self, mask):
         self.emit(CLEAR, data=mask)
@@ -336,13 +341,17 @@ def alpha_at(data, row, column):
 # ----------------------------------------------------------------------------
 
 def case_workload(case):
-    plain = [random_splat(case, sigma=(0.5, 4.0), opacity=(100, 4096)) for _ in range(320)]
+    plain = [random_splat(case, sigma=(0.5, 3.0), opacity=(100, 1500)) for _ in range(520)]
     records = gauss_records(plain)
     records += group_records(3, [random_splat(case) for _ in range(8)])
-    records += gauss_records([random_splat(case) for _ in range(20)])
+    records += gauss_records([random_splat(case, opacity=(100, 1500)) for _ in range(20)])
     records += group_records(6, [random_splat(case) for _ in range(8)])
-    records += gauss_records([random_splat(case) for _ in range(20)])
-    case.forward(records, marks=(32, 287))
+    records += gauss_records([random_splat(case, opacity=(100, 1500)) for _ in range(30)])
+    case.forward(records, marks=(32, 487))
+
+    # items on both sides of 512 reach one pixel, so bit 9 of the index matters
+    late = sum(1 for _, _, pixel in case.block.pixels_all() if pixel.last > 530)
+    assert late > 10, late
     case.check()
     case.backward()
     case.check()
@@ -567,14 +576,23 @@ def case_fields(case):
     pixels = case.pixels
     rng = case.rng
     counting = model.sat
+    evaluating = model.backward_gauss
+    order = [0]
 
     def counted(value, bits):
         result = counting(value, bits)
         if result != value:
-            case.saturations[bits] += 1
+            term = SATURATING[order[0]] + (" high" if value > 0 else " low")
+            case.saturations[term] = case.saturations.get(term, 0) + 1
+        order[0] += 1
         return result
 
+    def evaluated(*args):
+        order[0] = 0
+        return evaluating(*args)
+
     model.sat = counted
+    model.backward_gauss = evaluated
     try:
         for _ in range(2):
             splats = [random_splat(case, sigma=(0.5, 6.0), opacity=(100, 4096)) for _ in range(36)]
@@ -609,10 +627,12 @@ def case_fields(case):
 
         # A backward record that differs from its forward item saturates the alpha
         # gradient. Only one is sent, because a second would carry B past its 26 bits.
+        # Its conic is indefinite, so q is 0 over the tile and the mean terms saturate.
         faint = [splat(pixels / 2, 8, 40.0, 40.0, 0.0, 20, [100, 100, 100]) for _ in range(3)]
         case.forward(gauss_records(faint), bg=[4095, 4095, 4095])
         case.check()
-        case.backward(gauss_records([clamped_splat(case, pixels // 2, 8, 3.0)]), loss=case.loss_beats(fixed=True))
+        saddle = model.pack_gaussian(-90 * 256, -100 * 256, 32767, 0, -32768, 4055, [4095, 4095, 4095])
+        case.backward(gauss_records([saddle]), loss=case.loss_beats(fixed=True))
         case.check()
 
         # the error flag of the gradient record
@@ -624,6 +644,7 @@ def case_fields(case):
         case.check()
     finally:
         model.sat = counting
+        model.backward_gauss = evaluating
 
 
 def case_backpressure(case):
@@ -811,6 +832,8 @@ CASES = {
 # Coverage of the gradient fields
 # ----------------------------------------------------------------------------
 
+SATURATING = ["alpha", "conic a", "conic b", "conic c", "mean x", "mean y"]
+
 GRAD_FIELDS = ["colour red", "colour green", "colour blue", "opacity", "conic a", "conic b",
                "conic c", "mean x", "mean y"]
 
@@ -863,10 +886,14 @@ def write_all(root, names, quiet=False):
                 seen, flags = field_report(case)
                 for field, (positive, negative) in seen.items():
                     print("    %-13s %4d positive %4d negative" % (field, positive, negative))
-                print("    error flags   %4d, saturations %d at 24 bits, %d at 32 bits"
-                      % (flags, case.saturations[24], case.saturations[32]))
+                print("    error flags   %4d" % flags)
+                for term in SATURATING:
+                    print("    %-13s %4d saturated high %4d low" % (term, case.saturations.get(term + " high", 0),
+                                                                 case.saturations.get(term + " low", 0)))
                 missing = [field for field, counts in seen.items() if not all(counts)]
-                if missing or not flags or not all(case.saturations.values()):
+                missing += [term for term in SATURATING for side in (" high", " low")
+                            if not case.saturations.get(term + side)]
+                if missing or not flags:
                     raise SystemExit("fields case leaves gaps: %s" % ", ".join(missing or ["flag or saturation"]))
 
 
@@ -940,7 +967,7 @@ def replay(root, name, pixels):
                 count = model.LANES * pixels
                 chunk = loss[loss_next:loss_next + count]
                 gates = {beat >> 80 for beat in chunk}
-                if len(chunk) != count or any(gate not in (position, position + 2) for gate in gates):
+                if len(chunk) != count or any(gate > position + 2 for gate in gates):
                     problems.append("word %d: loss beats missing or released elsewhere" % position)
                 beats = [(beat & ((1 << 64) - 1), bool(beat >> 64 & 1)) for beat in chunk]
                 loss_next += count
@@ -949,6 +976,9 @@ def replay(root, name, pixels):
         elif action == CHECK:
             if word >> 240 != len(seen_colors) or word >> 224 & 0xFFFF != len(seen_grads):
                 problems.append("word %d: checkpoint counts differ" % position)
+            held = model.LANES * pixels if word >> 184 & 4 else 0
+            if word >> 160 & 0xFFFFFF != loss_next - held:
+                problems.append("word %d: checkpoint loss count differs" % position)
             expected = [data >> (32 * field) & 0xFFFFFFFF for field in range(4)]
             actual = [block.error, block.items_forward & 0xFFFF,
                       (block.passes_forward & 0xFFFF) | (block.passes_backward & 0xFFFF) << 16,

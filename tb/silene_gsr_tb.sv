@@ -250,7 +250,6 @@ module silene_gsr_tb;
   int     color_segment  = 0;
   int     grad_segment   = 0;
   int     loss_next      = 0;
-  bit     loss_waiting   = 1'b0;
 
   logic [31:0] scratch_value = '0;
 
@@ -515,9 +514,8 @@ module silene_gsr_tb;
         loss_next++;
         s_dloss_tvalid = 1'b0;
       end
-      loss_waiting = loss_next < loss_total && seg_of_loss(loss_next + 1) == segment
-                     && program_done >= int'(loss_words[loss_next + 1][95:80]);
-      if (!s_dloss_tvalid && loss_waiting) begin
+      if (!s_dloss_tvalid && loss_next < loss_total && seg_of_loss(loss_next + 1) == segment
+          && program_done >= int'(loss_words[loss_next + 1][95:80])) begin
         if (loss_gap > 0) begin
           loss_gap--;
           loss_junk();
@@ -578,6 +576,7 @@ module silene_gsr_tb;
   // ==========================================================================
   bit host_busy    = 1'b0;
   bit hold_request = 1'b0;
+  bit hold_in_reset = 1'b0;
 
   // done is set once reg_ack was seen; a cfg reset abandons the access.
   // immediate starts at once, for a caller that stands on a cfg_clk falling edge.
@@ -613,6 +612,13 @@ module silene_gsr_tb;
     do begin
       @(negedge cfg_clk);
       waited++;
+
+      // a request held through a cfg reset is a new access once it ends
+      if (hold_in_reset && cfg_reset_count != resets) begin
+        while (!cfg_rst_n)
+          @(negedge cfg_clk);
+        resets = cfg_reset_count;
+      end
     end while (ack_sample !== 1'b1 && cfg_reset_count == resets && waited < ACK_CFG_CYCLES);
     if (cfg_reset_count == resets) begin
       if (ack_sample !== 1'b1) begin
@@ -674,7 +680,8 @@ module silene_gsr_tb;
   task automatic cfg_reset_pulse(input int length);
     @(negedge cfg_clk);
     cfg_rst_n = 1'b0;
-    reg_req = 1'b0;
+    if (!hold_in_reset)
+      reg_req = 1'b0;
     cfg_reset_count++;
     repeat (length)
       @(posedge cfg_clk);
@@ -792,13 +799,12 @@ module silene_gsr_tb;
     end
   endtask
 
-  task automatic wait_drain();
-    int     waited;
-    longint last_progress;
-    int     progress;
+  task automatic wait_drain(input int loss_limit);
+    int waited;
+    int progress;
     waited = 0;
     progress = -1;
-    while (color_done < color_limit || grad_done < grad_limit || loss_waiting || s_dloss_tvalid) begin
+    while (color_done < color_limit || grad_done < grad_limit || loss_next < loss_limit) begin
       @(negedge clk);
       if (color_done + grad_done + loss_next != progress) begin
         progress = color_done + grad_done + loss_next;
@@ -807,9 +813,8 @@ module silene_gsr_tb;
         waited++;
       end
       if (waited > STALL_CYCLES) begin
-        fail($sformatf("stalled: colour %0d of %0d, gradient %0d of %0d, loss beats %0d taken, %0s",
-                       color_done, color_limit, grad_done, grad_limit, loss_next,
-                       loss_waiting ? "loss beats waiting" : "no loss beat waiting"));
+        fail($sformatf("stalled: colour %0d of %0d, gradient %0d of %0d, loss %0d of %0d beats taken",
+                       color_done, color_limit, grad_done, grad_limit, loss_next, loss_limit));
         finish_run();
       end
     end
@@ -821,7 +826,7 @@ module silene_gsr_tb;
     mask = word[199:192];
     color_limit = int'(word[255:240]);
     grad_limit = int'(word[239:224]);
-    wait_drain();
+    wait_drain(int'(word[183:160]));
     repeat (IDLE_CYCLES)
       @(negedge clk);
     if (mask & CHECK_STATUS)
@@ -842,6 +847,9 @@ module silene_gsr_tb;
     if (color_done != color_limit || grad_done != grad_limit)
       fail($sformatf("checkpoint %0d: %0d colour and %0d gradient beats, expected %0d and %0d",
                      program_done + 1, color_done, grad_done, color_limit, grad_limit));
+    if (loss_next != int'(word[183:160]))
+      fail($sformatf("checkpoint %0d: %0d loss beats taken, expected %0d outside a load phase",
+                     program_done + 1, loss_next, int'(word[183:160])));
     color_limit = color_total;
     grad_limit = grad_total;
   endtask
@@ -980,29 +988,36 @@ module silene_gsr_tb;
     logic [31:0] value;
     logic [31:0] old;
     logic [31:0] data;
-    for (int offset = 0; offset < count; offset++) begin
-      value = 32'h5EE0_0000 | offset | (write << 15);
+    bit          held;
+    for (int step = 0; step < count * 2; step++) begin
+      value = 32'h5EE0_0000 | step | (write << 15);
       old = scratch_value;
+      held = step >= count;
+      hold_in_reset = held;
       fork
         reg_access(write, ADDR_SCRATCH, value, sweep_data, sweep_done);
         begin
           wait (reg_req === 1'b1);
-          repeat (offset)
+          repeat (step % count)
             @(negedge cfg_clk);
           cfg_reset_pulse(CFG_RESET_MIN);
         end
       join
+      if (held && !sweep_done)
+        fail($sformatf("access held through a cfg reset at %0d was not acknowledged", step % count));
       if (!write && sweep_done && sweep_data !== old)
-        fail($sformatf("SCRATCH read before a cfg reset at %0d: expected %h, got %h", offset, old, sweep_data));
+        fail($sformatf("SCRATCH read with a cfg reset at %0d: expected %h, got %h", step % count, old, sweep_data));
+      hold_in_reset = 1'b0;
       reg_read(ADDR_SCRATCH, data);
       if (write) begin
-        if (data !== value && data !== old)
-          fail($sformatf("SCRATCH written with a cfg reset at %0d: expected %h or %h, got %h", offset, value, old, data));
+        if (data !== value && (data !== old || held))
+          fail($sformatf("SCRATCH written with a cfg reset at %0d: expected %h or %h, got %h",
+                         step % count, value, old, data));
         scratch_value = data;
       end else if (data !== old) begin
-        fail($sformatf("SCRATCH after a cfg reset at %0d: expected %h, got %h", offset, old, data));
+        fail($sformatf("SCRATCH after a cfg reset at %0d: expected %h, got %h", step % count, old, data));
       end
-      after_cut_access(offset);
+      after_cut_access(step);
     end
   endtask
 
