@@ -31,7 +31,7 @@ import json
 import sys
 
 design = json.load(open("design.json"))
-lines = ["-DGSR_PIXELS=16", "--timescale", "1ns/1ps"]
+lines = ["--timescale", "1ns/1ps"]
 lines += ["-I" + path for path in design["inc"]]
 lines += design["files"] + ["tb/models/ICGx1_ASAP7_75t_R.sv", "tb/models/fakeram_256x128.sv"]
 lines += design["bench"]["files"] + sys.argv[2].split()
