@@ -165,155 +165,79 @@ module gsr_lane
   // ==========================================================================
   // A copy may be loaded at most eight stages after the one it is taken from,
   // because the next command can overwrite that one eight cycles later.
-  logic [2:0][11:0] shade;
+  // Copies item_8, item_24 and item_grad hold the complement, as the delay
+  // lines below do, so that no inverter sits between two copies.
+  typedef struct packed {
+    logic [15:0]      mean_x;
+    logic [15:0]      mean_y;
+    logic [15:0]      conic_a;
+    logic [15:0]      conic_b;
+    logic [15:0]      conic_c;
+    logic [11:0]      opacity;
+    logic [2:0][11:0] shade;
+    logic [15:0]      index;
+    logic             group;
+    logic             row_match;
+  } item_t;
+
+  item_t item_port;
 
   always_comb begin
+    item_port.mean_x    = record[15:0];
+    item_port.mean_y    = record[31:16];
+    item_port.conic_a   = record[47:32];
+    item_port.conic_b   = record[63:48];
+    item_port.conic_c   = record[79:64];
+    item_port.opacity   = record[91:80];
+    item_port.index     = index_held;
+    item_port.group     = group_held;
+    item_port.row_match = index_held[3:0] == row;
     if (command_held == CMD_COLOR || command_held == CMD_BINIT) begin
-      shade = {record[59:48], record[43:32], record[27:16]};
+      item_port.shade = {record[59:48], record[43:32], record[27:16]};
     end else begin
-      shade = record[127:92];
+      item_port.shade = record[127:92];
     end
   end
 
-  logic [15:0]      item_mean_x_8;
-  logic [15:0]      item_mean_y_8;
-  logic [15:0]      item_conic_a_8;
-  logic [15:0]      item_conic_b_8;
-  logic [15:0]      item_conic_c_8;
-  logic [11:0]      item_opacity_8;
-  logic [2:0][11:0] item_shade_8;
-  logic [15:0]      item_index_8;
-  logic             item_group_8;
-  logic             item_row_8;
+  item_t            item_8;
+  item_t            item_16;
+  item_t            item_24;
+  item_t            item_recip;
+  item_t            item_grad;
+  logic [15:0]      conic_a_10;
+  logic [11:0]      opacity_13;
+  logic [2:0][11:0] shade_weight;
+  logic             group_update;
+  logic             row_update;
 
   always_ff @(posedge clk) begin
     if (first_pipe[7]) begin
-      item_mean_x_8  <= record[15:0];
-      item_mean_y_8  <= record[31:16];
-      item_conic_a_8 <= record[47:32];
-      item_conic_b_8 <= record[63:48];
-      item_conic_c_8 <= record[79:64];
-      item_opacity_8 <= record[91:80];
-      item_shade_8   <= shade;
-      item_index_8   <= index_held;
-      item_group_8   <= group_held;
-      item_row_8     <= index_held[3:0] == row;
+      item_8 <= ~item_port;
     end
-  end
-
-  logic [15:0]      item_conic_a_10;
-  logic [11:0]      item_opacity_13;
-
-  always_ff @(posedge clk) begin
     if (first_pipe[9]) begin
-      item_conic_a_10 <= item_conic_a_8;
+      conic_a_10 <= ~item_8.conic_a;
     end
     if (first_pipe[GAUSS_DONE-1]) begin
-      item_opacity_13 <= item_opacity_8;
+      opacity_13 <= ~item_8.opacity;
     end
-  end
-
-  logic [15:0]      item_mean_x_16;
-  logic [15:0]      item_mean_y_16;
-  logic [15:0]      item_conic_a_16;
-  logic [15:0]      item_conic_b_16;
-  logic [15:0]      item_conic_c_16;
-  logic [11:0]      item_opacity_16;
-  logic [2:0][11:0] item_shade_16;
-  logic [15:0]      item_index_16;
-  logic             item_group_16;
-  logic             item_row_16;
-
-  always_ff @(posedge clk) begin
     if (first_pipe[15]) begin
-      item_mean_x_16  <= item_mean_x_8;
-      item_mean_y_16  <= item_mean_y_8;
-      item_conic_a_16 <= item_conic_a_8;
-      item_conic_b_16 <= item_conic_b_8;
-      item_conic_c_16 <= item_conic_c_8;
-      item_opacity_16 <= item_opacity_8;
-      item_shade_16   <= item_shade_8;
-      item_index_16   <= item_index_8;
-      item_group_16   <= item_group_8;
-      item_row_16     <= item_row_8;
+      item_16 <= ~item_8;
     end
-  end
-
-  logic [15:0]      item_mean_x_24;
-  logic [15:0]      item_mean_y_24;
-  logic [15:0]      item_conic_a_24;
-  logic [15:0]      item_conic_b_24;
-  logic [15:0]      item_conic_c_24;
-  logic [11:0]      item_opacity_24;
-  logic [2:0][11:0] item_shade_24;
-  logic [15:0]      item_index_24;
-  logic             item_group_24;
-  logic             item_row_24;
-
-  always_ff @(posedge clk) begin
     if (first_pipe[23]) begin
-      item_mean_x_24  <= item_mean_x_16;
-      item_mean_y_24  <= item_mean_y_16;
-      item_conic_a_24 <= item_conic_a_16;
-      item_conic_b_24 <= item_conic_b_16;
-      item_conic_c_24 <= item_conic_c_16;
-      item_opacity_24 <= item_opacity_16;
-      item_shade_24   <= item_shade_16;
-      item_index_24   <= item_index_16;
-      item_group_24   <= item_group_16;
-      item_row_24     <= item_row_16;
+      item_24 <= ~item_16;
     end
-  end
-
-  logic [15:0]      item_mean_x_recip;
-  logic [15:0]      item_mean_y_recip;
-  logic [15:0]      item_conic_a_recip;
-  logic [15:0]      item_conic_b_recip;
-  logic [15:0]      item_conic_c_recip;
-  logic [11:0]      item_opacity_recip;
-  logic [2:0][11:0] item_shade_recip;
-  logic [15:0]      item_index_recip;
-  logic [2:0][11:0] item_shade_weight;
-  logic             item_group_update;
-  logic             item_row_update;
-
-  always_ff @(posedge clk) begin
     if (first_pipe[RECIP_DONE-1]) begin
-      item_mean_x_recip  <= item_mean_x_24;
-      item_mean_y_recip  <= item_mean_y_24;
-      item_conic_a_recip <= item_conic_a_24;
-      item_conic_b_recip <= item_conic_b_24;
-      item_conic_c_recip <= item_conic_c_24;
-      item_opacity_recip <= item_opacity_24;
-      item_shade_recip   <= item_shade_24;
-      item_index_recip   <= item_index_24;
+      item_recip <= ~item_24;
     end
     if (first_pipe[WEIGHT_DONE-1]) begin
-      item_shade_weight <= item_shade_24;
+      shade_weight <= ~item_24.shade;
     end
     if (first_pipe[UPDATE-1]) begin
-      item_group_update <= item_group_24;
-      item_row_update   <= item_row_24;
+      group_update <= ~item_24.group;
+      row_update   <= ~item_24.row_match;
     end
-  end
-
-  logic [15:0]      item_mean_x_grad;
-  logic [15:0]      item_mean_y_grad;
-  logic [15:0]      item_conic_a_grad;
-  logic [15:0]      item_conic_b_grad;
-  logic [15:0]      item_conic_c_grad;
-  logic [11:0]      item_opacity_grad;
-  logic [2:0][11:0] item_shade_grad;
-
-  always_ff @(posedge clk) begin
     if (first_pipe[GRAD_START-1]) begin
-      item_mean_x_grad  <= item_mean_x_recip;
-      item_mean_y_grad  <= item_mean_y_recip;
-      item_conic_a_grad <= item_conic_a_recip;
-      item_conic_b_grad <= item_conic_b_recip;
-      item_conic_c_grad <= item_conic_c_recip;
-      item_opacity_grad <= item_opacity_recip;
-      item_shade_grad   <= item_shade_recip;
+      item_grad <= ~item_recip;
     end
   end
 
@@ -339,8 +263,8 @@ module gsr_lane
     .conic_a      (record[47:32]),
     .conic_b      (record[63:48]),
     .conic_c      (record[79:64]),
-    .conic_a_late (item_conic_a_10),
-    .opacity      (item_opacity_13),
+    .conic_a_late (conic_a_10),
+    .opacity      (opacity_13),
     .gauss        (gauss),
     .alpha        (alpha),
     .clamped      (clamped),
@@ -363,23 +287,35 @@ module gsr_lane
   localparam int CLAMPED_DELAY = GRAD_START - ALPHA_DONE;
   localparam int RECIP_DELAY   = GRAD_START - RECIP_DONE;
 
+  // The delay lines hold the complement in every other stage. The flops
+  // have an inverted output only, so each then drives the next without an
+  // inverter between them.
   logic [16:0]              gauss_pipe   [GAUSS_DELAY];
   logic [SKIP_DELAY-1:0]    skip_pipe;
   logic [CLAMPED_DELAY-1:0] clamped_pipe;
   logic [22:0]              recip_pipe   [RECIP_DELAY];
+  logic [16:0]              gauss_grad;
+  logic                     skip_recip;
+  logic                     clamped_grad;
+  logic [22:0]              recip_grad;
 
   always_ff @(posedge clk) begin
-    gauss_pipe[0] <= gauss;
+    gauss_pipe[0] <= ~gauss;
     for (int stage = 1; stage < GAUSS_DELAY; stage++) begin
-      gauss_pipe[stage] <= gauss_pipe[stage-1];
+      gauss_pipe[stage] <= ~gauss_pipe[stage-1];
     end
-    skip_pipe    <= {skip_pipe[SKIP_DELAY-2:0], skip};
-    clamped_pipe <= {clamped_pipe[CLAMPED_DELAY-2:0], clamped};
-    recip_pipe[0] <= recip;
+    skip_pipe     <= ~{skip_pipe[SKIP_DELAY-2:0], skip};
+    clamped_pipe  <= ~{clamped_pipe[CLAMPED_DELAY-2:0], clamped};
+    recip_pipe[0] <= ~recip;
     for (int stage = 1; stage < RECIP_DELAY; stage++) begin
-      recip_pipe[stage] <= recip_pipe[stage-1];
+      recip_pipe[stage] <= ~recip_pipe[stage-1];
     end
   end
+
+  assign gauss_grad   = (GAUSS_DELAY % 2 == 1) ? ~gauss_pipe[GAUSS_DELAY-1] : gauss_pipe[GAUSS_DELAY-1];
+  assign skip_recip   = (SKIP_DELAY % 2 == 1) ? ~skip_pipe[SKIP_DELAY-1] : skip_pipe[SKIP_DELAY-1];
+  assign clamped_grad = (CLAMPED_DELAY % 2 == 1) ? ~clamped_pipe[CLAMPED_DELAY-1] : clamped_pipe[CLAMPED_DELAY-1];
+  assign recip_grad   = (RECIP_DELAY % 2 == 1) ? ~recip_pipe[RECIP_DELAY-1] : recip_pipe[RECIP_DELAY-1];
 
   // ==========================================================================
   // Per-pixel state
@@ -448,11 +384,11 @@ module gsr_lane
   lane_blend u_blend (
     .clk            (clk),
     .command        (command_pipe[RECIP_DONE]),
-    .index          (item_index_recip),
+    .index          (item_recip.index),
     .alpha          (alpha_late),
     .gain           (gain),
     .recip          (recip),
-    .skip           (skip_pipe[SKIP_DELAY-1]),
+    .skip           (skip_recip),
     .early_transmit (early_transmit),
     .early_last     (early_last),
     .early_open     (early_open),
@@ -469,11 +405,11 @@ module gsr_lane
     .clk                 (clk),
     .rst                 (reset),
     .weight              (weight),
-    .shade               (item_shade_weight),
+    .shade               (shade_weight),
     .valid               (valid_pipe[UPDATE]),
     .command             (command_pipe[UPDATE]),
-    .in_group            (item_group_update),
-    .row_match           (item_row_update),
+    .in_group            (group_update),
+    .row_match           (row_update),
     .transmit_next       (transmit_next),
     .blended             (blended),
     .closed              (closed),
@@ -503,15 +439,15 @@ module gsr_lane
   // Gradients
   // ==========================================================================
   logic [24:0] weight_pipe [3];
-  logic [24:0] transmit_late;
-  logic        active_late;
+  logic [24:0] transmit_grad;
+  logic        active_grad;
 
   always_ff @(posedge clk) begin
-    weight_pipe[0] <= weight;
-    weight_pipe[1] <= weight_pipe[0];
-    weight_pipe[2] <= weight_pipe[1];
-    transmit_late  <= transmit_next;
-    active_late    <= active;
+    weight_pipe[0] <= ~weight;
+    weight_pipe[1] <= ~weight_pipe[0];
+    weight_pipe[2] <= ~weight_pipe[1];
+    transmit_grad  <= ~transmit_next;
+    active_grad    <= ~active;
   end
 
   lane_grad u_grad (
@@ -522,21 +458,21 @@ module gsr_lane
     .first          (first_pipe[GRAD_START]),
     .last           (last_pipe[GRAD_START]),
     .command        (command_pipe[GRAD_START]),
-    .mean_x         (item_mean_x_grad),
-    .mean_y         (item_mean_y_grad),
-    .conic_a        (item_conic_a_grad),
-    .conic_b        (item_conic_b_grad),
-    .conic_c        (item_conic_c_grad),
-    .opacity        (item_opacity_grad),
-    .shade          (item_shade_grad),
+    .mean_x         (~item_grad.mean_x),
+    .mean_y         (~item_grad.mean_y),
+    .conic_a        (~item_grad.conic_a),
+    .conic_b        (~item_grad.conic_b),
+    .conic_c        (~item_grad.conic_c),
+    .opacity        (~item_grad.opacity),
+    .shade          (~item_grad.shade),
     .late_behind    (late_shared),
     .late_loss      (late_loss),
-    .weight         (weight_pipe[2]),
-    .recip          (recip_pipe[RECIP_DELAY-1]),
-    .transmit_ahead (transmit_late),
-    .active         (active_late),
-    .clamped        (clamped_pipe[CLAMPED_DELAY-1]),
-    .gauss          (gauss_pipe[GAUSS_DELAY-1]),
+    .weight         (~weight_pipe[2]),
+    .recip          (recip_grad),
+    .transmit_ahead (~transmit_grad),
+    .active         (~active_grad),
+    .clamped        (clamped_grad),
+    .gauss          (gauss_grad),
     .sum_valid      (sum_valid),
     .sum_data       (sum_data)
   );

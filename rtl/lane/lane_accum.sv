@@ -66,9 +66,11 @@ module lane_accum
     );
   end
 
+  // transmit_pipe[0] and transmit_out hold the complement, so that no
+  // inverter sits between them and the flop before
   always_ff @(posedge clk) begin
-    transmit_pipe[0] <= weight;
-    transmit_pipe[1] <= transmit_pipe[0];
+    transmit_pipe[0] <= ~weight;
+    transmit_pipe[1] <= ~transmit_pipe[0];
   end
 
   // ==========================================================================
@@ -149,7 +151,7 @@ module lane_accum
   end
 
   always_ff @(posedge clk) begin
-    transmit_out       <= transmit_pipe[1];
+    transmit_out       <= ~transmit_pipe[1];
     group_transmit_out <= late_group_transmit;
   end
 
@@ -164,12 +166,15 @@ module lane_accum
   end
 
   logic [3:0][15:0] color_word;
+  logic [24:0]      transmit_word;
+
+  assign transmit_word = ~transmit_out;
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_color
     logic [26:0] source;
     logic [26:0] biased;
 
-    assign source = (channel == 3) ? 27'(transmit_out) : total[channel % 3];
+    assign source = (channel == 3) ? 27'(transmit_word) : total[channel % 3];
     assign biased = source + 27'd128;
     assign color_word[channel] = (|biased[26:24]) ? 16'hFFFF : {biased[23:9], biased[8] & (|biased[7:0])};
   end
@@ -182,12 +187,18 @@ module lane_accum
     end
   end
 
+  // The output register holds the complement, so that the flops' inverted
+  // outputs drive the pins directly.
+  logic [63:0] pix_data_inverse;
+
   always_ff @(posedge clk) begin
     if (cache_out) begin
-      pix_data <= {group_rounded[2], group_rounded[1], group_rounded[0], group_transmit_out};
+      pix_data_inverse <= ~{group_rounded[2], group_rounded[1], group_rounded[0], group_transmit_out};
     end else begin
-      pix_data <= color_word;
+      pix_data_inverse <= ~color_word;
     end
   end
+
+  assign pix_data = ~pix_data_inverse;
 
 endmodule

@@ -42,16 +42,18 @@ module lane_blend
   logic        active_item;
   logic [15:0] last_item;
 
-  // T is held twice, once for each product, to halve the fan-out
+  // T is held twice, once for each product, to halve the fan-out, and
+  // recip_held holds the complement, to spare an inverter behind the flop
+  // that drives it
   always_ff @(posedge clk) begin
     transmit      <= early_transmit;
     transmit_copy <= early_transmit;
-    recip_held    <= recip;
+    recip_held    <= ~recip;
     forward       <= command == CMD_FGAUSS;
     open_item     <= !skip && early_open;
-    below_item    <= index < early_last;
-    active_item   <= !skip && (index < early_last);
-    last_item     <= index + 16'd1;
+    below_item    <= !(index < early_last);
+    active_item   <= !(!skip && (index < early_last));
+    last_item     <= ~(index + 16'd1);
     // Other commands weight by one, so the weight passes T on to the
     // accumulator for the colour, the group start and the background.
     case (command)
@@ -88,7 +90,7 @@ module lane_blend
   ) u_ahead (
     .clk     (clk),
     .a       (transmit_copy),
-    .b       (recip_held),
+    .b       (~recip_held),
     .product (ahead)
   );
 
@@ -107,40 +109,43 @@ module lane_blend
   logic        blended_early;
   logic        closed_early;
 
+  // The delay lines hold the complement in every other stage, as do
+  // below_item, active_item, last_item and transmit_early, so that each
+  // flop drives the next without an inverter between them.
   always_ff @(posedge clk) begin
-    transmit_pipe[0] <= transmit;
-    transmit_pipe[1] <= transmit_pipe[0];
-    transmit_pipe[2] <= transmit_pipe[1];
+    transmit_pipe[0] <= ~transmit;
+    transmit_pipe[1] <= ~transmit_pipe[0];
+    transmit_pipe[2] <= ~transmit_pipe[1];
     forward_pipe     <= {forward_pipe[1:0], forward};
     open_pipe        <= {open_pipe[1:0], open_item};
-    active_pipe      <= {active_pipe[2:0], active_item};
-    below_pipe       <= {below_pipe[2:0], below_item};
-    last_pipe[0]     <= last_item;
+    active_pipe      <= ~{active_pipe[2:0], active_item};
+    below_pipe       <= ~{below_pipe[2:0], below_item};
+    last_pipe[0]     <= ~last_item;
     for (int stage = 1; stage < 4; stage++) begin
-      last_pipe[stage] <= last_pipe[stage-1];
+      last_pipe[stage] <= ~last_pipe[stage-1];
     end
   end
 
-  assign remaining = transmit_pipe[2] - weight;
+  assign remaining = ~transmit_pipe[2] - weight;
   assign ends      = remaining < T_MIN;
 
   always_ff @(posedge clk) begin
     if (forward_pipe[2]) begin
-      transmit_early <= remaining;
+      transmit_early <= ~remaining;
     end else begin
-      transmit_early <= (ahead > 32'(T_ONE)) ? T_ONE : ahead[24:0];
+      transmit_early <= ~((ahead > 32'(T_ONE)) ? T_ONE : ahead[24:0]);
     end
     blended_early <= open_pipe[2] && !ends;
     closed_early  <= open_pipe[2] && ends;
   end
 
   always_ff @(posedge clk) begin
-    transmit_next <= transmit_early;
+    transmit_next <= ~transmit_early;
     blended       <= blended_early;
     closed        <= closed_early;
-    active        <= active_pipe[3];
-    below         <= below_pipe[3];
-    last_next     <= last_pipe[3];
+    active        <= ~active_pipe[3];
+    below         <= ~below_pipe[3];
+    last_next     <= ~last_pipe[3];
   end
 
 endmodule

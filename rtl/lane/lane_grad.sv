@@ -61,9 +61,11 @@ module lane_grad
     end
   end
 
+  // Delay lines here hold the complement in every other stage, so that each
+  // flop drives the next without an inverter between them.
   always_ff @(posedge clk) begin
-    active_pipe  <= {active_pipe[DEPTH-2:0], active};
-    clamped_pipe <= {clamped_pipe[DEPTH-2:0], clamped};
+    active_pipe  <= ~{active_pipe[DEPTH-2:0], active};
+    clamped_pipe <= ~{clamped_pipe[DEPTH-2:0], clamped};
   end
 
   // ==========================================================================
@@ -91,9 +93,9 @@ module lane_grad
       conic_b_late  <= conic_b;
     end
     if (first_pipe[8]) begin
-      offset_y_row <= offset_y_late;
-      conic_a_row  <= conic_a_late;
-      conic_b_row  <= conic_b_late;
+      offset_y_row <= ~offset_y_late;
+      conic_a_row  <= ~conic_a_late;
+      conic_b_row  <= ~conic_b_late;
     end
   end
 
@@ -125,9 +127,9 @@ module lane_grad
   end
 
   always_ff @(posedge clk) begin
-    loss_pipe[0] <= loss;
+    loss_pipe[0] <= ~loss;
     for (int stage = 1; stage < 4; stage++) begin
-      loss_pipe[stage] <= loss_pipe[stage-1];
+      loss_pipe[stage] <= ~loss_pipe[stage-1];
     end
   end
 
@@ -173,7 +175,7 @@ module lane_grad
 
   always_ff @(posedge clk) begin
     for (int channel = 0; channel < 3; channel++) begin
-      difference[channel] <= 26'(own[channel]) - 26'(behind_ahead[channel]);
+      difference[channel] <= ~(26'(own[channel]) - 26'(behind_ahead[channel]));
     end
   end
 
@@ -183,7 +185,7 @@ module lane_grad
       .SHIFT (12), .OUT_WIDTH (30), .STAGES (3)
     ) u_alpha_term (
       .clk     (clk),
-      .a       (difference[channel]),
+      .a       (~difference[channel]),
       .b       (loss_pipe[3][channel]),
       .product (alpha_term[channel])
     );
@@ -192,7 +194,7 @@ module lane_grad
   assign alpha_sum = 32'(signed'(alpha_term[0])) + 32'(signed'(alpha_term[1])) + 32'(signed'(alpha_term[2]));
 
   always_ff @(posedge clk) begin
-    if (!active_pipe[6] || clamped_pipe[6]) begin
+    if (active_pipe[6] || !clamped_pipe[6]) begin
       alpha_gradient <= '0;
     end else if ($signed(alpha_sum) > 32'sd8388607) begin
       alpha_gradient <= 24'h7FFFFF;
@@ -211,8 +213,8 @@ module lane_grad
   logic [24:0] opacity_gradient;
 
   always_ff @(posedge clk) begin
-    gauss_pipe[0] <= gauss;
-    gauss_pipe[1] <= gauss_pipe[0];
+    gauss_pipe[0] <= ~gauss;
+    gauss_pipe[1] <= ~gauss_pipe[0];
   end
 
   lane_mult #(
@@ -249,10 +251,12 @@ module lane_grad
     .product (quad_product)
   );
 
-  // One copy for each of the five products below, to spare the fan-out
+  // One copy for each of the five products below, to spare the fan-out. The
+  // copies and the difference hold the complement, which the products take
+  // from the flops' inverted outputs.
   always_ff @(posedge clk) begin
     for (int term = 0; term < 5; term++) begin
-      quad_copy[term] <= quad_product;
+      quad_copy[term] <= ~quad_product;
     end
   end
 
@@ -311,7 +315,7 @@ module lane_grad
       mixed_start <= item_rounded[25:0];
     end
     if (first_pipe[4]) begin
-      square_y_start <= item_rounded[23:0];
+      square_y_start <= ~item_rounded[23:0];
     end
     if (first_pipe[5]) begin
       slope_x_start <= item_product[32:0];
@@ -348,9 +352,9 @@ module lane_grad
     end else if (valid_pipe[9]) begin
       offset_x    <= offset_x + 17'sd256;
       square_x    <= square_x + (26'(offset_x) <<< 3) + 26'sd1024;
-      mixed       <= mixed + (26'(signed'(offset_y_row)) <<< 2);
-      slope_x_sum <= slope_x_sum + (33'(signed'(conic_a_row)) <<< 8);
-      slope_y_sum <= slope_y_sum + (33'(signed'(conic_b_row)) <<< 8);
+      mixed       <= mixed + (26'(signed'(~offset_y_row)) <<< 2);
+      slope_x_sum <= slope_x_sum + (33'(signed'(~conic_a_row)) <<< 8);
+      slope_y_sum <= slope_y_sum + (33'(signed'(~conic_b_row)) <<< 8);
     end
   end
 
@@ -370,22 +374,22 @@ module lane_grad
   assign slope_y_biased = slope_y_sum + 33'sd2048;
 
   always_ff @(posedge clk) begin
-    slope_x_early  <= {slope_x_biased[32:13], slope_x_biased[12] & (|slope_x_biased[11:0])};
-    slope_y_early  <= {slope_y_biased[32:13], slope_y_biased[12] & (|slope_y_biased[11:0])};
-    square_x_early <= square_x[23:0];
-    mixed_early    <= mixed[24:0];
+    slope_x_early  <= ~{slope_x_biased[32:13], slope_x_biased[12] & (|slope_x_biased[11:0])};
+    slope_y_early  <= ~{slope_y_biased[32:13], slope_y_biased[12] & (|slope_y_biased[11:0])};
+    square_x_early <= ~square_x[23:0];
+    mixed_early    <= ~mixed[24:0];
   end
 
   always_ff @(posedge clk) begin
-    slope_x       <= slope_x_early;
-    slope_y       <= slope_y_early;
-    square_x_late <= square_x_early;
-    mixed_late    <= mixed_early;
+    slope_x       <= ~slope_x_early;
+    slope_y       <= ~slope_y_early;
+    square_x_late <= ~square_x_early;
+    mixed_late    <= ~mixed_early;
   end
 
   always_ff @(posedge clk) begin
     if (first_pipe[11]) begin
-      square_y_late <= square_y_start;
+      square_y_late <= ~square_y_start;
     end
   end
 
@@ -399,7 +403,7 @@ module lane_grad
     .SHIFT (10), .NEGATE (1'b1), .OUT_WIDTH (40), .STAGES (3)
   ) u_conic_a (
     .clk     (clk),
-    .a       (quad_copy[0]),
+    .a       (~quad_copy[0]),
     .b       (square_x_late),
     .product (shape_gradient[0])
   );
@@ -409,7 +413,7 @@ module lane_grad
     .SHIFT (9), .NEGATE (1'b1), .OUT_WIDTH (40), .STAGES (3)
   ) u_conic_b (
     .clk     (clk),
-    .a       (quad_copy[1]),
+    .a       (~quad_copy[1]),
     .b       (mixed_late),
     .product (shape_gradient[1])
   );
@@ -419,7 +423,7 @@ module lane_grad
     .SHIFT (10), .NEGATE (1'b1), .OUT_WIDTH (40), .STAGES (3)
   ) u_conic_c (
     .clk     (clk),
-    .a       (quad_copy[2]),
+    .a       (~quad_copy[2]),
     .b       (square_y_late),
     .product (shape_gradient[2])
   );
@@ -429,7 +433,7 @@ module lane_grad
     .SHIFT (7), .OUT_WIDTH (40), .STAGES (3)
   ) u_mean_x (
     .clk     (clk),
-    .a       (quad_copy[3]),
+    .a       (~quad_copy[3]),
     .b       (slope_x),
     .product (shape_gradient[3])
   );
@@ -439,7 +443,7 @@ module lane_grad
     .SHIFT (7), .OUT_WIDTH (40), .STAGES (3)
   ) u_mean_y (
     .clk     (clk),
-    .a       (quad_copy[4]),
+    .a       (~quad_copy[4]),
     .b       (slope_y),
     .product (shape_gradient[4])
   );
@@ -472,15 +476,15 @@ module lane_grad
     if (valid_pipe[2]) begin
       for (int channel = 0; channel < 3; channel++) begin
         color_total[channel] <= (first_pipe[2] ? 32'd0 : color_total[channel])
-                              + (active_pipe[2] ? 32'(signed'(color_gradient[channel])) : 32'd0);
+                              + (!active_pipe[2] ? 32'(signed'(color_gradient[channel])) : 32'd0);
       end
     end
     if (valid_pipe[10]) begin
-      opacity_total <= (first_pipe[10] ? 32'd0 : opacity_total) + 32'(signed'(opacity_gradient));
+      opacity_total <= ~((first_pipe[10] ? 32'd0 : ~opacity_total) + 32'(signed'(opacity_gradient)));
     end
     if (valid_pipe[15]) begin
       for (int term = 0; term < 5; term++) begin
-        shape_total[term] <= (first_pipe[15] ? 32'd0 : shape_total[term]) + shape_clipped[term];
+        shape_total[term] <= ~((first_pipe[15] ? 32'd0 : ~shape_total[term]) + shape_clipped[term]);
       end
     end
   end
@@ -488,21 +492,26 @@ module lane_grad
   // ==========================================================================
   // Sum beats
   // ==========================================================================
+  // The opacity and shape totals hold the complement of their sums, as do
+  // color_held and sum_inverse, so that no inverter sits between two of these
+  // flops or between the last of them and the pins.
   logic [2:0][31:0] color_held;
   logic [2:0][31:0] color_late;
   logic [31:0]      opacity_held;
   logic [4:0][31:0] shape_held;
 
+  logic [95:0]      sum_inverse;
+
   always_ff @(posedge clk) begin
     if (done_pipe[3]) begin
-      color_held <= color_total;
+      color_held <= ~color_total;
     end
     if (done_pipe[11]) begin
-      color_late   <= color_held;
-      opacity_held <= opacity_total;
+      color_late   <= ~color_held;
+      opacity_held <= ~opacity_total;
     end
     if (done_pipe[16]) begin
-      shape_held <= shape_total;
+      shape_held <= ~shape_total;
     end
   end
 
@@ -516,12 +525,14 @@ module lane_grad
 
   always_ff @(posedge clk) begin
     if (done_pipe[16]) begin
-      sum_data <= color_late;
+      sum_inverse <= ~color_late;
     end else if (done_pipe[17]) begin
-      sum_data <= {shape_held[1], shape_held[0], opacity_held};
+      sum_inverse <= ~{shape_held[1], shape_held[0], opacity_held};
     end else begin
-      sum_data <= {shape_held[4], shape_held[3], shape_held[2]};
+      sum_inverse <= ~{shape_held[4], shape_held[3], shape_held[2]};
     end
   end
+
+  assign sum_data = ~sum_inverse;
 
 endmodule

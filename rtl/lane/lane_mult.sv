@@ -61,10 +61,20 @@ module lane_mult #(
     end
 
     assign full = PRODUCT_WIDTH'(part_low) + (PRODUCT_WIDTH'(part_high) <<< CHUNK_WIDTH);
-  end else begin : g_whole
+  end else if (SHIFT == 0 && OFFSET == '0 && !NEGATE && STAGES > 2) begin : g_plain_whole
     always_ff @(posedge clk) begin
       full <= PRODUCT_WIDTH'(a_operand * b_operand);
     end
+  end else begin : g_whole
+    // The register holds the complement, whose inverted output then gives
+    // the product to the second stage without an inverter.
+    logic [PRODUCT_WIDTH-1:0] full_inverse;
+
+    always_ff @(posedge clk) begin
+      full_inverse <= ~PRODUCT_WIDTH'(a_operand * b_operand);
+    end
+
+    assign full = ~full_inverse;
   end
 
   // ==========================================================================

@@ -62,9 +62,11 @@ module lane_recip (
     .product (error)
   );
 
+  // Delay lines hold the complement in every other stage, so that each flop
+  // drives the next without an inverter between them.
   always_ff @(posedge clk) begin
-    seed_late[0] <= seed;
-    seed_late[1] <= seed_late[0];
+    seed_late[0] <= ~seed;
+    seed_late[1] <= ~seed_late[0];
   end
 
   lane_mult #(
@@ -78,9 +80,9 @@ module lane_recip (
   );
 
   always_ff @(posedge clk) begin
-    lead_pipe[0] <= lead;
+    lead_pipe[0] <= ~lead;
     for (int index = 1; index < 5; index++) begin
-      lead_pipe[index] <= lead_pipe[index-1];
+      lead_pipe[index] <= ~lead_pipe[index-1];
     end
   end
 
@@ -91,14 +93,15 @@ module lane_recip (
   logic [22:0] recip_pipe [2];
   logic [15:0] alpha_pipe [9];
 
+  // recip_early holds the complement as well
   always_ff @(posedge clk) begin
-    recip_early <= 23'(refined) << lead_pipe[4];
+    recip_early <= ~(23'(refined) << ~lead_pipe[4]);
   end
 
   always_ff @(posedge clk) begin
-    alpha_pipe[0] <= alpha;
+    alpha_pipe[0] <= ~alpha;
     for (int index = 1; index < 9; index++) begin
-      alpha_pipe[index] <= alpha_pipe[index-1];
+      alpha_pipe[index] <= ~alpha_pipe[index-1];
     end
   end
 
@@ -107,16 +110,16 @@ module lane_recip (
     .SHIFT (16), .OUT_WIDTH (23), .STAGES (3)
   ) u_gain (
     .clk     (clk),
-    .a       (alpha_pipe[6]),
-    .b       (recip_early),
+    .a       (~alpha_pipe[6]),
+    .b       (~recip_early),
     .product (gain)
   );
 
   always_ff @(posedge clk) begin
-    recip_pipe[0] <= recip_early;
-    recip_pipe[1] <= recip_pipe[0];
-    recip         <= recip_pipe[1];
-    alpha_late    <= alpha_pipe[8];
+    recip_pipe[0] <= ~recip_early;
+    recip_pipe[1] <= ~recip_pipe[0];
+    recip         <= ~recip_pipe[1];
+    alpha_late    <= ~alpha_pipe[8];
   end
 
 endmodule
