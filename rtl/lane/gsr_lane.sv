@@ -98,7 +98,6 @@ module gsr_lane
   logic [CONTROL_DEPTH:1] valid_pipe;
   logic [CONTROL_DEPTH:1] first_pipe;
   logic [CONTROL_DEPTH:1] last_pipe;
-  logic [3:0]             command_pipe [CONTROL_DEPTH:1];
   logic [3:0]             column;
 
   always_ff @(posedge clk) begin
@@ -125,21 +124,6 @@ module gsr_lane
       valid_pipe[CONTROL_DEPTH:2] <= valid_pipe[CONTROL_DEPTH-1:1];
       first_pipe[CONTROL_DEPTH:2] <= first_pipe[CONTROL_DEPTH-1:1];
       last_pipe[CONTROL_DEPTH:2]  <= last_pipe[CONTROL_DEPTH-1:1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int stage = 1; stage <= CONTROL_DEPTH; stage++) begin
-        command_pipe[stage] <= CMD_NONE;
-      end
-    end else begin
-      if (command_start) begin
-        command_pipe[1] <= command_held;
-      end
-      for (int stage = 2; stage <= CONTROL_DEPTH; stage++) begin
-        command_pipe[stage] <= command_pipe[stage-1];
-      end
     end
   end
 
@@ -241,6 +225,44 @@ module gsr_lane
     end
   end
 
+  // command codes, copied along with the fields
+  logic [3:0] command_8;
+  logic [3:0] command_16;
+  logic [3:0] command_24;
+  logic [3:0] command_recip;
+  logic [3:0] command_update;
+  logic [3:0] command_grad;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      command_8      <= CMD_NONE;
+      command_16     <= CMD_NONE;
+      command_24     <= CMD_NONE;
+      command_recip  <= CMD_NONE;
+      command_update <= CMD_NONE;
+      command_grad   <= CMD_NONE;
+    end else begin
+      if (first_pipe[7]) begin
+        command_8 <= command_held;
+      end
+      if (first_pipe[15]) begin
+        command_16 <= command_8;
+      end
+      if (first_pipe[23]) begin
+        command_24 <= command_16;
+      end
+      if (first_pipe[RECIP_DONE-1]) begin
+        command_recip <= command_24;
+      end
+      if (first_pipe[UPDATE-1]) begin
+        command_update <= command_24;
+      end
+      if (first_pipe[GRAD_START-1]) begin
+        command_grad <= command_recip;
+      end
+    end
+  end
+
   // ==========================================================================
   // Alpha and reciprocal
   // ==========================================================================
@@ -249,7 +271,7 @@ module gsr_lane
   logic        clamped;
   logic        skip;
   logic [15:0] alpha_late;
-  logic [22:0] recip;
+  logic [19:0] recip;
   logic [22:0] gain;
 
   lane_alpha u_alpha (
@@ -293,11 +315,11 @@ module gsr_lane
   logic [16:0]              gauss_pipe   [GAUSS_DELAY];
   logic [SKIP_DELAY-1:0]    skip_pipe;
   logic [CLAMPED_DELAY-1:0] clamped_pipe;
-  logic [22:0]              recip_pipe   [RECIP_DELAY];
+  logic [19:0]              recip_pipe   [RECIP_DELAY];
   logic [16:0]              gauss_grad;
   logic                     skip_recip;
   logic                     clamped_grad;
-  logic [22:0]              recip_grad;
+  logic [19:0]              recip_grad;
 
   always_ff @(posedge clk) begin
     gauss_pipe[0] <= ~gauss;
@@ -383,7 +405,7 @@ module gsr_lane
 
   lane_blend u_blend (
     .clk            (clk),
-    .command        (command_pipe[RECIP_DONE]),
+    .command        (command_recip),
     .index          (item_recip.index),
     .alpha          (alpha_late),
     .gain           (gain),
@@ -407,7 +429,7 @@ module gsr_lane
     .weight              (weight),
     .shade               (shade_weight),
     .valid               (valid_pipe[UPDATE]),
-    .command             (command_pipe[UPDATE]),
+    .command             (command_update),
     .in_group            (group_update),
     .row_match           (row_update),
     .transmit_next       (transmit_next),
@@ -457,7 +479,7 @@ module gsr_lane
     .valid          (valid_pipe[GRAD_START]),
     .first          (first_pipe[GRAD_START]),
     .last           (last_pipe[GRAD_START]),
-    .command        (command_pipe[GRAD_START]),
+    .command        (command_grad),
     .mean_x         (~item_grad.mean_x),
     .mean_y         (~item_grad.mean_y),
     .conic_a        (~item_grad.conic_a),

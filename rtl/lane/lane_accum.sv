@@ -114,6 +114,9 @@ module lane_accum
 
   // The shared field holds the group colour in a forward pass and the
   // background behind in a backward one.
+  // The colour sum serves both the state write and the rendered colour.
+  logic [2:0][26:0] color_sum;
+
   for (genvar channel = 0; channel < 3; channel++) begin : g_channel
     logic [25:0] restored;
     logic [25:0] shared_base;
@@ -121,7 +124,8 @@ module lane_accum
 
     assign restored = {1'b0, cache_word[25+13*channel +: 13], 12'd0};
 
-    assign color_data[channel] = is_finit ? '0 : late_color[channel] + addend[channel];
+    assign color_sum[channel]  = 27'(late_color[channel]) + 27'(addend[channel]);
+    assign color_data[channel] = is_finit ? '0 : color_sum[channel][25:0];
 
     assign shared_base = (is_finit || is_fbegin || is_binit) ? '0 : late_shared[channel];
     assign shared_step = is_bgroup ? restored : addend[channel];
@@ -145,7 +149,7 @@ module lane_accum
     assign biased = late_shared[channel] + 26'd2048;
 
     always_ff @(posedge clk) begin
-      total[channel]         <= 27'(late_color[channel]) + 27'(addend[channel]);
+      total[channel]         <= color_sum[channel];
       group_rounded[channel] <= {biased[24:13], biased[12] & (|biased[11:0])};
     end
   end

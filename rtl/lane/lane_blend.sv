@@ -10,7 +10,7 @@ module lane_blend
   input  logic [15:0] index,
   input  logic [15:0] alpha,
   input  logic [22:0] gain,
-  input  logic [22:0] recip,
+  input  logic [19:0] recip,
   input  logic        skip,
 
   input  logic [24:0] early_transmit,
@@ -35,7 +35,7 @@ module lane_blend
   logic [24:0] transmit;
   logic [24:0] transmit_copy;
   logic [22:0] factor;
-  logic [22:0] recip_held;
+  logic [19:0] recip_held;
   logic        forward;
   logic        open_item;
   logic        below_item;
@@ -85,8 +85,8 @@ module lane_blend
   end
 
   lane_mult #(
-    .A_WIDTH (25), .B_WIDTH (23), .A_SIGNED (1'b0), .B_SIGNED (1'b0),
-    .SHIFT (16), .OUT_WIDTH (32), .STAGES (3)
+    .A_WIDTH (25), .B_WIDTH (20), .A_SIGNED (1'b0), .B_SIGNED (1'b0),
+    .SHIFT (16), .OUT_WIDTH (32), .STAGES (3), .SCALE_BITS (3)
   ) u_ahead (
     .clk     (clk),
     .a       (transmit_copy),

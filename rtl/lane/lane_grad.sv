@@ -28,7 +28,7 @@ module lane_grad
 
   // pixel terms, one stage after the state write
   input  logic [24:0]      weight,
-  input  logic [22:0]      recip,
+  input  logic [19:0]      recip,
   input  logic [24:0]      transmit_ahead,
   input  logic             active,
   input  logic             clamped,
@@ -135,8 +135,8 @@ module lane_grad
 
   for (genvar channel = 0; channel < 3; channel++) begin : g_channel
     lane_mult #(
-      .A_WIDTH (19), .B_WIDTH (23), .A_SIGNED (1'b0), .B_SIGNED (1'b0),
-      .SHIFT (16), .OUT_WIDTH (25), .STAGES (3)
+      .A_WIDTH (19), .B_WIDTH (20), .A_SIGNED (1'b0), .B_SIGNED (1'b0),
+      .SHIFT (16), .OUT_WIDTH (25), .STAGES (3), .SCALE_BITS (3)
     ) u_behind_ahead (
       .clk     (clk),
       .a       (behind[channel]),
@@ -237,13 +237,13 @@ module lane_grad
     .product (opacity_gradient)
   );
 
-  // minus the quadratic-form gradient
-  logic [23:0]      quad_product;
-  logic [4:0][23:0] quad_copy;
+  // minus the quadratic-form gradient, below 2^22 in magnitude
+  logic [22:0]      quad_product;
+  logic [4:0][22:0] quad_copy;
 
   lane_mult #(
     .A_WIDTH (24), .B_WIDTH (17), .B_SIGNED (1'b0),
-    .SHIFT (17), .OUT_WIDTH (24), .STAGES (2)
+    .SHIFT (17), .OUT_WIDTH (23), .STAGES (2)
   ) u_quad_gradient (
     .clk     (clk),
     .a       (gauss_gradient),
@@ -399,7 +399,7 @@ module lane_grad
   logic [4:0][39:0] shape_gradient;
 
   lane_mult #(
-    .A_WIDTH (24), .B_WIDTH (24), .B_SIGNED (1'b0),
+    .A_WIDTH (23), .B_WIDTH (24), .B_SIGNED (1'b0),
     .SHIFT (10), .NEGATE (1'b1), .OUT_WIDTH (40), .STAGES (3)
   ) u_conic_a (
     .clk     (clk),
@@ -409,7 +409,7 @@ module lane_grad
   );
 
   lane_mult #(
-    .A_WIDTH (24), .B_WIDTH (25),
+    .A_WIDTH (23), .B_WIDTH (25),
     .SHIFT (9), .NEGATE (1'b1), .OUT_WIDTH (40), .STAGES (3)
   ) u_conic_b (
     .clk     (clk),
@@ -419,7 +419,7 @@ module lane_grad
   );
 
   lane_mult #(
-    .A_WIDTH (24), .B_WIDTH (24), .B_SIGNED (1'b0),
+    .A_WIDTH (23), .B_WIDTH (24), .B_SIGNED (1'b0),
     .SHIFT (10), .NEGATE (1'b1), .OUT_WIDTH (40), .STAGES (3)
   ) u_conic_c (
     .clk     (clk),
@@ -429,7 +429,7 @@ module lane_grad
   );
 
   lane_mult #(
-    .A_WIDTH (24), .B_WIDTH (21),
+    .A_WIDTH (23), .B_WIDTH (21),
     .SHIFT (7), .OUT_WIDTH (40), .STAGES (3)
   ) u_mean_x (
     .clk     (clk),
@@ -439,7 +439,7 @@ module lane_grad
   );
 
   lane_mult #(
-    .A_WIDTH (24), .B_WIDTH (21),
+    .A_WIDTH (23), .B_WIDTH (21),
     .SHIFT (7), .OUT_WIDTH (40), .STAGES (3)
   ) u_mean_y (
     .clk     (clk),

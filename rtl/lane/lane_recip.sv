@@ -6,7 +6,7 @@ module lane_recip (
   input  logic        clk,
   input  logic [15:0] alpha,
   output logic [15:0] alpha_late,
-  output logic [22:0] recip,
+  output logic [19:0] recip,
   output logic [22:0] gain
 );
 
@@ -89,13 +89,14 @@ module lane_recip (
   // ==========================================================================
   // Reciprocal and gain
   // ==========================================================================
-  logic [22:0] recip_early;
-  logic [22:0] recip_pipe [2];
+  logic [19:0] recip_early;
+  logic [19:0] recip_pipe [2];
   logic [15:0] alpha_pipe [9];
 
-  // recip_early holds the complement as well
+  // R is y1 << s; it is passed on as s above y1, which the products take as
+  // a mantissa and a power of two. recip_early holds the complement as well.
   always_ff @(posedge clk) begin
-    recip_early <= ~(23'(refined) << ~lead_pipe[4]);
+    recip_early <= ~{~lead_pipe[4][2:0], refined};
   end
 
   always_ff @(posedge clk) begin
@@ -106,8 +107,8 @@ module lane_recip (
   end
 
   lane_mult #(
-    .A_WIDTH (16), .B_WIDTH (23), .A_SIGNED (1'b0), .B_SIGNED (1'b0),
-    .SHIFT (16), .OUT_WIDTH (23), .STAGES (3)
+    .A_WIDTH (16), .B_WIDTH (20), .A_SIGNED (1'b0), .B_SIGNED (1'b0),
+    .SHIFT (16), .OUT_WIDTH (23), .STAGES (3), .SCALE_BITS (3)
   ) u_gain (
     .clk     (clk),
     .a       (~alpha_pipe[6]),
