@@ -1,0 +1,77 @@
+# ============================================================================
+# checks_test.mk -- bad inputs that each own check must fail
+# ============================================================================
+# Each bad input must fail for the reason given beside it, and each good one
+# must pass, so that a check that always fails is caught too.
+
+CHECKS_TEST  := $(CHECKS_DIR)/test
+CHECKS_CASES := tests/cases/checks
+
+# $(call checks_pass,LABEL,COMMAND)
+checks_pass = if ( $(2) ) > $(CHECKS_TEST)/$(1).log 2>&1; then \
+    echo "checks-test: $(1): passed as it should"; \
+  else \
+    echo "checks-test: $(1): failed a good input, see $(CHECKS_TEST)/$(1).log"; exit 1; \
+  fi
+
+# $(call checks_fail,LABEL,REASON,COMMAND)
+checks_fail = if ( $(3) ) > $(CHECKS_TEST)/$(1).log 2>&1; then \
+    echo "checks-test: $(1): passed a bad input"; exit 1; \
+  elif ! grep -q -e '$(2)' $(CHECKS_TEST)/$(1).log; then \
+    echo "checks-test: $(1): failed, but not on '$(2)', see $(CHECKS_TEST)/$(1).log"; exit 1; \
+  else \
+    echo "checks-test: $(1): failed as it should"; \
+  fi
+
+CHECKS_SCAN_CASE = $(call checks_scan,$(1),scan_pair,0-1:clk,clk,scan_en=1 test_mode=1,,$(CHECKS_TEST)/$(2))
+CHECKS_VT_CASE   = python3 scripts/vt_mix.py --netlist $(strip $(1)) --top $(strip $(2)) \
+  $(addprefix --liberty ,$(KIT_LIBS_TT)) --report $(CHECKS_TEST)/$(strip $(3)).txt
+CHECKS_LANE_DEF  = $(call checks_def,gsr_lane)
+CHECKS_LANE_SPEF = $(call checks_spef,gsr_lane,SS)
+
+.PHONY: checks-test
+checks-test:
+	@rm -rf $(CHECKS_TEST) && mkdir -p $(CHECKS_TEST)
+	@# Scan shift: two short chains, then one link cut, a clock gate left
+	@# shut, and one link of the lane cut
+	@$(call checks_pass,scan_good,$(call CHECKS_SCAN_CASE,$(CHECKS_CASES)/scan_pair.v,scan_good))
+	@sed 's/\.SI(link_12_inverted)/.SI()/' $(CHECKS_CASES)/scan_pair.v > $(CHECKS_TEST)/scan_cut.v
+	@$(call checks_fail,scan_cut,chain ends at net,$(call CHECKS_SCAN_CASE,$(CHECKS_TEST)/scan_cut.v,scan_cut))
+	@sed 's/\.SE(scan_en_buffered)/.SE(floating)/' $(CHECKS_CASES)/scan_pair.v > $(CHECKS_TEST)/scan_gate.v
+	@$(call checks_fail,scan_gate,unknown bits,$(call CHECKS_SCAN_CASE,$(CHECKS_TEST)/scan_gate.v,scan_gate))
+	@sed '0,/\.SI([^)]*)/s//.SI()/' $(call checks_netlist,gsr_lane) > $(CHECKS_TEST)/lane_cut.v
+	@$(call checks_fail,scan_lane_cut,unknown bits,$(call checks_scan,$(CHECKS_TEST)/lane_cut.v,gsr_lane,\
+	  $(CHECKS_CHAINS.gsr_lane),$(CHECKS_CLOCKS.gsr_lane),$(CHECKS_HOLD.gsr_lane),,$(CHECKS_TEST)/scan_lane_cut))
+	@# Vt mix: a mixed netlist, one of SLVT cells only, a DEF without
+	@# components and a missing input
+	@$(call checks_pass,vt_good,$(call CHECKS_VT_CASE,$(CHECKS_CASES)/vt_mixed.v,vt_mixed,vt_good))
+	@$(call checks_fail,vt_all_slvt,missed SLVT,$(call CHECKS_VT_CASE,$(CHECKS_CASES)/vt_all_slvt.v,vt_all_slvt,vt_all_slvt))
+	@printf 'VERSION 5.8 ;\nDESIGN empty ;\nEND DESIGN\n' > $(CHECKS_TEST)/empty.def
+	@$(call checks_fail,vt_no_components,no COMPONENTS,$(call checks_vt,$(CHECKS_TEST)/empty.def,$(CHECKS_TEST)/vt_empty.txt))
+	@$(call checks_fail,vt_missing,is missing,$(call checks_vt,$(CHECKS_TEST)/none.def,$(CHECKS_TEST)/vt_none.txt))
+	@# Cache latency: three cycles, then two more register stages and one
+	@# lane pin left open
+	@python3 tests/checks/cache_case.py $(CHECKS_TEST)/cache
+	@$(call checks_pass,cache_good,$(call checks_cache,$(CHECKS_TEST)/cache/good.v,$(CHECKS_TEST)/cache/lane.v,\
+	  $(CHECKS_TEST)/cache_good.txt,case_top,case_lane))
+	@$(call checks_fail,cache_slow,over the limit,$(call checks_cache,$(CHECKS_TEST)/cache/slow.v,\
+	  $(CHECKS_TEST)/cache/lane.v,$(CHECKS_TEST)/cache_slow.txt,case_top,case_lane))
+	@$(call checks_fail,cache_open,reached from no SRAM,$(call checks_cache,$(CHECKS_TEST)/cache/open.v,\
+	  $(CHECKS_TEST)/cache/lane.v,$(CHECKS_TEST)/cache_open.txt,case_top,case_lane))
+	@# Clock networks of the lane: a loose limit passes, a 1 ps limit set in
+	@# the SDC fails, and so does missing parasitics
+	@$(call checks_pass,clock_loose,$(call checks_clock,gsr_lane,SS,func,$(CHECKS_LANE_DEF),$(CHECKS_LANE_SPEF),\
+	  constraints/gsr_lane.func.sdc,$(CHECKS_TEST)/clock_loose.txt,1000000))
+	@sed '$$a set_max_transition -clock_path 1 [get_clocks clk]' constraints/gsr_lane.func.sdc > $(CHECKS_TEST)/clock_limit.sdc
+	@$(call checks_fail,clock_sdc_limit,over the slew limit of 1 ps,$(call checks_clock,gsr_lane,SS,func,\
+	  $(CHECKS_LANE_DEF),$(CHECKS_LANE_SPEF),$(CHECKS_TEST)/clock_limit.sdc,$(CHECKS_TEST)/clock_sdc_limit.txt,1000000))
+	@$(call checks_fail,clock_no_spef,is missing,$(call checks_clock,gsr_lane,SS,func,$(CHECKS_LANE_DEF),\
+	  $(CHECKS_TEST)/none.spef,constraints/gsr_lane.func.sdc,$(CHECKS_TEST)/clock_no_spef.txt))
+	@# Flat timing: a core period of 200 ps, and a missing lane netlist
+	@sed 's/^set core_period 1111.0$$/set core_period 200.0/' constraints/silene_gsr.func.sdc > $(CHECKS_TEST)/flat_fast.sdc
+	@grep -q '^set core_period 200.0$$' $(CHECKS_TEST)/flat_fast.sdc
+	@$(call checks_fail,flat_fast_clock,FAIL setup slack,$(call checks_flat,SS,func,$(call checks_netlist,silene_gsr),\
+	  $(call checks_netlist,gsr_lane),$(CHECKS_TEST)/flat_fast.sdc,$(CHECKS_TEST)/flat_fast.txt))
+	@$(call checks_fail,flat_missing,is missing,$(call checks_flat,SS,func,$(call checks_netlist,silene_gsr),\
+	  $(CHECKS_TEST)/none.v,constraints/silene_gsr.func.sdc,$(CHECKS_TEST)/flat_missing.txt))
+	@echo "checks-test: every bad input failed"
