@@ -309,11 +309,12 @@ def forward_backward_pass(lane, source, items, group_chance=0.15, start_index=0)
     bg = random_background(rng)
     lane.command(CMD_FINIT, record=header_record(bg))
 
+    # a pass holds at most 65,535 items, so the last index is 65,534
     plan = []
     index = start_index
-    while len(plan) < items:
+    while len(plan) < items and index < 65535:
         if rng.random() < group_chance:
-            members = [source.make() for _ in range(rng.randrange(1, 5))]
+            members = [source.make() for _ in range(min(rng.randrange(1, 5), 65535 - index))]
             cached = rng.random() < 0.8
             if cached:
                 lane.command(CMD_FBEGIN)

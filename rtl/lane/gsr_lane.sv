@@ -147,11 +147,18 @@ module gsr_lane
   // ==========================================================================
   // Item fields, each copy loaded with the command's pixel 0
   // ==========================================================================
-  // A copy may be loaded at most eight stages after the one it is taken from,
-  // because the next command can overwrite that one eight cycles later.
-  // Copies item_8, item_24 and item_grad hold the complement, as the delay
-  // lines below do, so that no inverter sits between two copies.
+  // A copy may be loaded at most PIXELS stages after the one it is taken
+  // from, because the next command can overwrite that one a slot later. The
+  // relay copies carry the fields to stage 24, from where the copies for the
+  // units are loaded.
+  localparam int RELAYS = (32 + PIXELS - 1) / PIXELS - 1;
+
+  function automatic int relay_stage(int relay);
+    return ((relay + 1) * PIXELS - 1 < 24) ? (relay + 1) * PIXELS - 1 : 24;
+  endfunction
+
   typedef struct packed {
+    logic [3:0]       command;
     logic [15:0]      mean_x;
     logic [15:0]      mean_y;
     logic [15:0]      conic_a;
@@ -167,6 +174,7 @@ module gsr_lane
   item_t item_port;
 
   always_comb begin
+    item_port.command   = command_held;
     item_port.mean_x    = record[15:0];
     item_port.mean_y    = record[31:16];
     item_port.conic_a   = record[47:32];
@@ -183,79 +191,75 @@ module gsr_lane
     end
   end
 
-  item_t            item_8;
-  item_t            item_16;
-  item_t            item_24;
+  // Each relay holds the complement of the copy before it, as the delay
+  // lines below do, so that no inverter sits between two copies; the first
+  // holds the complement of the port fields. The unit copies hold the
+  // complement of the last relay, so item_recip holds the true fields when
+  // that relay is inverted, and item_grad the opposite of item_recip.
+  localparam bit LAST_INVERTED = (RELAYS - 1) % 2 == 0;
+
+  item_t relay [RELAYS];
+
+  for (genvar index = 0; index < RELAYS; index++) begin : g_relay
+    always_ff @(posedge clk) begin
+      if (first_pipe[relay_stage(index)]) begin
+        relay[index] <= (index == 0) ? ~item_port : ~relay[index-1];
+      end
+    end
+  end
+
   item_t            item_recip;
   item_t            item_grad;
+  item_t            fields_recip;
+  item_t            fields_grad;
   logic [15:0]      conic_a_10;
   logic [11:0]      opacity_13;
   logic [2:0][11:0] shade_weight;
   logic             group_update;
   logic             row_update;
 
+  // conic_a_10 and opacity_13 hold the complement when taken from the port
   always_ff @(posedge clk) begin
-    if (first_pipe[7]) begin
-      item_8 <= ~item_port;
-    end
     if (first_pipe[9]) begin
-      conic_a_10 <= ~item_8.conic_a;
+      conic_a_10 <= (9 < PIXELS) ? ~item_port.conic_a : ~relay[0].conic_a;
     end
     if (first_pipe[GAUSS_DONE-1]) begin
-      opacity_13 <= ~item_8.opacity;
-    end
-    if (first_pipe[15]) begin
-      item_16 <= ~item_8;
-    end
-    if (first_pipe[23]) begin
-      item_24 <= ~item_16;
+      opacity_13 <= (GAUSS_DONE - 1 < PIXELS) ? ~item_port.opacity : ~relay[0].opacity;
     end
     if (first_pipe[RECIP_DONE-1]) begin
-      item_recip <= ~item_24;
+      item_recip <= ~relay[RELAYS-1];
     end
     if (first_pipe[WEIGHT_DONE-1]) begin
-      shade_weight <= ~item_24.shade;
+      shade_weight <= LAST_INVERTED ? ~relay[RELAYS-1].shade : relay[RELAYS-1].shade;
     end
     if (first_pipe[UPDATE-1]) begin
-      group_update <= ~item_24.group;
-      row_update   <= ~item_24.row_match;
+      group_update <= LAST_INVERTED ? ~relay[RELAYS-1].group : relay[RELAYS-1].group;
+      row_update   <= LAST_INVERTED ? ~relay[RELAYS-1].row_match : relay[RELAYS-1].row_match;
     end
     if (first_pipe[GRAD_START-1]) begin
       item_grad <= ~item_recip;
     end
   end
 
-  // command codes, copied along with the fields
-  logic [3:0] command_8;
-  logic [3:0] command_16;
-  logic [3:0] command_24;
+  assign fields_recip = LAST_INVERTED ? item_recip : ~item_recip;
+  assign fields_grad  = LAST_INVERTED ? ~item_grad : item_grad;
+
+  // command codes, copied along with the fields with a reset of their own
   logic [3:0] command_recip;
   logic [3:0] command_update;
   logic [3:0] command_grad;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      command_8      <= CMD_NONE;
-      command_16     <= CMD_NONE;
-      command_24     <= CMD_NONE;
       command_recip  <= CMD_NONE;
       command_update <= CMD_NONE;
       command_grad   <= CMD_NONE;
     end else begin
-      if (first_pipe[7]) begin
-        command_8 <= command_held;
-      end
-      if (first_pipe[15]) begin
-        command_16 <= command_8;
-      end
-      if (first_pipe[23]) begin
-        command_24 <= command_16;
-      end
       if (first_pipe[RECIP_DONE-1]) begin
-        command_recip <= command_24;
+        command_recip <= LAST_INVERTED ? ~relay[RELAYS-1].command : relay[RELAYS-1].command;
       end
       if (first_pipe[UPDATE-1]) begin
-        command_update <= command_24;
+        command_update <= LAST_INVERTED ? ~relay[RELAYS-1].command : relay[RELAYS-1].command;
       end
       if (first_pipe[GRAD_START-1]) begin
         command_grad <= command_recip;
@@ -285,8 +289,8 @@ module gsr_lane
     .conic_a      (record[47:32]),
     .conic_b      (record[63:48]),
     .conic_c      (record[79:64]),
-    .conic_a_late (conic_a_10),
-    .opacity      (opacity_13),
+    .conic_a_late ((9 < PIXELS) ? ~conic_a_10 : conic_a_10),
+    .opacity      ((GAUSS_DONE - 1 < PIXELS) ? ~opacity_13 : opacity_13),
     .gauss        (gauss),
     .alpha        (alpha),
     .clamped      (clamped),
@@ -406,7 +410,7 @@ module gsr_lane
   lane_blend u_blend (
     .clk            (clk),
     .command        (command_recip),
-    .index          (item_recip.index),
+    .index          (fields_recip.index),
     .alpha          (alpha_late),
     .gain           (gain),
     .recip          (recip),
@@ -480,13 +484,13 @@ module gsr_lane
     .first          (first_pipe[GRAD_START]),
     .last           (last_pipe[GRAD_START]),
     .command        (command_grad),
-    .mean_x         (~item_grad.mean_x),
-    .mean_y         (~item_grad.mean_y),
-    .conic_a        (~item_grad.conic_a),
-    .conic_b        (~item_grad.conic_b),
-    .conic_c        (~item_grad.conic_c),
-    .opacity        (~item_grad.opacity),
-    .shade          (~item_grad.shade),
+    .mean_x         (fields_grad.mean_x),
+    .mean_y         (fields_grad.mean_y),
+    .conic_a        (fields_grad.conic_a),
+    .conic_b        (fields_grad.conic_b),
+    .conic_c        (fields_grad.conic_c),
+    .opacity        (fields_grad.opacity),
+    .shade          (fields_grad.shade),
     .late_behind    (late_shared),
     .late_loss      (late_loss),
     .weight         (~weight_pipe[2]),
