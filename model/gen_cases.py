@@ -620,7 +620,11 @@ def case_fields(case):
 
         # a Gaussian over the whole tile, far off-centre, saturates the conic terms
         wide = model.pack_gaussian(-100 * 256, -100 * 256, 0, 0, 0, 4055, [4095, 4095, 4095])
-        case.forward(gauss_records([wide] + [random_splat(case) for _ in range(5)]), bg=[0, 0, 0])
+
+        # flat Gaussians at the edge of the coordinate range cut the window inside the tile
+        edges = [model.pack_gaussian(-32000, 8 * 256, 0, 0, 0, 900, [3000, 100, 500]),
+                 model.pack_gaussian(pixels * 128, -32000, 0, 0, 0, 700, [200, 3500, 900])]
+        case.forward(gauss_records(edges + [wide] + [random_splat(case) for _ in range(5)]), bg=[0, 0, 0])
         case.check()
         case.backward(loss=case.loss_beats(fixed=True))
         case.check()
