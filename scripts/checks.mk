@@ -26,10 +26,14 @@ CHECKS_CACHE_LIMIT ?= 4
 # ----------------------------------------------------------------------------
 # $(call checks_netlist,LEVEL), $(call checks_def,LEVEL), $(call checks_spef,LEVEL,CORNER),
 # $(call checks_tile_lib,CORNER)
+# Extracted parasitics of a level at a corner, by default those of its last
+# sign-off run
+CHECKS_SPEF_PATTERN ?= $(BUILD_ROOT)/signoff/%LEVEL%/parasitics/%CORNER%.spef
+
 ifeq ($(CHECKS_STAGE),final)
 checks_netlist  = $(BUILD_ROOT)/$(1)/final.v
 checks_def      = $(BUILD_ROOT)/$(1)/final.def
-checks_spef     = $(BUILD_ROOT)/signoff/$(1)/parasitics/$(2).spef
+checks_spef     = $(subst %LEVEL%,$(1),$(subst %CORNER%,$(2),$(CHECKS_SPEF_PATTERN)))
 checks_tile_lib = $(BUILD_ROOT)/gsr_lane/views/gsr_lane_$(call checks_lower,$(1)).lib
 CHECKS_TILE_LEF := $(BUILD_ROOT)/gsr_lane/views/gsr_lane.lef
 CHECKS_PROPAGATED := 1

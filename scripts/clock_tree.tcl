@@ -15,6 +15,25 @@ proc need_file {path} {
     return $path
 }
 
+# Drivers without parasitics, and with parasitics in part, from the timer's
+# list. A driver whose net has no load needs none.
+proc annotation {} {
+    tee -variable text -quiet {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found (\d+) unannotated drivers\.\s*(.*?)Found (\d+) partially} $text -> count names partial]} {
+        error "parasitic annotation report not understood: [string range [string trim $text] 0 200]"
+    }
+    set missing 0
+    foreach name $names {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        set net [expr {[llength $pin] == 1 ? [get_nets -quiet -of_objects $pin] : ""}]
+        if {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0 &&
+            [llength [get_ports -quiet -of_objects $net]] == 0} continue
+        incr missing
+    }
+    if {[llength $names] != $count} { error "parasitic annotation lists [llength $names] of $count drivers" }
+    list $missing $partial
+}
+
 proc say {line} {
     puts $line
     puts $::report $line
@@ -93,7 +112,9 @@ if {[catch {
     set spef [setting CLOCK_SPEF none]
     if {$spef ne "none"} {
         read_spef [need_file $spef]
-        set wires "extracted, $spef"
+        lassign [annotation] missing partial
+        set wires "extracted, $spef, $missing drivers without parasitics, $partial with them in part"
+        if {$missing} { lappend failures "$missing drivers have no parasitics" }
     } else {
         source [need_file [setting CLOCK_SET_RC]]
         estimate_parasitics -placement

@@ -15,6 +15,25 @@ proc need_file {path} {
     return $path
 }
 
+# Drivers without parasitics, and with parasitics in part, from the timer's
+# list. A driver whose net has no load needs none.
+proc annotation {} {
+    tee -variable text -quiet {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found (\d+) unannotated drivers\.\s*(.*?)Found (\d+) partially} $text -> count names partial]} {
+        error "parasitic annotation report not understood: [string range [string trim $text] 0 200]"
+    }
+    set missing 0
+    foreach name $names {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        set net [expr {[llength $pin] == 1 ? [get_nets -quiet -of_objects $pin] : ""}]
+        if {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0 &&
+            [llength [get_ports -quiet -of_objects $net]] == 0} continue
+        incr missing
+    }
+    if {[llength $names] != $count} { error "parasitic annotation lists [llength $names] of $count drivers" }
+    list $missing $partial
+}
+
 proc say {line} {
     puts $line
     puts $::report $line
@@ -58,6 +77,9 @@ if {[catch {
             read_spef -path [get_full_name $tile] [need_file $block_spef]
         }
         set wires "extracted, $top_spef and $block_spef on [llength $tiles] instances"
+        lassign [annotation] missing partial
+        append wires ", $missing drivers without parasitics, $partial with them in part"
+        if {$missing} { lappend failures "$missing drivers have no parasitics" }
     }
 
     # ------------------------------------------------------------------------

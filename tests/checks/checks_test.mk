@@ -59,7 +59,7 @@ checks-test:
 	@$(call checks_fail,cache_open,reached from no SRAM,$(call checks_cache,$(CHECKS_TEST)/cache/open.v,\
 	  $(CHECKS_TEST)/cache/lane.v,$(CHECKS_TEST)/cache_open.txt,case_top,case_lane))
 	@# Clock networks of the lane: a loose limit passes, a 1 ps limit set in
-	@# the SDC fails, and so does missing parasitics
+	@# the SDC fails, and so do missing parasitics, whole or for one net
 	@$(call checks_pass,clock_loose,$(call checks_clock,gsr_lane,SS,func,$(CHECKS_LANE_DEF),$(CHECKS_LANE_SPEF),\
 	  constraints/gsr_lane.func.sdc,$(CHECKS_TEST)/clock_loose.txt,1000000))
 	@sed '$$a set_max_transition -clock_path 1 [get_clocks clk]' constraints/gsr_lane.func.sdc > $(CHECKS_TEST)/clock_limit.sdc
@@ -67,6 +67,13 @@ checks-test:
 	  $(CHECKS_LANE_DEF),$(CHECKS_LANE_SPEF),$(CHECKS_TEST)/clock_limit.sdc,$(CHECKS_TEST)/clock_sdc_limit.txt,1000000))
 	@$(call checks_fail,clock_no_spef,is missing,$(call checks_clock,gsr_lane,SS,func,$(CHECKS_LANE_DEF),\
 	  $(CHECKS_TEST)/none.spef,constraints/gsr_lane.func.sdc,$(CHECKS_TEST)/clock_no_spef.txt))
+ifeq ($(CHECKS_STAGE),final)
+	@awk '/^\*D_NET/ && !done { skip = 1 } skip && /^\*END/ { skip = 0; done = 1; next } !skip' \
+	  $(CHECKS_LANE_SPEF) > $(CHECKS_TEST)/one_net_less.spef
+	@$(call checks_fail,clock_spef_cut,drivers have no parasitics,$(call checks_clock,gsr_lane,SS,func,\
+	  $(CHECKS_LANE_DEF),$(CHECKS_TEST)/one_net_less.spef,constraints/gsr_lane.func.sdc,\
+	  $(CHECKS_TEST)/clock_spef_cut.txt,1000000))
+endif
 	@# Flat timing: a core period of 200 ps, and a missing lane netlist
 	@sed 's/^set core_period 1111.0$$/set core_period 200.0/' constraints/silene_gsr.func.sdc > $(CHECKS_TEST)/flat_fast.sdc
 	@grep -q '^set core_period 200.0$$' $(CHECKS_TEST)/flat_fast.sdc
