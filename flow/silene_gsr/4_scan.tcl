@@ -48,6 +48,20 @@ foreach inst [$block getInsts] {
 }
 if {[llength $left]} { stage_fail "flops with no scan twin: [lrange $left 0 9]" }
 
+# Inferred clock gates come with their test enable tied low. The scan enable
+# opens them in shift, so the flops behind them shift too.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net ne "NULL" && [$net getName] eq [$scan_enable getName]} continue
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr gates
+}
+puts "scan_swap: $gates clock gates put on the scan enable"
+
 # No other flop may remain outside the chains.
 set plain {}
 foreach inst [$block getInsts] {
