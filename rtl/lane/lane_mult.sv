@@ -12,7 +12,6 @@ module lane_mult #(
   parameter logic [63:0] OFFSET     = '0,
   parameter int          OUT_WIDTH  = 32,
   parameter int          STAGES     = 2,
-  parameter bit          SPLIT      = 1'b0,
   parameter int          SCALE_BITS = 0
 ) (
   input  logic                 clk,
@@ -35,14 +34,11 @@ module lane_mult #(
   localparam logic [FULL_WIDTH-1:0] BIAS = FULL_WIDTH'(OFFSET) + HALF;
 
   // ==========================================================================
-  // Stage 1: product, whole or as two partial products
+  // Stage 1: product
   // ==========================================================================
-  // SPLIT halves the depth of the first stage, for operands that reach many
-  // multipliers and arrive late.
   logic signed [A_WIDTH:0]         a_operand;
   logic signed [MANTISSA_WIDTH:0]  b_operand;
   logic signed [PRODUCT_WIDTH-1:0] full;
-  logic [SCALE_WIDTH-1:0]          scale_first;
   logic [SCALE_WIDTH-1:0]          scale;
 
   assign a_operand = A_SIGNED ? {a[A_WIDTH-1], a} : {1'b0, a};
@@ -50,51 +46,18 @@ module lane_mult #(
 
   if (SCALE_BITS > 0) begin : g_scale
     always_ff @(posedge clk) begin
-      scale_first <= b[B_WIDTH-1:MANTISSA_WIDTH];
+      scale <= b[B_WIDTH-1:MANTISSA_WIDTH];
     end
   end else begin : g_no_scale
-    assign scale_first = '0;
+    assign scale = '0;
   end
 
-  if (SPLIT) begin : g_split
-    localparam int CHUNK_WIDTH = (MANTISSA_WIDTH + 1) / 2;
-    localparam int PART_WIDTH  = A_WIDTH + CHUNK_WIDTH + 2;
-
-    logic [2*CHUNK_WIDTH-1:0]     b_padded;
-    logic signed [CHUNK_WIDTH:0]  b_low;
-    logic signed [CHUNK_WIDTH:0]  b_high;
-    logic signed [PART_WIDTH-1:0] part_low;
-    logic signed [PART_WIDTH-1:0] part_high;
-
-    assign b_padded = (2*CHUNK_WIDTH)'(b_operand);
-    assign b_low    = {1'b0, b_padded[CHUNK_WIDTH-1:0]};
-    assign b_high   = {B_SIGNED & b_padded[2*CHUNK_WIDTH-1], b_padded[2*CHUNK_WIDTH-1:CHUNK_WIDTH]};
-
-    always_ff @(posedge clk) begin
-      part_low  <= a_operand * b_low;
-      part_high <= a_operand * b_high;
-    end
-
-    // Three stages add the parts in the second and round in the third.
-    if (STAGES > 2) begin : g_sum
-      logic [PRODUCT_WIDTH-1:0] sum_inverse;
-
-      always_ff @(posedge clk) begin
-        sum_inverse <= ~(PRODUCT_WIDTH'(part_low) + (PRODUCT_WIDTH'(part_high) <<< CHUNK_WIDTH));
-        scale       <= scale_first;
-      end
-
-      assign full = ~sum_inverse;
-    end else begin : g_parts
-      assign full  = PRODUCT_WIDTH'(part_low) + (PRODUCT_WIDTH'(part_high) <<< CHUNK_WIDTH);
-      assign scale = scale_first;
-    end
-  end else if (SHIFT == 0 && OFFSET == '0 && !NEGATE && STAGES > 2) begin : g_plain_whole
+  // A plain three-stage product keeps its true value here, because the
+  // stages behind it then alternate as a delay line does.
+  if (SHIFT == 0 && OFFSET == '0 && !NEGATE && STAGES > 2) begin : g_plain_whole
     always_ff @(posedge clk) begin
       full <= PRODUCT_WIDTH'(a_operand * b_operand);
     end
-
-    assign scale = scale_first;
   end else begin : g_whole
     // The register holds the complement, whose inverted output then gives
     // the product to the second stage without an inverter.
@@ -104,8 +67,7 @@ module lane_mult #(
       full_inverse <= ~PRODUCT_WIDTH'(a_operand * b_operand);
     end
 
-    assign full  = ~full_inverse;
-    assign scale = scale_first;
+    assign full = ~full_inverse;
   end
 
   // ==========================================================================
@@ -142,11 +104,7 @@ module lane_mult #(
   // ==========================================================================
   // The extra stage holds the complement, so that each flop's inverted
   // output drives the next one without an inverter between them.
-  if (SPLIT && STAGES > 2) begin : g_three_split
-    always_ff @(posedge clk) begin
-      product <= rounded[OUT_WIDTH-1:0];
-    end
-  end else if (STAGES > 2) begin : g_three
+  if (STAGES > 2) begin : g_three
     logic [OUT_WIDTH-1:0] early;
 
     always_ff @(posedge clk) begin
