@@ -1,0 +1,13 @@
+# ============================================================================
+# options.tcl -- laypnr's own options of the flow's commands
+# ============================================================================
+# Sourced once a session by tool_options; each entry adds its words to the
+# step that the flow names, substituted when that step runs.
+
+# repair_design: nets behind ports under case analysis get their trees too,
+# which laypnr otherwise leaves with all their loads (RSZ-9702).
+set ::tool_options(repair_design_held) {-case_ports}
+
+# clock_tree_synthesis: a bound on all skew, without which laypnr spends
+# skew on data paths, and the slew aimed at on register clock pins.
+set ::tool_options(cts) {-max_skew [setting CTS_MAX_SKEW] -max_slew [setting CTS_MAX_SLEW]}
