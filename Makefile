@@ -10,6 +10,14 @@
 #   D-check       floorplan and scan check of the placed block
 #   D-equiv       equivalence of the placed netlist with the RTL
 #   D-early       sign-off's early checks on the placed DEF
+#   D-cts         clock tree and its timing repair       build/D/8_cts.odb
+#   D-route       global and detailed route, fill        build/D/10_drt.odb
+#   D-final       threshold recovery, final database     build/D/final.{odb,def,v,spef,png}
+#   D-gds         layout stream with the kit's cells     build/D/final.gds
+#   D-views       abstract and SS/FF timing views        build/D/views/D{.lef,_ss.lib,_ff.lib}
+#   D-equiv-final equivalence of the final netlist with the RTL
+#   D-slack       sign-off's slack and electrical checks of the final layout
+#   D-signoff     the whole sign-off run (tens of minutes and GB)
 #   clean-D       removes build/D
 #
 #   synth floorplan gpl place check equiv early   the same for gsr_lane
@@ -44,6 +52,7 @@ include $(OWN_FLOWS)
 # ----------------------------------------------------------------------------
 define design_targets
 .PHONY: $(1)-synth $(1)-floorplan $(1)-gpl $(1)-place $(1)-check $(1)-equiv $(1)-early clean-$(1)
+.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-equiv-final $(1)-slack $(1)-signoff
 
 $(1)-synth: $(BUILD_ROOT)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD_ROOT)/$(1)/4_pdn.odb
@@ -59,11 +68,28 @@ $(1)-equiv: $(BUILD_ROOT)/$(1)/7_place.odb
 $(1)-early: $(BUILD_ROOT)/$(1)/7_place.odb
 	signoff run $$($(1).SIGNOFF) --early $(BUILD_ROOT)/$(1)/7_place.def
 
+$(1)-cts: $(BUILD_ROOT)/$(1)/8_cts.odb
+$(1)-route: $(BUILD_ROOT)/$(1)/10_drt.odb
+$(1)-final: $(BUILD_ROOT)/$(1)/final.odb $(BUILD_ROOT)/$(1)/final.png
+$(1)-gds: $(BUILD_ROOT)/$(1)/final.gds
+$(1)-views: $(addprefix $(BUILD_ROOT)/$(1)/views/$(1),.lef _ss.lib _ff.lib)
+
+$(1)-equiv-final: $(BUILD_ROOT)/$(1)/final.odb
+	$$(call equiv_flow,$(1),$(BUILD_ROOT)/$(1)/final.v,equiv_final)
+
+# Each partial run gets a folder of its own, since a run empties its folder.
+$(1)-slack: $(BUILD_ROOT)/$(1)/final.odb
+	signoff run $$($(1).SIGNOFF) -j 4 --only slack,electrical --out $(BUILD_ROOT)/signoff/$(1)-slack
+
+$(1)-signoff: $(BUILD_ROOT)/$(1)/1_synth.v $(BUILD_ROOT)/$(1)/final.odb $(BUILD_ROOT)/$(1)/final.gds
+	signoff run $$($(1).SIGNOFF) -j 4
+
 clean-$(1):
 	rm -rf $(BUILD_ROOT)/$(1)
 endef
 
 $(foreach design,$(DESIGNS),$(eval $(call design_targets,$(design))))
+$(foreach design,$(DESIGNS),$(call view_rules,$(design)))
 
 .PHONY: synth floorplan gpl place check equiv early
 synth: gsr_lane-synth

@@ -51,13 +51,25 @@ KIT_TIE_HIGH   := TIEHIx1_ASAP7_75t_R H
 KIT_TIE_LOW    := TIELOx1_ASAP7_75t_R L
 KIT_TAP_CELL   := TAPCELL_ASAP7_75t_R
 KIT_PORT_BUFFER := BUFx4_ASAP7_75t_R
-KIT_FILL_CELLS := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
-  DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+# Fill and decaps come in every flavour: a gap takes the implant of the
+# cells beside it.
+KIT_FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+  DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) \
+  DECAPx10_ASAP7_75t_$(vt))
 
 # Scan twins: plain flop, scan flop
 KIT_SCAN_PAIRS := DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
 
-export KIT_TECH_LEF KIT_CELL_LEFS KIT_LIBS_SS KIT_SET_RC KIT_TRACKS KIT_SITE KIT_TAP_CELL KIT_SCAN_PAIRS
+# ----------------------------------------------------------------------------
+# Stream out
+# ----------------------------------------------------------------------------
+KIT_LYT       := $(KIT_DIR)/KLayout/asap7.lyt
+KIT_CELL_GDS  := $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+  $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+export KIT_TECH_LEF KIT_CELL_LEFS KIT_LIBS_SS KIT_LIBS_FF KIT_SET_RC KIT_TRACKS KIT_RCX KIT_SITE KIT_TAP_CELL \
+  KIT_SCAN_PAIRS
 
 # The top's SRAM, also used to test the macro checks
 KIT_SRAM     := fakeram_256x128

@@ -14,7 +14,7 @@ STAGE_PY    := python3 flow/common/stage.py
 DESIGN_PY   := python3 flow/common/design.py
 FLOW_COMMON := flow/common
 # Inputs of every stage besides its own script and settings
-COMMON_TCL  := $(FLOW_COMMON)/util.tcl $(FLOW_COMMON)/scan.tcl
+COMMON_TCL  := $(FLOW_COMMON)/util.tcl $(FLOW_COMMON)/scan.tcl $(wildcard $(HOOKS_DIR)/options.tcl)
 FLOW_MAKEFILES := tools/tools.mk $(FLOW_COMMON)/asap7.mk
 
 # ----------------------------------------------------------------------------
@@ -28,8 +28,19 @@ SCAN_SETTINGS      := TOP SCAN_ENABLE_PORT SCAN_IN_PORTS SCAN_OUT_PORTS SCAN_CLO
                       SCAN_STRIP_WIDTH SCAN_NO_END
 PDN_SETTINGS       := TOP PDN_RAIL_WIDTH PDN_STRAP_LAYER PDN_STRAP_WIDTH PDN_STRAP_SPACING PDN_STRAP_PITCH
 GPL_SETTINGS       := TOP PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN
-REPAIR_SETTINGS    := TOP PORT_BUFFER MAX_WIRE_LENGTH SLEW_MARGIN CAP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+REPAIR_SETTINGS    := TOP PORT_BUFFER CASE_PORTS MAX_WIRE_LENGTH SLEW_MARGIN CAP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 DPL_SETTINGS       := TOP DPL_MAX_DISPLACEMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+CTS_SETTINGS       := TOP MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CTS_WIRE_LAYER \
+                      CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_SIZE \
+                      CTS_CLUSTER_DIAMETER SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN \
+                      DPL_MAX_DISPLACEMENT SCAN_ENABLE_PORT
+GRT_SETTINGS       := TOP MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CTS_WIRE_LAYER GRT_ADJUSTMENT \
+                      SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN DPL_MAX_DISPLACEMENT SCAN_ENABLE_PORT
+DRT_SETTINGS       := TOP MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS DRT_END_ITER SCAN_ENABLE_PORT
+RECOVER_SETTINGS   := TOP RECOVER_SLACK SCAN_ENABLE_PORT
+ECO_SETTINGS       := TOP MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS SLEW_MARGIN CAP_MARGIN \
+                      SETUP_MARGIN HOLD_MARGIN DPL_MAX_DISPLACEMENT DRT_END_ITER SCAN_ENABLE_PORT
+FINAL_SETTINGS     := TOP FINAL_FROM FILL_CELLS SCAN_ENABLE_PORT
 
 # $(call stage_env,DESIGN,NAMES): NAME='value' words ahead of a command
 stage_env = $(foreach name,$(2),$(name)='$($(1).$(name))')
@@ -132,3 +143,82 @@ $(BUILD_ROOT)/%/7_place.png: $(BUILD_ROOT)/%/7_place.odb $(FLOW_COMMON)/picture.
 	  QT_QPA_PLATFORM=offscreen KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEFS='$(KIT_CELL_LEFS)' \
 	  PICTURE_DEF=$(BUILD_ROOT)/$*/7_place.def PICTURE_PNG=$@ \
 	  openroad -exit -no_splash $(FLOW_COMMON)/picture.tcl 2>&1 | tee $(@D)/logs/7_picture.log)
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+# From here on every stage times the SS and FF corners together.
+$(BUILD_ROOT)/%/8_cts.odb: $(BUILD_ROOT)/%/7_place.odb flow/%/8_cts.tcl $$(wildcard $(HOOKS_DIR)/8_cts*.tcl) $$($$*.FUNC_SDC) $$(COMMON_TCL) \
+                   $$(FLOW_MAKEFILES)
+	$(call stage,clock tree,$(CTS_SETTINGS),\
+	  $(layout_env) $(call stage_env,$*,$(CTS_SETTINGS)) \
+	  $(call run_pnr,flow/$*/8_cts.tcl,$(@D)/logs/8_cts.log))
+
+$(BUILD_ROOT)/%/9_grt.odb: $(BUILD_ROOT)/%/8_cts.odb flow/%/9_grt.tcl $$(wildcard $(HOOKS_DIR)/9_grt*.tcl) $$($$*.FUNC_SDC) $$(COMMON_TCL) \
+                   $$(FLOW_MAKEFILES)
+	$(call stage,global route,$(GRT_SETTINGS),\
+	  $(layout_env) $(call stage_env,$*,$(GRT_SETTINGS)) \
+	  $(call run_pnr,flow/$*/9_grt.tcl,$(@D)/logs/9_grt.log))
+
+# The routed stage also leaves its extracted parasitics (10_drt.spef) for
+# the threshold recovery, which must not extract the database it saves.
+$(BUILD_ROOT)/%/10_drt.odb: $(BUILD_ROOT)/%/9_grt.odb flow/%/10_drt.tcl $$(wildcard $(HOOKS_DIR)/10_drt*.tcl) $$($$*.FUNC_SDC) \
+                    $$(COMMON_TCL) $$(FLOW_MAKEFILES)
+	$(call stage,detailed route,$(DRT_SETTINGS),\
+	  $(layout_env) $(call stage_env,$*,$(DRT_SETTINGS)) \
+	  $(call run_pnr,flow/$*/10_drt.tcl,$(@D)/logs/10_drt.log))
+
+$(BUILD_ROOT)/%/11_recover.odb: $(BUILD_ROOT)/%/10_drt.odb flow/%/11_recover.tcl $$(wildcard $(HOOKS_DIR)/11_recover*.tcl) \
+                        $$($$*.FUNC_SDC) $$(COMMON_TCL) $$(FLOW_MAKEFILES)
+	$(call stage,threshold recovery,$(RECOVER_SETTINGS),\
+	  $(layout_env) $(call stage_env,$*,$(RECOVER_SETTINGS)) \
+	  $(call run_pnr,flow/$*/11_recover.tcl,$(@D)/logs/11_recover.log))
+
+$(BUILD_ROOT)/%/12_eco.odb: $(BUILD_ROOT)/%/11_recover.odb flow/%/12_eco.tcl $$(wildcard $(HOOKS_DIR)/12_eco*.tcl) \
+                    $$($$*.FUNC_SDC) $$(COMMON_TCL) $$(FLOW_MAKEFILES)
+	$(call stage,ECO,$(ECO_SETTINGS),\
+	  $(layout_env) $(call stage_env,$*,$(ECO_SETTINGS)) \
+	  $(call run_pnr,flow/$*/12_eco.tcl,$(@D)/logs/12_eco.log))
+
+# ----------------------------------------------------------------------------
+# Final database, layout and views
+# ----------------------------------------------------------------------------
+# final.{odb,def,v,spef} come from the stage that FINAL_FROM names.
+$(BUILD_ROOT)/%/final.odb: $(BUILD_ROOT)/%/$$($$*.FINAL_FROM).odb flow/%/final.tcl $$(wildcard $(HOOKS_DIR)/final.tcl) \
+                   $$($$*.FUNC_SDC) $$(COMMON_TCL) $$(FLOW_MAKEFILES)
+	$(call stage,final database,$(FINAL_SETTINGS),\
+	  $(layout_env) $(call stage_env,$*,$(FINAL_SETTINGS)) \
+	  $(call run_pnr,flow/$*/final.tcl,$(@D)/logs/final.log))
+
+$(BUILD_ROOT)/%/final.gds: $(BUILD_ROOT)/%/final.odb $(FLOW_COMMON)/stream.py $$(FLOW_MAKEFILES)
+	$(call stage,stream out,TOP,\
+	  python3 $(FLOW_COMMON)/stream.py --def $(BUILD_ROOT)/$*/final.def --lyt $(KIT_LYT) \
+	    --lef $(KIT_TECH_LEF) $(addprefix --lef ,$(KIT_CELL_LEFS)) $(addprefix --gds ,$(KIT_CELL_GDS)) \
+	    --top $($*.TOP) --out $@ 2>&1 | tee $(@D)/logs/final_gds.log)
+
+$(BUILD_ROOT)/%/final.png: $(BUILD_ROOT)/%/final.odb $(FLOW_COMMON)/picture.tcl
+	$(call stage,picture,TOP,\
+	  QT_QPA_PLATFORM=offscreen KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEFS='$(KIT_CELL_LEFS)' \
+	  PICTURE_DEF=$(BUILD_ROOT)/$*/final.def PICTURE_PNG=$@ \
+	  openroad -exit -no_splash $(FLOW_COMMON)/picture.tcl 2>&1 | tee $(@D)/logs/final_picture.log)
+
+# Hand-off views: the abstract, then one Liberty view a corner, each in a
+# session of its own with one corner loaded and no driving cell on the
+# inputs. The file names hold the design's name, so each design gets its
+# own static pattern rules.
+VIEW_SETTINGS := TOP
+
+# $(call view_rule,DESIGN,FILE,LABEL,ENVIRONMENT)
+define view_rule
+$(BUILD_ROOT)/$(1)/views/$(2): $(BUILD_ROOT)/%/views/$(2): $(BUILD_ROOT)/$(1)/final.odb flow/$(1)/views.tcl \
+    $($(1).FUNC_SDC) $(COMMON_TCL) $(FLOW_MAKEFILES)
+	$$(call stage,$(3),$$(VIEW_SETTINGS),\
+	  $$(layout_env) $(4) VIEW_OUT=$$@ \
+	  $$(call run_pnr,flow/$$*/views.tcl,$$(BUILD_ROOT)/$$*/logs/views_$(basename $(2)).log))
+endef
+
+# $(call view_rules,DESIGN): views/DESIGN.lef, DESIGN_ss.lib and DESIGN_ff.lib
+view_rules = \
+  $(eval $(call view_rule,$(1),$(1).lef,abstract,VIEW=lef)) \
+  $(eval $(call view_rule,$(1),$(1)_ss.lib,SS timing view,VIEW=ss VIEW_LIBS='$$(KIT_LIBS_SS)' SDC_NO_DRIVING_CELL=1)) \
+  $(eval $(call view_rule,$(1),$(1)_ff.lib,FF timing view,VIEW=ff VIEW_LIBS='$$(KIT_LIBS_FF)' SDC_NO_DRIVING_CELL=1))

@@ -80,7 +80,47 @@ gsr_lane.PLACE_DENSITY          := 0.65
 gsr_lane.GPL_TIMING_DRIVEN      := 1
 gsr_lane.GPL_ROUTABILITY_DRIVEN := 1
 gsr_lane.PORT_BUFFER            := BUFx4_ASAP7_75t_R
+# Ports held by case analysis, which buffer_ports passes by
+gsr_lane.CASE_PORTS             := scan_en test_mode
 gsr_lane.MAX_WIRE_LENGTH        := 0
 gsr_lane.SLEW_MARGIN            := 10
 gsr_lane.CAP_MARGIN             := 10
 gsr_lane.DPL_MAX_DISPLACEMENT   := 10
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# One flavour of buffer throughout, SLVT for a short tree: its insertion
+# delay is what the derates act on. Times in ps, lengths in um.
+gsr_lane.CTS_BUFFERS          := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+gsr_lane.CTS_ROOT_BUFFER      := BUFx12f_ASAP7_75t_SL
+gsr_lane.CTS_MAX_SKEW         := 30
+gsr_lane.CTS_MAX_SLEW         := 50
+gsr_lane.CTS_CLUSTER_SIZE     := 24
+gsr_lane.CTS_CLUSTER_DIAMETER := 20
+gsr_lane.CTS_WIRE_LAYER       := M5
+gsr_lane.MIN_CLOCK_LAYER      := M4
+gsr_lane.SETUP_MARGIN         := 0
+# Flat timing at the top reads hold 4 to 6 ps worse than the tile alone.
+gsr_lane.HOLD_MARGIN          := 8
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+gsr_lane.GRT_ADJUSTMENT := 0.25
+gsr_lane.FILL_CELLS     := $(KIT_FILL_CELLS)
+gsr_lane.DRT_END_ITER   := 64
+
+# ----------------------------------------------------------------------------
+# Threshold recovery
+# ----------------------------------------------------------------------------
+# Cells move to the next slower flavour where every path through them keeps
+# RECOVER_SLACK (ps) of setup slack; the tile's worst setup and hold slack
+# must not fall.
+gsr_lane.RECOVER_SLACK := 60 40 25
+
+# ----------------------------------------------------------------------------
+# Final database
+# ----------------------------------------------------------------------------
+# Last stage of the routed tile; 12_eco once sign-off asks for repairs
+gsr_lane.FINAL_FROM := 11_recover

@@ -1,0 +1,63 @@
+# ============================================================================
+# 8_cts.tcl -- clock tree and timing repair of the lane tile
+# ============================================================================
+source $::env(FLOW_COMMON)/util.tcl
+
+load_kit_corners
+read_db [stage_file 7_place.odb]
+load_constraints
+
+set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] \
+    -clock [setting MIN_CLOCK_LAYER]-[setting MAX_ROUTING_LAYER]
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The kit's clock wire estimate is far above M5's resistance, on which the
+# trunks are routed.
+set_wire_rc -clock -layer [setting CTS_WIRE_LAYER]
+estimate_parasitics -placement
+
+# The tool's skew bound (tool_options cts, from CTS_MAX_SKEW) keeps the tree
+# from spending skew on data paths, so that the port registers stay near
+# the mean arrival that the budgets count from.
+clock_tree_synthesis -buf_list [setting CTS_BUFFERS] -root_buf [setting CTS_ROOT_BUFFER] \
+    {*}[tool_options cts] \
+    -sink_clustering_size [setting CTS_CLUSTER_SIZE] \
+    -sink_clustering_max_diameter [setting CTS_CLUSTER_DIAMETER]
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------------
+load_clocked_constraints
+set_wire_rc -clock -layer [setting CTS_WIRE_LAYER]
+free_scan_enable
+estimate_parasitics -placement
+
+file delete [report_file 8_cts_clock.txt]
+report_clock_corners [report_file 8_cts_clock.txt]
+report_worst_slack -max -digits 1 >> [report_file 8_cts_clock.txt]
+report_worst_slack -min -digits 1 >> [report_file 8_cts_clock.txt]
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Flat timing at the top reads hold a few ps worse than the tile alone, so
+# hold is repaired to HOLD_MARGIN.
+repair_design -slew_margin [setting SLEW_MARGIN] -cap_margin [setting CAP_MARGIN]
+repair_timing -setup -setup_margin [setting SETUP_MARGIN]
+repair_timing -hold -hold_margin [setting HOLD_MARGIN]
+
+detailed_placement -max_displacement [setting DPL_MAX_DISPLACEMENT]
+check_placement -verbose
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} \
+    > [report_file 8_cts_setup.txt]
+report_checks -path_delay min -group_path_count 10 -scenes fast > [report_file 8_cts_hold.txt]
+report_clock_corners [report_file 8_cts_clock.txt]
+report_net [get_nets -of_objects [get_ports [setting SCAN_ENABLE_PORT]]] > [report_file 8_cts_scan_enable.txt]
+
+connect_supplies
+save_stage 8_cts
+report_stage 8_cts
