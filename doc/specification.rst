@@ -190,7 +190,11 @@ At the backward header each pixel keeps its final T and sets
 8. State: ``T = Ti`` and ``B[ch] += rne(w * c[ch], 12)``.
 
 Pixels that are skipped, or whose ``last`` is at most i, give zero gradients and
-keep their state. All nine gradients have 16 fraction bits (s16.16). A lane
+keep their state. T stays at most 1.0, and C, Cg and B stay below 2.0, in every
+backward pass that mirrors its forward pass as section 5.1 requires. A backward
+pass that does not mirror its forward pass still gives one record for each
+Gaussian with the right index and flag, but its gradient values are not
+specified. All nine gradients have 16 fraction bits (s16.16). A lane
 sums each over its pixels with ``wrap``, and the reduction tree sums the lanes
 the same way, so the result does not depend on the order.
 
