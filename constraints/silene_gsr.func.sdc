@@ -30,13 +30,14 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 # Mode
 # ----------------------------------------------------------------------------
 # Functional mode holds the scan enable and the test mode low. The flow can
-# leave them free (SDC_SCAN_FREE) so that shift paths stay in view for repair.
+# leave the scan enable free (SDC_SCAN_FREE), so that the chains' hold stays
+# in view for repair.
 if {![info exists ::env(SDC_SCAN_FREE)]} {
     # Functional mode: scan shift is off
     set_case_analysis 0 [get_ports scan_en]
-    # Functional mode: test mode is off, resets come from their synchronizers
-    set_case_analysis 0 [get_ports test_mode]
 }
+# Functional mode: test mode is off, resets come from their synchronizers
+set_case_analysis 0 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
 # Electrical environment
