@@ -1,10 +1,10 @@
 # ============================================================================
 # 0_tile.tcl -- abstract and timing model of the placed lane tile
 # ============================================================================
-# Stands in for the tile's signed views until its own flow writes them. The
-# model has ideal clocks, so its figures are estimates. Each corner is written
-# in a session of its own, because with several corners loaded every model
-# takes the slow clock-to-output.
+# Stands in for the tile's signed views until its own flow writes them. Its
+# figures are estimates from a placement and a tree that is not kept. Each
+# corner is written in a session of its own, because with several corners
+# loaded every model takes the slow clock-to-output.
 
 source [file join [file dirname [info script]] load.tcl]
 
@@ -17,6 +17,11 @@ read_db [setting TILE_DB]
 set ::env(SDC_NO_DRIVING_CELL) 1
 read_sdc [setting TILE_SDC]
 source [setting FLOW_SET_RC]
+
+# A tree built in this session alone gives the model a clock pin of one
+# buffer and an insertion delay near the routed tile's.
+clock_tree_synthesis
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set out [setting FLOW_OUT]

@@ -50,6 +50,8 @@ if {[lsort -integer [dict keys $srams]] ne {0 1 2 3 4 5 6 7}} {
 set tile_master [[dict get $tiles 0] getMaster]
 set sram_master [[dict get $srams 0] getMaster]
 set tile_width  [micron [$tile_master getWidth]]
+set clock_box [lindex [[$tile_master findMTerm clk] getMPins] 0]
+set clock_pin_x [micron [expr {([[lindex [$clock_box getGeometry] 0] xMin] + [[lindex [$clock_box getGeometry] 0] xMax]) / 2.0}]]
 set tile_height [micron [$tile_master getHeight]]
 set sram_width  [micron [$sram_master getWidth]]
 set sram_height [micron [$sram_master getHeight]]
@@ -104,9 +106,13 @@ dict for {lane inst} $tiles {
     set orient [expr {$column < 2 ? "R0" : "MY"}]
     set x [snap [expr {$array_x + $column * $column_pitch}] $grid]
     set y [snap [expr {$array_y + $row * $row_pitch}] $grid]
-    # A mirrored tile keeps its south pins on the vertical tracks.
+    # A mirrored tile keeps its south pins on the M5 tracks, which lie
+    # 0.012 um past each multiple of the grid: the middle of the clock pin,
+    # mirrored, is put on one.
     if {$orient eq "MY"} {
-        set x [expr {[snap [expr {$x + $tile_width}] $grid] - $tile_width}]
+        set mirrored [expr {$x + $tile_width - $clock_pin_x}]
+        set x [expr {[snap [expr {$mirrored - 0.012}] $grid] + 0.012 - $tile_width + $clock_pin_x}]
+        set x [expr {round($x * 1000.0) / 1000.0}]
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }

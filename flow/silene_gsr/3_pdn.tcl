@@ -18,14 +18,30 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 # Cell rails on M1 and M2, M5 straps in the channels and the band, and the
-# mesh on M8 and M9, whose M9 straps are the block's supply pins.
+# mesh on M8 and M9, whose M9 straps are the block's supply pins. The mesh
+# is laid out from the die origin, where the bump grid starts, and its
+# offsets count from the core edge.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set pitch  [setting PDN_MESH_PITCH]
+set width  [setting PDN_MESH_WIDTH]
+set spacing [expr {$pitch / 2.0 - $width}]
+# The offset places the middle of the first VDD strap.
+proc mesh_offset {core_edge} {
+    set offset [expr {fmod([setting PDN_VDD_CENTRE] - $core_edge + 100 * [setting PDN_MESH_PITCH], [setting PDN_MESH_PITCH])}]
+    expr {0.002 * round($offset / 0.002)}
+}
+set offset_x [mesh_offset [expr {double([$core xMin]) / $dbu}]]
+set offset_y [mesh_offset [expr {double([$core yMin]) / $dbu}]]
+
 define_pdn_grid -name core -starts_with POWER -pins {M9}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.24 -pitch [setting PDN_M5_PITCH] -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch [setting PDN_MESH_PITCH] -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch [setting PDN_MESH_PITCH] -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitch -offset $offset_y
+add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch -offset $offset_x
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -15,15 +15,27 @@ proc stage_fail {message} {
     exit 1
 }
 
-# The flow may leave scan_en and test_mode free (FLOW_SCAN_FREE), so that
-# shift paths stay in view.
+# The flow may leave scan_en free (FLOW_SCAN_FREE), so that the chains
+# get hold repair. Behind the tree the port budgets count from the
+# mean clock arrival at the registers.
 proc read_constraints {} {
     if {[setting FLOW_SCAN_FREE 0]} { set ::env(SDC_SCAN_FREE) 1 }
+    if {[setting FLOW_CLOCK_TREE_BUILT 0]} { set ::clock_tree_built 1 }
     read_sdc [setting FLOW_SDC]
+    if {[setting FLOW_CLOCK_TREE_BUILT 0]} { set_propagated_clock [all_clocks] }
 }
 
+# With FLOW_LIBS_FF given, the session holds the slow corner (ss) and the
+# fast one (ff), so that repairs see setup and hold together.
 proc load_libraries {} {
-    foreach lib [setting FLOW_LIBS] { read_liberty $lib }
+    set fast [setting FLOW_LIBS_FF none]
+    if {$fast eq "none"} {
+        foreach lib [setting FLOW_LIBS] { read_liberty $lib }
+        return
+    }
+    define_corners ss ff
+    foreach lib [setting FLOW_LIBS] { read_liberty -corner ss $lib }
+    foreach lib $fast { read_liberty -corner ff $lib }
 }
 
 proc load_views {} {
@@ -38,6 +50,13 @@ proc load_stage {} {
     read_db [setting FLOW_IN]
     read_constraints
     source [setting FLOW_SET_RC]
+}
+
+# Extracted parasitics go to the timer through a SPEF file.
+proc extracted_parasitics {spef} {
+    extract_parasitics -ext_model_file [setting FLOW_RCX]
+    write_spef $spef
+    read_spef $spef
 }
 
 proc save_stage {} {

@@ -1,21 +1,28 @@
 # ============================================================================
-# silene_gsr.mk -- top level flow through placement, settings by stage
+# silene_gsr.mk -- top level flow from RTL to GDS, settings by stage
 # ============================================================================
 # Targets, each restarting from the first stage whose inputs changed:
 #
-#   silene_gsr-tile        tile abstract and timing models  build/silene_gsr/0_tile{.lef,_ss.lib,_tt.lib,_ff.lib}
+#   silene_gsr-tile        tile views, the lane flow's or stand-ins   build/silene_gsr/tile/
 #   silene_gsr-synth       synthesis, tiles and SRAMs as macros   1_synth.v
 #   silene_gsr-floorplan   floorplan and power grid          3_pdn.odb
 #   silene_gsr-gpl         scan flops, global placement, stitching   5_2_stitch.odb
 #   silene_gsr-place       repair and detailed placement     7_place.{odb,def,v,png}
+#   silene_gsr-cts         clock trunk, H-tree and trees, repair   8_2_repair.odb
+#   silene_gsr-route       global and detailed routing, fill  9_2_route.odb
+#   silene_gsr-final       threshold recovery, final views   final.{odb,def,v,gds}, final.png
+#   silene_gsr-signoff     the whole sign-off run on final.{def,gds}
+#   silene_gsr-quick       sign-off's slack and electrical checks alone
 #   silene_gsr-check       floorplan, pin and scan check of the placed top
 #   silene_gsr-check-flow  constraints, supplies and macros of the placed top
 #   silene_gsr-test-checks feeds both checks bad inputs and expects failures
 #   silene_gsr-early       sign-off's early checks on the placed DEF
+#   silene_gsr-sources     prints the bump feed points for power.sources
 #   clean-silene_gsr       removes build/silene_gsr
 #
-# The tile views come from the lane flow's placed database. Run the lane
-# first, or pass -o build/gsr_lane/7_place.odb to keep it as it is.
+# The top never runs the lane flow. It reads the lane's views, or for the
+# stand-ins its placed database, wherever they stand, and restarts only when
+# their content changes.
 
 TOP_BUILD := $(BUILD_ROOT)/silene_gsr
 TOP_FLOW  := flow/silene_gsr
@@ -29,14 +36,24 @@ silene_gsr.SIGNOFF     := signoff/silene_gsr.toml
 # ----------------------------------------------------------------------------
 # Macro views
 # ----------------------------------------------------------------------------
-# The SRAM has one view for every corner; the tile's are written from its
-# placed database by stage 0 until its own flow delivers signed views.
+# The SRAM has one view for every corner. The tile's are the lane flow's
+# once they exist. Until then stage 0 writes stand-ins from the lane's
+# placed database, and every report names the kind in use.
 SRAM_LEF := $(KIT_DIR)/lef/fakeram_256x128.lef
 SRAM_LIB := $(KIT_LIB_DIR)/fakeram_256x128.lib
-TILE_LEF    := $(TOP_BUILD)/0_tile.lef
-TILE_LIB    := $(TOP_BUILD)/0_tile_ss.lib
-TILE_LIB_TT := $(TOP_BUILD)/0_tile_tt.lib
-TILE_LIB_FF := $(TOP_BUILD)/0_tile_ff.lib
+TILE_DIR := $(TOP_BUILD)/tile
+LANE_VIEWS := $(BUILD_ROOT)/gsr_lane/views
+LANE_GDS   := $(BUILD_ROOT)/gsr_lane/final.gds
+
+ifneq ($(wildcard $(LANE_VIEWS)/gsr_lane.lef),)
+silene_gsr.TILE_VIEWS := lane
+else
+silene_gsr.TILE_VIEWS := stand-in
+endif
+
+TILE_LEF    := $(TILE_DIR)/gsr_lane.lef
+TILE_LIB    := $(TILE_DIR)/gsr_lane_ss.lib
+TILE_LIB_FF := $(TILE_DIR)/gsr_lane_ff.lib
 
 silene_gsr.TILE_DB  := $(BUILD_ROOT)/gsr_lane/7_place.odb
 silene_gsr.TILE_SDC := constraints/gsr_lane.func.sdc
@@ -68,9 +85,18 @@ silene_gsr.FP_WEST_LAYER   := M4
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
+# The M8 and M9 mesh follows the bump array: bumps of each net every 50 um,
+# VSS offset by 25 um from VDD, so a 10 um pitch puts two straps of each
+# net under every 16 um pad. VDD straps are centred 5 um off the bump grid,
+# VSS straps on it.
 silene_gsr.PDN_M5_PITCH      := 10.8
-silene_gsr.PDN_MESH_PITCH    := 20.16
+silene_gsr.PDN_MESH_PITCH    := 10.0
+silene_gsr.PDN_MESH_WIDTH    := 2.0
+silene_gsr.PDN_VDD_CENTRE    := 5.0
 silene_gsr.PDN_SRAM_M5_PITCH := 4.32
+silene_gsr.BUMP_PITCH        := 50.0
+silene_gsr.BUMP_VSS_OFFSET   := 25.0
+silene_gsr.BUMP_SIZE         := 16.0
 
 # ----------------------------------------------------------------------------
 # Placement, scan and repair
@@ -92,14 +118,70 @@ silene_gsr.REPAIR_COPY_REGISTERS := any
 # Ports without a port budget in functional mode: bounded by set_max_delay
 silene_gsr.ASYNC_PORTS := rst_n cfg_rst_n scan_in* scan_out*
 
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Trunk and H-tree buffers are placed by hand, a repeater every 150 um of
+# trunk. The SRAM clock pins lead the registers by 60 ps, for hold into
+# their inputs at FF. Balance counts as met within 15 ps.
+silene_gsr.CTS_TRUNK_BUFFER    := BUFx16f_ASAP7_75t_R
+silene_gsr.CTS_LEAF_BUFFER     := BUFx12f_ASAP7_75t_R
+silene_gsr.CTS_DELAY_BUFFER    := BUFx2_ASAP7_75t_R
+silene_gsr.CTS_TRUNK_STEP      := 150
+silene_gsr.CTS_CLOCK_LAYERS    := M4-M7
+silene_gsr.CTS_LEAF_OFFSET     := 3.0
+silene_gsr.CTS_SRAM_PIN_OFFSET := 3.0
+silene_gsr.CTS_SRAM_LEAD       := 60
+silene_gsr.CTS_BALANCE_LIMIT   := 15
+# The tree of the top's registers takes the kit's larger clock buffers.
+silene_gsr.CTS_TREE_ARGS       := -buf_list {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+
+# Repair behind the tree, margins in ps; hold buffers in percent of cells.
+# The kit's delay cells are freed for hold repair: 8,900 cells against
+# 16,100 plain buffers on the first tree.
+silene_gsr.HOLD_CELLS          := HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+silene_gsr.CTS_SETUP_MARGIN    := 0
+silene_gsr.CTS_HOLD_MARGIN     := 10
+silene_gsr.CTS_HOLD_BUFFERS    := 40
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Share of each layer's tracks held back from global routing
+silene_gsr.GRT_ADJUSTMENT      := M2:0.5 M3:0.3 M4:0.2 M5:0.2 M6:0.1 M7:0.1
+silene_gsr.GRT_SETUP_MARGIN    := 0
+silene_gsr.GRT_HOLD_MARGIN     := 5
+silene_gsr.ROUTE_HOLD_MARGIN   := 2
+silene_gsr.DRT_END_ITERATION   := 64
+silene_gsr.FILL_CELLS          := $(KIT_FILL_CELLS)
+
+# ----------------------------------------------------------------------------
+# Threshold recovery
+# ----------------------------------------------------------------------------
+# Cells move to a slower flavour where both corners keep their slack. The
+# bounds are shares of the top's own cells, in percent.
+silene_gsr.VT_SLVT_MAX         := 28
+silene_gsr.VT_RVT_MIN          := 35
+silene_gsr.VT_SETUP_KEEP       := 10
+
 TOP_FLOORPLAN_SETTINGS := FP_CORE_MARGIN FP_TOP_MARGIN FP_CHANNEL FP_SRAM_GAP FP_BAND FP_HALO \
                           FP_TAP_DISTANCE FP_PIN_ORDER FP_SOUTH_LAYER FP_WEST_LAYER
-TOP_PDN_SETTINGS       := PDN_M5_PITCH PDN_MESH_PITCH PDN_SRAM_M5_PITCH
+TOP_PDN_SETTINGS       := PDN_M5_PITCH PDN_MESH_PITCH PDN_MESH_WIDTH PDN_VDD_CENTRE PDN_SRAM_M5_PITCH
 TOP_GPL_SETTINGS       := FLOW_ROUTING_LAYERS GPL_DENSITY GPL_PAD
 TOP_STITCH_SETTINGS    := SCAN_BIN SCAN_OUT_BUFFER
 TOP_REPAIR_SETTINGS    := FLOW_ROUTING_LAYERS REPAIR_PORT_BUFFER REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN \
                           REPAIR_MAX_WIRE_LENGTH REPAIR_SETUP_MARGIN REPAIR_COPY_REGISTERS
 TOP_TILE_SETTINGS      := TILE_DB TILE_SDC
+TOP_CTS_SETTINGS       := FLOW_ROUTING_LAYERS CTS_TRUNK_BUFFER CTS_LEAF_BUFFER CTS_DELAY_BUFFER CTS_TRUNK_STEP \
+                          CTS_CLOCK_LAYERS CTS_LEAF_OFFSET CTS_SRAM_PIN_OFFSET CTS_SRAM_LEAD CTS_BALANCE_LIMIT \
+                          CTS_TREE_ARGS
+TOP_CTS_REPAIR_SETTINGS := FLOW_ROUTING_LAYERS REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN REPAIR_MAX_WIRE_LENGTH \
+                          CTS_SETUP_MARGIN CTS_HOLD_MARGIN CTS_HOLD_BUFFERS HOLD_CELLS CTS_CLOCK_LAYERS
+TOP_GRT_SETTINGS       := FLOW_ROUTING_LAYERS GRT_ADJUSTMENT GRT_SETUP_MARGIN GRT_HOLD_MARGIN CTS_HOLD_BUFFERS HOLD_CELLS CTS_CLOCK_LAYERS
+TOP_ROUTE_SETTINGS     := FLOW_ROUTING_LAYERS DRT_END_ITERATION FILL_CELLS HOLD_CELLS CTS_CLOCK_LAYERS \
+                          ROUTE_HOLD_MARGIN CTS_HOLD_BUFFERS
+TOP_VT_SETTINGS        := VT_SLVT_MAX VT_RVT_MIN VT_SETUP_KEEP
+TOP_FINAL_SETTINGS     := FLOW_ROUTING_LAYERS FILL_CELLS
 
 # Each stage's settings are written to a file of their own, which changes,
 # and so restarts the flow at that stage, only when one of them changes.
@@ -126,24 +208,43 @@ top_env = FLOW_TECH_LEF=$(KIT_TECH_LEF) \
   FLOW_LIBS='$(KIT_LIBS_SS) $(SRAM_LIB) $(TILE_LIB)' \
   FLOW_SET_RC=$(KIT_SET_RC) FLOW_TRACKS=$(KIT_TRACKS) FLOW_SITE=$(KIT_SITE) \
   FLOW_TAP_CELL=$(KIT_TAP_CELL) FLOW_DONT_USE='$(KIT_DONT_USE)' \
-  FLOW_SDC=$(silene_gsr.FUNC_SDC) FLOW_REPORTS=$(TOP_BUILD)/reports FLOW_THREADS=$(PNR_THREADS)
+  FLOW_SDC=$(silene_gsr.FUNC_SDC) FLOW_REPORTS=$(TOP_BUILD)/reports FLOW_THREADS=$(PNR_THREADS) \
+  TILE_VIEWS=$(silene_gsr.TILE_VIEWS) TILE_LIB=$(TILE_LIB)
+
+# Behind the tree: both corners, propagated clocks, scan left free
+top_late_env = FLOW_LIBS_FF='$(KIT_LIBS_FF) $(SRAM_LIB) $(TILE_LIB_FF)' FLOW_CLOCK_TREE_BUILT=1 FLOW_SCAN_FREE=1 \
+  FLOW_RCX=$(KIT_RCX) TILE_LIB_FF=$(TILE_LIB_FF)
 
 # $(call top_stage,LABEL,SETTINGS,SCRIPT,IN,OUT): one layout stage of the top
 top_stage = $(call stage,$(1),$(2),\
   $(top_env) $(call stage_env,$*,$(2)) FLOW_IN=$(4) FLOW_OUT=$(5) \
   $(call run_pnr,$(3),$(@D)/logs/$(notdir $(5)).log))
 
+# $(call top_late_stage,LABEL,SETTINGS,SCRIPT,IN,OUT): a stage behind the tree
+top_late_stage = $(call stage,$(1),$(2),\
+  $(top_env) $(top_late_env) $(call stage_env,$*,$(2)) FLOW_IN=$(4) FLOW_OUT=$(5) \
+  $(call run_pnr,$(3),$(@D)/logs/$(notdir $(5)).log))
+
+# $(call top_vt_pass,PASS,IN): one of the two sessions of threshold recovery
+top_vt_pass = $(top_env) $(top_late_env) $(call stage_env,$*,$(TOP_VT_SETTINGS)) VT_PASS=$(1) \
+  FILL_CELLS='$($*.FILL_CELLS)' FLOW_IN=$(2) FLOW_OUT=$(@D)/10_vt \
+  $(call run_pnr,$(TOP_FLOW)/10_vt.tcl,$(@D)/logs/10_vt_$(1).log)
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: silene_gsr-tile silene_gsr-synth silene_gsr-floorplan silene_gsr-gpl silene_gsr-place \
+        silene_gsr-cts silene_gsr-route silene_gsr-final silene_gsr-signoff silene_gsr-quick silene_gsr-sources \
         silene_gsr-check silene_gsr-check-flow silene_gsr-test-checks silene_gsr-early clean-silene_gsr
 
-silene_gsr-tile: $(TILE_LIB) $(TILE_LIB_TT) $(TILE_LIB_FF)
+silene_gsr-tile: $(TILE_LIB) $(TILE_LIB_FF)
 silene_gsr-synth: $(TOP_BUILD)/1_synth.v
 silene_gsr-floorplan: $(TOP_BUILD)/3_pdn.odb
 silene_gsr-gpl: $(TOP_BUILD)/5_2_stitch.odb
 silene_gsr-place: $(TOP_BUILD)/7_place.odb $(TOP_BUILD)/7_place.png
+silene_gsr-cts: $(TOP_BUILD)/8_2_repair.odb
+silene_gsr-route: $(TOP_BUILD)/9_2_route.odb
+silene_gsr-final: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
 
 clean-silene_gsr:
 	rm -rf $(TOP_BUILD)
@@ -151,22 +252,40 @@ clean-silene_gsr:
 # ----------------------------------------------------------------------------
 # Tile views
 # ----------------------------------------------------------------------------
-$(TILE_LEF): $(TILE_LIB)
-	@test -f $@
+# The lane's files are no prerequisites of this flow, so that make never
+# rebuilds the lane from here. Their hashes go to a file that changes only
+# with their content.
+TILE_SOURCE := $(TILE_DIR)/source.txt
+tile_source_files = $(if $(filter lane,$(silene_gsr.TILE_VIEWS)),\
+  $(LANE_VIEWS)/gsr_lane.lef $(LANE_VIEWS)/gsr_lane_ss.lib $(LANE_VIEWS)/gsr_lane_ff.lib,$(silene_gsr.TILE_DB))
 
-$(TILE_LIB_TT) $(TILE_LIB_FF): $(TILE_LIB)
+$(TILE_SOURCE): FORCE
+	@mkdir -p $(@D)
+	@for file in $(tile_source_files); do \
+	  test -f $$file || { echo "silene_gsr tile views: $$file is missing, run the lane flow first"; exit 1; }; done
+	@{ echo "views $(silene_gsr.TILE_VIEWS)"; sha256sum $(tile_source_files); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "silene_gsr tile views: $(silene_gsr.TILE_VIEWS) views, new content"; fi
+
+$(TILE_LEF) $(TILE_LIB_FF): $(TILE_LIB)
 	@test -f $@
 
 # $(call tile_view,CORNER,KIT_LIBS)
 tile_view = $(top_env) $(call stage_env,$*,$(TOP_TILE_SETTINGS)) KIT_CELL_LEFS='$(KIT_CELL_LEFS)' \
-  TILE_KIT_LIBS='$(2)' TILE_CORNER=$(1) FLOW_OUT=$(@D)/0_tile \
-  $(call run_pnr,$(TOP_FLOW)/0_tile.tcl,$(@D)/logs/0_tile_$(1).log)
+  TILE_KIT_LIBS='$(2)' TILE_CORNER=$(1) FLOW_OUT=$(@D)/gsr_lane \
+  $(call run_pnr,$(TOP_FLOW)/0_tile.tcl,$(TOP_BUILD)/logs/0_tile_$(1).log)
 
-$(TOP_BUILD)/0_tile_ss.lib: $(BUILD_ROOT)/%/0_tile_ss.lib: $$($$*.TILE_DB) $$($$*.TILE_SDC) $(TOP_FLOW)/0_tile.tcl \
-                            $(TOP_SETTINGS)/TILE.txt $(TOP_FLOW)/load.tcl $(FLOW_MAKEFILES)
-	$(call stage,tile views,$(TOP_TILE_SETTINGS),\
-	  $(call tile_view,ff,$(KIT_LIBS_FF)) && $(call tile_view,tt,$(KIT_LIBS_TT)) && \
-	  $(call tile_view,ss,$(KIT_LIBS_SS)))
+ifeq ($(silene_gsr.TILE_VIEWS),lane)
+$(TILE_LIB): $(TILE_SOURCE)
+	@mkdir -p $(TOP_BUILD)/logs
+	cp $(LANE_VIEWS)/gsr_lane.lef $(TILE_LEF)
+	cp $(LANE_VIEWS)/gsr_lane_ff.lib $(TILE_LIB_FF)
+	cp $(LANE_VIEWS)/gsr_lane_ss.lib $(TILE_LIB)
+else
+$(TOP_BUILD)/tile/gsr_lane_ss.lib: $(BUILD_ROOT)/%/tile/gsr_lane_ss.lib: $(TILE_SOURCE) $$($$*.TILE_SDC) $(TOP_FLOW)/0_tile.tcl \
+                                   $(TOP_SETTINGS)/TILE.txt $(TOP_FLOW)/load.tcl $(FLOW_MAKEFILES)
+	$(call stage,tile stand-in views,$(TOP_TILE_SETTINGS),\
+	  $(call tile_view,ff,$(KIT_LIBS_FF)) && $(call tile_view,ss,$(KIT_LIBS_SS)))
+endif
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -236,6 +355,74 @@ $(TOP_BUILD)/7_place.png: $(BUILD_ROOT)/%/7_place.png: $(BUILD_ROOT)/%/7_place.o
 	  openroad -exit -no_splash $(TOP_FLOW)/picture.tcl 2>&1 | tee $(@D)/logs/7_picture.log)
 
 # ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/8_1_cts.odb: $(BUILD_ROOT)/%/8_1_cts.odb: $(BUILD_ROOT)/%/7_place.odb $(TOP_FLOW)/8_1_cts.tcl $(TOP_FLOW)/clocks.tcl \
+                          $(TOP_SETTINGS)/CTS.txt $(TOP_LAYOUT_INPUTS)
+	$(call top_stage,clock tree,$(TOP_CTS_SETTINGS),$(TOP_FLOW)/8_1_cts.tcl,$<,$(@D)/8_1_cts)
+
+$(TOP_BUILD)/8_2_repair.odb: $(BUILD_ROOT)/%/8_2_repair.odb: $(BUILD_ROOT)/%/8_1_cts.odb $(TOP_FLOW)/8_2_repair.tcl \
+                             $(TOP_FLOW)/clocks.tcl $(TOP_SETTINGS)/CTS_REPAIR.txt $(TILE_LIB_FF) $(TOP_LAYOUT_INPUTS)
+	$(call top_late_stage,repair behind the tree,$(TOP_CTS_REPAIR_SETTINGS),$(TOP_FLOW)/8_2_repair.tcl,$<,$(@D)/8_2_repair)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/9_1_grt.odb: $(BUILD_ROOT)/%/9_1_grt.odb: $(BUILD_ROOT)/%/8_2_repair.odb $(TOP_FLOW)/9_1_grt.tcl \
+                          $(TOP_FLOW)/clocks.tcl $(TOP_SETTINGS)/GRT.txt $(TILE_LIB_FF) $(TOP_LAYOUT_INPUTS)
+	$(call top_late_stage,global route,$(TOP_GRT_SETTINGS),$(TOP_FLOW)/9_1_grt.tcl,$<,$(@D)/9_1_grt)
+
+$(TOP_BUILD)/9_2_route.odb: $(BUILD_ROOT)/%/9_2_route.odb: $(BUILD_ROOT)/%/9_1_grt.odb $(TOP_FLOW)/9_2_route.tcl \
+                            $(TOP_SETTINGS)/ROUTE.txt $(TILE_LIB_FF) $(TOP_LAYOUT_INPUTS)
+	$(call top_late_stage,detailed route,$(TOP_ROUTE_SETTINGS),$(TOP_FLOW)/9_2_route.tcl,$<,$(@D)/9_2_route)
+
+# ----------------------------------------------------------------------------
+# Threshold recovery and final views
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/10_vt.odb: $(BUILD_ROOT)/%/10_vt.odb: $(BUILD_ROOT)/%/9_2_route.odb $(TOP_FLOW)/10_vt.tcl $(TOP_FLOW)/vt_mix.tcl \
+                        $(TOP_SETTINGS)/VT.txt $(TILE_LIB_FF) $(TOP_LAYOUT_INPUTS)
+	$(call stage,threshold recovery,$(TOP_VT_SETTINGS),\
+	  $(call top_vt_pass,choose,$<) && $(call top_vt_pass,apply,$<))
+
+$(TOP_BUILD)/final.odb: $(BUILD_ROOT)/%/final.odb: $(BUILD_ROOT)/%/10_vt.odb $(TOP_FLOW)/11_final.tcl $(TOP_FLOW)/clocks.tcl \
+                        $(TOP_FLOW)/vt_mix.tcl $(TOP_SETTINGS)/FINAL.txt $(TILE_LIB_FF) $(TOP_LAYOUT_INPUTS)
+	$(call top_late_stage,final views,$(TOP_FINAL_SETTINGS),$(TOP_FLOW)/11_final.tcl,$<,$(@D)/final)
+
+# The layout is streamed by KLayout from the final DEF, with the cells'
+# GDS, the tile's own and the SRAM as an empty cell of the kit.
+$(TOP_BUILD)/final.gds: $(BUILD_ROOT)/%/final.gds: $(BUILD_ROOT)/%/final.odb $(TOP_FLOW)/stream.py $(TILE_SOURCE)
+	$(call stage,GDS merge,TOP,\
+	  test "$(silene_gsr.TILE_VIEWS)" = lane || { echo "silene_gsr GDS merge: the stand-in tile views have no GDS"; exit 1; } && \
+	  test -f $(LANE_GDS) || { echo "silene_gsr GDS merge: $(LANE_GDS) is missing"; exit 1; } && \
+	  $(PYTHON_EXE) $(TOP_FLOW)/stream.py --def $(@D)/final.def --tech-lef $(KIT_TECH_LEF) \
+	    $(addprefix --lef ,$(KIT_CELL_LEFS) $(SRAM_LEF) $(TILE_LEF)) \
+	    $(addprefix --gds ,$(wildcard $(KIT_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) $(LANE_GDS)) \
+	    --layer-map $(KIT_DIR)/KLayout/asap7.lyt --empty fakeram_256x128 --out $@ \
+	    2>&1 | tee $(@D)/logs/final_gds.log)
+
+$(TOP_BUILD)/final.png: $(BUILD_ROOT)/%/final.png: $(BUILD_ROOT)/%/final.odb $(TOP_FLOW)/picture.tcl
+	$(call stage,picture,TOP,\
+	  QT_QPA_PLATFORM=offscreen FLOW_TECH_LEF=$(KIT_TECH_LEF) \
+	  FLOW_LEFS='$(KIT_CELL_LEFS) $(SRAM_LEF) $(TILE_LEF)' \
+	  PICTURE_DEF=$(@D)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 \
+	  openroad -exit -no_splash $(TOP_FLOW)/picture.tcl 2>&1 | tee $(@D)/logs/final_picture.log)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# One whole run at a time on this machine. Between layouts the quick target
+# runs the slack and electrical checks into a folder of their own.
+silene_gsr-signoff: $(TOP_BUILD)/final.gds
+	signoff run $(silene_gsr.SIGNOFF)
+
+silene_gsr-quick: $(TOP_BUILD)/final.odb
+	signoff run $(silene_gsr.SIGNOFF) --only slack,electrical --out $(BUILD_ROOT)/signoff/silene_gsr.quick
+
+silene_gsr-sources: $(TOP_BUILD)/final.odb
+	python3 $(TOP_FLOW)/bump_sources.py --def $(TOP_BUILD)/final.def --pitch $(silene_gsr.BUMP_PITCH) \
+	  --vss-offset $(silene_gsr.BUMP_VSS_OFFSET) --pad $(silene_gsr.BUMP_SIZE) --layer M9
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 # $(call check_top_floorplan,DEF,REPORT)
@@ -291,6 +478,12 @@ silene_gsr-test-checks: $(TOP_BUILD)/7_place.odb
 	@$(call expect_failure,missing_budget,$(call check_top_flow,$<,$(TOP_BAD)/no_budget.sdc,budget,$(TOP_BAD)))
 	@grep -v 'create_clock -name cfg_clk' $(silene_gsr.FUNC_SDC) | sed 's/{clk cfg_clk}/clk/' > $(TOP_BAD)/no_clock.sdc
 	@$(call expect_failure,unclocked,$(call check_top_flow,$<,$(TOP_BAD)/no_clock.sdc,clock,$(TOP_BAD)))
+	@# the stream with no layout for the tile, and feed points on a layer without straps
+	@$(call expect_failure,tile_without_gds,$(PYTHON_EXE) $(TOP_FLOW)/stream.py --def $(TOP_BUILD)/7_place.def \
+	  --tech-lef $(KIT_TECH_LEF) $(addprefix --lef ,$(KIT_CELL_LEFS) $(SRAM_LEF) $(TILE_LEF)) \
+	  $(addprefix --gds ,$(wildcard $(KIT_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)) \
+	  --layer-map $(KIT_DIR)/KLayout/asap7.lyt --empty fakeram_256x128 --out $(TOP_BAD)/no_tile.gds)
+	@$(call expect_failure,sources_without_straps,python3 $(TOP_FLOW)/bump_sources.py --def $(TOP_BUILD)/3_pdn.def --layer M7)
 	@# shift mode alone leaves the port registers untimed, as if functional mode did too
 	@$(call check_top_flow,$<,$(silene_gsr.SHIFT_SDC),shift,$(TOP_BAD)) > /dev/null
 	@$(call expect_failure,untimed_everywhere,\

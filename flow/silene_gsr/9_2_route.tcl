@@ -1,0 +1,101 @@
+# ============================================================================
+# 9_2_route.tcl -- fill, detailed route and a repair round on extracted wires
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+load_stage
+set_dont_use [setting FLOW_DONT_USE]
+unset_dont_use [get_lib_cells [lmap cell [setting HOLD_CELLS] { string cat */ $cell }]]
+set_routing_layers -signal [setting FLOW_ROUTING_LAYERS] -clock [setting CTS_CLOCK_LAYERS]
+set reports [setting FLOW_REPORTS]
+set block [ord::get_db_block]
+set guides [file rootname [setting FLOW_IN]].guide
+if {[file exists $guides]} { read_guides $guides }
+
+# Violations left in a router report; an unreadable report counts as one.
+proc route_markers {path} {
+    if {[catch {open $path r} handle]} { return 1 }
+    set count [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+    return $count
+}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Fill and decap cells go in ahead of the router, which then routes around
+# their metal, so that none breaks spacing to a wire.
+filler_placement [setting FILL_CELLS]
+global_connect
+if {[catch {check_placement -verbose} result]} { stage_fail "placement is not legal after fill: $result" }
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter [setting DRT_END_ITERATION] -verbose 1
+
+proc worst {side} {
+    tee -variable text -quiet [list report_worst_slack -$side -digits 1]
+    regexp {(-?[0-9.]+)\s*$} [string trim $text] -> value
+    return $value
+}
+extracted_parasitics [setting FLOW_OUT].spef
+set routed [list [worst max] [worst min]]
+
+# ----------------------------------------------------------------------------
+# Repair round
+# ----------------------------------------------------------------------------
+# Hold and setup are repaired on the extracted wires. Every net of a cell
+# that the repair added, moved or resized loses its wires, and the router
+# routes those nets again while the others stand.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+# The fill leaves no room, so it is taken out for the repair and put back
+# as plain fill cells, whose rails alone cannot touch a standing wire.
+global_route
+global_route -start_incremental
+remove_fillers
+repair_timing -setup -skip_buffer_removal
+repair_timing -hold -hold_margin [setting ROUTE_HOLD_MARGIN] -max_buffer_percent [setting CTS_HOLD_BUFFERS]
+detailed_placement
+filler_placement [lsearch -all -inline [setting FILL_CELLS] FILLER*]
+global_connect
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+puts "route: repair touched [dict size $touched] nets"
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter [setting DRT_END_ITERATION] -verbose 1
+
+set markers [route_markers $reports/route_drc.rpt]
+set antennas [check_antennas -report_file $reports/route_antennas.rpt]
+puts "route: $markers router markers, $antennas antenna violations"
+if {$markers || $antennas} { stage_fail "routing left $markers markers and $antennas antenna violations" }
+if {[catch {check_placement -verbose} result]} { stage_fail "placement is not legal after the repair round: $result" }
+
+# The database is saved ahead of the final extraction, which drops the
+# router's patches.
+save_stage
+
+extracted_parasitics [setting FLOW_OUT].spef
+set handle [open $reports/route_slack.txt w]
+puts $handle "tile_views          [setting TILE_VIEWS]"
+puts $handle [format "routed              setup %s hold %s" {*}$routed]
+puts $handle [format "after repair round  setup %s hold %s" [worst max] [worst min]]
+puts $handle "nets routed again   [dict size $touched]"
+close $handle
