@@ -51,17 +51,21 @@ stage_set = $(foreach name,$(2),--set '$(name)=$($(1).$(name))')
 layout_env = BUILD_DIR=$(BUILD_ROOT)/$* REPORTS_DIR=$(BUILD_ROOT)/$*/reports FLOW_COMMON=$(FLOW_COMMON) \
   FLOW_SDC=$($*.FUNC_SDC) TOP=$($*.TOP)
 
+# A design's settings file is a prerequisite only so that an edit of it
+# brings make to the recipes; the stamps hold each stage's own settings.
+stage_files = $(filter-out flow/%/design.mk,$^)
+
 # $(call stage,LABEL,SETTINGS,COMMAND): the recipe of one stage of design $*
 define stage
 @mkdir -p $(@D)/logs $(@D)/reports
-@if [ -f $@ ] && $(STAGE_PY) check $@.stamp $(call stage_set,$*,$(2)) $^; then \
+@if [ -f $@ ] && $(STAGE_PY) check $@.stamp $(call stage_set,$*,$(2)) $(stage_files); then \
     echo "$* $(1): inputs unchanged, $@ kept"; \
     touch $@; \
 else \
     echo "$* $(1): running"; \
     rm -f $@.stamp; \
     { $(3); } || { echo "$* $(1): failed"; exit 1; }; \
-    $(STAGE_PY) write $@.stamp $(call stage_set,$*,$(2)) $^; \
+    $(STAGE_PY) write $@.stamp $(call stage_set,$*,$(2)) $(stage_files); \
 fi
 endef
 
@@ -73,7 +77,7 @@ endef
 design_files = $(shell $(DESIGN_PY) $($(1).DESIGN_JSON) files 2>/dev/null)
 
 $(BUILD_ROOT)/%/1_synth.v: $$($$*.DESIGN_JSON) $$(call design_files,$$*) $$($$*.FUNC_SDC) \
-                   tools/synth.tcl $$(FLOW_MAKEFILES)
+                   tools/synth.tcl $$(FLOW_MAKEFILES) flow/%/design.mk
 	$(call stage,synthesis,$(SYNTH_SETTINGS),\
 	  $(DESIGN_PY) $($*.DESIGN_JSON) files > $(@D)/synth_files.f && \
 	  $(DESIGN_PY) $($*.DESIGN_JSON) inc > $(@D)/synth_inc.f && \
@@ -92,19 +96,19 @@ $(BUILD_ROOT)/%/1_synth.v: $$($$*.DESIGN_JSON) $$(call design_files,$$*) $$($$*.
 # Floorplan, scan flops and power grid
 # ----------------------------------------------------------------------------
 $(BUILD_ROOT)/%/2_floorplan.odb: $(BUILD_ROOT)/%/1_synth.v flow/%/2_floorplan.tcl $$(wildcard $(HOOKS_DIR)/2_floorplan.tcl) $$($$*.FUNC_SDC) $$(COMMON_TCL) \
-                         $$(FLOW_MAKEFILES)
+                         $$(FLOW_MAKEFILES) flow/%/design.mk
 	$(call stage,floorplan,$(FLOORPLAN_SETTINGS),\
 	  $(layout_env) $(call stage_env,$*,$(FLOORPLAN_SETTINGS)) \
 	  $(call run_pnr,flow/$*/2_floorplan.tcl,$(@D)/logs/2_floorplan.log))
 
 $(BUILD_ROOT)/%/3_scan.odb: $(BUILD_ROOT)/%/2_floorplan.odb flow/%/3_scan.tcl $$(wildcard $(HOOKS_DIR)/3_scan.tcl) $$($$*.FUNC_SDC) $$(COMMON_TCL) \
-                    $$(FLOW_MAKEFILES)
+                    $$(FLOW_MAKEFILES) flow/%/design.mk
 	$(call stage,scan flops,$(SCAN_SETTINGS),\
 	  $(layout_env) $(call stage_env,$*,$(SCAN_SETTINGS)) \
 	  $(call run_pnr,flow/$*/3_scan.tcl,$(@D)/logs/3_scan.log))
 
 $(BUILD_ROOT)/%/4_pdn.odb: $(BUILD_ROOT)/%/3_scan.odb flow/%/4_pdn.tcl $$(wildcard $(HOOKS_DIR)/4_pdn.tcl) $$($$*.FUNC_SDC) $$(COMMON_TCL) \
-                   $$(FLOW_MAKEFILES)
+                   $$(FLOW_MAKEFILES) flow/%/design.mk
 	$(call stage,power grid,$(PDN_SETTINGS),\
 	  $(layout_env) $(call stage_env,$*,$(PDN_SETTINGS)) \
 	  $(call run_pnr,flow/$*/4_pdn.tcl,$(@D)/logs/4_pdn.log))
@@ -113,25 +117,25 @@ $(BUILD_ROOT)/%/4_pdn.odb: $(BUILD_ROOT)/%/3_scan.odb flow/%/4_pdn.tcl $$(wildca
 # Placement
 # ----------------------------------------------------------------------------
 $(BUILD_ROOT)/%/5_1_gpl.odb: $(BUILD_ROOT)/%/4_pdn.odb flow/%/5_1_gpl.tcl $$(wildcard $(HOOKS_DIR)/5_1_gpl.tcl) $$($$*.FUNC_SDC) $$(COMMON_TCL) \
-                     $$(FLOW_MAKEFILES)
+                     $$(FLOW_MAKEFILES) flow/%/design.mk
 	$(call stage,global placement,$(GPL_SETTINGS),\
 	  $(layout_env) $(call stage_env,$*,$(GPL_SETTINGS)) \
 	  $(call run_pnr,flow/$*/5_1_gpl.tcl,$(@D)/logs/5_1_gpl.log))
 
 $(BUILD_ROOT)/%/5_2_stitch.odb: $(BUILD_ROOT)/%/5_1_gpl.odb flow/%/5_2_stitch.tcl $$(wildcard $(HOOKS_DIR)/5_2_stitch.tcl) $$($$*.FUNC_SDC) $$(COMMON_TCL) \
-                        $$(FLOW_MAKEFILES)
+                        $$(FLOW_MAKEFILES) flow/%/design.mk
 	$(call stage,scan stitching,$(SCAN_SETTINGS),\
 	  $(layout_env) $(call stage_env,$*,$(SCAN_SETTINGS)) \
 	  $(call run_pnr,flow/$*/5_2_stitch.tcl,$(@D)/logs/5_2_stitch.log))
 
 $(BUILD_ROOT)/%/6_repair.odb: $(BUILD_ROOT)/%/5_2_stitch.odb flow/%/6_repair.tcl $$(wildcard $(HOOKS_DIR)/6_repair.tcl) $$($$*.FUNC_SDC) $$(COMMON_TCL) \
-                      $$(FLOW_MAKEFILES)
+                      $$(FLOW_MAKEFILES) flow/%/design.mk
 	$(call stage,placement repair,$(REPAIR_SETTINGS),\
 	  $(layout_env) $(call stage_env,$*,$(REPAIR_SETTINGS)) \
 	  $(call run_pnr,flow/$*/6_repair.tcl,$(@D)/logs/6_repair.log))
 
 $(BUILD_ROOT)/%/7_place.odb: $(BUILD_ROOT)/%/6_repair.odb flow/%/7_place.tcl $$(wildcard $(HOOKS_DIR)/7_place.tcl) $$($$*.FUNC_SDC) $$(COMMON_TCL) \
-                     $$(FLOW_MAKEFILES)
+                     $$(FLOW_MAKEFILES) flow/%/design.mk
 	$(call stage,detailed placement,$(DPL_SETTINGS),\
 	  $(layout_env) $(call stage_env,$*,$(DPL_SETTINGS)) \
 	  $(call run_pnr,flow/$*/7_place.tcl,$(@D)/logs/7_place.log))
@@ -149,13 +153,13 @@ $(BUILD_ROOT)/%/7_place.png: $(BUILD_ROOT)/%/7_place.odb $(FLOW_COMMON)/picture.
 # ----------------------------------------------------------------------------
 # From here on every stage times the SS and FF corners together.
 $(BUILD_ROOT)/%/8_cts.odb: $(BUILD_ROOT)/%/7_place.odb flow/%/8_cts.tcl $$(wildcard $(HOOKS_DIR)/8_cts*.tcl) $$($$*.FUNC_SDC) $$(COMMON_TCL) \
-                   $$(FLOW_MAKEFILES)
+                   $$(FLOW_MAKEFILES) flow/%/design.mk
 	$(call stage,clock tree,$(CTS_SETTINGS),\
 	  $(layout_env) $(call stage_env,$*,$(CTS_SETTINGS)) \
 	  $(call run_pnr,flow/$*/8_cts.tcl,$(@D)/logs/8_cts.log))
 
 $(BUILD_ROOT)/%/9_grt.odb: $(BUILD_ROOT)/%/8_cts.odb flow/%/9_grt.tcl $$(wildcard $(HOOKS_DIR)/9_grt*.tcl) $$($$*.FUNC_SDC) $$(COMMON_TCL) \
-                   $$(FLOW_MAKEFILES)
+                   $$(FLOW_MAKEFILES) flow/%/design.mk
 	$(call stage,global route,$(GRT_SETTINGS),\
 	  $(layout_env) $(call stage_env,$*,$(GRT_SETTINGS)) \
 	  $(call run_pnr,flow/$*/9_grt.tcl,$(@D)/logs/9_grt.log))
@@ -163,19 +167,19 @@ $(BUILD_ROOT)/%/9_grt.odb: $(BUILD_ROOT)/%/8_cts.odb flow/%/9_grt.tcl $$(wildcar
 # The routed stage also leaves its extracted parasitics (10_drt.spef) for
 # the threshold recovery, which must not extract the database it saves.
 $(BUILD_ROOT)/%/10_drt.odb: $(BUILD_ROOT)/%/9_grt.odb flow/%/10_drt.tcl $$(wildcard $(HOOKS_DIR)/10_drt*.tcl) $$($$*.FUNC_SDC) \
-                    $$(COMMON_TCL) $$(FLOW_MAKEFILES)
+                    $$(COMMON_TCL) $$(FLOW_MAKEFILES) flow/%/design.mk
 	$(call stage,detailed route,$(DRT_SETTINGS),\
 	  $(layout_env) $(call stage_env,$*,$(DRT_SETTINGS)) \
 	  $(call run_pnr,flow/$*/10_drt.tcl,$(@D)/logs/10_drt.log))
 
 $(BUILD_ROOT)/%/11_recover.odb: $(BUILD_ROOT)/%/10_drt.odb flow/%/11_recover.tcl $$(wildcard $(HOOKS_DIR)/11_recover*.tcl) \
-                        $$($$*.FUNC_SDC) $$(COMMON_TCL) $$(FLOW_MAKEFILES)
+                        $$($$*.FUNC_SDC) $$(COMMON_TCL) $$(FLOW_MAKEFILES) flow/%/design.mk
 	$(call stage,threshold recovery,$(RECOVER_SETTINGS),\
 	  $(layout_env) $(call stage_env,$*,$(RECOVER_SETTINGS)) \
 	  $(call run_pnr,flow/$*/11_recover.tcl,$(@D)/logs/11_recover.log))
 
 $(BUILD_ROOT)/%/12_eco.odb: $(BUILD_ROOT)/%/11_recover.odb flow/%/12_eco.tcl $$(wildcard $(HOOKS_DIR)/12_eco*.tcl) \
-                    $$($$*.FUNC_SDC) $$(COMMON_TCL) $$(FLOW_MAKEFILES)
+                    $$($$*.FUNC_SDC) $$(COMMON_TCL) $$(FLOW_MAKEFILES) flow/%/design.mk
 	$(call stage,ECO,$(ECO_SETTINGS),\
 	  $(layout_env) $(call stage_env,$*,$(ECO_SETTINGS)) \
 	  $(call run_pnr,flow/$*/12_eco.tcl,$(@D)/logs/12_eco.log))
@@ -185,12 +189,12 @@ $(BUILD_ROOT)/%/12_eco.odb: $(BUILD_ROOT)/%/11_recover.odb flow/%/12_eco.tcl $$(
 # ----------------------------------------------------------------------------
 # final.{odb,def,v,spef} come from the stage that FINAL_FROM names.
 $(BUILD_ROOT)/%/final.odb: $(BUILD_ROOT)/%/$$($$*.FINAL_FROM).odb flow/%/final.tcl $$(wildcard $(HOOKS_DIR)/final.tcl) \
-                   $$($$*.FUNC_SDC) $$(COMMON_TCL) $$(FLOW_MAKEFILES)
+                   $$($$*.FUNC_SDC) $$(COMMON_TCL) $$(FLOW_MAKEFILES) flow/%/design.mk
 	$(call stage,final database,$(FINAL_SETTINGS),\
 	  $(layout_env) $(call stage_env,$*,$(FINAL_SETTINGS)) \
 	  $(call run_pnr,flow/$*/final.tcl,$(@D)/logs/final.log))
 
-$(BUILD_ROOT)/%/final.gds: $(BUILD_ROOT)/%/final.odb $(FLOW_COMMON)/stream.py $$(FLOW_MAKEFILES)
+$(BUILD_ROOT)/%/final.gds: $(BUILD_ROOT)/%/final.odb $(FLOW_COMMON)/stream.py $$(FLOW_MAKEFILES) flow/%/design.mk
 	$(call stage,stream out,TOP,\
 	  python3 $(FLOW_COMMON)/stream.py --def $(BUILD_ROOT)/$*/final.def --lyt $(KIT_LYT) \
 	    --lef $(KIT_TECH_LEF) $(addprefix --lef ,$(KIT_CELL_LEFS)) $(addprefix --gds ,$(KIT_CELL_GDS)) \
@@ -211,7 +215,7 @@ VIEW_SETTINGS := TOP
 # $(call view_rule,DESIGN,FILE,LABEL,ENVIRONMENT)
 define view_rule
 $(BUILD_ROOT)/$(1)/views/$(2): $(BUILD_ROOT)/%/views/$(2): $(BUILD_ROOT)/$(1)/final.odb flow/$(1)/views.tcl \
-    $($(1).FUNC_SDC) $(COMMON_TCL) $(FLOW_MAKEFILES)
+    $($(1).FUNC_SDC) $(COMMON_TCL) $(FLOW_MAKEFILES) flow/$(1)/design.mk
 	$$(call stage,$(3),$$(VIEW_SETTINGS),\
 	  $$(layout_env) $(4) VIEW_OUT=$$@ \
 	  $$(call run_pnr,flow/$$*/views.tcl,$$(BUILD_ROOT)/$$*/logs/views_$(basename $(2)).log))

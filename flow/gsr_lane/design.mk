@@ -102,7 +102,7 @@ gsr_lane.CTS_WIRE_LAYER       := M5
 gsr_lane.MIN_CLOCK_LAYER      := M4
 gsr_lane.SETUP_MARGIN         := 0
 # Flat timing at the top reads hold 4 to 6 ps worse than the tile alone.
-gsr_lane.HOLD_MARGIN          := 8
+gsr_lane.HOLD_MARGIN          := 12
 
 # ----------------------------------------------------------------------------
 # Routing
