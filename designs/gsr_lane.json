@@ -53,7 +53,7 @@
     "plusargs": [
       "+test=workload"
     ],
-    "instance": "dut.u_lane[0].u_lane",
+    "instance": "dut.g_lane[0].u_lane",
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",

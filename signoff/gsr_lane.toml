@@ -10,6 +10,10 @@ synth = "build/gsr_lane/1_synth.v"
 def   = "build/gsr_lane/final.def"
 gds   = "build/gsr_lane/final.gds"
 
+# the lane's bench is the top's, which holds the SRAMs
+[[macro]]
+name = "fakeram_256x128"
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/gsr_lane.func.sdc"]
