@@ -46,6 +46,8 @@ include $(foreach design,$(DESIGNS),flow/$(design)/design.mk)
 # A block with rules of its own keeps them in flow/NAME/NAME.mk.
 OWN_FLOWS := $(foreach dir,$(filter-out flow/common/,$(wildcard flow/*/)),$(wildcard $(dir)$(notdir $(dir:/=)).mk))
 include $(OWN_FLOWS)
+include scripts/checks.mk
+include ci.mk
 
 # ----------------------------------------------------------------------------
 # Targets of each design

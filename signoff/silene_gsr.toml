@@ -6,6 +6,9 @@ include = "signoff/silene_gsr.limits.toml"
 design  = "design.json"
 patience = 4
 
+[vars]
+tile_views = "build/gsr_lane/views"
+
 [files]
 synth = "build/silene_gsr/1_synth.v"
 def   = "build/silene_gsr/final.def"
@@ -24,9 +27,9 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "gsr_lane"
-lef  = "build/gsr_lane/views/gsr_lane.lef"
+lef  = "$tile_views/gsr_lane.lef"
 gds  = "build/gsr_lane/final.gds"
-lib  = { slow = "build/gsr_lane/views/gsr_lane_ss.lib", fast = "build/gsr_lane/views/gsr_lane_ff.lib" }
+lib  = { slow = "$tile_views/gsr_lane_ss.lib", typical = "$tile_views/gsr_lane_tt.lib", fast = "$tile_views/gsr_lane_ff.lib" }
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

@@ -283,8 +283,9 @@ $(TILE_LIB): $(TILE_SOURCE)
 else
 $(TOP_BUILD)/tile/gsr_lane_ss.lib: $(BUILD_ROOT)/%/tile/gsr_lane_ss.lib: $(TILE_SOURCE) $$($$*.TILE_SDC) $(TOP_FLOW)/0_tile.tcl \
                                    $(TOP_SETTINGS)/TILE.txt $(TOP_FLOW)/load.tcl $(FLOW_MAKEFILES)
+	@mkdir -p $(TOP_BUILD)/logs
 	$(call stage,tile stand-in views,$(TOP_TILE_SETTINGS),\
-	  $(call tile_view,ff,$(KIT_LIBS_FF)) && $(call tile_view,ss,$(KIT_LIBS_SS)))
+	  $(call tile_view,ff,$(KIT_LIBS_FF)) && $(call tile_view,tt,$(KIT_LIBS_TT)) && $(call tile_view,ss,$(KIT_LIBS_SS)))
 endif
 
 # ----------------------------------------------------------------------------
