@@ -32,3 +32,24 @@ cells lie in the 17 wide products of the gradient stage, which carry 24 to
 32-bit operands to hold the accuracy bounds of the specification. The gradient
 arithmetic was narrowed afterwards (Tc, Bq and w), and the lane is being
 reduced further, so later runs report smaller lanes.
+
+After the area work
+===================
+
+The lane was then reduced to fit its ceiling of 52,000 cells: products are
+formed whole in one stage, fields that are never live together share pixel
+state registers, delay lines hold the complement in alternate stages, and
+products by the reciprocal use its 17-bit mantissa. The same flow synthesis
+gives the counts below.
+
+==========================  =========  ==========  =========================
+Run                         Cells      Registers   Source
+==========================  =========  ==========  =========================
+``gsr_lane``, 16 pixels     47,811     11,312      flow synthesis, export at 16
+``gsr_lane``, 8 pixels      45,108     9,812       flow synthesis, 835da15
+``silene_gsr`` own, 8       25,005     11,971      flow synthesis, tiles as views
+==========================  =========  ==========  =========================
+
+The total at 8 pixels is 16 x 45,108 + 25,005 = 746,733 cells before layout,
+still about 1.7 times the target of 430,000, and 8 remains the nearest value
+of ``PIXELS``.
