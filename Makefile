@@ -48,6 +48,7 @@ OWN_FLOWS := $(foreach dir,$(filter-out flow/common/,$(wildcard flow/*/)),$(wild
 include $(OWN_FLOWS)
 include scripts/checks.mk
 include ci.mk
+include release.mk
 
 # ----------------------------------------------------------------------------
 # Targets of each design
