@@ -35,7 +35,7 @@ set history [list [slack_line "after tree  "]]
 # ----------------------------------------------------------------------------
 # Slew and load
 # ----------------------------------------------------------------------------
-repair_design -case_ports -slew_margin [setting REPAIR_SLEW_MARGIN] -cap_margin [setting REPAIR_CAP_MARGIN] \
+repair_design -slew_margin [setting REPAIR_SLEW_MARGIN] -cap_margin [setting REPAIR_CAP_MARGIN] \
     -max_wire_length [setting REPAIR_MAX_WIRE_LENGTH]
 detailed_placement
 estimate_parasitics -placement

@@ -46,9 +46,9 @@ set routed [list [worst max] [worst min]]
 # ----------------------------------------------------------------------------
 # Repair round
 # ----------------------------------------------------------------------------
-# Hold and setup are repaired on the extracted wires. Every net of a cell
-# that the repair added, moved or resized loses its wires, and the router
-# routes those nets again while the others stand.
+# Slew, setup and hold are repaired on the extracted wires. Every net of a
+# cell that the repair added, moved or resized loses its wires, and the
+# router routes those nets again while the others stand.
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -58,6 +58,7 @@ foreach inst [$block getInsts] {
 global_route
 global_route -start_incremental
 remove_fillers
+repair_design -slew_margin [setting REPAIR_SLEW_MARGIN] -cap_margin [setting REPAIR_CAP_MARGIN]
 repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin [setting ROUTE_HOLD_MARGIN] -max_buffer_percent [setting CTS_HOLD_BUFFERS]
 detailed_placement
