@@ -14,5 +14,7 @@ the placed instances, and area is the cell area in um2.
 Run                        Commit   Level     Stage reached    WNS      TNS    Hold WNS  Overflow  DRC    Cells   Area
 =========================  =======  ========  ===============  =======  =====  ========  ========  =====  ======  ======
 gsr_lane-first-placement   d5d5865  gsr_lane  detailed place   +0.029   0.000  +0.027    --        --     68812   11374
+gsr_lane-routed            2c9716e  gsr_lane  sign-off slack   +0.033   0.000  +0.005    0         --     --      --
+gsr_lane-routed            0d3b4a3  gsr_lane  full sign-off    +0.036   0.000  +0.007    0         0      51594   8213
 silene_gsr-first-place     5cc7196  top       detailed place   +0.047   0.000  +0.028    --        --     61717   8631
 =========================  =======  ========  ===============  =======  =====  ========  ========  =====  ======  ======
