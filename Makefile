@@ -188,6 +188,10 @@ test-checks: $(LANE)/5_2_stitch.odb $(LANE)/7_place.odb
 	@# Floorplan: one scan link cut
 	sed '0,/ SI )/s// SX )/' $(LANE)/7_place.def > $(TEST_DIR)/chain_cut.def
 	@$(call expect_fail,scan chain cut,$(call check_floorplan,gsr_lane,$(TEST_DIR)/chain_cut.def,$(TEST_DIR)/chain_cut.txt))
+	@# Stream: the LVT and SLVT cells without their layout
+	@$(call expect_fail,stream without cell layouts,python3 $(FLOW_COMMON)/stream.py --def $(LANE)/7_place.def \
+	  --lyt $(KIT_LYT) --lef $(KIT_TECH_LEF) $(addprefix --lef ,$(KIT_CELL_LEFS)) --gds $(firstword $(KIT_CELL_GDS)) \
+	  --top $(gsr_lane.TOP) --out $(TEST_DIR)/no_cells.gds)
 	@# Equivalence: one gate of the placed netlist changed
 	sed '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(LANE)/7_place.v > $(TEST_DIR)/mutant.v
 	@$(call expect_fail,equivalence,$(call equiv_flow,gsr_lane,$(TEST_DIR)/mutant.v,equiv_mutant))
