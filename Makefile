@@ -14,7 +14,7 @@
 #   D-route       global and detailed route, fill        build/D/10_drt.odb
 #   D-final       threshold recovery, final database     build/D/final.{odb,def,v,spef,png}
 #   D-gds         layout stream with the kit's cells     build/D/final.gds
-#   D-views       abstract and SS/FF timing views        build/D/views/D{.lef,_ss.lib,_ff.lib}
+#   D-views       abstract and SS/TT/FF timing views     build/D/views/D{.lef,_ss.lib,_tt.lib,_ff.lib}
 #   D-equiv-final equivalence of the final netlist with the RTL
 #   D-slack       sign-off's slack and electrical checks of the final layout
 #   D-signoff     the whole sign-off run (tens of minutes and GB)
@@ -75,7 +75,7 @@ $(1)-cts: $(BUILD_ROOT)/$(1)/8_cts.odb
 $(1)-route: $(BUILD_ROOT)/$(1)/10_drt.odb
 $(1)-final: $(BUILD_ROOT)/$(1)/final.odb $(BUILD_ROOT)/$(1)/final.png
 $(1)-gds: $(BUILD_ROOT)/$(1)/final.gds
-$(1)-views: $(addprefix $(BUILD_ROOT)/$(1)/views/$(1),.lef _ss.lib _ff.lib)
+$(1)-views: $(addprefix $(BUILD_ROOT)/$(1)/views/$(1),.lef _ss.lib _tt.lib _ff.lib)
 
 $(1)-equiv-final: $(BUILD_ROOT)/$(1)/final.odb
 	$$(call equiv_flow,$(1),$(BUILD_ROOT)/$(1)/final.v,equiv_final)

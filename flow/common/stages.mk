@@ -221,8 +221,9 @@ $(BUILD_ROOT)/$(1)/views/$(2): $(BUILD_ROOT)/%/views/$(2): $(BUILD_ROOT)/$(1)/fi
 	  $$(call run_pnr,flow/$$*/views.tcl,$$(BUILD_ROOT)/$$*/logs/views_$(basename $(2)).log))
 endef
 
-# $(call view_rules,DESIGN): views/DESIGN.lef, DESIGN_ss.lib and DESIGN_ff.lib
+# $(call view_rules,DESIGN): views/DESIGN.lef and DESIGN_ss.lib, _tt.lib, _ff.lib
 view_rules = \
   $(eval $(call view_rule,$(1),$(1).lef,abstract,VIEW=lef)) \
   $(eval $(call view_rule,$(1),$(1)_ss.lib,SS timing view,VIEW=ss VIEW_LIBS='$$(KIT_LIBS_SS)' SDC_NO_DRIVING_CELL=1)) \
+  $(eval $(call view_rule,$(1),$(1)_tt.lib,TT timing view,VIEW=tt VIEW_LIBS='$$(KIT_LIBS_TT)' SDC_NO_DRIVING_CELL=1)) \
   $(eval $(call view_rule,$(1),$(1)_ff.lib,FF timing view,VIEW=ff VIEW_LIBS='$$(KIT_LIBS_FF)' SDC_NO_DRIVING_CELL=1))
