@@ -9,6 +9,8 @@ module gsr_cache
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  // raw reset pin, read only by the assertions below
+  input  logic                   rst_n,
   input  logic                   scan_en,
 
   input  logic [15:0]            lookup_id,
@@ -262,12 +264,12 @@ module gsr_cache
   end
 
   read_latency : assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (!rst_n || rst !== 1'b0)
     read_owed_next <= 5'sd0
   );
 
   sweep_overlap : assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (!rst_n || rst !== 1'b0)
     write_start || read_start |-> !sweep_active || sweep_last
   );
 

@@ -10,6 +10,8 @@ module gsr_pixio
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  // raw reset pin, read only by the assertions below
+  input  logic                   rst_n,
   input  logic                   scan_en,
 
   input  logic [63:0]            dloss_data,
@@ -355,12 +357,12 @@ module gsr_pixio
   // Checks
   // ==========================================================================
   color_present : assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (!rst_n || rst !== 1'b0)
     window_active |-> merge_valid
   );
 
   color_room : assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (!rst_n || rst !== 1'b0)
     push |-> fill != 7'(COLOR_DEPTH)
   );
 

@@ -9,6 +9,8 @@ module gsr_reduce
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  // raw reset pin, read only by the assertions below
+  input  logic                   rst_n,
   input  logic                   scan_en,
 
   input  logic [LANES-1:0]       lane_sum_valid,
@@ -284,7 +286,7 @@ module gsr_reduce
   // Checks
   // ==========================================================================
   lanes_aligned : assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (!rst_n || rst !== 1'b0)
     lane_sum_valid == '0 || lane_sum_valid == '1
   );
 

@@ -263,6 +263,7 @@ module silene_gsr
   ) u_pixio (
     .clk              (clk),
     .rst              (core_rst),
+    .rst_n            (rst_n),
     .scan_en          (scan_en),
     .dloss_data       (dloss_data),
     .dloss_last       (dloss_last),
@@ -297,6 +298,7 @@ module silene_gsr
   ) u_cache (
     .clk        (clk),
     .rst        (core_rst),
+    .rst_n      (rst_n),
     .scan_en    (scan_en),
     .lookup_id  (cache_id),
     .free       (cache_free),
@@ -322,6 +324,7 @@ module silene_gsr
   ) u_reduce (
     .clk            (clk),
     .rst            (core_rst),
+    .rst_n          (rst_n),
     .scan_en        (scan_en),
     .lane_sum_valid (lane_sum_valid),
     .lane_sum_data  (lane_sum_data),
