@@ -35,10 +35,47 @@ lib  = { slow = "$tile_views/gsr_lane_ss.lib", typical = "$tile_views/gsr_lane_t
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location"
+reason = "scan flops are swapped in after the floorplan and stitched by location, with the top's share of each chain ahead of its tiles"
 
-# register port, cfg_clk to clk and back
+# ----------------------------------------------------------------------------
+# Inputs that the specification ignores
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]", "s_dloss_tdata[48]", "s_dloss_tdata[49]", "s_dloss_tdata[50]", "s_dloss_tdata[51]", "s_dloss_tdata[52]", "s_dloss_tdata[53]", "s_dloss_tdata[54]", "s_dloss_tdata[55]", "s_dloss_tdata[56]", "s_dloss_tdata[57]", "s_dloss_tdata[58]", "s_dloss_tdata[59]", "s_dloss_tdata[60]", "s_dloss_tdata[61]", "s_dloss_tdata[62]", "s_dloss_tdata[63]"]
+reason = "reg_addr is a byte address whose two low bits are ignored, and bits 63:48 of a loss beat are unused"
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "each reset pin is synchronized by two registers in its own domain before it is distributed"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["shift"]
+reason = "in test mode the reset pins drive the distributed resets directly, so that the tester controls them"
+
+# ----------------------------------------------------------------------------
+# Register port, cfg_clk to clk and back
+# ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["rst_n", "cfg_rst_n"]
-reason = "both resets are asynchronous pins, each synchronized in its own domain"
+from   = ["u_regport.host_req", "u_regport.core_ack"]
+reason = "the four-phase request and acknowledge, each through a two-register synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport.host_word", "u_regport.host_we", "u_regport.host_wdata"]
+to     = ["u_regport.core_word", "u_regport.core_we", "u_regport.core_wdata"]
+reason = "the host holds address, direction and data while the request is high, and the core loads them once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport.core_rdata"]
+to     = ["u_regport.host_rdata"]
+reason = "the core holds the read data while its acknowledge is high, and the host side loads it once the synchronized acknowledge is seen"
