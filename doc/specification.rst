@@ -428,8 +428,10 @@ Resets
 ``rst_n`` and ``cfg_rst_n`` are active low. Each is synchronized by two
 registers in its own domain and then distributed synchronously, through one
 register stage in the top and one in each tile. Every register has a
-synchronous reset or none. In ``test_mode`` the synchronized resets follow
-their pins directly.
+synchronous reset or none. The top's synchronizer and distribution registers
+are on the scan chains, so the tester sets the top's resets in test mode. In
+``test_mode`` each tile's own distribution register is bypassed, so that its
+reset follows the tile's reset pin.
 
 ===============  ===================  ========================================
 Reset            Minimum length       What it clears

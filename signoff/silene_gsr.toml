@@ -54,12 +54,6 @@ from   = ["rst_n", "cfg_rst_n"]
 modes  = ["func"]
 reason = "each reset pin is synchronized by two registers in its own domain before it is distributed"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "cfg_rst_n"]
-modes  = ["shift"]
-reason = "in test mode the reset pins drive the distributed resets directly, so that the tester controls them"
-
 # ----------------------------------------------------------------------------
 # Register port, cfg_clk to clk and back
 # ----------------------------------------------------------------------------

@@ -7,7 +7,6 @@ module gsr_reset_sync (
   input  logic cfg_clk,
   input  logic rst_n,
   input  logic cfg_rst_n,
-  input  logic test_mode,
 
   output logic core_rst,
   output logic cfg_rst,
@@ -60,9 +59,10 @@ module gsr_reset_sync (
     cfg_dist <= cfg_sync;
   end
 
-  // pins drive the resets directly in test mode
-  assign core_rst     = test_mode ? ~rst_n     : core_dist;
-  assign cfg_rst      = test_mode ? ~cfg_rst_n : cfg_dist;
-  assign cfg_core_rst = test_mode ? ~cfg_rst_n : cfg_core_dist;
+  // The resets stay synchronous in test mode as well: the synchronizer and
+  // distribution registers are on the scan chains, so the tester sets them.
+  assign core_rst     = core_dist;
+  assign cfg_rst      = cfg_dist;
+  assign cfg_core_rst = cfg_core_dist;
 
 endmodule

@@ -74,7 +74,6 @@ module silene_gsr
     .cfg_clk      (cfg_clk),
     .rst_n        (rst_n),
     .cfg_rst_n    (cfg_rst_n),
-    .test_mode    (test_mode),
     .core_rst     (core_rst),
     .cfg_rst      (cfg_rst),
     .cfg_core_rst (cfg_core_rst)
