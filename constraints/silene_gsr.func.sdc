@@ -109,14 +109,16 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 # The scan data pins are static while scan_en is low and are timed against
 # the shift clocks in shift mode. Here they are bounded by one core period,
 # with no hold check, like any other asynchronous pin. With the scan enable
-# left free for the flow, they get the shift mode's hold budgets instead,
-# so that repair sees their hold.
+# left free for the flow, they keep the bound and get the shift mode's
+# hold budgets, so that repair sees their hold too.
 if {![info exists ::env(SDC_SCAN_FREE)]} {
     set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
     set_false_path -hold -from [get_ports {scan_in[*]}]
     set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
     set_false_path -hold -to [get_ports {scan_out[*]}]
 } else {
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
+    set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
     set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
     set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
     set_input_delay  {*}$core_side -min 0.0 $core_scan
