@@ -77,19 +77,22 @@ the top-level testbench (``+test=NAME``) or the project's own scripts.
      - One scan input and output cannot carry full scan without mixing clocks.
      - serious
      - Nine chains at the top, two per tile.
-     - Scan shift simulation of both levels; floorplan and chain check in CI.
+     - Scan shift simulation (``make checks-scan``): both tile chains of 4,906
+       flops pass on the routed tile. Chain count and clock are held by the
+       floorplan check in CI.
    * - R8
      - A floorplan sized at 58% before the scan flop swap lands at 62 to 65%.
      - serious
      - Utilization is measured on the placed scan netlist before the clock
        tree.
-     - Floorplan check of the placed tile in CI.
+     - Floorplan check of the placed tile in CI (57.55% on the routed run).
    * - R9
      - SRAM data inputs from nearby lane registers miss the 50 ps SRAM hold at
        FF, needing two hold buffers a bit.
      - minor
      - SRAM clock pins are clocked about 60 ps ahead of the tile registers.
-     - Hold at FF in the sign-off run of ``silene_gsr`` (open until routed).
+     - Hold at FF in the sign-off run of ``silene_gsr`` (open, listed in the
+       pending file).
 
 Second review
 =============
@@ -130,4 +133,5 @@ its disposition.
    * - S4
      - The top's IR-drop analysis has no load for the sixteen tiles.
      - Each tile is loaded with its own run's power in the top's IR analysis.
-     - IR drop of ``silene_gsr`` in the sign-off run (open until routed).
+     - IR drop of ``silene_gsr`` in the sign-off run, which loads each tile
+       with the power of its own run (open, listed in the pending file).

@@ -15,41 +15,41 @@ Ports
 The ports of ``silene_gsr`` are listed below. Record and beat formats are
 given in the specification, section "Streams".
 
-====================  ====  =====  =========  =====  ============================
-Port                  Dir   Width  Clock      Edge   Function
-====================  ====  =====  =========  =====  ============================
-``clk``               in    1                 west   core clock, 1.111 ns
-``cfg_clk``           in    1                 west   register clock, 10 ns
-``rst_n``             in    1      async      west   core reset, active low
-``cfg_rst_n``         in    1      async      west   register reset, active low
-``scan_en``           in    1      static     west   scan shift enable
-``test_mode``         in    1      static     west   test mode
-``scan_in``           in    9      see below  west   scan chain inputs
-``scan_out``          out   9      see below  west   scan chain outputs
-``s_gauss_tdata``     in    128    ``clk``    south  Gaussian records
-``s_gauss_tuser``     in    3      ``clk``    south  record kind
-``s_gauss_tlast``     in    1      ``clk``    south  last record of a pass
-``s_gauss_tvalid``    in    1      ``clk``    south
-``s_gauss_tready``    out   1      ``clk``    south
-``s_dloss_tdata``     in    64     ``clk``    south  per-pixel loss gradient
-``s_dloss_tlast``     in    1      ``clk``    south  last pixel of the tile
-``s_dloss_tvalid``    in    1      ``clk``    south
-``s_dloss_tready``    out   1      ``clk``    south
-``m_color_tdata``     out   64     ``clk``    south  rendered colour per pixel
-``m_color_tlast``     out   1      ``clk``    south  last pixel of the tile
-``m_color_tvalid``    out   1      ``clk``    south
-``m_color_tready``    in    1      ``clk``    south
-``m_grad_tdata``      out   128    ``clk``    south  gradient record beats
-``m_grad_tlast``      out   1      ``clk``    south  third beat of a record
-``m_grad_tvalid``     out   1      ``clk``    south
-``m_grad_tready``     in    1      ``clk``    south
-``reg_req``           in    1      ``cfg_clk`` west  access request
-``reg_we``            in    1      ``cfg_clk`` west  1 for a write
-``reg_addr``          in    8      ``cfg_clk`` west  byte address
-``reg_wdata``         in    32     ``cfg_clk`` west  write data
-``reg_ack``           out   1      ``cfg_clk`` west  access done
-``reg_rdata``         out   32     ``cfg_clk`` west  read data, valid with ack
-====================  ====  =====  =========  =====  ============================
+====================  ====  =====  ===========  =====  ============================
+Port                  Dir   Width  Clock        Edge   Function
+====================  ====  =====  ===========  =====  ============================
+``clk``               in    1                   west   core clock, 1.111 ns
+``cfg_clk``           in    1                   west   register clock, 10 ns
+``rst_n``             in    1      async        west   core reset, active low
+``cfg_rst_n``         in    1      async        west   register reset, active low
+``scan_en``           in    1      static       west   scan shift enable
+``test_mode``         in    1      static       west   bypasses tile reset registers
+``scan_in``           in    9      see below    west   scan chain inputs
+``scan_out``          out   9      see below    west   scan chain outputs
+``s_gauss_tdata``     in    128    ``clk``      south  Gaussian records
+``s_gauss_tuser``     in    3      ``clk``      south  record kind
+``s_gauss_tlast``     in    1      ``clk``      south  last record of a pass
+``s_gauss_tvalid``    in    1      ``clk``      south
+``s_gauss_tready``    out   1      ``clk``      south
+``s_dloss_tdata``     in    64     ``clk``      south  per-pixel loss gradient
+``s_dloss_tlast``     in    1      ``clk``      south  last pixel of the tile
+``s_dloss_tvalid``    in    1      ``clk``      south
+``s_dloss_tready``    out   1      ``clk``      south
+``m_color_tdata``     out   64     ``clk``      south  rendered colour per pixel
+``m_color_tlast``     out   1      ``clk``      south  last pixel of the tile
+``m_color_tvalid``    out   1      ``clk``      south
+``m_color_tready``    in    1      ``clk``      south
+``m_grad_tdata``      out   128    ``clk``      south  gradient record beats
+``m_grad_tlast``      out   1      ``clk``      south  third beat of a record
+``m_grad_tvalid``     out   1      ``clk``      south
+``m_grad_tready``     in    1      ``clk``      south
+``reg_req``           in    1      ``cfg_clk``  west   access request
+``reg_we``            in    1      ``cfg_clk``  west   1 for a write
+``reg_addr``          in    8      ``cfg_clk``  west   byte address
+``reg_wdata``         in    32     ``cfg_clk``  west   write data
+``reg_ack``           out   1      ``cfg_clk``  west   access done
+``reg_rdata``         out   32     ``cfg_clk``  west   read data, valid with ack
+====================  ====  =====  ===========  =====  ============================
 
 Scan chains 0 to 7 shift on ``clk`` and chain 8 on ``cfg_clk``. The scan pins
 are used only in the ``shift`` mode.

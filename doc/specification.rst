@@ -93,16 +93,16 @@ The Gaussian fields used by a lane are listed below. Positions are relative to
 the screen tile's origin, in pixels. The centre of pixel (row *r*, column *x*)
 is at (x + 0.5, r + 0.5).
 
-=============  ========  =====================================================
-Field          Format    Meaning
-=============  ========  =====================================================
-``mx, my``     s8.8      mean position
-``ca, cb, cc`` s4.12     conic (inverse 2D covariance) a, b, c
-``op``         u0.12     opacity
-``cr, cg, cb`` u0.12     colour
-``bg``         u0.12     background colour, one per channel, from the header
-``dl``         s4.12     loss gradient per channel, from the loss stream
-=============  ========  =====================================================
+==============  ========  =====================================================
+Field           Format    Meaning
+==============  ========  =====================================================
+``mx, my``      s8.8      mean position
+``ca, cb, cc``  s4.12     conic (inverse 2D covariance) a, b, c
+``op``          u0.12     opacity
+``cr, cg, cb``  u0.12     colour
+``bg``          u0.12     background colour, one per channel, from the header
+``dl``          s4.12     loss gradient per channel, from the loss stream
+==============  ========  =====================================================
 
 Alpha evaluation
 ----------------
@@ -371,16 +371,16 @@ pass carries the error flag. An error in a forward pass flags every gradient
 record of the next backward pass, because the cache entries and item indices
 that it left are not trustworthy.
 
-=====  ==========  ============================================================
-Bit    Name        Case
-=====  ==========  ============================================================
-0      ``NOBEGIN`` group end without a begin (record dropped)
-1      ``NESTED``  group begin inside a group (record dropped)
-2      ``OPEN``    pass ends inside a group (group closed, tag left invalid)
-3      ``MISS``    backward group record misses (transparent)
-4      ``KIND``    record not valid where it arrives (dropped)
-5      ``DLOSS``   ``tlast`` of the loss stream misplaced
-=====  ==========  ============================================================
+=====  ===========  ============================================================
+Bit    Name         Case
+=====  ===========  ============================================================
+0      ``NOBEGIN``  group end without a begin (record dropped)
+1      ``NESTED``   group begin inside a group (record dropped)
+2      ``OPEN``     pass ends inside a group (group closed, tag left invalid)
+3      ``MISS``     backward group record misses (transparent)
+4      ``KIND``     record not valid where it arrives (dropped)
+5      ``DLOSS``    ``tlast`` of the loss stream misplaced
+=====  ===========  ============================================================
 
 Register port
 =============
@@ -433,13 +433,13 @@ are on the scan chains, so the tester sets the top's resets in test mode. In
 ``test_mode`` each tile's own distribution register is bypassed, so that its
 reset follows the tile's reset pin.
 
-===============  ===================  ========================================
-Reset            Minimum length       What it clears
-===============  ===================  ========================================
-``rst_n``        8 ``clk`` cycles     sequencer, lanes, cache tags, FIFOs,
-                                      streams, register file (``gsr_regs``)
-``cfg_rst_n``    4 ``cfg_clk`` cycles both halves of the register port
-===============  ===================  ========================================
+===============  =====================  ========================================
+Reset            Minimum length         What it clears
+===============  =====================  ========================================
+``rst_n``        8 ``clk`` cycles       sequencer, lanes, cache tags, FIFOs,
+                                        streams, register file (``gsr_regs``)
+``cfg_rst_n``    4 ``cfg_clk`` cycles   both halves of the register port
+===============  =====================  ========================================
 
 A reset of ``rst_n`` alone aborts the pass in progress. The streams hold
 ``_tready`` and ``_tvalid`` low until it ends, and the error, count and scratch
