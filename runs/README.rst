@@ -17,4 +17,6 @@ gsr_lane-first-placement   d5d5865  gsr_lane  detailed place   +0.029   0.000  +
 gsr_lane-routed            2c9716e  gsr_lane  sign-off slack   +0.033   0.000  +0.005    0         --     --      --
 gsr_lane-routed            0d3b4a3  gsr_lane  full sign-off    +0.036   0.000  +0.007    0         0      51594   8213
 silene_gsr-first-place     5cc7196  top       detailed place   +0.047   0.000  +0.028    --        --     61717   8631
+gsr_lane-routed            71332fa  gsr_lane  sign-off PASS    +0.036   0.000  +0.007    0         0      51594   8213
+silene_gsr-trial           c231015  top       trial sign-off   -0.206   1.449  -0.065    --        --     64870   9327
 =========================  =======  ========  ===============  =======  =====  ========  ========  =====  ======  ======

@@ -144,3 +144,21 @@ Sign-off ended in FAIL on two checks, neither of them the layout's.
 The DRC deck ran on 36 of the die's 150 windows. No ECO stage was needed,
 so ``12_eco`` is not written. The views were not read back at the top level
 in this run.
+
+Second sign-off run
+===================
+
+The first whole run failed only ``gatesim`` and ``record``. From the third
+random start the workload stopped at the first clock edge on the top's
+``lanes_aligned`` assertion, because the distributed reset read 0 before the
+reset pin had reached it. The top's assertions now also stay off while
+``rst_n`` is low (71332fa). The second whole run, with ``--record``, gave
+SIGNOFF PASS with 26 checks passed and wrote ``runs/signoff.csv``.
+
+==========================  ==============  ==============
+Check                       First run       Second run
+==========================  ==============  ==============
+gatesim                     0 of 2          2 of 2
+record                      no row          written
+verdict                     FAIL            PASS
+==========================  ==============  ==============
