@@ -46,7 +46,9 @@ add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitc
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The stacked vias cross M6 and M7, whose cut rules want the wider pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# Seven rows of cuts keep each stack's M6 under the 0.64 um that M6 may be
+# tall, where the 2 um M8 straps would give it their own height.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows [setting PDN_STACK_ROWS]
 # Default via arrays between the two thick layers break the cut rules.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -55,7 +57,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # Each tile carries its supply on M5 straps, which the M8 mesh crosses.
 define_pdn_grid -macro -name tiles -cells {gsr_lane} -starts_with POWER -halo {0.0}
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows [setting PDN_STACK_ROWS]
 
 # ----------------------------------------------------------------------------
 # SRAMs
@@ -65,7 +67,7 @@ add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.34 0.08}
 define_pdn_grid -macro -name srams -cells {fakeram_256x128} -starts_with POWER -halo {0.0}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.24 -pitch [setting PDN_SRAM_M5_PITCH] -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows [setting PDN_STACK_ROWS]
 
 pdngen
 
