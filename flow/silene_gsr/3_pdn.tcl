@@ -26,10 +26,12 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set pitch  [setting PDN_MESH_PITCH]
 set width  [setting PDN_MESH_WIDTH]
-set spacing [expr {$pitch / 2.0 - $width}]
-# The offset places the middle of the first VDD strap.
+set spacing [expr {0.002 * floor(($pitch / 2.0 - $width) / 0.002)}]
+# The offset places the middle of the first VDD strap, half a pitch off the
+# bump grid.
 proc mesh_offset {core_edge} {
-    set offset [expr {fmod([setting PDN_VDD_CENTRE] - $core_edge + 100 * [setting PDN_MESH_PITCH], [setting PDN_MESH_PITCH])}]
+    set pitch [setting PDN_MESH_PITCH]
+    set offset [expr {fmod($pitch / 2.0 - $core_edge + 100 * $pitch, $pitch)}]
     expr {0.002 * round($offset / 0.002)}
 }
 set offset_x [mesh_offset [expr {double([$core xMin]) / $dbu}]]

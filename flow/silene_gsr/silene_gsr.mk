@@ -86,13 +86,13 @@ silene_gsr.FP_WEST_LAYER   := M4
 # Power grid
 # ----------------------------------------------------------------------------
 # The M8 and M9 mesh follows the bump array: bumps of each net every 50 um,
-# VSS offset by 25 um from VDD, so a 10 um pitch puts two straps of each
-# net under every 16 um pad. VDD straps are centred 5 um off the bump grid,
-# VSS straps on it.
+# VSS offset by 25 um from VDD. With a pitch of 6.25 um, VDD straps half a
+# pitch off the bump grid and VSS straps on it, two VDD straps lie under
+# every VDD pad and three VSS straps under every VSS pad. Pitches of 10 and
+# 7.143 um dropped 1.88 and 1.52 % from the bumps, over the 1.5 % allowed.
 silene_gsr.PDN_M5_PITCH      := 10.8
-silene_gsr.PDN_MESH_PITCH    := 10.0
+silene_gsr.PDN_MESH_PITCH    := 6.25
 silene_gsr.PDN_MESH_WIDTH    := 2.0
-silene_gsr.PDN_VDD_CENTRE    := 5.0
 silene_gsr.PDN_SRAM_M5_PITCH := 4.32
 silene_gsr.PDN_STACK_ROWS    := 7
 silene_gsr.BUMP_PITCH        := 50.0
@@ -167,7 +167,7 @@ silene_gsr.VT_SETUP_KEEP       := 10
 
 TOP_FLOORPLAN_SETTINGS := FP_CORE_MARGIN FP_TOP_MARGIN FP_CHANNEL FP_SRAM_GAP FP_BAND FP_HALO \
                           FP_TAP_DISTANCE FP_PIN_ORDER FP_SOUTH_LAYER FP_WEST_LAYER
-TOP_PDN_SETTINGS       := PDN_M5_PITCH PDN_MESH_PITCH PDN_MESH_WIDTH PDN_VDD_CENTRE PDN_SRAM_M5_PITCH PDN_STACK_ROWS
+TOP_PDN_SETTINGS       := PDN_M5_PITCH PDN_MESH_PITCH PDN_MESH_WIDTH PDN_SRAM_M5_PITCH PDN_STACK_ROWS
 TOP_GPL_SETTINGS       := FLOW_ROUTING_LAYERS GPL_DENSITY GPL_PAD
 TOP_STITCH_SETTINGS    := SCAN_BIN SCAN_OUT_BUFFER
 TOP_REPAIR_SETTINGS    := FLOW_ROUTING_LAYERS REPAIR_PORT_BUFFER REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN \
