@@ -65,6 +65,7 @@ module silene_gsr_tb;
   localparam int STALL_CYCLES   = 40000;
   localparam int IDLE_CYCLES    = 100;
   localparam int ACK_CFG_CYCLES = 400;
+  localparam int ABANDON_CYCLES = 12;
   localparam longint WATCHDOG_CYCLES = 600000;
 
   // Outputs are quiet from the fifth clock sample of a reset to the third
@@ -577,6 +578,7 @@ module silene_gsr_tb;
   bit host_busy    = 1'b0;
   bit hold_request = 1'b0;
   bit hold_in_reset = 1'b0;
+  bit abandon_in_reset = 1'b0;
 
   // done is set once reg_ack was seen; a cfg reset abandons the access.
   // immediate starts at once, for a caller that stands on a cfg_clk falling edge.
@@ -618,6 +620,13 @@ module silene_gsr_tb;
         while (!cfg_rst_n)
           @(negedge cfg_clk);
         resets = cfg_reset_count;
+      end
+
+      // one held through it and lowered a cycle after it ends is abandoned
+      if (abandon_in_reset && cfg_reset_count != resets) begin
+        while (!cfg_rst_n)
+          @(negedge cfg_clk);
+        @(negedge cfg_clk);
       end
     end while (ack_sample !== 1'b1 && cfg_reset_count == resets && waited < ACK_CFG_CYCLES);
     if (cfg_reset_count == resets) begin
@@ -680,7 +689,7 @@ module silene_gsr_tb;
   task automatic cfg_reset_pulse(input int length);
     @(negedge cfg_clk);
     cfg_rst_n = 1'b0;
-    if (!hold_in_reset)
+    if (!hold_in_reset && !abandon_in_reset)
       reg_req = 1'b0;
     cfg_reset_count++;
     repeat (length)
@@ -989,11 +998,14 @@ module silene_gsr_tb;
     logic [31:0] old;
     logic [31:0] data;
     bit          held;
-    for (int step = 0; step < count * 2; step++) begin
+    bit          abandoned;
+    for (int step = 0; step < count * 3; step++) begin
       value = 32'h5EE0_0000 | step | (write << 15);
       old = scratch_value;
-      held = step >= count;
+      held = step >= count && step < count * 2;
+      abandoned = step >= count * 2;
       hold_in_reset = held;
+      abandon_in_reset = abandoned;
       fork
         reg_access(write, ADDR_SCRATCH, value, sweep_data, sweep_done);
         begin
@@ -1008,6 +1020,17 @@ module silene_gsr_tb;
       if (!write && sweep_done && sweep_data !== old)
         fail($sformatf("SCRATCH read with a cfg reset at %0d: expected %h, got %h", step % count, old, sweep_data));
       hold_in_reset = 1'b0;
+      abandon_in_reset = 1'b0;
+
+      // the core half waits for reg_req to fall, so an abandoned request gets no reg_ack
+      if (abandoned && !sweep_done) begin
+        repeat (ABANDON_CYCLES) begin
+          @(negedge cfg_clk);
+          if (ack_sample !== 1'b0)
+            fail($sformatf("reg_ack raised for a request abandoned after a cfg reset at %0d", step % count));
+        end
+      end
+
       reg_read(ADDR_SCRATCH, data);
       if (write) begin
         if (data !== value && (data !== old || held))
