@@ -22,14 +22,19 @@ if {$view eq "lef"} {
 # ----------------------------------------------------------------------------
 # One corner a session, or the view would take the slow clock-to-output.
 # The SDC comes without its driving cell (SDC_NO_DRIVING_CELL), which would
-# be counted into every arc. Neither mode port is held, so the view keeps
+# be counted into every arc. The scan enable is left free, so the view keeps
 # the scan arcs and the top's own modes decide.
+#
+# test_mode stays at 0. Set, it passes rst straight to every register, and
+# that arc (545 ps of setup at SS) would stand for rst in the top's
+# functional mode too. The top raises test_mode only in shift, where the
+# registers take their scan input and the reset arc carries no data.
 read_lef [setting KIT_TECH_LEF]
 foreach lef [setting KIT_CELL_LEFS] { read_lef $lef }
 foreach lib [setting VIEW_LIBS] { read_liberty $lib }
 read_db [stage_file final.odb]
 load_clocked_constraints
-unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports scan_en]
 read_spef [stage_file final.spef]
 
 write_timing_model -library_name [setting TOP]_$view -cell_name [setting TOP] [setting VIEW_OUT]
