@@ -468,9 +468,10 @@ Scan
 
 The top has nine chains: ``scan_in[k]`` to ``scan_out[k]``, chains 0 to 7 on
 ``clk`` and chain 8 on ``cfg_clk``. Each tile has two chains on ``clk``. Top
-chain k threads a share of the top's registers and then both chains of tiles
-2k and 2k+1. Scan flops are inserted after the floorplan and stitched by
-location, so the RTL carries the ports and the tile threading only.
+chain k threads both chains of tiles 2k and 2k+1 and then a share of the
+top's registers. Scan flops are inserted after the floorplan and the share is
+stitched by location after placement, so the RTL carries the ports and the
+tile threading only.
 
 Floorplan, clocks and power
 ===========================

@@ -95,8 +95,10 @@ if {[dict size $seconds]} { stage_fail "second stages without a first: [dict key
 # ----------------------------------------------------------------------------
 # Chain ends
 # ----------------------------------------------------------------------------
-# Top chain k enters at scan_in[k] and ends in chain 0 of tile 2k, which the
-# netlist already threads through tiles 2k and 2k+1 to scan_out[k].
+# The netlist threads top chain k from scan_in[k] through both chains of
+# tiles 2k and 2k+1 to scan_out[k]. The top's share is spliced in between
+# the last tile chain and the port, so the tile pins keep the netlist's
+# wiring.
 proc tile_of_lane {lane} {
     foreach inst [$::block getInsts] {
         if {[[$inst getMaster] getName] ne "gsr_lane"} continue
@@ -107,26 +109,31 @@ proc tile_of_lane {lane} {
 
 set chain_ends {}
 for {set chain 0} {$chain < 8} {incr chain} {
-    set tile_pin [[tile_of_lane [expr {2 * $chain}]] findITerm "scan_in\[0\]"]
-    set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    if {[$tile_pin getNet] ne $port_net} {
+    set first_pin [[tile_of_lane [expr {2 * $chain}]] findITerm "scan_in\[0\]"]
+    set last_pin [[tile_of_lane [expr {2 * $chain + 1}]] findITerm "scan_out\[1\]"]
+    set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    if {[$first_pin getNet] ne $in_net} {
         stage_fail "scan_in\[$chain\] does not reach chain 0 of lane [expr {2 * $chain}]"
     }
-    dict set chain_ends $chain [list $port_net $tile_pin]
+    if {[$last_pin getNet] ne $out_net} {
+        stage_fail "scan_out\[$chain\] is not driven by chain 1 of lane [expr {2 * $chain + 1}]"
+    }
+    dict set chain_ends $chain [list $last_pin $out_net]
 }
 
 # ----------------------------------------------------------------------------
 # Share of the core flops
 # ----------------------------------------------------------------------------
-# Each flop goes to the chain whose tile is nearest, filled in order of
-# distance up to an even share.
+# Each flop goes to the chain whose last tile pin is nearest, filled in
+# order of distance up to an even share.
 set share [expr {int(ceil([llength $core_units] / 8.0))}]
 set pairs {}
 set index 0
 foreach unit $core_units {
     lassign [location [lindex $unit 0]] x y
     dict for {chain ends} $chain_ends {
-        lassign [pin_location [lindex $ends 1]] tx ty
+        lassign [pin_location [lindex $ends 0]] tx ty
         lappend pairs [list [expr {abs($x - $tx) + abs($y - $ty)}] $index $chain]
     }
     incr index
@@ -222,18 +229,33 @@ proc thread {units net} {
 }
 
 set report [open [setting FLOW_REPORTS]/scan_chains.txt w]
-puts $report [format "%-6s %-8s %8s %-s" chain clock top_flops "ends in"]
+puts $report [format "%-6s %-8s %8s %-s" chain clock top_flops "ends at"]
+
+# The last flop of a share drives its port through a buffer placed beside it.
+proc port_buffer {last out_net name place} {
+    set buffer [odb::dbInst_create $::block [$::db findMaster [setting SCAN_OUT_BUFFER]] $name]
+    [$buffer findITerm A] connect $last
+    [$buffer findITerm Y] connect $out_net
+    $buffer setLocation {*}$place
+    $buffer setPlacementStatus PLACED
+}
 
 dict for {chain ends} $chain_ends {
-    lassign $ends port_net tile_pin
+    lassign $ends tile_pin out_net
     set units {}
     if {[dict exists $members $chain]} {
-        set units [ordered [dict get $members $chain] [port_location "scan_in\[$chain\]"]]
+        set units [ordered [dict get $members $chain] [pin_location $tile_pin]]
+    }
+    if {![llength $units]} {
+        puts $report [format "%-6d %-8s %8d %-s" $chain clk 0 "scan_out\[$chain\]"]
+        continue
     }
     $tile_pin disconnect
-    lassign [thread $units $port_net] last count
-    $tile_pin connect $last
-    puts $report [format "%-6d %-8s %8d %-s" $chain clk $count [[$tile_pin getInst] getName]]
+    set tile_net [odb::dbNet_create $block "scan_tile_out_$chain"]
+    $tile_pin connect $tile_net
+    lassign [thread $units $tile_net] last count
+    port_buffer $last $out_net "scan_out_${chain}_buffer" [location [lindex [lindex $units end] end]]
+    puts $report [format "%-6d %-8s %8d %-s" $chain clk $count "scan_out\[$chain\]"]
 }
 
 # Chain 8 holds the cfg_clk flops alone. Its port was tied low in the
@@ -245,13 +267,9 @@ if {$tie ne "NULL"} {
     $tie disconnect
     if {[regexp {^TIE} [[$tie_inst getMaster] getName]]} { odb::dbInst_destroy $tie_inst }
 }
-lassign [thread [ordered $cfg_units [port_location "scan_in\[8\]"]] [[$block findBTerm "scan_in\[8\]"] getNet]] last count
-set buffer [odb::dbInst_create $block [$db findMaster [setting SCAN_OUT_BUFFER]] scan_out_8_buffer]
-[$buffer findITerm A] connect $last
-[$buffer findITerm Y] connect $out_net
-set place [location [lindex [lindex $cfg_units end] end]]
-$buffer setLocation {*}$place
-$buffer setPlacementStatus PLACED
+set cfg_order [ordered $cfg_units [port_location "scan_in\[8\]"]]
+lassign [thread $cfg_order [[$block findBTerm "scan_in\[8\]"] getNet]] last count
+port_buffer $last $out_net scan_out_8_buffer [location [lindex [lindex $cfg_order end] end]]
 puts $report [format "%-6d %-8s %8d %-s" 8 cfg_clk $count "scan_out\[8\]"]
 close $report
 

@@ -419,7 +419,8 @@ module silene_gsr
   // Scan threading
   // ==========================================================================
   // Chain k runs through both chains of tile 2k and then of tile 2k+1. The
-  // top's own flops are stitched in ahead of the tiles after the floorplan.
+  // top's own flops are stitched in between the tiles and scan_out after
+  // placement.
   for (genvar chain = 0; chain < 8; chain++) begin : g_chain
     assign tile_scan_in[2 * chain][0]     = scan_in[chain];
     assign tile_scan_in[2 * chain][1]     = tile_scan_out[2 * chain][0];
