@@ -109,7 +109,7 @@ proc unswap {insts masters} {
 # A batch stands if neither worst slack nor total negative setup slack gets
 # worse; one that fails is halved, its late half dropped, and tried again.
 set keep [setting VT_SETUP_KEEP]
-set floor [expr {min($setup_before, $keep)}]
+set floor $setup_before
 set swapped 0
 foreach threshold [list 400 250 150 100 70 50 35 25 $keep] {
     if {$threshold < $keep} continue
