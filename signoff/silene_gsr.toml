@@ -2,7 +2,7 @@
 # silene_gsr.toml -- sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/silene_gsr.limits.toml"
+include = ["signoff/silene_gsr.limits.toml", "signoff/silene_gsr.bumps.toml"]
 design  = "design.json"
 patience = 4
 
@@ -35,7 +35,7 @@ lib  = { slow = "$tile_views/gsr_lane_ss.lib", typical = "$tile_views/gsr_lane_t
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location, with the top's share of each chain ahead of its tiles"
+reason = "scan flops are swapped in after the floorplan, and the top's share of each chain is stitched by location between its last tile and scan_out"
 
 # ----------------------------------------------------------------------------
 # Inputs that the specification ignores
