@@ -411,6 +411,45 @@ $(TOP_BUILD)/final.png: $(BUILD_ROOT)/%/final.png: $(BUILD_ROOT)/%/final.odb $(T
 	  openroad -exit -no_splash $(TOP_FLOW)/picture.tcl 2>&1 | tee $(@D)/logs/final_picture.log)
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The abstract, then one Liberty view a corner, each in a session of its own
+# that reads the SRAM and the tile at that corner. The flow copies only the
+# tile's SS and FF views, so the TT view is read where the tile's views are
+# written. It is no prerequisite, because the top never runs the lane
+# flow's rules. It is written in the same run as the SS view, whose copy
+# final.odb depends on.
+.PHONY: silene_gsr-views
+
+TOP_VIEWS   := $(TOP_BUILD)/views
+TILE_LIB_TT := $(if $(filter lane,$(silene_gsr.TILE_VIEWS)),$(LANE_VIEWS),$(TILE_DIR))/gsr_lane_tt.lib
+TOP_VIEW_INPUTS := $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_FLOW)/views.tcl $(TOP_FLOW)/load.tcl \
+                   $(silene_gsr.FUNC_SDC) $(FLOW_MAKEFILES)
+
+silene_gsr-views: $(addprefix $(TOP_VIEWS)/silene_gsr,.lef _ss.lib _tt.lib _ff.lib)
+
+$(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
+	@test -f $@
+
+# $(call top_view,LABEL,VIEW,LIBS): one view of final.odb
+top_view = $(call stage,$(1),$(VIEW_SETTINGS),\
+  $(top_env) TOP=$($*.TOP) FLOW_IN=$(TOP_BUILD)/final.odb VIEW_SPEF=$(TOP_BUILD)/final.spef \
+  FLOW_SCAN_FREE=1 FLOW_CLOCK_TREE_BUILT=1 SDC_NO_DRIVING_CELL=1 VIEW=$(2) VIEW_LIBS='$(3)' VIEW_OUT=$@ \
+  $(call run_pnr,$(TOP_FLOW)/views.tcl,$(@D)/logs/views_$(2).log))
+
+$(TOP_VIEWS)/silene_gsr.lef: $(BUILD_ROOT)/%/views/silene_gsr.lef: $(TOP_VIEW_INPUTS) $(TILE_LEF)
+	$(call top_view,abstract,lef,)
+
+$(TOP_VIEWS)/silene_gsr_ss.lib: $(BUILD_ROOT)/%/views/silene_gsr_ss.lib: $(TOP_VIEW_INPUTS) $(TILE_LIB)
+	$(call top_view,SS timing view,ss,$(KIT_LIBS_SS) $(SRAM_LIB) $(TILE_LIB))
+
+$(TOP_VIEWS)/silene_gsr_tt.lib: $(BUILD_ROOT)/%/views/silene_gsr_tt.lib: $(TOP_VIEW_INPUTS)
+	$(call top_view,TT timing view,tt,$(KIT_LIBS_TT) $(SRAM_LIB) $(TILE_LIB_TT))
+
+$(TOP_VIEWS)/silene_gsr_ff.lib: $(BUILD_ROOT)/%/views/silene_gsr_ff.lib: $(TOP_VIEW_INPUTS) $(TILE_LIB_FF)
+	$(call top_view,FF timing view,ff,$(KIT_LIBS_FF) $(SRAM_LIB) $(TILE_LIB_FF))
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # One whole run at a time on this machine. Between layouts the quick target
