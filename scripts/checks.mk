@@ -96,18 +96,26 @@ $(addprefix checks-scan-,$(CHECKS_LEVELS)): checks-scan-%:
 checks_vt = python3 scripts/vt_mix.py --def $(strip $(1)) $(addprefix --liberty ,$(KIT_LIBS_TT) $(KIT_SRAM_LIB)) \
   --report $(strip $(2)) $(strip $(3))
 
+# Routed layout ahead of the recovery stage, whose mix is reported only
+CHECKS_VT_BEFORE.gsr_lane   := $(BUILD_ROOT)/gsr_lane/10_drt.def
+CHECKS_VT_BEFORE.silene_gsr := $(BUILD_ROOT)/silene_gsr/9_2_route.def
+
 .PHONY: checks-vt checks-vt-gsr_lane checks-vt-silene_gsr
 checks-vt: checks-vt-gsr_lane checks-vt-silene_gsr
 
 checks-vt-gsr_lane:
 	@echo "checks: Vt mix of gsr_lane"
-	@$(call checks_vt,$(call checks_def,gsr_lane),$(CHECKS_DIR)/gsr_lane/vt_mix.txt)
+	@$(call checks_vt,$(CHECKS_VT_BEFORE.gsr_lane),$(CHECKS_DIR)/gsr_lane/vt_mix_before.txt,\
+	  --report-only --label 'before recovery') > /dev/null
+	@$(call checks_vt,$(call checks_def,gsr_lane),$(CHECKS_DIR)/gsr_lane/vt_mix.txt,--label 'after recovery')
 
 # The top counts each tile with the leakage of the lane's own report.
 checks-vt-silene_gsr: checks-vt-gsr_lane
 	@echo "checks: Vt mix of silene_gsr"
+	@$(call checks_vt,$(CHECKS_VT_BEFORE.silene_gsr),$(CHECKS_DIR)/silene_gsr/vt_mix_before.txt,\
+	  --report-only --label 'before recovery' --block-report gsr_lane=$(CHECKS_DIR)/gsr_lane/vt_mix_before.json) > /dev/null
 	@$(call checks_vt,$(call checks_def,silene_gsr),$(CHECKS_DIR)/silene_gsr/vt_mix.txt,\
-	  --block-report gsr_lane=$(CHECKS_DIR)/gsr_lane/vt_mix.json)
+	  --label 'after recovery' --block-report gsr_lane=$(CHECKS_DIR)/gsr_lane/vt_mix.json)
 
 # ----------------------------------------------------------------------------
 # Clock networks

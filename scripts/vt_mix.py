@@ -88,12 +88,12 @@ def main():
         library = read_liberty(args.liberty)
         blocks = {}
         for spec in args.block_report:
-            name, path = spec.split("=", 1)
+            block, path = spec.split("=", 1)
             try:
-                blocks[name] = json.load(open(path))
+                blocks[block] = json.load(open(path))
             except (OSError, ValueError) as error:
                 raise CheckError(f"block report {path} cannot be read: {error}")
-            if "logic_leakage_uw" not in blocks[name]:
+            if "logic_leakage_uw" not in blocks[block]:
                 raise CheckError(f"block report {path} gives no leakage")
 
         # Counts and leakage by group
