@@ -106,5 +106,7 @@ Register access while ``rst_n`` is low   Waits without acknowledge and completes
 ``rst_n`` low after ``reg_ack`` rose     ``reg_ack`` and ``reg_rdata`` hold until
                                          ``reg_req`` falls
 ``cfg_rst_n`` low during an access       ``reg_ack`` falls. A write is carried out once or
-                                         not at all
+                                         not at all if ``reg_req`` falls in the first
+                                         ``cfg_clk`` cycle after the reset, and can be
+                                         carried out twice if ``reg_req`` is held longer
 =======================================  =================================================

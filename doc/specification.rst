@@ -449,9 +449,13 @@ acknowledge that was raised before the core reset stays raised, with its data
 unchanged, until ``reg_req`` falls.
 
 A reset of ``cfg_rst_n`` alone lowers ``reg_ack`` and abandons an access in
-progress. A write that is in progress when it starts is either carried out
-once or not at all, because the core half waits for ``reg_req`` to fall before
-it takes another request. The core and its streams carry on.
+progress. A request that the host lowers in the first ``cfg_clk`` cycle after
+``cfg_rst_n`` rises gets no acknowledge, and a write in progress is then
+carried out once or not at all. A request that is still high once the reset
+has passed its synchronizer, a few ``cfg_clk`` cycles later, is taken as a new
+access, so a write can be carried out twice. A second write leaves
+``SCRATCH`` as the first did, and a second write to ``ERROR`` also clears a
+bit that was set again between the two. The core and its streams carry on.
 
 Modes
 -----
@@ -536,6 +540,29 @@ grid and VSS bumps on the same grid offset by 25 um in x and y. Each bump is a
 limit of 2% of the supply per rail is split into 0.5% inside a tile and 1.5%
 in the top, because the drops add. Each SRAM is taken at 3 mW (read every
 cycle) and each tile at the power of its own sign-off run.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``4f8958c``. From then on the outline, ``PIXELS``,
+the pin list and the pin order below are fixed, and a change of function goes
+in as an ECO: a patch under ``eco/`` that the build applies to a copy, with a
+script on the routed database and a sign-off configuration of its own.
+
+The frozen figures are given below. The outlines are those of the routed
+layouts at that commit.
+
+=======================  ==================================================
+Item                     Frozen value
+=======================  ==================================================
+``PIXELS``               8 (screen tile 16 rows by 8 columns)
+``silene_gsr`` outline   685.368 x 476.280 um (ratio 1.44)
+``gsr_lane`` outline     147.312 x 99.360 um (ratio 1.48)
+Top pins                 498 signal pins (258 in, 240 out), as listed in the
+                         interface document, section "Ports"
+South edge order         ``flow/silene_gsr/pin_order.txt``, west to east
+Tile pins                the lane interface below
+=======================  ==================================================
 
 Lane interface
 ==============
