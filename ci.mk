@@ -3,7 +3,8 @@
 # ============================================================================
 # make ci runs, in a fresh folder under build/ci:
 #   model and tables    floating-point bounds, table freshness, lane test
-#   sign-off, function  lock, design and bench at both levels, mutants at the top
+#   sign-off, function  lock, design, bench and coverage at both levels
+#                       (coverage from RTL freeze on), mutants at the top
 #   lane layout         through placement, flow and floorplan checks,
 #                       equivalence with the RTL, early sign-off
 #   top                 synthesis and early sign-off of the synthesized netlist
@@ -21,8 +22,8 @@ ci-model:
 	tests/lane/run.sh
 
 ci-function:
-	signoff run signoff/silene_gsr.toml --only lock,design,bench,mutants --out $(CI_BUILD)/signoff_top
-	signoff run signoff/gsr_lane.toml --only lock,design,bench --out $(CI_BUILD)/signoff_lane
+	signoff run signoff/silene_gsr.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff_top
+	signoff run signoff/gsr_lane.toml --only lock,design,bench,coverage --out $(CI_BUILD)/signoff_lane
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow
