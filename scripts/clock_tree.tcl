@@ -16,7 +16,8 @@ proc need_file {path} {
 }
 
 # Drivers without parasitics, and with parasitics in part, from the timer's
-# list. A driver whose net has no load needs none.
+# list. An unconnected output or a net with no load, such as an unread input
+# port's, needs none.
 proc annotation {} {
     tee -variable text -quiet {report_parasitic_annotation -report_unannotated}
     if {![regexp {Found (\d+) unannotated drivers\.\s*(.*?)Found (\d+) partially} $text -> count names partial]} {
@@ -24,10 +25,13 @@ proc annotation {} {
     }
     set missing 0
     foreach name $names {
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        set escaped [string map {[ \\[ ] \\]} $name]
+        set pin [get_pins -quiet $escaped]
+        if {[llength $pin] == 0} { set pin [get_ports -quiet $escaped] }
         set net [expr {[llength $pin] == 1 ? [get_nets -quiet -of_objects $pin] : ""}]
+        if {[llength $pin] == 1 && [llength $net] == 0} continue
         if {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0 &&
-            [llength [get_ports -quiet -of_objects $net]] == 0} continue
+            [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} continue
         incr missing
     }
     if {[llength $names] != $count} { error "parasitic annotation lists [llength $names] of $count drivers" }
@@ -248,9 +252,13 @@ if {[catch {
 
     say ""
     say "[llength $over] of $checked clock network pins over the $limit ps slew limit"
-    foreach item [lrange [lsort -real -decreasing -index 0 $over] 0 19] {
+    # The report names the twenty worst, the log every one.
+    set index 0
+    foreach item [lsort -real -decreasing -index 0 $over] {
         lassign $item slew pin clock
-        say [format "  %8.1f ps  %s (%s)" $slew $pin $clock]
+        set line [format "  %8.1f ps  %s (%s)" $slew $pin $clock]
+        if {$index < 20} { say $line } else { puts $line }
+        incr index
     }
     if {[llength $over]} { lappend failures "[llength $over] clock pins over the slew limit of $limit ps" }
 } message]} {
