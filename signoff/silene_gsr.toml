@@ -55,6 +55,16 @@ modes  = ["func"]
 reason = "each reset pin is synchronized by two registers in its own domain before it is distributed"
 
 # ----------------------------------------------------------------------------
+# Scan inputs in functional mode
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["g_lane[*].u_lane.scan_in"]
+modes  = ["func"]
+reason = "scan_en is 0 in functional mode, so a tile's scan_in pin reaches only the scan input of its first chain register, which that register does not select; the pins are timed against the shift clocks in shift mode"
+
+# ----------------------------------------------------------------------------
 # Register port, cfg_clk to clk and back
 # ----------------------------------------------------------------------------
 [[crossing]]
