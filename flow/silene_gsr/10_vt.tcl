@@ -122,7 +122,7 @@ foreach threshold [list 400 250 150 100 70 50 35 25 $keep] {
     while {[llength $batch]} {
         set masters [lmap inst $batch { [$inst getMaster] getName }]
         swap $batch
-        if {[worst max] >= $floor - 0.05 && [total max] >= $tns_before - 0.05 && [worst min] >= min($hold_before, 0.0) - 0.05} {
+        if {[worst max] >= $floor - 0.05 && [total max] >= $tns_before - 0.05 && [worst min] >= $hold_before - 0.05} {
             incr swapped [llength $batch]
             break
         }

@@ -153,7 +153,9 @@ silene_gsr.CTS_HOLD_BUFFERS    := 40
 silene_gsr.GRT_ADJUSTMENT      := M2:0.5 M3:0.3 M4:0.2 M5:0.2 M6:0.1 M7:0.1
 silene_gsr.GRT_SETUP_MARGIN    := 0
 silene_gsr.GRT_HOLD_MARGIN     := 5
-silene_gsr.ROUTE_HOLD_MARGIN   := 2
+# The routed round keeps 12 ps of hold in hand: at 2 ps, sign-off read one
+# scan path 9 ps worse than the flow's own extraction (-1.4 ps at FF).
+silene_gsr.ROUTE_HOLD_MARGIN   := 12
 silene_gsr.DRT_END_ITERATION   := 64
 silene_gsr.FILL_CELLS          := $(KIT_FILL_CELLS)
 
