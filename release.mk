@@ -11,11 +11,11 @@ HANDOFF := build/handoff
 signoff:
 	$(MAKE) --no-print-directory gsr_lane-final gsr_lane-gds gsr_lane-views
 	$(MAKE) --no-print-directory gsr_lane-signoff
-	$(MAKE) --no-print-directory silene_gsr-final
+	$(MAKE) --no-print-directory silene_gsr-final silene_gsr-views
 	$(MAKE) --no-print-directory silene_gsr-signoff
 	$(MAKE) --no-print-directory checks
 
-handoff: build/silene_gsr/final.gds
+handoff: build/silene_gsr/final.gds silene_gsr-views
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp build/silene_gsr/final.gds $(HANDOFF)/silene_gsr.gds
 	cp build/silene_gsr/final.v $(HANDOFF)/silene_gsr.v
@@ -23,9 +23,9 @@ handoff: build/silene_gsr/final.gds
 	cp build/gsr_lane/final.gds $(HANDOFF)/gsr_lane.gds
 	cp build/gsr_lane/final.v $(HANDOFF)/gsr_lane.v
 	cp build/gsr_lane/views/gsr_lane.lef build/gsr_lane/views/gsr_lane_*.lib $(HANDOFF)/
-	cp constraints/silene_gsr.func.sdc $(HANDOFF)/silene_gsr.sdc
+	cp constraints/silene_gsr.func.sdc constraints/silene_gsr.shift.sdc $(HANDOFF)/
 	cp flow/silene_gsr/pin_order.txt $(HANDOFF)/pin_order.txt
-	for view in build/silene_gsr/views/*; do test -f "$$view" && cp "$$view" $(HANDOFF)/; done
+	cp build/silene_gsr/views/silene_gsr.lef build/silene_gsr/views/silene_gsr_*.lib $(HANDOFF)/
 	for spef in build/signoff/silene_gsr/parasitics/*.spef; do cp "$$spef" $(HANDOFF)/silene_gsr_$$(basename $$spef); done
 	cat build/checks/*/vt*.txt > $(HANDOFF)/vt_leakage.rpt
 	ls -l $(HANDOFF)
