@@ -97,7 +97,7 @@ def read_def(path):
     for entry in statements(text, "NETS"):
         name = unescape(entry.split()[1])
         terms = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", entry)
-                 if not re.match(r"-?\d", inst)]
+                 if not re.match(r"-?\d|\*$", inst)]
         design["nets"][name] = terms
         design["wire_layers"] |= set(re.findall(r"(?:ROUTED|NEW) (\w+)", entry))
     return design

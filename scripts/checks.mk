@@ -187,9 +187,22 @@ $(CHECKS_FLAT_TARGETS): checks-flat-%:
 	  constraints/silene_gsr.$(call checks_part,2).sdc,$(CHECKS_DIR)/silene_gsr/flat_$(call checks_part,2)_$(call checks_part,1).txt)
 
 # ----------------------------------------------------------------------------
+# Floorplan of the routed top
+# ----------------------------------------------------------------------------
+# Tile array and channels, SRAM places and orientation, pin sides and order,
+# chains and routing layers, read from the routed DEF. The tile's own
+# utilization is judged on its placed netlist, where the target is defined.
+.PHONY: checks-floorplan
+checks-floorplan:
+	@echo "checks: floorplan of the routed silene_gsr"
+	@mkdir -p $(CHECKS_DIR)/silene_gsr
+	@$(call check_top_floorplan,$(call checks_def,silene_gsr),$(CHECKS_DIR)/silene_gsr/floorplan.txt) > /dev/null
+	@tail -1 $(CHECKS_DIR)/silene_gsr/floorplan.txt
+
+# ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 .PHONY: checks
-checks: checks-scan checks-vt checks-clock checks-cache checks-flat
+checks: checks-scan checks-vt checks-clock checks-cache checks-flat checks-floorplan
 
 include tests/checks/checks_test.mk
