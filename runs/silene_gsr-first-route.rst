@@ -12,12 +12,12 @@ silene_gsr: first routed top and GDS
 Run
 ===
 
-The top was taken from RTL to GDS at commit 7e9e1a4 with ``make -f Makefile
+The top was taken from RTL to GDS at commit 9715a69 with ``make -f Makefile
 silene_gsr-final`` and then signed off with ``make silene_gsr-signoff``. The
 tile views were the lane flow's own (``build/gsr_lane/views``, LEF 9ce4bc74,
 SS Liberty 824cb9a1, FF Liberty 1e9b7909) with the lane's ``final.gds``. Every
-stage report names the views in use. The whole flow took 5 min 47 s on
-6 to 8 threads, of which the stream to GDS took 3 min 34 s.
+stage report names the views in use. From RTL the whole flow took 5 min 47 s
+on 8 threads, of which the stream to GDS took 3 min 34 s.
 
 The stage times are given below.
 
@@ -45,14 +45,13 @@ Figure                              Value
 ==================================  ===================================================
 Tile outline                        147.312 x 99.360 um
 Die                                 685.368 x 476.280 um (0.326 mm2)
-Placed cells (sign-off)             see section 7
-Hold cells inserted                 19,036 (mostly the kit's HB2 and HB3 delay cells)
-Clock tree cells                    1,361 (trunk, H-tree, SRAM branch, trees, delays)
-Setup WNS, TNS at SS                -83.9 ps, -261 ps (reset into the tiles only)
-Setup WNS at FF                     +292.8 ps
-Hold WNS at SS, FF                  +33.2 ps, +6.5 ps
-Global route                        86 gcell edges over the adjusted capacity,
-                                    all with free tracks; no overflow
+Hold cells inserted                 16,986, mostly the kit's HB2 and HB3 delay cells
+Clock tree cells                    1,393 (trunk, H-tree, SRAM branch, trees, delays)
+Setup WNS, TNS at SS                -63.6 ps, -168.5 ps (reset into the tiles only)
+Setup WNS at FF                     +270.5 ps
+Hold WNS at SS, FF                  +35.7 ps, +1.7 ps
+Global route                        46 gcell edges over the adjusted capacity, all
+                                    with free tracks, so no overflow
 Router markers after route          0
 Antenna                             0 (the kit states no antenna rules)
 ==================================  ===================================================
@@ -78,43 +77,62 @@ of each column.
 The registers are balanced to the tile registers, that is the tile pins'
 arrival plus the insertion delay of the tile's SS Liberty view (179.4 ps),
 by delay buffers ahead of the H-tree halves or ahead of the register root,
-and the SRAMs are aimed 60 ps earlier. The balance was met within 4.4 and
-5.6 ps at the tree stage, with 21 delay buffers. The arrivals after routing,
+and the SRAMs are aimed 60 ps earlier. The balance was met within 10.3 and
+5.6 ps on placement wires, with 27 delay buffers. The arrivals after routing,
 measured by ``flow/silene_gsr/clocks.tcl`` (midway between early and late
 arrival, ps), are given below.
 
 ==============  ======  =======  ========  =======  =======
 Sinks           Corner  Count    Min       Mean     Max
 ==============  ======  =======  ========  =======  =======
-Tile pins       SS      16       635.2     637.6    640.5
-Tile registers  SS      16       814.7     817.0    819.9
-SRAM pins       SS      8        759.1     763.5    768.1
-Top registers   SS      11,893   772.2     811.7    849.4
-cfg_clk regs    SS      78       116.3     117.7    119.5
-Tile pins       FF      16       379.3     381.1    383.4
-Tile registers  FF      16       498.9     500.8    503.1
-SRAM pins       FF      8        461.2     464.8    468.5
-Top registers   FF      11,893   456.0     485.4    512.2
+Tile pins       SS      16       691.1     695.7     700.8
+Tile registers  SS      16       870.5     875.1     880.3
+SRAM pins       SS      8        810.8     812.8     815.1
+Top registers   SS      11,893   795.4     842.9     878.2
+cfg_clk regs    SS      78       116.1     117.2     119.4
+Tile pins       FF      16       409.1     412.9     417.0
+Tile registers  FF      16       528.8     532.5     536.7
+SRAM pins       FF      8        489.1     490.6     492.3
+Top registers   FF      11,893   466.0     496.8     520.9
 ==============  ======  =======  ========  =======  =======
 
-After the repairs the SRAMs lead the tile registers by 54 ps and the top
-registers by 48 ps at SS. The balance is struck at SS, and at FF the leads
-shrink to 36 and 21 ps. Hold into the SRAMs is met at both corners.
+On routed wires the tile branch comes 32 ps later at SS than the top's
+registers, because the trunk and H-tree were balanced on placement
+estimates. The SRAMs lead the tile registers by 62 ps and the top registers
+by 30 ps at SS, and by 42 and 6 ps at FF. Hold into the SRAMs is met at both
+corners.
 
 Power grid and bumps
 ====================
 
 The M8 and M9 mesh follows the bump rule: VDD bumps on a 50 um grid from the
 die origin, VSS bumps on the same grid moved by 25 um in x and y, each a
-16 x 16 um pad. Straps of 2.0 um at a 10 um pitch per net, VDD centred 5 um
-off the bump grid and VSS on it, put two straps of each net under every pad
-of that net. M8 crosses the tiles' M5 straps and the M5 straps over each
-SRAM with stacked vias, and M1 and M2 rails with M5 straps feed the channels
-and the band.
+16 x 16 um pad. Straps of 2.0 um at a 6.25 um pitch per net, VDD centred
+half a pitch off the bump grid and VSS on it, put two VDD straps under every
+VDD pad and three VSS straps under every VSS pad. M8 crosses the tiles' M5
+straps and the M5 straps over each SRAM with stacked vias of at most seven
+rows of cuts, and M1 and M2 rails with M5 straps feed the channels and the
+band.
+
+The mesh pitch was set by sign-off's drop from the bump feed points, with
+each tile at the 18.66 mW of its own run. The drop at each pitch is given
+below.
+
+=========  ==========  ==========  ======================================
+Pitch      VDD drop    VSS drop    Note
+=========  ==========  ==========  ======================================
+10 um      1.837 %     1.884 %     three points a strap
+7.143 um   1.504 %     1.517 %     three points a strap
+7.143 um   1.491 %     1.510 %     eight points a strap
+6.25 um    1.474 %     1.356 %     three points a strap
+=========  ==========  ==========  ======================================
+
+The margin to the 1.5 % limit is small, and the SRAMs count only with the
+3 mW of the limits file.
 
 ``make silene_gsr-sources`` prints the feed points for ``power.sources``:
-three points along each of the two straps under each pad, 117 VDD and 126 VSS
-pads on this die. The points follow the die, and so the tile, and must be
+three points along each strap under each pad, 1,836 points for 117 VDD and
+126 VSS pads on this die. The points follow the die, and so the tile, and must be
 printed again when the tile changes size.
 
 Threshold recovery
@@ -128,17 +146,32 @@ The mix of the top's own logic cells is given below.
 ========  ==============  ==============
 Flavour   Before          After
 ========  ==============  ==============
-RVT       59,925 (89.9%)  65,973 (98.9%)
-LVT       5,278 (7.9%)    494 (0.7%)
-SLVT      1,479 (2.2%)    215 (0.3%)
+RVT       58,628 (90.2%)  63,844 (98.3%)
+LVT       5,320 (8.2%)    799 (1.2%)
+SLVT      1,023 (1.6%)    328 (0.5%)
 ========  ==============  ==============
 
-Worst setup slack stayed at -83.9 ps and hold at +6.5 ps, with 7,312 swaps.
+Worst setup slack stayed at -63.6 ps and hold at +1.7 ps, with 5,911 swaps.
 
 Sign-off
 ========
 
-SIGNOFF_RESULTS
+The whole run on this database was stopped, unfinished, after 24 minutes,
+at the end of a working session. Its finished checks gave these results.
+
+* bench, design, coverage, gatesim, placement, mutants and grid passed.
+* equiv and rtl failed on 8 tile ``scan_in[0]`` pins: the stitch put the
+  top's share of each chain ahead of its tiles, where the RTL wires
+  ``scan_in[k]`` straight to tile 2k.
+* crossings passed its reset entry, so the pending row from the trial run
+  had to go.
+* Setup at SS missed by 86.8 ps on ``u_reset_sync.core_dist`` to the tile
+  ``rst`` pins. The tile's timing view gave ``rst`` 545 ps of setup, the arc
+  of the test-mode bypass inside the tile, which the view had left in.
+* Hold at FF was +6.9 ps, and no slew limit was broken.
+
+The fixes and the complete runs that followed are recorded in
+``silene_gsr-signoff.rst``.
 
 Decisions
 =========
@@ -177,6 +210,11 @@ free the scan ports first lost their hold check, and sign-off saw shift-mode
 hold fail by 65 ps from ``scan_in[0]``. They now keep their bound and get
 the shift mode's hold budget.
 
+The stacked vias from M8 down to M5 first took as many rows of cuts as the
+2 um M8 straps allowed, which left M6 landings 2 um tall. The deck allows
+M6 0.64 um (M6.W.2) and marked 1,931 of them. Seven rows at most keep the
+landing at 0.53 um, and the deck then passed.
+
 The figures before and after each change are given below.
 
 ===================================  ===============  ===============
@@ -189,9 +227,12 @@ Hold cells HB2 to HB4 freed          16,077 cells     8,853 cells
 No electrical repair on global       17,328 buffers   0 buffers
 Mirrored tile pins on M5 tracks      24 pins blocked  routed
 Scan port hold budgets for the flow  -65.4 ps (shift) +10.5 ps (shift)
+At most seven rows in M5 to M8 vias  1,931 M6.W.2     0 markers
+Mesh pitch 10 um to 6.25 um          1.884 % drop     1.474 % drop
 ===================================  ===============  ===============
 
 Open
 ====
 
-OPEN_ITEMS
+This run reached GDS with no router marker. Its sign-off was not completed,
+so its drc, lvs, ir and slack figures were never read.
