@@ -19,4 +19,8 @@ gsr_lane-routed            0d3b4a3  gsr_lane  full sign-off    +0.036   0.000  +
 silene_gsr-first-place     5cc7196  top       detailed place   +0.047   0.000  +0.028    --        --     61717   8631
 gsr_lane-routed            71332fa  gsr_lane  sign-off PASS    +0.036   0.000  +0.007    0         0      51594   8213
 silene_gsr-trial           c231015  top       trial sign-off   -0.206   1.449  -0.065    --        --     64870   9327
+silene_gsr-first-route     9715a69  top       GDS, part run    -0.087   --     +0.007    0         --     --      --
+silene_gsr-signoff         2c907c2  top       sign-off FAIL    +0.048   0.000  -0.001    0         0      --      9949
+silene_gsr-signoff         99b69a1  gsr_lane  sign-off PASS    +0.036   0.000  +0.007    0         0      51594   8213
+silene_gsr-signoff         ad7ac4b  top       sign-off PASS    +0.047   0.000  +0.007    0         0      61929   10082
 =========================  =======  ========  ===============  =======  =====  ========  ========  =====  ======  ======

@@ -1,0 +1,148 @@
+..
+   ==========================================================================
+   silene_gsr-signoff.rst -- top sign-off runs to SIGNOFF PASS
+   ==========================================================================
+
+==================================
+silene_gsr: sign-off of the top
+==================================
+
+.. sectnum::
+
+Runs
+====
+
+Two complete runs of ``make silene_gsr-signoff`` judged the routed top, and
+one complete run of ``make gsr_lane-signoff`` judged the tile in between.
+Each top run took 54 to 57 minutes on 8 to 10 threads, and the tile run
+26 minutes on 4. The excerpts are ``silene_gsr-signoff-first.txt``,
+``silene_gsr-signoff.txt`` and ``gsr_lane-signoff.txt``.
+
+The runs are listed below.
+
+=====  ========  =========  =============================================
+Run    Level     Commit     Verdict
+=====  ========  =========  =============================================
+1      top       2c907c2    FAIL: crossings, slack (hold at FF), levels
+2      tile      99b69a1    PASS
+3      top       ad7ac4b    PASS
+=====  ========  =========  =============================================
+
+Run 1 and its fixes
+===================
+
+Run 1 was the first to complete on the top. Equivalence with the RTL and
+with the synthesized netlist passed, as did drc, lvs, IR drop and setup.
+Three checks failed.
+
+::
+
+    fail unlisted/func: 8 crossings with no [[crossing]] entry: scan_in[4]
+         (asynchronous) to g_lane[8].u_lane.scan_in[0] (clk)
+    fail hold/func/FF: -0.001429 ns, u_reduce.g_sum[10].word_q[38]/QN to
+         u_reduce.g_sum[3].word_q[52]/SI; 1 of 29567 endpoints miss
+    fail gsr_lane: build/signoff/gsr_lane/report.json says PASS, but changed
+         since: rtl/top/gsr_reset_sync.sv, rtl/top/silene_gsr.sv
+
+Each chain now enters its two tiles first, so in functional mode a scan
+input reaches a tile pin where it had reached a top register's scan input.
+The tile's view cannot show that the pin feeds only a scan input, which
+``scan_en`` deselects, so the crossing is listed as static with that
+reason.
+
+The hold path is a scan hop between two registers of the reduction tree.
+The flow's own extraction gave it +7.6 ps and sign-off -1.4 ps. The routed
+repair round now keeps 12 ps of hold in hand, where it kept 2 ps, and the
+flow then reads +11.7 ps at FF.
+
+The tile's passing run was older than two top RTL files that its bench
+reads: the top's reset synchronizers lost their test-mode bypass, and a
+comment in ``silene_gsr.sv`` changed. The tile itself was unchanged and was
+signed off again as run 2.
+
+Ahead of run 1 the following changes had been made, each from a line of the
+unfinished run before it (``silene_gsr-first-route.rst``).
+
+=====================================  ====================  ====================
+Change                                 Before                After
+=====================================  ====================  ====================
+Tile views with ``test_mode`` at 0     rst setup 545 ps      8 to 88 ps
+Reset paths into the tiles (SS)        -86.8 ps              met
+Chains enter their tiles first         8 tile pins differ    equiv, rtl pass
+Recovery keeps the worst setup slack   55.3 to 39.8 ps       55.3 ps
+IR fed at the bumps (committed)        no sources given      1.474 %
+=====================================  ====================  ====================
+
+The recovery also keeps the worst hold slack since run 1. It then makes
+1,332 swaps instead of 8,279, for 0.5 ps of hold, and the top's TT leakage
+after recovery is 4.09 mW rather than 3.91 mW.
+
+Run 3
+=====
+
+Run 3 passes every check in both modes at SS, TT and FF. Its main figures
+are given below.
+
+==================================  ============================================
+Figure                              Value
+==================================  ============================================
+Setup at SS                         +47.1 ps, ``m_grad_tready`` to the gradient
+                                    slice's clock gate enable
+Hold at FF                          +7.1 ps
+Clock latency, skew (SS)            854 ps mean, 82 ps at the top's registers
+Clock pin slew at TT                37.1 ps
+Power (workload, SS period)         350.6 mW, 342.9 mW of it in the tiles
+                                    (18.66 mW each) and SRAMs (3 mW each)
+Static IR drop                      1.474 % (10.3 mV), limit 1.5 %
+Cells                               24,824 synthesized, 61,929 placed;
+                                    745,525 over both levels
+Die                                 685.368 x 476.280 um
+==================================  ============================================
+
+The mutant run left two survivors. Survivor 5 inverts bit 52 of the padding
+of a loss word as it is stored in a lane's pixel state. That bit is written
+only by a loss write and never read back, since the loss is read from bits
+47:0 and the colour sums that share the register are cleared at every
+forward header. Survivor 95 stores a lane's group flag one cycle late. The
+flag is first read ``PIXELS`` cycles after its command, and the sequencer
+spaces commands at least that far apart while the broadcast holds the flag,
+so no port shows it. Both were applied to a copy of the RTL and passed every
+run of the bench.
+
+Own checks
+==========
+
+``make checks`` ran on the layouts of run 2 and run 3, with their extracted
+parasitics. Every check but the clock network check of the top passed.
+
+=====================  ===================================================
+Check                  Result
+=====================  ===================================================
+Scan shift             tile: 2 chains of 4,906 flops; top: 9 chains of
+                       78 to 21,112 flops, tiles as models of their chains
+Flat timing            setup +29.9 ps (SS), hold +7.0 ps (FF), both modes
+Cache read latency     3 cycles, limit 4
+Vt mix, top            SLVT 3.0 %, RVT 91.2 % (before 3.6 %, 89.6 %)
+Floorplan, routed top  98 items pass: tile array, channels, SRAM places and
+                       orientation, pin sides and order, chains, layers
+Clock networks, tile   worst 47.8 ps (SS), limit 60 ps
+Clock networks, top    417 of 15,201 pins over 60 ps at SS, 87 at FF
+=====================  ===================================================
+
+The flat timing check first failed on 257 drivers without parasitics. They
+were unconnected full-adder carry outputs and unread input ports, whose nets
+have no load. The check now passes them by, and still fails a layout whose
+loaded nets lack parasitics.
+
+The top's clock network is over the check's limit in three places at SS:
+the SRAM column nodes (152.2 and 142.0 ps), the 16 H-tree leaf inputs (97
+to 106 ps) and about 390 pins in the tree builder's subtrees behind the top's
+clock gates. Sign-off's own bound, 60 ps at TT at register clock pins, is
+met at 37.1 ps. One attempt put a row node between each quarter node and its
+leaves, repeaters every 75 um along the trunk and the SRAM branch, a leaf
+buffer at each SRAM pin, and a 45 ps slew bound on the tree builder. It
+cleared every hand-placed pin, but 397 pins of the builder's subtrees
+stayed over (worst 106.7 ps). The tile clock arrival rose from 670 to 809 ps
+at SS, and the flow's setup slack fell from 55 ps to +2.8 ps on the stream
+input ports. The attempt was not kept, and the miss stands in
+``signoff/pending``.

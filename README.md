@@ -9,56 +9,71 @@ top, `silene_gsr`, holds the four AXI4-Stream ports, the sequencer, the record
 broadcast, the reduction tree, the group cache and the register port. Sixteen
 copies of one hardened tile, `gsr_lane`, each own one pixel row.
 
-![Routed lane tile](runs/gsr_lane.png)
+![Routed top, silene_gsr](runs/silene_gsr.png)
 
-**The design is not signed off.** The tile `gsr_lane` gives SIGNOFF PASS. The
-top `silene_gsr` is routed to GDS, and its sign-off misses are listed in
-`signoff/pending`.
+**Both levels give SIGNOFF PASS, but the design is not yet signed off**,
+because one of the project's own checks fails: 417 pins of the top's clock
+network are over the 60 ps slew limit that the check holds at SS (see
+`signoff/pending`). The RTL is frozen at commit `4f8958c`.
 
 ## Targets and results
 
 The table compares the requirements with the measured figures. Tile figures
-come from the sign-off run of commit `71332fa` (`runs/gsr_lane-signoff.txt`);
-top figures come from the runs named in `runs/README.rst`.
+come from the sign-off run of commit `99b69a1` (`runs/gsr_lane-signoff.txt`),
+top figures from the sign-off run of commit `ad7ac4b`
+(`runs/silene_gsr-signoff.txt`), and the own checks' figures from
+`make checks` on the same layouts (`runs/silene_gsr-signoff.rst`). The SRAM
+has a typical view only, so every figure that includes its timing or power
+is an estimate.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS (tile) | 1.111 ns, slack >= 0 | +35.9 ps | tile sign-off |
-| Hold at FF (tile) | slack >= 0 | +6.8 ps | tile sign-off |
-| Setup and hold, top | met at SS and FF, both modes | open, see `signoff/pending` | top sign-off |
+| Core clock, setup at SS, tile | slack >= 0 at 1.111 ns | +35.9 ps | tile sign-off |
+| Core clock, setup at SS, top | slack >= 0 at 1.111 ns | +47.1 ps | top sign-off |
+| Hold at FF, tile and top | slack >= 0 | +6.8 ps, +7.1 ps | sign-off runs |
+| Flat timing across both levels | met at SS and FF, both modes | setup +29.9 ps (SS), hold +7.0 ps (FF) | `checks-flat` |
 | Throughput, cycles per item over pixels per lane | at most 1 | 8 / 8 = 1.0 | bench `workload` |
 | PIXELS | 8 to 16, nearest 430,000 cells | 8 | `runs/sizing.rst` |
-| Cells, 16 tiles and the top | about 430,000 | 746,733 after synthesis (16 x 45,108 + 25,005) | `runs/sizing.rst` |
-| Tile cells | ceiling 52,000 | 45,108 synthesized, 49,969 placed logic | tile sign-off |
-| Cache read to lane input | at most 4 cycles | 3 | RTL assertion, `checks-cache` |
+| Cells, 16 tiles and the top | about 430,000 | 745,525 synthesized; 16 x 49,969 + 61,929 placed | sign-off runs |
+| Tile cells | ceiling 52,000 | 45,108 synthesized, 49,969 placed | tile sign-off |
+| Cache read to lane input | at most 4 cycles | 3 | `checks-cache` |
 | Tile utilization, placed scan netlist | 58% | 57.55% (58.73% routed) | `runs/gsr_lane-routed.rst` |
-| Channels between tiles | at most 12 um | 12 um | top floorplan check |
-| Vt mix after recovery, tile | SLVT <= 28%, RVT >= 35% | SLVT 7.4%, RVT 68.2% (before: 16.9%, 57.6%) | `runs/gsr_lane-routed.rst` |
-| Vt mix after recovery, top | SLVT <= 28%, RVT >= 35% | see `runs/README.rst` | top flow |
-| Static IR drop, tile | 0.5% | 0.32% | tile sign-off |
-| Static IR drop, top | 1.5% | open | top sign-off |
-| Tile power, workload at SS period | reported | 18.7 mW | tile sign-off |
-
-The SRAM has only one Liberty view, so every figure that includes the SRAM's
-timing or power is an estimate.
+| Channels between tiles | at most 12 um | 12 um | `checks-floorplan` |
+| Outline, about 3:2 | fixed at freeze | top 685.368 x 476.280 um, tile 147.312 x 99.360 um | routed layouts |
+| Vt mix after recovery, tile | SLVT <= 28%, RVT >= 35% | SLVT 7.4%, RVT 68.2% (before 16.9%, 57.6%) | `checks-vt` |
+| Vt mix after recovery, top | SLVT <= 28%, RVT >= 35% | SLVT 3.0%, RVT 91.2% (before 3.6%, 89.6%) | `checks-vt` |
+| TT leakage, tile and whole top | reported | 0.178 mW and 4.09 mW (before recovery 0.287 and 5.89 mW) | `checks-vt` |
+| Static IR drop | 2% per rail, 0.5% tile and 1.5% top | 0.32% and 1.47% | sign-off runs |
+| Power, workload at the SS period | reported | tile 18.7 mW, top 350.6 mW with each SRAM at 3 mW | sign-off runs |
+| Clock slew, own check at SS | at most 60 ps on every clock pin | tile 47.8 ps; top 152.2 ps, 417 pins over | `checks-clock` |
+| Scan shift | every chain | 2 tile chains of 4,906 flops, 9 top chains | `checks-scan` |
 
 ## Status
 
 Closed:
-- Specification (`doc/specification.rst`), interface, integration notes and the
-  design review table with its tests (`doc/design_review.rst`).
+- Specification (`doc/specification.rst`) with the RTL freeze, interface,
+  integration notes and the design review table with its tests.
 - Bit-exact reference model, with a floating-point comparison of its accuracy.
-- RTL of both levels. The testbench passes all nine runs against the model at
-  8 and 16 pixels; coverage is 100% of lines and over 99% of branches, and the
-  mutant bars are met.
-- Tile: synthesis, floorplan, scan, power grid, placement, clock tree, routing,
-  threshold recovery, GDS, LEF and SS, TT and FF Liberty views; SIGNOFF PASS.
-- Top: floorplan with the tile array, SRAM columns and pin order, power mesh on
-  M8 and M9, H-tree, routing and GDS.
+- RTL of both levels, frozen at `4f8958c`. The testbench passes all nine runs
+  against the model at 8 and 16 pixels. Coverage and mutant bars are met
+  (29 of 30 and 19 of 20 caught at the top).
+- Both levels routed to GDS with SIGNOFF PASS in both modes at SS, TT and FF:
+  tile at `99b69a1`, top at `ad7ac4b`, with the tile's passing run on the GDS
+  that the top merges.
+- Own checks on the routed layouts: scan shift, Vt mix and leakage, cache
+  latency, flat timing and floorplan pass.
+- Hand-off views: GDS, LEF and SS, TT and FF Liberty of both levels, the
+  pin-order file `flow/silene_gsr/pin_order.txt` and both modes' SDC
+  (`make handoff`).
 
 Open:
-- Top sign-off misses, each with its figure in `signoff/pending`.
-- RTL freeze is not declared yet.
+- The own clock network check of the top (`signoff/pending`). The
+  hand-placed H-tree leaves and SRAM branch and the tree builder's gated
+  subtrees have long wires at SS. One attempt is described in
+  `runs/silene_gsr-signoff.rst`.
+- Two mutants survive at the top: a padding bit of the stored loss word and
+  the one-cycle-late capture of a lane's group flag. Neither shows at the
+  ports in functional mode, as argued in `runs/silene_gsr-signoff.rst`.
 
 ## Building and testing
 
@@ -67,15 +82,15 @@ The test command, which CI runs, is
     make ci
 
 It runs the model checks and the lane test, the sign-off command's function
-checks (lock, design, bench and mutants) at both levels, the tile's flow
-through placement with its floorplan, constraint, supply and equivalence
-checks, and the early sign-off checks of both levels. It takes about 22
+checks (lock, design, bench and coverage at both levels, mutants at the top),
+the tile's flow through placement with its floorplan, constraint, supply and
+equivalence checks, and the early sign-off checks of both levels. It takes about 20
 minutes.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on the tile and then on the top, and runs the project's own
-checks (scan shift, Vt mix and leakage, clock network slew, cache latency,
-flat timing). `make handoff` gathers the views for chip integration. Other
+checks (scan shift, Vt mix and leakage before and after recovery, clock
+network slew, cache latency, flat timing and the routed floorplan). `make handoff` gathers the views for chip integration. Other
 targets are listed at the head of the `Makefile`.
 
 ## Tools
