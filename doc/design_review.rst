@@ -91,8 +91,8 @@ the top-level testbench (``+test=NAME``) or the project's own scripts.
        FF, needing two hold buffers a bit.
      - minor
      - SRAM clock pins are clocked about 60 ps ahead of the tile registers.
-     - Hold at FF in the sign-off run of ``silene_gsr`` (open, listed in the
-       pending file).
+     - Hold at FF in the sign-off run of ``silene_gsr``: +7.1 ps at commit
+       ``ad7ac4b``. The hold cell count is in the run record.
 
 Second review
 =============
@@ -134,4 +134,5 @@ its disposition.
      - The top's IR-drop analysis has no load for the sixteen tiles.
      - Each tile is loaded with its own run's power in the top's IR analysis.
      - IR drop of ``silene_gsr`` in the sign-off run, which loads each tile
-       with the power of its own run (open, listed in the pending file).
+       with the power of its own run: 1.474 % with 18.66 mW a tile at commit
+       ``ad7ac4b``.

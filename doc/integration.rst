@@ -22,10 +22,14 @@ View                       Contents
 ``silene_gsr.gds``         layout, tiles and cells as instances
 ``silene_gsr.lef``         abstract with pins, obstructions and supply pins
 ``silene_gsr_ss.lib``      timing model at SS, 0.63 V, 100 C
+``silene_gsr_tt.lib``      timing model at TT
 ``silene_gsr_ff.lib``      timing model at FF
 ``silene_gsr.v``           final gate netlist
-``silene_gsr.sdc``         functional-mode constraints of the block
-``silene_gsr.spef``        extracted parasitics at each corner
+``silene_gsr.def``         final placed and routed design
+``silene_gsr.func.sdc``    functional-mode constraints of the block
+``silene_gsr.shift.sdc``   scan-shift constraints of the block
+``silene_gsr_SS.spef``     extracted parasitics, one file a corner
+``gsr_lane.*``             GDS, netlist, LEF and Liberty views of the tile
 ``pin_order.txt``          order of the stream pins on the south edge
 ``vt_leakage.rpt``         Vt mix and TT leakage of each level, before and
                            after recovery

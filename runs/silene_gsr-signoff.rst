@@ -94,6 +94,9 @@ Clock pin slew at TT                37.1 ps
 Power (workload, SS period)         350.6 mW, 342.9 mW of it in the tiles
                                     (18.66 mW each) and SRAMs (3 mW each)
 Static IR drop                      1.474 % (10.3 mV), limit 1.5 %
+Hold cells in the top               17,856 (12,504 delay cells, 5,352
+                                    buffers), mostly on scan hops between
+                                    the top's registers
 Cells                               24,824 synthesized, 61,929 placed;
                                     745,525 over both levels
 Die                                 685.368 x 476.280 um
