@@ -95,8 +95,10 @@ Power (workload, SS period)         350.6 mW, 342.9 mW of it in the tiles
                                     (18.66 mW each) and SRAMs (3 mW each)
 Static IR drop                      1.474 % (10.3 mV), limit 1.5 %
 Hold cells in the top               17,856 (12,504 delay cells, 5,352
-                                    buffers), mostly on scan hops between
-                                    the top's registers
+                                    buffers): 8,405 on nets that also reach
+                                    a scan input, 7,928 on data paths alone,
+                                    1,229 on paths into the SRAMs and 294
+                                    into tiles or ports
 Cells                               24,824 synthesized, 61,929 placed;
                                     745,525 over both levels
 Die                                 685.368 x 476.280 um
