@@ -104,6 +104,12 @@ Cells                               24,824 synthesized, 61,929 placed;
 Die                                 685.368 x 476.280 um
 ==================================  ============================================
 
+The SRAM clock pins lead the tile registers by 65 ps at SS but only 43 ps
+at FF (flow arrivals, ``final_arrivals.txt``), and 1,229 hold cells stand on
+paths into the SRAMs. The lead has not spared the hold buffers that
+finding R9 of the design review expected it to save. This was not pursued
+further.
+
 The mutant run left two survivors. Survivor 5 inverts bit 52 of the padding
 of a loss word as it is stored in a lane's pixel state. That bit is written
 only by a loss write and never read back, since the loss is read from bits
