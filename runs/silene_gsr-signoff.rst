@@ -157,8 +157,8 @@ stayed over (worst 106.7 ps). The tile clock arrival rose from 670 to 809 ps
 at SS, and the flow's setup slack fell from 55 ps to +2.8 ps on the stream
 input ports. The attempt was not kept. A second attempt asked the tree
 builder for clusters of at most 40 um and a buffer every 60 um of long wire.
-The builder could not keep the buffer distance (its registers stand up to
+The builder could not keep the buffer distance (it reported cells up to
 156 um apart), 529 pins ended over the limit and setup fell to +19.4 ps, so
-it was not kept either. The miss stands in ``signoff/pending``. The cause
-that remains to be worked is the spread of the registers behind each of the
-top's clock gates, which the builder reaches with long wires.
+it was not kept either. The miss stands in ``signoff/pending``. The likely
+cause, not yet checked, is the spread of the registers behind each of the
+top's clock gates, which the builder then reaches with long wires.
