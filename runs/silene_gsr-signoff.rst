@@ -159,6 +159,11 @@ input ports. The attempt was not kept. A second attempt asked the tree
 builder for clusters of at most 40 um and a buffer every 60 um of long wire.
 The builder could not keep the buffer distance (it reported cells up to
 156 um apart), 529 pins ended over the limit and setup fell to +19.4 ps, so
-it was not kept either. The miss stands in ``signoff/pending``. The likely
-cause, not yet checked, is the spread of the registers behind each of the
-top's clock gates, which the builder then reaches with long wires.
+it was not kept either. The miss stands in ``signoff/pending``. The 417 pins lie on 112 nets of the routed top, read from its database.
+The H-tree quarter nets carry 382 um of wire to their four leaves and the
+SRAM branch nets 220 to 320 um. Fifty nets are the roots of the subtrees
+behind the top's clock gates, whose registers stand along the south band,
+so each root runs about 150 um east to west with 3 to 7 loads and 180 to
+210 um of wire. Only 5 of the 112 nets have less than 100 um of wire. The
+fix that this points to, and that has not been tried, is a repeater in each
+long clock wire (or a wider rule on them) rather than more tree levels.
