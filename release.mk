@@ -13,7 +13,7 @@ signoff:
 	$(MAKE) --no-print-directory gsr_lane-signoff
 	$(MAKE) --no-print-directory silene_gsr-final silene_gsr-views
 	$(MAKE) --no-print-directory silene_gsr-signoff
-	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory -k checks
 
 handoff: build/silene_gsr/final.gds silene_gsr-views
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
