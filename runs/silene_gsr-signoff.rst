@@ -167,3 +167,16 @@ so each root runs about 150 um east to west with 3 to 7 loads and 180 to
 210 um of wire. Only 5 of the 112 nets have less than 100 um of wire. The
 fix that this points to, and that has not been tried, is a repeater in each
 long clock wire (or a wider rule on them) rather than more tree levels.
+
+Release run from a clean checkout
+=================================
+
+``make signoff`` ran in a fresh clone of commit ``7a23f1c`` with an empty
+build folder, in 94 minutes. It rebuilt both levels to GDS, and the routed
+DEF of each level came out byte for byte as the one signed off above. Both
+levels gave SIGNOFF PASS (tile 27 checks, top 30, with the record of each
+compared and within its bars). The own checks then passed but for the top's
+clock network, as listed, and the target stopped there. Cache latency, flat
+timing and the floorplan check were run by hand in the same clone and
+passed. ``make signoff`` now runs every own check before it fails.
+

@@ -62,6 +62,8 @@ Closed:
   that the top merges.
 - Own checks on the routed layouts: scan shift, Vt mix and leakage, cache
   latency, flat timing and floorplan pass.
+- `make signoff` from a clean checkout (commit `7a23f1c`) rebuilt both levels
+  to the same routed layouts and gave SIGNOFF PASS at both.
 - Hand-off views: GDS, LEF and SS, TT and FF Liberty of both levels, the
   pin-order file `flow/silene_gsr/pin_order.txt` and both modes' SDC
   (`make handoff`).
