@@ -23,4 +23,6 @@ silene_gsr-first-route     9715a69  top       GDS, part run    -0.087   --     +
 silene_gsr-signoff         2c907c2  top       sign-off FAIL    +0.048   0.000  -0.001    0         0      --      9949
 silene_gsr-signoff         99b69a1  gsr_lane  sign-off PASS    +0.036   0.000  +0.007    0         0      51594   8213
 silene_gsr-signoff         ad7ac4b  top       sign-off PASS    +0.047   0.000  +0.007    0         0      61929   10082
+silene_gsr-signoff         8d003d1  top       GDS, clock try   +0.004   0.000  +0.013    0         --     --      --
+silene_gsr-signoff         8d003d1  top       GDS, clock try   -0.049   0.094  +0.014    0         --     --      --
 =========================  =======  ========  ===============  =======  =====  ========  ========  =====  ======  ======

@@ -159,14 +159,71 @@ input ports. The attempt was not kept. A second attempt asked the tree
 builder for clusters of at most 40 um and a buffer every 60 um of long wire.
 The builder could not keep the buffer distance (it reported cells up to
 156 um apart), 529 pins ended over the limit and setup fell to +19.4 ps, so
-it was not kept either. The miss stands in ``signoff/pending``. The 417 pins lie on 112 nets of the routed top, read from its database.
+it was not kept either. The miss stands in ``signoff/pending``.
+
+The 417 pins lie on 112 nets of the routed top, read from its database.
 The H-tree quarter nets carry 382 um of wire to their four leaves and the
 SRAM branch nets 220 to 320 um. Fifty nets are the roots of the subtrees
 behind the top's clock gates, whose registers stand along the south band,
 so each root runs about 150 um east to west with 3 to 7 loads and 180 to
-210 um of wire. Only 5 of the 112 nets have less than 100 um of wire. The
-fix that this points to, and that has not been tried, is a repeater in each
-long clock wire (or a wider rule on them) rather than more tree levels.
+210 um of wire. Only 5 of the 112 nets have less than 100 um of wire.
+
+The trunk and H-tree nets carry a rule of twice the width and spacing, but
+the router wrote every segment of them as a taper, at minimum width. The
+extracted M7 run of the trunk reads 12.5 ohm/um, the layer's minimum-width
+value, so a wider rule does not help these wires as the router stands.
+
+Third attempt: a repeater on each slow clock net
+------------------------------------------------
+
+The third attempt kept the first one's hand-placed changes (row nodes,
+repeaters every 75 um on trunk and SRAM branch, SRAM leaf buffers) without
+the tree builder's slew bound, and added a repair after the tree is built.
+In rounds over every net of ``clk`` from the port, a net whose loads read
+more than 45 ps in the placement estimate first got the kit's largest clock
+buffer as driver (the large clock buffers share one input capacitance, so
+the stage ahead does not change). A net still over had its loads split in
+two along the longer side, each half behind a buffer at its centre, or a
+repeater half way to a single load. On the 417 pins of the signed-off top
+the placement estimate read 7.6 ps under extraction on average, and every
+one of them above 40 ps, which set the 45 ps aim. Four rounds sized 149
+drivers and added 269 buffers, and no net was left over.
+
+The slew came within reach, but the clock tree lost its balance. The spread
+of register arrivals after the tree rose from 45 to 202 ps, and the mean
+register latency by about 260 ps. A variant put 1,138 delay buffers ahead of
+early leaves and clock gates, up to the 90th percentile of the leaf
+arrivals, and brought the spread back to 112 ps. The figures below are the
+flow's own, on its final extraction, from runs of commit ``8d003d1`` with
+the attempt applied (not committed).
+
+The table compares the signed-off top with the attempt and its variant, all
+read on the flow's own extraction (sign-off's read 417 pins and 152.2 ps on
+the signed-off top).
+
+=============================  ===========  ===========  ==============
+Figure                         Signed off   Attempt 3    With balance
+=============================  ===========  ===========  ==============
+Clock pins over 60 ps (SS)     390          2            2
+Worst clock pin slew           141.0 ps     63.2 ps      63.8 ps
+Register arrival spread, CTS   45.2 ps      201.8 ps     111.8 ps
+Worst setup, flow (SS)         +54.4 ps     +4.0 ps      -49.2 ps
+Worst hold, flow (FF)          +11.7 ps     +13.4 ps     +13.7 ps
+=============================  ===========  ===========  ==============
+
+The worst paths of the variant run from ``m_grad_tready`` to the enables of
+``u_grad_skid.u_main_gate`` and ``u_grad_skid.u_spare_gate`` (-36.3 and
+-31.0 ps in a single-corner check). The gradient skid's registers stand
+along the whole south edge beside their pins, so the subtree behind each of
+its clock gates is deep, and the gate's clock arrives about 400 ps ahead of
+the mean register arrival that the port budgets count from. Every buffer
+that the repair adds in that subtree, and every delay buffer that raises
+the other registers, comes off this path. The attempt was not kept. The
+next fix is a copy of each of these clock gates for each group of its
+registers, so that each subtree stays shallow, followed by the same repair.
+A span rule in place of the slew aim (split every net wider than 80 um)
+added 548 buffers, left 14 pins over and a spread of 240 ps, and was
+dropped for the same reason.
 
 Release run from a clean checkout
 =================================
