@@ -225,6 +225,47 @@ A span rule in place of the slew aim (split every net wider than 80 um)
 added 548 buffers, left 14 pins over and a spread of 240 ps, and was
 dropped for the same reason.
 
+Fourth attempt: clock gate copies ahead of the repair
+-----------------------------------------------------
+
+The fourth attempt took the cause above head on. Before the tree is built,
+every clock gate whose registers spread over more than 150 um got a copy
+for each 150 um, with the same clock, enable and test enable, driving the
+registers of its stretch from their centre: 41 copies, for the stream
+skids, the SRAM data registers, the reduction tree's beat registers and two
+merge rows. The repair of the third attempt followed, without the delay
+padding. Sign-off's equivalence, RTL, structure and crossing checks passed
+on the result, and its clock check failed on port register skew. The tree builder's own option for copying clock gates made
+936 copies and gained nothing on timing, so it was dropped.
+
+The copies brought the clock gate enables back to +48 ps and more, and the
+slew repair needed 177 buffers in place of 269. The worst paths moved to
+the stream inputs. Their skid registers were clocked 107 ps ahead of the
+mean register at SS and 110 ps behind it at FF, so hold repair at FF put
+about 440 ps of hold buffers (at SS) on each input path, against 230 ps on
+the signed-off top. The table gives sign-off's figures (``--only
+slack,electrical`` and the own clock check on its extraction) for the run
+of commit ``8d003d1`` with the attempt applied (not committed).
+
+=============================  ============  ==========================
+Figure                         Signed off    Attempt 4
+=============================  ============  ==========================
+Clock pins over 60 ps, SS      417           2 (69.7 ps)
+Clock pins over 60 ps, FF      87            0 (59.7 ps)
+Setup, SS                      +47.1 ps      -3.6 ps, one input path
+Hold, FF                       +7.1 ps       +11.6 ps
+Slew and capacitance           pass          one hold buffer over
+Port register skew, SS         27.2 ps       59.8 ps (limit 55.6), 14 over
+=============================  ============  ==========================
+
+The one slew and capacitance miss is a hold buffer that legalization put
+150 um from the one that it drives. A variant that sized every clock buffer
+whose loads read over 35 ps, dropped the wide rule (whose estimate read the
+trunk too fast) and gave the route stage's setup repair a 10 ps margin still
+left 2 pins over (63.9 ps) and the flow's setup at +3.2 ps. Four attempts
+have now traded the slew limit against the port and clock gate paths, and
+the miss stays listed with the signed-off figures.
+
 Release run from a clean checkout
 =================================
 

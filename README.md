@@ -71,10 +71,10 @@ Closed:
 Open:
 - The own clock network check of the top (`signoff/pending`). The
   hand-placed H-tree leaves and SRAM branch and the tree builder's gated
-  subtrees have long wires at SS. Three attempts missed and were not kept
-  (`runs/silene_gsr-signoff.rst`). The last brought the slew within reach
-  (2 pins over at the flow's extraction) but cost the port paths into the
-  gradient skid's clock gate enables their setup margin. Hand-off goes on
+  subtrees have long wires at SS. Four attempts missed and were not kept
+  (`runs/silene_gsr-signoff.rst`). The last two brought the slew within
+  2 pins of the limit but cost the stream port paths their setup margin
+  (sign-off setup -3.6 ps on the last). Hand-off goes on
   from the layouts above, and the design is not signed off until this check
   passes.
 - Two mutants survive at the top: a padding bit of the stored loss word and
