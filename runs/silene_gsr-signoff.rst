@@ -214,8 +214,8 @@ Worst hold, flow (FF)          +11.7 ps     +13.4 ps     +13.7 ps
 The worst paths of the variant run from ``m_grad_tready`` to the enables of
 ``u_grad_skid.u_main_gate`` and ``u_grad_skid.u_spare_gate`` (-36.3 and
 -31.0 ps in a single-corner check). The gradient skid's registers stand
-along the whole south edge beside their pins, so the subtree behind each of
-its clock gates is deep, and the gate's clock arrives about 400 ps ahead of
+along 185 um of the south edge beside their pins, so the subtree behind each
+of its clock gates is deep, and the gate's clock arrives about 400 ps ahead of
 the mean register arrival that the port budgets count from. Every buffer
 that the repair adds in that subtree, and every delay buffer that raises
 the other registers, comes off this path. The attempt was not kept. The
@@ -235,15 +235,17 @@ registers of its stretch from their centre: 41 copies, for the stream
 skids, the SRAM data registers, the reduction tree's beat registers and two
 merge rows. The repair of the third attempt followed, without the delay
 padding. Sign-off's equivalence, RTL, structure and crossing checks passed
-on the result, and its clock check failed on port register skew. The tree builder's own option for copying clock gates made
-936 copies and gained nothing on timing, so it was dropped.
+on the result, and its clock check failed on port register skew. The tree
+builder's own option for copying clock gates made 936 copies and gained
+nothing on timing, so it was dropped.
 
-The copies brought the clock gate enables back to +48 ps and more, and the
-slew repair needed 177 buffers in place of 269. The worst paths moved to
-the stream inputs. Their skid registers were clocked 107 ps ahead of the
-mean register at SS and 110 ps behind it at FF, so hold repair at FF put
-about 440 ps of hold buffers (at SS) on each input path, against 230 ps on
-the signed-off top. The table gives sign-off's figures (``--only
+The copies brought the clock gate enables back to +56 ps and more (in a
+single-corner check), and the slew repair needed 177 buffers in place of
+269. The worst paths moved to the stream inputs. The skid register of the
+worst one was clocked 107 ps ahead of the port budgets' reference register
+at SS and 110 ps behind it at FF, so hold repair at FF put about 440 ps of
+hold buffers (at SS) on its input path, against 230 ps on the signed-off
+top. The table gives sign-off's figures (``--only
 slack,electrical`` and the own clock check on its extraction) for the run
 of commit ``8d003d1`` with the attempt applied (not committed).
 
