@@ -137,13 +137,19 @@ Vt mix, top            SLVT 3.0 %, RVT 91.2 % (before 3.6 %, 89.6 %)
 Floorplan, routed top  98 items pass: tile array, channels, SRAM places and
                        orientation, pin sides and order, chains, layers
 Clock networks, tile   worst 47.8 ps (SS), limit 60 ps
-Clock networks, top    417 of 15,201 pins over 60 ps at SS, 87 at FF
+Clock networks, top    417 of 15,201 pins over 60 ps at SS, 154 at TT,
+                       87 at FF
 =====================  ===================================================
 
 The flat timing check first failed on 257 drivers without parasitics. They
 were unconnected full-adder carry outputs and unread input ports, whose nets
 have no load. The check now passes them by, and still fails a layout whose
 loaded nets lack parasitics.
+
+``make checks`` reads the clock networks at SS and FF. The TT figure above
+was read once by hand with the same script (``make
+checks-clock-silene_gsr-TT-func CHECKS_CORNERS='SS TT FF'``), on sign-off's
+TT extraction, and shows that wire, not cell delay, sets these slews.
 
 The top's clock network is over the check's limit in three places at SS:
 the SRAM column nodes (152.2 and 142.0 ps), the 16 H-tree leaf inputs (97
