@@ -149,7 +149,8 @@ loaded nets lack parasitics.
 ``make checks`` reads the clock networks at SS and FF. The TT figure above
 was read once by hand with the same script (``make
 checks-clock-silene_gsr-TT-func CHECKS_CORNERS='SS TT FF'``), on sign-off's
-TT extraction, and shows that wire, not cell delay, sets these slews.
+TT extraction. The worst pin reads 146.3 ps there against 152.2 ps at SS,
+so the long wires, not the cells, set the worst of these slews.
 
 The top's clock network is over the check's limit in three places at SS:
 the SRAM column nodes (152.2 and 142.0 ps), the 16 H-tree leaf inputs (97
