@@ -30,3 +30,9 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# outline fixed at RTL freeze: 147.312 x 99.360 um
+[[goal]]
+figure = "die_area_um2"
+min    = 14636.0
+max    = 14638.0

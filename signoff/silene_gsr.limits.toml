@@ -75,3 +75,9 @@ load_ff = 5.0
 figure = "item_cycles_per_pixel"
 value  = "bench_item_cycles / bench_lane_pixels"
 max    = 1.0
+
+# outline fixed at RTL freeze: 685.368 x 476.280 um
+[[goal]]
+figure = "die_area_um2"
+min    = 326426.0
+max    = 326428.0
