@@ -12,6 +12,9 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30.0 [get_clocks clk]
 set_clock_uncertainty -hold  10.0 [get_clocks clk]
 
+# Clock network slew limit of the specification, at every corner
+set_max_transition -clock_path 60.0 [get_clocks clk]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay  0.95

@@ -16,6 +16,9 @@ create_clock -name cfg_clk -period $shift_period [get_ports cfg_clk]
 set_clock_uncertainty -setup 30.0 [get_clocks {clk cfg_clk}]
 set_clock_uncertainty -hold  10.0 [get_clocks {clk cfg_clk}]
 
+# Clock network slew limit of the specification, at every corner
+set_max_transition -clock_path 60.0 [get_clocks {clk cfg_clk}]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay  0.95
