@@ -13,11 +13,6 @@ CHECKS_LEVELS := gsr_lane silene_gsr
 CHECKS_CORNERS := SS FF
 CHECKS_MODES  := func shift
 
-# Slew limit on clock network pins where the SDC sets none, in ps: the
-# sign-off bound on ASAP7 clock pins at the typical corner, held here at
-# every corner
-CHECKS_CLOCK_SLEW_PS ?= 60
-
 # Cache read latency limit in core cycles
 CHECKS_CACHE_LIMIT ?= 4
 
@@ -126,19 +121,33 @@ checks_timed = mkdir -p $(dir $(strip $(3))) && rm -f $(strip $(3)) && status=0 
   { $(1) $(CHECKS_TIMER) $(2) > $(basename $(strip $(3))).log 2>&1 || status=$$?; } && \
   { cat $(strip $(3)) 2>/dev/null || tail -5 $(basename $(strip $(3))).log; } && exit $$status
 
-# $(call checks_clock,LEVEL,CORNER,MODE,DEF,SPEF,SDC,REPORT[,SLEW LIMIT])
+# The slew of every clock network pin is read at each corner against the
+# limit that the level's SDC sets with set_max_transition -clock_path.
+# Insertion delay and skew across both levels are read flat at the corners
+# of setup and hold, from the extracted layouts only.
+CHECKS_CLOCK_CORNERS := SS TT FF
+CHECKS_CLOCK_FLAT_CORNERS := $(if $(filter final,$(CHECKS_STAGE)),SS FF)
+
+# $(call checks_clock,LEVEL,CORNER,MODE,DEF,SPEF,SDC,REPORT)
 checks_clock = $(call checks_timed,CLOCK_REPORT=$(strip $(7)) CLOCK_MODE=$(strip $(3)) \
   CLOCK_CORNER=$(strip $(2)) CLOCK_LEFS='$(checks_clock_lefs.$(strip $(1)))' \
   CLOCK_LIBS='$(call checks_clock_libs.$(strip $(1)),$(strip $(2)))' \
   CLOCK_DEF=$(strip $(4)) CLOCK_SPEF=$(strip $(5)) CLOCK_SET_RC=$(KIT_SET_RC) CLOCK_SDC=$(strip $(6)) \
-  CLOCK_SLEW_LIMIT=$(if $(strip $(8)),$(strip $(8)),$(CHECKS_CLOCK_SLEW_PS)) \
   CLOCK_REFERENCE_MACRO=$(CHECKS_REFERENCE_MACRO),scripts/clock_tree.tcl,$(7))
 
-CHECKS_CLOCK_TARGETS := $(foreach level,$(CHECKS_LEVELS),$(foreach corner,$(CHECKS_CORNERS),\
-  $(foreach mode,$(CHECKS_MODES),checks-clock-$(level)-$(corner)-$(mode))))
+# $(call checks_clock_flat,CORNER,MODE,TOP NETLIST,LANE NETLIST,TOP SPEF,LANE SPEF,SDC,REPORT)
+checks_clock_flat = $(call checks_timed,CLOCK_REPORT=$(strip $(8)) CLOCK_MODE=$(strip $(2)) \
+  CLOCK_CORNER=$(strip $(1)) CLOCK_LIBS='$(call checks_libs,$(strip $(1)))' \
+  CLOCK_TOP=silene_gsr CLOCK_BLOCK=gsr_lane CLOCK_TOP_NETLIST=$(strip $(3)) CLOCK_BLOCK_NETLIST=$(strip $(4)) \
+  CLOCK_SPEF=$(strip $(5)) CLOCK_BLOCK_SPEF=$(strip $(6)) CLOCK_SDC=$(strip $(7)),scripts/clock_tree.tcl,$(8))
 
-.PHONY: checks-clock $(CHECKS_CLOCK_TARGETS)
-checks-clock: $(CHECKS_CLOCK_TARGETS)
+CHECKS_CLOCK_TARGETS := $(foreach level,$(CHECKS_LEVELS),$(foreach corner,$(CHECKS_CLOCK_CORNERS),\
+  $(foreach mode,$(CHECKS_MODES),checks-clock-$(level)-$(corner)-$(mode))))
+CHECKS_CLOCK_FLAT_TARGETS := $(foreach corner,$(CHECKS_CLOCK_FLAT_CORNERS),\
+  $(foreach mode,$(CHECKS_MODES),checks-clock-flat-$(corner)-$(mode)))
+
+.PHONY: checks-clock $(CHECKS_CLOCK_TARGETS) $(CHECKS_CLOCK_FLAT_TARGETS)
+checks-clock: $(CHECKS_CLOCK_TARGETS) $(CHECKS_CLOCK_FLAT_TARGETS)
 
 # $(call checks_part,N): word N of the stem, split at its dashes
 checks_part = $(word $(1),$(subst -, ,$*))
@@ -149,6 +158,14 @@ $(CHECKS_CLOCK_TARGETS): checks-clock-%:
 	  $(call checks_def,$(call checks_part,1)),$(call checks_spef,$(call checks_part,1),$(call checks_part,2)),\
 	  constraints/$(call checks_part,1).$(call checks_part,3).sdc,\
 	  $(CHECKS_DIR)/$(call checks_part,1)/clock_$(call checks_part,3)_$(call checks_part,2).txt)
+
+$(CHECKS_CLOCK_FLAT_TARGETS): checks-clock-flat-%:
+	@echo "checks: clock insertion delay and skew of both levels, flat, $(call checks_part,2) mode at $(call checks_part,1)"
+	@$(call checks_clock_flat,$(call checks_part,1),$(call checks_part,2),\
+	  $(call checks_netlist,silene_gsr),$(call checks_netlist,gsr_lane),\
+	  $(call checks_spef,silene_gsr,$(call checks_part,1)),$(call checks_spef,gsr_lane,$(call checks_part,1)),\
+	  constraints/silene_gsr.$(call checks_part,2).sdc,\
+	  $(CHECKS_DIR)/silene_gsr/clock_flat_$(call checks_part,2)_$(call checks_part,1).txt)
 
 # ----------------------------------------------------------------------------
 # Cache read latency

@@ -58,13 +58,19 @@ checks-test:
 	  $(CHECKS_TEST)/cache/lane.v,$(CHECKS_TEST)/cache_slow.txt,case_top,case_lane))
 	@$(call checks_fail,cache_open,reached from no SRAM,$(call checks_cache,$(CHECKS_TEST)/cache/open.v,\
 	  $(CHECKS_TEST)/cache/lane.v,$(CHECKS_TEST)/cache_open.txt,case_top,case_lane))
-	@# Clock networks of the lane: a loose limit passes, a 1 ps limit set in
-	@# the SDC fails, and so do missing parasitics, whole or for one net
-	@$(call checks_pass,clock_loose,$(call checks_clock,gsr_lane,SS,func,$(CHECKS_LANE_DEF),$(CHECKS_LANE_SPEF),\
-	  constraints/gsr_lane.func.sdc,$(CHECKS_TEST)/clock_loose.txt,1000000))
-	@sed '$$a set_max_transition -clock_path 1 [get_clocks clk]' constraints/gsr_lane.func.sdc > $(CHECKS_TEST)/clock_limit.sdc
-	@$(call checks_fail,clock_sdc_limit,over the slew limit of 1 ps,$(call checks_clock,gsr_lane,SS,func,\
-	  $(CHECKS_LANE_DEF),$(CHECKS_LANE_SPEF),$(CHECKS_TEST)/clock_limit.sdc,$(CHECKS_TEST)/clock_sdc_limit.txt,1000000))
+	@# Clock networks: the lane passes under its own SDC, and fails on a
+	@# copy without the clock path limit, on a limit of 40 ps, and on missing
+	@# parasitics, whole or for one net. The top fails on a limit that
+	@# names cfg_clk only, and the flat read on a missing tile SPEF.
+	@$(call checks_pass,clock_good,$(call checks_clock,gsr_lane,SS,func,$(CHECKS_LANE_DEF),$(CHECKS_LANE_SPEF),\
+	  constraints/gsr_lane.func.sdc,$(CHECKS_TEST)/clock_good.txt))
+	@sed '/^set_max_transition -clock_path/d' constraints/gsr_lane.func.sdc > $(CHECKS_TEST)/clock_no_limit.sdc
+	@$(call checks_fail,clock_no_limit,sets no clock slew limit on clk,$(call checks_clock,gsr_lane,SS,func,\
+	  $(CHECKS_LANE_DEF),$(CHECKS_LANE_SPEF),$(CHECKS_TEST)/clock_no_limit.sdc,$(CHECKS_TEST)/clock_no_limit.txt))
+	@sed 's/^\(set_max_transition -clock_path\) [0-9.]*/\1 40.0/' constraints/gsr_lane.func.sdc > $(CHECKS_TEST)/clock_tight.sdc
+	@grep -q '^set_max_transition -clock_path 40.0 ' $(CHECKS_TEST)/clock_tight.sdc
+	@$(call checks_fail,clock_tight,over the slew limit of 40.0 ps,$(call checks_clock,gsr_lane,SS,func,\
+	  $(CHECKS_LANE_DEF),$(CHECKS_LANE_SPEF),$(CHECKS_TEST)/clock_tight.sdc,$(CHECKS_TEST)/clock_tight.txt))
 	@$(call checks_fail,clock_no_spef,is missing,$(call checks_clock,gsr_lane,SS,func,$(CHECKS_LANE_DEF),\
 	  $(CHECKS_TEST)/none.spef,constraints/gsr_lane.func.sdc,$(CHECKS_TEST)/clock_no_spef.txt))
 ifeq ($(CHECKS_STAGE),final)
@@ -72,7 +78,16 @@ ifeq ($(CHECKS_STAGE),final)
 	  $(CHECKS_LANE_SPEF) > $(CHECKS_TEST)/one_net_less.spef
 	@$(call checks_fail,clock_spef_cut,drivers have no parasitics,$(call checks_clock,gsr_lane,SS,func,\
 	  $(CHECKS_LANE_DEF),$(CHECKS_TEST)/one_net_less.spef,constraints/gsr_lane.func.sdc,\
-	  $(CHECKS_TEST)/clock_spef_cut.txt,1000000))
+	  $(CHECKS_TEST)/clock_spef_cut.txt))
+	@sed 's/^\(set_max_transition -clock_path [0-9.]*\) .*/\1 [get_clocks cfg_clk]/' \
+	  constraints/silene_gsr.func.sdc > $(CHECKS_TEST)/clock_one_clock.sdc
+	@grep -q '^set_max_transition -clock_path [0-9.]* \[get_clocks cfg_clk\]$$' $(CHECKS_TEST)/clock_one_clock.sdc
+	@$(call checks_fail,clock_top_one_clock,sets no clock slew limit on clk,$(call checks_clock,silene_gsr,SS,func,\
+	  $(call checks_def,silene_gsr),$(call checks_spef,silene_gsr,SS),$(CHECKS_TEST)/clock_one_clock.sdc,\
+	  $(CHECKS_TEST)/clock_top_one_clock.txt))
+	@$(call checks_fail,clock_flat_no_spef,is missing,$(call checks_clock_flat,SS,func,\
+	  $(call checks_netlist,silene_gsr),$(call checks_netlist,gsr_lane),$(call checks_spef,silene_gsr,SS),\
+	  $(CHECKS_TEST)/none.spef,constraints/silene_gsr.func.sdc,$(CHECKS_TEST)/clock_flat_no_spef.txt))
 endif
 	@# Flat timing: a core period of 200 ps, and a missing lane netlist
 	@sed 's/^set core_period 1111.0$$/set core_period 200.0/' constraints/silene_gsr.func.sdc > $(CHECKS_TEST)/flat_fast.sdc
