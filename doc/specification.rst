@@ -531,6 +531,35 @@ because the SRAM's 50 ps input hold at FF would otherwise need about a
 thousand hold buffers, and the read path keeps ample setup slack. ``cfg_clk``
 has a tree of its own in the south band.
 
+The slew at every pin of both levels' clock networks must be at most 60 ps,
+at SS, TT and FF in both modes. This covers the buffers, inverters, clock
+gates and muxes of the trees and the clock pins of the registers, SRAMs and
+tiles. The trees are built to meet it at SS. Each mode's SDC carries the
+limit as ``set_max_transition -clock_path``.
+
+Insertion delay and skew are defined below for one clock at one corner.
+
+=====================  ========================================================
+Figure                 Definition
+=====================  ========================================================
+Register insertion     arrival of the rising clock edge at a register's clock
+                       pin, counted from the level's clock pin and taken midway
+                       between the early and the late arrival, so that the
+                       derates of on-chip variation cancel
+Insertion delay        mean of the register insertions
+Skew                   latest minus earliest register insertion
+=====================  ========================================================
+
+A level counts every edge-triggered register on the clock, and no clock
+gate, SRAM or tile. The flat figures are counted from the top's clock pin
+over the top's registers and the registers of all sixteen tiles, each tile
+timed in place, so that a tile register's insertion is the arrival at its
+tile's clock pin plus its insertion within the tile. Both are measured on
+the extracted layouts at SS and FF. Note that the timer's own clock skew
+report is a different figure: it pairs the launch and capture pins of timed
+paths only, clock gates included, and adds the derates of both clock paths
+and the clock uncertainty.
+
 Power
 -----
 
