@@ -194,8 +194,8 @@ if {[catch {
     # ------------------------------------------------------------------------
     # Flat insertion delay and skew
     # ------------------------------------------------------------------------
-    # Every edge-triggered register of the top and of the tiles. The timer's
-    # own list leaves the clock gates out, and the SRAM has no register view.
+    # Every edge-triggered register of the top and of the tiles, without the
+    # clock gates and SRAMs, as in a level's walk below
     if {$flat} {
         set tile_names [dict create]
         foreach tile $tiles { dict set tile_names [get_full_name $tile] 1 }
