@@ -1,0 +1,21 @@
+// ============================================================================
+// icg_model.sv -- latch clock gate model for the proofs
+// ============================================================================
+
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK)
+      enable_latch <= ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
