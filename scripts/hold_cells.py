@@ -19,7 +19,7 @@ CLASS_TITLES = {
     "block": "reach a block's functional input",
     "port": "reach an output port",
 }
-RELATIONS = ("same leaf", "same gate", "other gate", "block or port")
+RELATIONS = ("same leaf", "same gate", "other gate", "lockup latch", "block or port")
 
 
 class CountError(ViewError):
@@ -51,7 +51,9 @@ class Design:
         missing = set()
         for instance in module.instances:
             if instance.cell not in library.cells:
-                missing.add(instance.cell)
+                # Physical cells (taps, fill) connect no signal and have no view.
+                if any(instance.pins.values()):
+                    missing.add(instance.cell)
                 continue
             self.instances[instance.name] = instance
             pins = {}
@@ -139,8 +141,15 @@ class Classifier:
         if design.is_sequential(name):
             if pin == design.clock_pin(name):
                 raise CountError(f"a data path reaches the clock pin {name}/{pin}")
+            if design.cell(name).latch is not None and self.feeds_scan(name):
+                return "scan"
             return "scan" if pin == self.scan_pin else "register"
         return None
+
+    def feeds_scan(self, name):
+        """True for a lockup latch, whose output reaches scan inputs alone."""
+        loads = [self.endpoint_kind(*load) for net in self.design.output_nets(name) for load in self.endpoints(net)]
+        return bool(loads) and all(kind == "scan" for kind in loads)
 
     def kinds(self, net):
         """Endpoint kinds in the fanout of a net, through any logic."""
@@ -348,7 +357,10 @@ def main():
                 raise CountError(f"scan pin {name}/{pin} has no driver")
             if launch != "port" and not design.is_sequential(launch) and design.instances[launch].cell not in design.blocks:
                 raise CountError(f"scan pin {name}/{pin} is driven through logic ({launch})")
-            link = relation(design, launch, name, clocks)
+            if launch != "port" and design.cell(launch).latch is not None:
+                link = "lockup latch"
+            else:
+                link = relation(design, launch, name, clocks)
             on_path = [cell for cell in passed if cell in cell_class]
             hops[link][0] += 1
             if on_path:
