@@ -1,0 +1,145 @@
+..
+   ==========================================================================
+   silene_gsr-views.rst -- top Liberty views against the routed top
+   ==========================================================================
+
+=========================================
+silene_gsr: Liberty views against layout
+=========================================
+
+.. sectnum::
+
+Run
+===
+
+The SS and FF Liberty views of the top (``build/silene_gsr/views``) were
+compared, port by port, with the routed top's own timing. The layout is the
+signed-off top of commit ``ad7ac4b`` (``final.odb`` 85bd4193, ``final.v``,
+``final.spef`` b99b5678), the same files from which the views were written.
+The check is ``make views-compare`` with ``scripts/views.mk`` at commit
+``3896c8e``, and ``make views-compare-test`` for the bad input. Each corner
+takes about 3 min on 4 threads.
+
+Each view's write step had logged that it leaves out path exceptions given
+with ``-through`` or ``-to``, so that the model may be too tight. This had
+not been tested.
+
+Method
+======
+
+Two timing sessions are run at each corner, one after the other.
+
+The model session loads the view alone, as one instance in a wrapper, with
+propagated clocks at the core period. Input arcs are read with zero slew on
+data and clock, which is the first point of every constraint table.
+Outputs are read with zero clock slew at two loads, the pin's own
+capacitance and 46.08 fF in all, which are points of every delay table. No
+figure is interpolated.
+
+The routed session reads the netlist, the flow's SPEF, the kit, SRAM and
+tile Liberty of the corner and the functional SDC, set as when the views
+were written (scan enable free, no driving cell, tree built). Clock
+uncertainty is set to zero, because a model arc carries none and the parent
+adds its own. An input requirement is the data delay from the port plus the
+check, less the capturing register's clock latency. It counts from the
+clock edge at the clock port, as a model arc does, so the register at the
+mean arrival that the SDC's port delays refer to drops out. An output
+figure is the arrival at the port less the launching edge. Inputs that the
+SDC leaves without a delay on one side (``scan_en``, ``test_mode``, the
+resets, the late side of ``scan_in``) get a zero delay there.
+
+The model's delay arcs leave out the block's 5% on-chip variation, while
+its setup and hold arcs keep it. A parent puts its own cell derates on the
+model, as the top does on the tiles, so the model session applies the SDC's
+0.95 and 1.05 cell derates. Checks are not derated.
+
+A difference above 5 ps fails. Both readings sit on table points, so no
+interpolation enters, and what remains is the two timers' delay
+calculation on the same parasitics and the model's rounding to 0.01 ps.
+The routed session runs in OpenROAD, the model was written by the layout
+tool, so the two readings are independent.
+
+Results
+=======
+
+The SS comparison is given below. Arcs count every port, check, clock,
+edge and load. Exc counts the arcs whose worst end lies under a
+``set_max_delay -ignore_clock_latency`` exception. Over counts arcs beyond
+the bound.
+
+=================  =====  =====  ====  ====  =========  =========================================
+Class              Ports  Arcs   Exc   Over  Largest    Arc
+=================  =====  =====  ====  ====  =========  =========================================
+Stream inputs      201    740    0     0     +3.25 ps   ``s_dloss_tvalid`` setup, fall, ``clk``
+Stream outputs     198    1584   0     0     -2.14 ps   ``m_color_tdata[51]`` min, fall, 46.08 fF
+Register inputs    42     160    0     0     -0.08 ps   ``reg_wdata[18]`` hold, fall, ``cfg_clk``
+Register outputs   33     264    0     0     +0.41 ps   ``reg_rdata[26]`` max, rise, 46.08 fF
+Resets             2      6      6     0     -0.27 ps   ``rst_n`` setup, fall, ``clk``
+Scan and test      11     44     22    0     -0.79 ps   ``scan_en`` setup, fall, ``clk``
+Scan outputs       9      72     0     0     +1.86 ps   ``scan_out[6]`` max, fall, 46.08 fF
+=================  =====  =====  ====  ====  =========  =========================================
+
+The FF comparison is given below.
+
+=================  =====  =====  ====  ====  =========  =========================================
+Class              Ports  Arcs   Exc   Over  Largest    Arc
+=================  =====  =====  ====  ====  =========  =========================================
+Stream inputs      201    740    0     0     +2.08 ps   ``s_dloss_tvalid`` setup, fall, ``clk``
+Stream outputs     198    1584   0     0     -2.10 ps   ``m_grad_tdata[78]`` min, fall, 46.08 fF
+Register inputs    42     160    0     0     +0.04 ps   ``reg_addr[2]`` setup, rise, ``cfg_clk``
+Register outputs   33     264    0     0     +0.41 ps   ``reg_rdata[13]`` max, fall, 46.08 fF
+Resets             2      6      6     0     -0.12 ps   ``rst_n`` setup, rise, ``clk``
+Scan and test      11     44     22    0     +0.17 ps   ``scan_en`` setup, fall, ``clk``
+Scan outputs       9      72     0     0     -1.69 ps   ``scan_out[6]`` min, fall, 46.08 fF
+=================  =====  =====  ====  ====  =========  =========================================
+
+The largest difference is +3.25 ps at SS (``s_dloss_tvalid`` setup, data
+falling) and -2.10 ps at FF. All 496 ports are in both, with the same
+arcs: no arc is missing from the model and none is extra. Both corners
+pass (``VIEWS PASS``). Ports without arcs on both sides are ``test_mode``
+(held by case analysis), ``reg_addr[1:0]`` and 16 bits of
+``s_dloss_tdata``, which reach no register.
+
+The bad input is a copy of the SS view with the setup arc of
+``m_color_tready`` made 20 ps looser at its first table point. It fails:
+
+::
+
+    FAULT m_color_tready setup rise against clk: model -348.18 ps, routed top -327.98 ps
+    VIEWS FAIL: 1 faults
+
+Findings
+========
+
+The exceptions that the write step leaves out do not reach any port arc.
+The top's ``-to`` exceptions are the two clock crossings and the bound on
+``scan_out``. No input path crosses between the clocks at the ports (the
+register port reaches only ``cfg_clk`` registers), and a bound on an output
+shapes its check, not its clock-to-output delay. The views were therefore
+left as they are, and ``flow/silene_gsr/views.tcl`` was not changed.
+
+The model's clock-to-output arcs carry no on-chip variation. Read without
+the parent's derates, they are short of the routed top by up to 74.8 ps on
+the late side (``scan_out[3]`` at SS, 43.7 ps at FF) and long by up to
+73.6 ps on the early side (``scan_out[6]`` at SS, 43.4 ps at FF). The parent
+must put its 5% cell derates on the macro, as the top does on its tiles.
+
+The resets are bounded in the SDC by one core period with
+``-ignore_clock_latency``. A Liberty arc cannot leave the latency out, so
+the model's setup arc of ``rst_n`` and ``cfg_rst_n`` counts from the clock
+pin with the synchronizer's latency taken off, which is the physical
+requirement and is what the table above compares. A parent that carries
+the same exception on these pins gets a bound looser by that latency (at
+SS 752.7 ps for ``rst_n`` and 748.0 ps for ``cfg_rst_n`` against ``clk``).
+The block's own bound on them has about 1,000 ps of slack.
+
+Not checked
+===========
+
+- The TT view, the abstract and the tile views.
+- Arcs between table points: other slews and loads, and the tables'
+  interpolation.
+- The clock pins' own arcs (insertion delay, pulse width, period).
+- The sign-off extraction: both readings use the flow's ``final.spef``,
+  from which the views were written.
+- The shift mode, whose constraints the views do not follow.
