@@ -80,6 +80,7 @@ class Library:
         self.cells = {}
         self.bus_types = {}
         self.unit_of = {}
+        self.conditions_of = {}
         self.files = []
 
     def read(self, path):
@@ -96,6 +97,7 @@ class Library:
         index = 0
         count = len(tokens)
         unit = None
+        nominal = {"library": None, "voltage": None, "temperature": None}
         while index < count:
             token = tokens[index]
             if token == "}":
@@ -124,7 +126,9 @@ class Library:
                 if after < count and tokens[after] == "{":
                     kind = token
                     stack.append((kind, args))
-                    if kind == "cell":
+                    if kind == "library" and len(stack) == 1:
+                        nominal["library"] = args[0] if args else None
+                    elif kind == "cell":
                         cell = LibertyCell(args[0], str(path))
                         self.cells[cell.name] = cell
                     elif kind == "type":
@@ -160,6 +164,8 @@ class Library:
                 self._attribute(stack, cell, pin, group_args, token, value)
                 if token == "leakage_power_unit" and cell is None:
                     unit = value
+                elif token in ("nom_voltage", "nom_temperature") and len(stack) == 1:
+                    nominal[token[4:]] = float(value)
                 index = stop + 1 if stop < count and tokens[stop] in (";", "\n") else stop
                 continue
             index += 1
@@ -171,6 +177,7 @@ class Library:
                 raise ViewError(f"{path}: leakage unit {unit} not understood")
             scale = {"": 1.0, "m": 1e-3, "u": 1e-6, "n": 1e-9, "p": 1e-12, "f": 1e-15}[match.group(2)]
             self.unit_of[str(path)] = float(match.group(1)) * scale
+        self.conditions_of[str(path)] = nominal
 
     def _attribute(self, stack, cell, pin, group_args, name, value):
         if not stack:
@@ -206,27 +213,31 @@ class Library:
                 entry["pg"] = value
 
     def leakage_w(self, cell):
-        """Leakage of one cell in watts, or None without a figure."""
+        """State-independent leakage of one cell in watts and the attribute
+        that gave it, or (None, None) without a figure."""
         scale = self.unit_of.get(cell.library)
         if scale is None:
             raise ViewError(f"{cell.library} gives no leakage_power_unit")
         if cell.cell_leakage is not None:
-            return cell.cell_leakage * scale
-        # Without cell_leakage_power the state-dependent figures are averaged
-        # over their states, each state summed over its supply pins.
-        states = {}
-        plain = 0.0
+            return cell.cell_leakage * scale, "cell_leakage_power"
         for entry in cell.leakage:
             if entry["value"] is None:
                 raise ViewError(f"{cell.name}: leakage_power without a value")
-            if entry["when"] is None:
-                plain += entry["value"]
-            else:
-                states[entry["when"]] = states.get(entry["when"], 0.0) + entry["value"]
-        if not states and not cell.leakage:
-            return None
-        mean = sum(states.values()) / len(states) if states else 0.0
-        return (plain + mean) * scale
+
+        # The groups without a when condition are the default state, summed
+        # over the supply pins. Adding the conditional groups to them would
+        # count the cell twice.
+        default = [entry["value"] for entry in cell.leakage if entry["when"] is None]
+        if default:
+            return sum(default) * scale, "leakage_power"
+
+        # Only conditional groups: their mean over the listed states
+        states = {}
+        for entry in cell.leakage:
+            states[entry["when"]] = states.get(entry["when"], 0.0) + entry["value"]
+        if not states:
+            return None, None
+        return sum(states.values()) / len(states) * scale, "mean of states"
 
 
 def read_liberty(paths):

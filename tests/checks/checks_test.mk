@@ -26,6 +26,8 @@ checks_fail = if ( $(3) ) > $(CHECKS_TEST)/$(1).log 2>&1; then \
 CHECKS_SCAN_CASE = $(call checks_scan,$(1),scan_pair,0-1:clk,clk,scan_en=1 test_mode=1,,$(CHECKS_TEST)/$(2))
 CHECKS_VT_CASE   = python3 scripts/vt_mix.py --netlist $(strip $(1)) --top $(strip $(2)) \
   $(addprefix --liberty ,$(KIT_LIBS_TT)) --report $(CHECKS_TEST)/$(strip $(3)).txt
+CHECKS_VT_SUM    = python3 -c "import json, sys; \
+  sys.exit(abs(json.load(open('$(CHECKS_TEST)/vt_good.json'))['total_leakage_uw'] - 0.0158622) > 1e-6)"
 CHECKS_LANE_DEF  = $(call checks_def,gsr_lane)
 CHECKS_LANE_SPEF = $(call checks_spef,gsr_lane,SS)
 
@@ -49,6 +51,16 @@ checks-test:
 	@printf 'VERSION 5.8 ;\nDESIGN empty ;\nEND DESIGN\n' > $(CHECKS_TEST)/empty.def
 	@$(call checks_fail,vt_no_components,no COMPONENTS,$(call checks_vt,$(CHECKS_TEST)/empty.def,$(CHECKS_TEST)/vt_empty.txt))
 	@$(call checks_fail,vt_missing,is missing,$(call checks_vt,$(CHECKS_TEST)/none.def,$(CHECKS_TEST)/vt_none.txt))
+	@# Vt leakage: the mixed netlist sums the Liberty groups without a when
+	@# condition (15,862.2 pW over its eight cells), one SS file among the TT
+	@# ones and a sign-off report without a leakage figure fail
+	@$(call checks_pass,vt_leakage_sum,$(CHECKS_VT_SUM))
+	@$(call checks_fail,vt_mixed_corners,disagree on conditions,python3 scripts/vt_mix.py \
+	  --netlist $(CHECKS_CASES)/vt_mixed.v --top vt_mixed \
+	  $(addprefix --liberty ,$(subst INVBUF_RVT_TT,INVBUF_RVT_SS,$(KIT_LIBS_TT))) --report $(CHECKS_TEST)/vt_corners.txt)
+	@echo '{"figures": {}}' > $(CHECKS_TEST)/signoff_no_power.json
+	@$(call checks_fail,vt_signoff_no_power,gives no leakage_power_mw,$(call CHECKS_VT_CASE,$(CHECKS_CASES)/vt_mixed.v,\
+	  vt_mixed,vt_signoff) --signoff-report $(CHECKS_TEST)/signoff_no_power.json)
 	@# Cache latency: three cycles, then two more register stages and one
 	@# lane pin left open
 	@python3 tests/checks/cache_case.py $(CHECKS_TEST)/cache
