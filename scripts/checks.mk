@@ -95,6 +95,10 @@ checks_vt = python3 scripts/vt_mix.py --def $(strip $(1)) $(addprefix --liberty 
 CHECKS_VT_BEFORE.gsr_lane   := $(BUILD_ROOT)/gsr_lane/10_drt.def
 CHECKS_VT_BEFORE.silene_gsr := $(BUILD_ROOT)/silene_gsr/9_2_route.def
 
+# Last sign-off run of a level, whose power check gives the leakage that the
+# report after recovery quotes beside its own
+checks_vt_signoff = --signoff-report $(BUILD_ROOT)/signoff/$(1)/report.json
+
 .PHONY: checks-vt checks-vt-gsr_lane checks-vt-silene_gsr
 checks-vt: checks-vt-gsr_lane checks-vt-silene_gsr
 
@@ -102,7 +106,8 @@ checks-vt-gsr_lane:
 	@echo "checks: Vt mix of gsr_lane"
 	@$(call checks_vt,$(CHECKS_VT_BEFORE.gsr_lane),$(CHECKS_DIR)/gsr_lane/vt_mix_before.txt,\
 	  --report-only --label 'before recovery') > /dev/null
-	@$(call checks_vt,$(call checks_def,gsr_lane),$(CHECKS_DIR)/gsr_lane/vt_mix.txt,--label 'after recovery')
+	@$(call checks_vt,$(call checks_def,gsr_lane),$(CHECKS_DIR)/gsr_lane/vt_mix.txt,\
+	  --label 'after recovery' $(call checks_vt_signoff,gsr_lane))
 
 # The top counts each tile with the leakage of the lane's own report.
 checks-vt-silene_gsr: checks-vt-gsr_lane
@@ -110,7 +115,8 @@ checks-vt-silene_gsr: checks-vt-gsr_lane
 	@$(call checks_vt,$(CHECKS_VT_BEFORE.silene_gsr),$(CHECKS_DIR)/silene_gsr/vt_mix_before.txt,\
 	  --report-only --label 'before recovery' --block-report gsr_lane=$(CHECKS_DIR)/gsr_lane/vt_mix_before.json) > /dev/null
 	@$(call checks_vt,$(call checks_def,silene_gsr),$(CHECKS_DIR)/silene_gsr/vt_mix.txt,\
-	  --label 'after recovery' --block-report gsr_lane=$(CHECKS_DIR)/gsr_lane/vt_mix.json)
+	  --label 'after recovery' --block-report gsr_lane=$(CHECKS_DIR)/gsr_lane/vt_mix.json \
+	  $(call checks_vt_signoff,silene_gsr))
 
 # ----------------------------------------------------------------------------
 # Clock networks
