@@ -47,6 +47,8 @@ include $(foreach design,$(DESIGNS),flow/$(design)/design.mk)
 OWN_FLOWS := $(foreach dir,$(filter-out flow/common/,$(wildcard flow/*/)),$(wildcard $(dir)$(notdir $(dir:/=)).mk))
 include $(OWN_FLOWS)
 include scripts/checks.mk
+include scripts/views.mk
+include tests/formal/formal.mk
 include ci.mk
 include release.mk
 
