@@ -57,7 +57,7 @@ if {[catch {
         set pin $::clock_arrival::chosen($key)
         set offsets {}
         dict for {corner mean} $means {
-            set offset [expr {([dict get $pins $pin $corner] - $mean) * 1e12}]
+            set offset [expr {round(([dict get $pins $pin $corner] - $mean) * 1e13) / 10.0}]
             lappend offsets [format "%+.1f ps at %s" $offset $corner]
         }
         lappend notes "# $clock counts from $label, whose clock arrives"
@@ -83,8 +83,11 @@ if {[catch {
     # own derate line. Repeated single-line commands are dropped.
     set seen {}
     set lines {}
+    set continued 0
     foreach line [split [string trimright $body] \n] {
-        set whole [expr {[regexp {^[a-z]} $line] && ![string match *\\ $line]}]
+        set open [string match {*\\} $line]
+        set whole [expr {!$continued && !$open && [regexp {^[a-z]} $line]}]
+        set continued $open
         if {$whole && [dict exists $seen $line]} continue
         if {$whole} { dict set seen $line 1 }
         lappend lines $line
