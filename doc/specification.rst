@@ -523,13 +523,35 @@ pins. The top routes signals up to M7 and carries its supply mesh on M8 and M9.
 Clocks
 ------
 
-``clk`` enters on the west edge and runs on upper metal, at double width and
-spacing, to the centre of the tile array. An H-tree then reaches the sixteen
-tile clock pins. The top's registers are balanced to the tiles' insertion
-delay. The SRAM clock pins are clocked about 60 ps ahead of the tile registers,
-because the SRAM's 50 ps input hold at FF would otherwise need about a
-thousand hold buffers, and the read path keeps ample setup slack. ``cfg_clk``
-has a tree of its own in the south band.
+``clk`` enters on the west edge and runs on upper metal to the centre of the
+tile array. An H-tree then reaches the sixteen tile clock pins. The top's
+registers are balanced to the tiles' insertion delay. The SRAM clock pins are
+clocked about 60 ps ahead of the tile registers, because the SRAM's 50 ps
+input hold at FF would otherwise need about a thousand hold buffers, and the
+read path keeps ample setup slack. ``cfg_clk`` has a tree of its own in the
+south band.
+
+The trunk, the H-tree and the SRAM branch are placed by script, with a
+repeater at mirrored points of each leg, so that mirrored legs stay equal.
+The longest leg without a repeater is 75 um. A BUFx16f gives about 20 ps of
+slew at its output at SS. A minimum-width wire with the load of a tree node
+(about 5 fF) adds a wire term of 2.2 R (C/2 + C_load), from the Elmore delay
+of the distributed line, and the two add as the root of their squares. On M4
+and M5 (19 to 20 ohm/um, 0.17 to 0.19 fF/um) 75 um gives a wire term of 37 to
+41 ps and 42 to 45 ps at the far end. On M6 and M7 (12 ohm/um) 100 um gives
+about 41 ps. Repeaters every 75 um so keep every leg at 45 ps or less on any
+clock layer, 15 ps under the limit, which covers the few picoseconds by which
+extraction reads above the placement estimate. The router writes a wider rule's segments at minimum width, so the
+legs carry none.
+
+The stream slices hold the port registers, against whose mean clock arrival
+the port budgets count at every corner. Their clock gates and registers form
+a tree of their own, built and balanced apart from the rest of the top's
+registers and joined to the root of the top's tree afterwards, with delay
+cells ahead of it that bring its mean to the registers' mean. The tree
+builder aims at the SDC's limit and the flow's repair behind it drives every
+clock net whose loads read more than 45 ps in the placement estimate with a
+larger buffer, or splits its loads behind a new buffer.
 
 The slew at every pin of both levels' clock networks must be at most 60 ps,
 at SS, TT and FF in both modes. This covers the buffers, inverters, clock

@@ -20,6 +20,17 @@ proc pin_centre {iterm} {
     list [micron [expr {([$box xMin] + [$box xMax]) / 2}]] [micron [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc centre_of {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [pin_centre $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+}
+
 # ----------------------------------------------------------------------------
 # Sinks of clk
 # ----------------------------------------------------------------------------
@@ -45,7 +56,6 @@ foreach iterm [concat $tile_pins $sram_pins $top_pins] { $iterm disconnect }
 # Buffers placed by hand
 # ----------------------------------------------------------------------------
 set placed_cells {}
-set trunk_nets {}
 
 # A buffer centred on x, just above y, fed by net input; returns its output
 # net. Legalization later moves it to the nearest free sites.
@@ -65,6 +75,31 @@ proc clock_buffer {name cell x y input} {
 
 set trunk_cell [setting CTS_TRUNK_BUFFER]
 set leaf_cell  [setting CTS_LEAF_BUFFER]
+
+# A leg of the hand-built tree, first along x and then along y, with
+# repeaters at equal steps of at most CTS_LEG_STEP um; returns the net at
+# its far end. Mirrored legs have equal lengths, so they get the same
+# repeaters at mirrored points.
+set leg_step [setting CTS_LEG_STEP]
+proc clock_leg {name cell x0 y0 x1 y1 input} {
+    set run_x [expr {$x1 - $x0}]
+    set run_y [expr {$y1 - $y0}]
+    set length [expr {abs($run_x) + abs($run_y)}]
+    set count [expr {max(0, int(ceil($length / $::leg_step - 1e-6)) - 1)}]
+    set net $input
+    for {set index 1} {$index <= $count} {incr index} {
+        set along [expr {$length * $index / ($count + 1)}]
+        if {$along <= abs($run_x)} {
+            set x [expr {$x0 + ($run_x < 0 ? -$along : $along)}]
+            set y $y0
+        } else {
+            set x $x1
+            set y [expr {$y0 + ($run_y < 0 ? -1 : 1) * ($along - abs($run_x))}]
+        }
+        set net [clock_buffer ${name}_$index $cell $x $y $net]
+    }
+    return $net
+}
 
 # ----------------------------------------------------------------------------
 # H-tree geometry
@@ -92,11 +127,11 @@ set centre_y [middle $rows 1]
 # Trunk from the west edge
 # ----------------------------------------------------------------------------
 # East along the band at the height of the clock pin, then north up the
-# middle channel, with a repeater every CTS_TRUNK_STEP um.
+# middle channel, with a repeater every CTS_LEG_STEP um at most.
 lassign [pin_centre [lindex [[$block findBTerm clk] getBPins] 0]] port_x port_y
 set core [$block getCoreArea]
 set start_x [expr {[micron [$core xMin]] + 2.0}]
-set step [setting CTS_TRUNK_STEP]
+set step $leg_step
 set run_east  [expr {$centre_x - $start_x}]
 set run_north [expr {$centre_y - $port_y}]
 set length [expr {$run_east + abs($run_north)}]
@@ -104,7 +139,6 @@ set count [expr {max(0, int(ceil($length / $step)) - 1)}]
 set pitch [expr {$length / ($count + 1)}]
 
 set net [clock_buffer clk_trunk_0 $trunk_cell $start_x $port_y $port_net]
-lappend trunk_nets $net
 for {set index 1} {$index <= $count} {incr index} {
     set along [expr {$index * $pitch}]
     if {$along <= $run_east} {
@@ -115,32 +149,39 @@ for {set index 1} {$index <= $count} {incr index} {
         set y [expr {$port_y + ($along - $run_east) * ($run_north < 0 ? -1 : 1)}]
     }
     set net [clock_buffer clk_trunk_$index $trunk_cell $x $y $net]
-    lappend trunk_nets $net
 }
 
 # ----------------------------------------------------------------------------
 # H-tree to the tile pins
 # ----------------------------------------------------------------------------
 set centre_net [clock_buffer clk_htree_centre $trunk_cell $centre_x $centre_y $net]
-lappend trunk_nets $centre_net
 
 foreach {half first} {west 0 east 2} {
     set half_x [middle $columns $first]
-    set half_net [clock_buffer clk_htree_$half $trunk_cell $half_x $centre_y $centre_net]
-    lappend trunk_nets $half_net
+    set leg [clock_leg clk_htree_${half}_leg $trunk_cell $centre_x $centre_y $half_x $centre_y $centre_net]
+    set half_net [clock_buffer clk_htree_$half $trunk_cell $half_x $centre_y $leg]
     foreach {quarter row} {south 0 north 2} {
         set quarter_y [middle $rows $row]
-        set quarter_net [clock_buffer clk_htree_${half}_$quarter $trunk_cell $half_x $quarter_y $half_net]
-        lappend trunk_nets $quarter_net
-        # Each quarter node feeds the four tiles around it through a leaf
-        # buffer below each pin, all at the same distance.
-        foreach iterm $tile_pins {
-            lassign [pin_centre $iterm] x y
-            if {abs($x - $half_x) > 0.75 * ([lindex $columns 1] - [lindex $columns 0])} continue
-            if {abs($y - $quarter_y) > 0.75 * ([lindex $rows 1] - [lindex $rows 0])} continue
-            set lane [regsub -all {[^0-9]} [[$iterm getInst] getName] ""]
-            set leaf_net [clock_buffer clk_leaf_$lane $leaf_cell $x [expr {$y - [setting CTS_LEAF_OFFSET]}] $quarter_net]
-            $iterm connect $leaf_net
+        set leg [clock_leg clk_htree_${half}_${quarter}_leg $trunk_cell $half_x $centre_y $half_x $quarter_y $half_net]
+        set quarter_net [clock_buffer clk_htree_${half}_$quarter $trunk_cell $half_x $quarter_y $leg]
+        # Each quarter node feeds a row node in the channel below each of its
+        # two tile rows, and each row node the two tiles of its row through a
+        # leaf buffer below each pin. One node driving all four leaves left
+        # their inputs near 100 ps of slew at SS.
+        foreach pin_row [lrange $rows $row [expr {$row + 1}]] {
+            set row_y [expr {$pin_row - [setting CTS_LEAF_OFFSET]}]
+            set row_name clk_htree_${half}_${quarter}_[lsearch $rows $pin_row]
+            set leg [clock_leg ${row_name}_leg $trunk_cell $half_x $quarter_y $half_x $row_y $quarter_net]
+            set row_net [clock_buffer $row_name $trunk_cell $half_x $row_y $leg]
+            foreach iterm $tile_pins {
+                lassign [pin_centre $iterm] x y
+                if {abs($x - $half_x) > 0.75 * ([lindex $columns 1] - [lindex $columns 0])} continue
+                if {abs($y - $pin_row) > 1.0} continue
+                set lane [regsub -all {[^0-9]} [[$iterm getInst] getName] ""]
+                set leg [clock_leg clk_leaf_${lane}_leg $trunk_cell $half_x $row_y $x $row_y $row_net]
+                set leaf_net [clock_buffer clk_leaf_$lane $leaf_cell $x $row_y $leg]
+                $iterm connect $leaf_net
+            }
         }
     }
 }
@@ -152,10 +193,13 @@ foreach iterm $tile_pins {
 # SRAM branch
 # ----------------------------------------------------------------------------
 # The SRAMs hang on a branch of their own from the centre: west and east
-# along the middle of tile row 1, with a repeater in each channel, to a node
-# in each SRAM gap, which feeds the two halves of its column.
-set sram_root [clock_buffer clk_sram_root $trunk_cell $centre_x [expr {$centre_y + 2.0}] $centre_net]
-lappend trunk_nets $sram_root
+# along the channel below tile row 2, with a repeater at least every
+# CTS_LEG_STEP um, to a node in each SRAM gap, which feeds the two halves
+# of its column. Each half feeds its two SRAMs through a leaf buffer beside
+# each clock pin. Without the channel repeaters and the leaves, the column
+# nodes and SRAM pins saw 100 to 150 ps of slew at SS.
+set branch_y [expr {[lindex $rows 2] - [setting CTS_LEAF_OFFSET] - 3.0}]
+set sram_root [clock_buffer clk_sram_root $trunk_cell $centre_x $branch_y $centre_net]
 set sram_rows {}
 foreach iterm $sram_pins {
     lassign [pin_centre $iterm] x y
@@ -172,17 +216,23 @@ foreach {side first} {west 0 east 2} {
     }
     lassign [pin_centre [lindex $side_pins 0]] pin_x
     set column_x [expr {$side eq "west" ? $pin_x + $gap : $pin_x - $gap}]
-    set net [clock_buffer clk_sram_${side}_channel $trunk_cell [middle $columns $first] [expr {$centre_y + 2.0}] $sram_root]
-    lappend trunk_nets $net
+    set run [expr {$column_x - $centre_x}]
+    set count [expr {max(0, int(ceil(abs($run) / $leg_step)) - 1)}]
+    set net $sram_root
+    for {set index 1} {$index <= $count} {incr index} {
+        set x [expr {$centre_x + $run * $index / ($count + 1)}]
+        set net [clock_buffer clk_sram_${side}_channel_$index $trunk_cell $x $branch_y $net]
+    }
     set column_net [clock_buffer clk_sram_$side $trunk_cell $column_x [middle $sram_rows 1] $net]
-    lappend trunk_nets $column_net
     foreach {half row} {south 0 north 2} {
         set half_y [middle $sram_rows $row]
-        set half_net [clock_buffer clk_sram_${side}_$half $trunk_cell $column_x $half_y $column_net]
-        lappend trunk_nets $half_net
+        set leg [clock_leg clk_sram_${side}_${half}_leg $trunk_cell $column_x [middle $sram_rows 1] $column_x $half_y $column_net]
+        set half_net [clock_buffer clk_sram_${side}_$half $trunk_cell $column_x $half_y $leg]
         foreach iterm $side_pins {
             lassign [pin_centre $iterm] x y
-            if {abs($y - $half_y) < 0.75 * ([lindex $sram_rows 1] - [lindex $sram_rows 0])} { $iterm connect $half_net }
+            if {abs($y - $half_y) >= 0.75 * ([lindex $sram_rows 1] - [lindex $sram_rows 0])} continue
+            set index [regsub -all {[^0-9]} [[$iterm getInst] getName] ""]
+            $iterm connect [clock_buffer clk_sram_leaf_$index $leaf_cell $column_x $y $half_net]
         }
     }
 }
@@ -194,37 +244,268 @@ foreach iterm $sram_pins {
 # Root of the top's registers
 # ----------------------------------------------------------------------------
 set top_net [clock_buffer clk_top_root $trunk_cell $centre_x [expr {$centre_y - 2.0}] $centre_net]
-foreach iterm $top_pins { $iterm connect $top_net }
+set port_pattern "^([join $port_modules |])\\."
+set port_pins {}
+foreach iterm $top_pins {
+    if {[regexp $port_pattern [[$iterm getInst] getName]]} {
+        lappend port_pins $iterm
+    } else {
+        $iterm connect $top_net
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Port register branch
+# ----------------------------------------------------------------------------
+# The stream slices hold the port registers, whose clock the port budgets
+# count from the mean register arrival, at every corner. Their clock gates
+# and registers leave the top's tree for a tree of their own, which the
+# tree builder balances within itself, and which joins the root of the
+# top's tree once that tree is built. The whole branch is then delayed to
+# the registers' mean.
+set port_in [odb::dbNet_create $block clk_port_root_in]
+$port_in setSigType CLOCK
+set port_root_net [clock_buffer clk_port_root $trunk_cell $centre_x [expr {$centre_y - 4.0}] $port_in]
+lassign [centre_of $port_pins] port_x port_y
+set leg [clock_leg clk_port_drop $trunk_cell $centre_x [expr {$centre_y - 4.0}] $port_x $port_y $port_root_net]
+set port_node_net [clock_buffer clk_port_node $trunk_cell $port_x $port_y $leg]
+foreach iterm $port_pins { $iterm connect $port_node_net }
+
+# ----------------------------------------------------------------------------
+# Clock gate copies
+# ----------------------------------------------------------------------------
+# A clock gate whose registers run along the edge beside their pins, as in
+# the stream skids, sits at the head of a deep subtree, and its clock comes
+# about 400 ps ahead of the registers' mean, which is where the port budget
+# of its enable counts from. Such a gate gets a copy for every
+# CTS_GATE_SPAN um of its registers' width, each driving the registers of
+# its stretch from their centre. A copy has the same clock, enable and test
+# enable as the gate, so it gates the same cycles.
+set gate_span [setting CTS_GATE_SPAN]
+set copy_count 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[regexp $port_pattern [$inst getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} { lappend sinks [list $iterm [lindex [pin_centre $iterm] 0]] }
+    }
+    if {[llength $sinks] < 2} continue
+    set sinks [lsort -real -index 1 $sinks]
+    set width [expr {[lindex $sinks end 1] - [lindex $sinks 0 1]}]
+    set parts [expr {int(ceil($width / $gate_span))}]
+    if {$parts < 2} continue
+    set size [expr {int(ceil([llength $sinks] / double($parts)))}]
+    for {set part 1} {$part < $parts} {incr part} {
+        set members [lrange $sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+        if {![llength $members]} break
+        set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$part"]
+        foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+        set net [odb::dbNet_create $block "[$gated getName]_copy$part"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach entry $members {
+            set iterm [lindex $entry 0]
+            lassign [pin_centre $iterm] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        set count [llength $members]
+        $copy setLocation [expr {round($sum_x / $count * $dbu)}] [expr {round($sum_y / $count * $dbu)}]
+        $copy setPlacementStatus PLACED
+        incr copy_count
+    }
+    puts [format "cts: %s gates %d registers over %.0f um, %d parts" [$inst getName] [llength $sinks] $width $parts]
+}
+puts "cts: $copy_count clock gate copies"
 
 global_connect
 detailed_placement
 foreach inst $placed_cells { $inst setPlacementStatus FIRM }
 
 # ----------------------------------------------------------------------------
-# Trunk routing rule
+# Trunk routing
 # ----------------------------------------------------------------------------
-# Trunk and H-tree nets are routed at twice the width and spacing. Clock
-# nets keep to the upper layers that CTS_CLOCK_LAYERS names, and over the
-# tiles only M6 and M7 are free.
-create_ndr -name clock_trunk -width *2 -spacing *2
-set trunk_nets [lsort -unique $trunk_nets]
-foreach net $trunk_nets {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-}
+# Trunk and H-tree nets get no wide rule: the router wrote such a rule's
+# every segment as a taper, at minimum width, while the estimates took the
+# wide wire, and the slew repair below read these nets too fast. Clock nets
+# keep to the upper layers that CTS_CLOCK_LAYERS names, and over the tiles
+# only M6 and M7 are free.
 
 # ----------------------------------------------------------------------------
 # Trees of the top
 # ----------------------------------------------------------------------------
 # For the tree builder alone, clk starts at the root buffer at the centre,
 # so that it builds one tree over the top's registers and clock gates, with
-# the gated branches balanced, and leaves the trunk as it stands. The
+# the gated branches balanced, and leaves the trunk as it stands. A second
+# run builds the port registers' tree from the port branch's node. The
 # constraints are read again afterwards.
-create_clock -name clk -period [get_property [get_clocks clk] period] [get_pins clk_top_root/Y]
+set period [get_property [get_clocks clk] period]
+set slew_limit [sdc_clock_slew_limit]
+create_clock -name clk -period $period [get_pins clk_top_root/Y]
+set_max_transition -clock_path $slew_limit [get_clocks clk]
 set tree_args [setting CTS_TREE_ARGS none]
 if {$tree_args eq "none"} { set tree_args {} }
 clock_tree_synthesis -apply_ndr none {*}$tree_args
+
+# The port registers' tree, from the port branch's root alone
+create_clock -name clk -period $period [get_pins clk_port_node/Y]
+set_max_transition -clock_path $slew_limit [get_clocks clk]
+clock_tree_synthesis -apply_ndr none {*}$tree_args
+
+# The port branch joins the root of the top's tree.
+set port_root [$block findInst clk_port_root]
+[$port_root findITerm A] disconnect
+odb::dbNet_destroy $port_in
+[$port_root findITerm A] connect [[[$block findInst clk_top_root] findITerm Y] getNet]
 read_constraints
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Slow edges in the clock network
+# ----------------------------------------------------------------------------
+# The tree builder aims at the limit at register pins, but some of its nets
+# between cells, and the roots of gated subtrees, read up to 55 ps in the
+# placement estimate, which extraction reads some 8 ps higher. In rounds,
+# each net of the network whose loads see more than CTS_SLEW_MARGIN ps under
+# the SDC's limit first gets the largest buffer as driver (the kit's large
+# clock buffers share one input capacitance, so the stage ahead is
+# unchanged). A net still over has its loads split in two along the longer
+# side, each half behind a buffer at its centre, or, for a single load, a
+# repeater half way.
+set slew_target [expr {$slew_limit - [setting CTS_SLEW_MARGIN]}]
+set size_target [expr {$slew_limit - [setting CTS_SIZE_MARGIN]}]
+set split_cell [setting CTS_SPLIT_BUFFER]
+set split_count 0
+set sized_count 0
+
+proc tree_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} { return $iterm }
+    }
+    return ""
+}
+
+proc sta_pin {iterm} {
+    get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach iterm [tree_loads $net] {
+        set slew [get_property [sta_pin $iterm] slew_max]
+        if {$slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
+
+# Nets of clk from the port through buffers, inverters and clock gates, up
+# to the registers, tiles and SRAMs
+proc clock_network {} {
+    set nets {}
+    set pending [list [[$::block findBTerm clk] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend nets $net
+        foreach iterm [tree_loads $net] {
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+            }
+        }
+    }
+    return $nets
+}
+
+
+proc split_behind {loads x y} {
+    set pins [lmap iterm $loads { sta_pin $iterm }]
+    insert_buffer -buffer_cell $::split_cell -load_pins $pins -location [list $x $y] \
+        -buffer_name clk_split -net_name clk_split_net
+    incr ::split_count
+}
+
+proc split_net {net} {
+    lassign [pin_centre [net_driver $net]] driver_x driver_y
+    set loads [tree_loads $net]
+    if {[llength $loads] == 1} {
+        lassign [pin_centre [lindex $loads 0]] x y
+        split_behind $loads [expr {($driver_x + $x) / 2.0}] [expr {($driver_y + $y) / 2.0}]
+        return
+    }
+    set xs [lmap iterm $loads { lindex [pin_centre $iterm] 0 }]
+    set ys [lmap iterm $loads { lindex [pin_centre $iterm] 1 }]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set ordered [lsort -real -index 1 [lmap iterm $loads { list $iterm [lindex [pin_centre $iterm] [expr {$wide ? 0 : 1}]] }]]
+    set middle [expr {[llength $ordered] / 2}]
+    foreach part [list [lrange $ordered 0 $middle-1] [lrange $ordered $middle end]] {
+        set members [lmap entry $part { lindex $entry 0 }]
+        lassign [centre_of $members] x y
+        if {[llength $members] == 1} {
+            set x [expr {($driver_x + $x) / 2.0}]
+            set y [expr {($driver_y + $y) / 2.0}]
+        }
+        split_behind $members $x $y
+    }
+}
+
+set largest_buffer [setting CTS_SPLIT_BUFFER]
+for {set round 1} {$round <= 8} {incr round} {
+    estimate_parasitics -placement
+    set slow_nets {}
+    foreach net [clock_network] {
+        if {[net_driver $net] eq ""} continue
+        set worst [worst_load_slew $net]
+        if {$worst > $slew_target} {
+            lappend slow_nets $net
+        } elseif {$worst > $size_target} {
+            set driver [[net_driver $net] getInst]
+            if {[regexp {^BUFx(12f|16f)_} [[$driver getMaster] getName]]} {
+                $driver setPlacementStatus PLACED
+                replace_cell [get_cells [string map {[ \\[ ] \\]} [$driver getName]]] $largest_buffer
+                incr sized_count
+            }
+        }
+    }
+    puts [format "cts: slew round %d, %d nets over %.0f ps" $round [llength $slow_nets] $slew_target]
+    foreach net $slow_nets {
+        set driver [[net_driver $net] getInst]
+        puts [format "cts: slow net %s driver %s %s loads %d slew %.1f" [$net getName] [$driver getName] \
+            [[$driver getMaster] getName] [llength [tree_loads $net]] [worst_load_slew $net]]
+    }
+    if {![llength $slow_nets]} break
+    foreach net $slow_nets {
+        set driver [[net_driver $net] getInst]
+        set master [[$driver getMaster] getName]
+        if {[regexp {^BUFx(12f|16f)_} $master]} {
+            # Hand-placed buffers are FIRM: the larger cell must be free to move.
+            $driver setPlacementStatus PLACED
+            replace_cell [get_cells [string map {[ \\[ ] \\]} [$driver getName]]] $largest_buffer
+            incr sized_count
+        } else {
+            split_net $net
+        }
+    }
+}
+puts [format "cts: %d drivers sized up, %d buffers on slow nets" $sized_count $split_count]
+estimate_parasitics -placement
+
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -296,6 +577,14 @@ if {$top_error < 0} {
 } else {
     set top_error [balance tiles {clk_htree_west/A clk_htree_east/A} registers 0]
 }
+# The port registers aim CTS_PORT_LAG ps behind the registers' mean at SS,
+# because the branch's delay cells scale down more than the tree from SS to
+# FF, which leaves the branch early at FF.
+set port_lead [expr {[tile_target] - [mean_of registers] - [setting CTS_PORT_LAG]}]
+set port_error [expr {[mean_of ports] - ([tile_target] - $port_lead)}]
+if {$port_error < 0} {
+    set port_error [balance port clk_port_root/A ports $port_lead]
+}
 set sram_error [expr {[mean_of srams] - ([tile_target] - $lead)}]
 if {$sram_error < 0} {
     set sram_error [balance sram clk_sram_root/A srams $lead]
@@ -303,8 +592,8 @@ if {$sram_error < 0} {
 if {abs($sram_error) > [setting CTS_BALANCE_LIMIT] || abs($top_error) > [setting CTS_BALANCE_LIMIT]} {
     stage_fail [format "balance missed: registers off by %.1f ps, SRAMs by %.1f ps" $top_error $sram_error]
 }
-puts [format "cts: tile insertion %.1f ps, %d delay buffers, registers off by %.1f ps, SRAMs by %.1f ps" \
-    $insertion $chain_count $top_error $sram_error]
+puts [format "cts: tile insertion %.1f ps, %d delay buffers, registers off by %.1f ps, port registers by %.1f ps, SRAMs by %.1f ps" \
+    $insertion $chain_count $top_error $port_error $sram_error]
 
 detailed_placement
 if {[catch {check_placement -verbose} result]} { stage_fail "placement is not legal after the tree: $result" }
@@ -319,6 +608,7 @@ set handle [open $reports/cts_balance.txt w]
 puts $handle [format "tile_insertion_ps   %.1f" $insertion]
 puts $handle [format "delay_buffers       %d" $chain_count]
 puts $handle [format "registers_off_ps    %.1f" $top_error]
+puts $handle [format "ports_off_ps        %.1f" $port_error]
 puts $handle [format "srams_off_ps        %.1f" $sram_error]
 puts $handle "tile_views          [setting TILE_VIEWS]"
 close $handle

@@ -59,7 +59,7 @@ global_route
 global_route -start_incremental
 remove_fillers
 repair_design -slew_margin [setting REPAIR_SLEW_MARGIN] -cap_margin [setting REPAIR_CAP_MARGIN]
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup -skip_buffer_removal -setup_margin [setting ROUTE_SETUP_MARGIN]
 repair_timing -hold -hold_margin [setting ROUTE_HOLD_MARGIN] -max_buffer_percent [setting CTS_HOLD_BUFFERS]
 detailed_placement
 filler_placement [lsearch -all -inline [setting FILL_CELLS] FILLER*]

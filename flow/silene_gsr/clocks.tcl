@@ -13,10 +13,26 @@ proc clock_arrival {pin clock scene} {
     expr {($early + $late) / 2.0}
 }
 
-# Clock pins by kind: the tiles' and the SRAMs' pins on clk, and the rising
-# edge registers of each clock, macros left out.
+# Stream slices, whose registers are the port registers of clk
+set port_modules {u_gauss_skid u_dloss_skid u_color_skid u_grad_skid}
+
+# Clock slew limit of the SDC (set_max_transition -clock_path), in ps
+proc sdc_clock_slew_limit {} {
+    set handle [open [setting FLOW_SDC] r]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)} $text -> value]} {
+        stage_fail "[setting FLOW_SDC] sets no clock slew limit (set_max_transition -clock_path)"
+    }
+    return $value
+}
+
+# Clock pins by kind: the tiles' and the SRAMs' pins on clk, the rising edge
+# registers of each clock, macros left out, and the port registers of clk
+# among them.
 proc clock_sinks {} {
-    set sinks [dict create tiles {} srams {} registers {} cfg_registers {}]
+    set sinks [dict create tiles {} srams {} registers {} cfg_registers {} ports {}]
+    set pattern "^([join $::port_modules |])\\."
     foreach inst [get_cells -hierarchical *] {
         switch [get_property $inst ref_name] {
             gsr_lane        { dict lappend sinks tiles [get_pins -of_objects $inst -filter "name == clk"] }
@@ -25,8 +41,10 @@ proc clock_sinks {} {
     }
     foreach {kind clock} {registers clk cfg_registers cfg_clk} {
         foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
-            if {[get_property [get_cells -of_objects $pin] ref_name] in {gsr_lane fakeram_256x128}} continue
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $cell ref_name] in {gsr_lane fakeram_256x128}} continue
             dict lappend sinks $kind $pin
+            if {$clock eq "clk" && [regexp $pattern [get_full_name $cell]]} { dict lappend sinks ports $pin }
         }
     }
     return $sinks
@@ -67,7 +85,7 @@ proc report_clock_arrivals {path {sinks ""}} {
     set handle [open $path w]
     puts $handle [format "%-14s %-26s %6s %9s %9s %9s %9s" kind corner count min_ps mean_ps max_ps spread_ps]
     foreach scene [scene_names] {
-        foreach {kind clock} {tiles clk srams clk registers clk cfg_registers cfg_clk} {
+        foreach {kind clock} {tiles clk srams clk registers clk ports clk cfg_registers cfg_clk} {
             lassign [arrival_spread [dict get $sinks $kind] $clock $scene] count low mean high
             set line [format "%-14s %-26s %6d %9.1f %9.1f %9.1f %9.1f" $kind $scene $count $low $mean $high [expr {$high - $low}]]
             puts $handle $line

@@ -123,20 +123,32 @@ silene_gsr.ASYNC_PORTS := rst_n cfg_rst_n scan_in* scan_out*
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# Trunk and H-tree buffers are placed by hand, a repeater every 150 um of
-# trunk. The SRAM clock pins lead the registers by 60 ps, for hold into
-# their inputs at FF. Balance counts as met within 15 ps.
+# Trunk, H-tree and SRAM branch buffers are placed by hand, with a repeater
+# every 75 um of leg at most, which holds a leg's far end at 45 ps or less at
+# SS on M4 to M7 (specification, clocks). The SRAM clock pins lead the
+# registers by 60 ps, for hold into their inputs at FF. The port registers'
+# tree aims 25 ps behind the registers' mean at SS, so that it falls about
+# as far ahead of it at FF. Balance counts as met within 15 ps. The repair
+# behind the tree aims 15 ps under the SDC's clock slew limit, and gives a
+# driver the largest buffer from 25 ps under it, since the placement
+# estimate read about 8 ps under extraction. The tree builder aims at 40 ps
+# at register pins for the same reason.
 silene_gsr.CTS_TRUNK_BUFFER    := BUFx16f_ASAP7_75t_R
 silene_gsr.CTS_LEAF_BUFFER     := BUFx12f_ASAP7_75t_R
 silene_gsr.CTS_DELAY_BUFFER    := BUFx2_ASAP7_75t_R
-silene_gsr.CTS_TRUNK_STEP      := 150
+silene_gsr.CTS_LEG_STEP        := 75
+silene_gsr.CTS_PORT_LAG        := 25
+silene_gsr.CTS_SLEW_MARGIN     := 15
+silene_gsr.CTS_SIZE_MARGIN     := 25
+silene_gsr.CTS_SPLIT_BUFFER    := BUFx24_ASAP7_75t_R
+silene_gsr.CTS_GATE_SPAN       := 150
 silene_gsr.CTS_CLOCK_LAYERS    := M4-M7
 silene_gsr.CTS_LEAF_OFFSET     := 3.0
 silene_gsr.CTS_SRAM_PIN_OFFSET := 3.0
 silene_gsr.CTS_SRAM_LEAD       := 60
 silene_gsr.CTS_BALANCE_LIMIT   := 15
 # The tree of the top's registers takes the kit's larger clock buffers.
-silene_gsr.CTS_TREE_ARGS       := -buf_list {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+silene_gsr.CTS_TREE_ARGS       := -max_slew 40 -buf_list {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 
 # Repair behind the tree, margins in ps; hold buffers in percent of cells.
 # The kit's delay cells are freed for hold repair: 8,900 cells against
@@ -156,6 +168,7 @@ silene_gsr.GRT_HOLD_MARGIN     := 5
 # The routed round keeps 12 ps of hold in hand: at 2 ps, sign-off read one
 # scan path 9 ps worse than the flow's own extraction (-1.4 ps at FF).
 silene_gsr.ROUTE_HOLD_MARGIN   := 12
+silene_gsr.ROUTE_SETUP_MARGIN  := 10
 silene_gsr.DRT_END_ITERATION   := 64
 silene_gsr.FILL_CELLS          := $(KIT_FILL_CELLS)
 
@@ -176,14 +189,15 @@ TOP_STITCH_SETTINGS    := SCAN_BIN SCAN_OUT_BUFFER
 TOP_REPAIR_SETTINGS    := FLOW_ROUTING_LAYERS REPAIR_PORT_BUFFER REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN \
                           REPAIR_MAX_WIRE_LENGTH REPAIR_SETUP_MARGIN REPAIR_COPY_REGISTERS
 TOP_TILE_SETTINGS      := TILE_DB TILE_SDC
-TOP_CTS_SETTINGS       := FLOW_ROUTING_LAYERS CTS_TRUNK_BUFFER CTS_LEAF_BUFFER CTS_DELAY_BUFFER CTS_TRUNK_STEP \
-                          CTS_CLOCK_LAYERS CTS_LEAF_OFFSET CTS_SRAM_PIN_OFFSET CTS_SRAM_LEAD CTS_BALANCE_LIMIT \
-                          CTS_TREE_ARGS
+TOP_CTS_SETTINGS       := FLOW_ROUTING_LAYERS CTS_TRUNK_BUFFER CTS_LEAF_BUFFER CTS_DELAY_BUFFER CTS_LEG_STEP \
+                          CTS_PORT_LAG CTS_CLOCK_LAYERS CTS_LEAF_OFFSET CTS_SRAM_PIN_OFFSET \
+                          CTS_SRAM_LEAD CTS_BALANCE_LIMIT CTS_TREE_ARGS CTS_SLEW_MARGIN CTS_SIZE_MARGIN \
+                          CTS_SPLIT_BUFFER CTS_GATE_SPAN
 TOP_CTS_REPAIR_SETTINGS := FLOW_ROUTING_LAYERS REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN REPAIR_MAX_WIRE_LENGTH \
                           CTS_SETUP_MARGIN CTS_HOLD_MARGIN CTS_HOLD_BUFFERS HOLD_CELLS CTS_CLOCK_LAYERS
 TOP_GRT_SETTINGS       := FLOW_ROUTING_LAYERS GRT_ADJUSTMENT GRT_SETUP_MARGIN GRT_HOLD_MARGIN CTS_HOLD_BUFFERS HOLD_CELLS CTS_CLOCK_LAYERS
 TOP_ROUTE_SETTINGS     := FLOW_ROUTING_LAYERS DRT_END_ITERATION FILL_CELLS HOLD_CELLS CTS_CLOCK_LAYERS \
-                          ROUTE_HOLD_MARGIN CTS_HOLD_BUFFERS REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN
+                          ROUTE_HOLD_MARGIN ROUTE_SETUP_MARGIN CTS_HOLD_BUFFERS REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN
 TOP_VT_SETTINGS        := VT_SLVT_MAX VT_RVT_MIN VT_SETUP_KEEP
 TOP_FINAL_SETTINGS     := FLOW_ROUTING_LAYERS FILL_CELLS
 
