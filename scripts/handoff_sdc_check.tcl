@@ -71,7 +71,7 @@ proc standalone {path} {
         incr number
         append command $line \n
         if {[string match {*\\} $line] || ![info complete $command]} continue
-        set word [lindex [regexp -inline {^\s*(\S*)} $command] 1]
+        set word [lindex [regexp -inline {^\s*([^\s\\]*)} $command] 1]
         set command ""
         if {$word eq "" || [string index $word 0] eq "#"} continue
         if {![regexp {^(create_clock|create_generated_clock|current_design|group_path|set_[a-z_]+)$} $word]} {
