@@ -600,6 +600,25 @@ the pin list and the pin order below are fixed, and a change of function goes
 in as an ECO: a patch under ``eco/`` that the build applies to a copy, with a
 script on the routed database and a sign-off configuration of its own.
 
+One change was made to the RTL after freeze, in the stream slice
+``gsr_axis_skid`` (commit ``a2e7895``). The enables of the slice's data clock
+gates depended combinationally on ``s_valid`` and ``m_ready``, which carry the
+streams' 450 ps input delay, while a gate's enable is checked a subtree ahead
+of its registers. The third clock tree attempt of the top's sign-off record
+read setup of -36.3 and -31.0 ps from ``m_grad_tready`` to the enables of
+``u_grad_skid.u_main_gate`` and ``u_grad_skid.u_spare_gate``, and -49.2 ps
+worst setup in the flow. The slice now holds its data in two entries behind a
+registered read pointer. The entry that is not read loads ``s_data`` in every
+cycle in which ``s_ready`` is high, so each gate enable depends on registered
+state and the reset alone. The function is unchanged, so the change was made
+in the RTL and not as an ECO. A PDR proof (``make formal-skid``) shows that
+``s_ready``, ``m_valid`` and ``m_data`` equal the frozen slice's in every cycle
+at widths 4, 65, 129 and 132, for resets of two cycles or more, except the low
+data bits in the cycle after a reset's first edge, while ``m_valid`` is low.
+The top's bench, coverage and mutant runs and the lane's bench and coverage
+passed again after the change (29 of 30 and 19 of 20 mutants caught, the same
+draw as at freeze), and both levels were rebuilt from it.
+
 The frozen figures are given below. The outlines are those of the routed
 layouts at that commit.
 
