@@ -146,10 +146,10 @@ were unconnected full-adder carry outputs and unread input ports, whose nets
 have no load. The check now passes them by, and still fails a layout whose
 loaded nets lack parasitics.
 
-``make checks`` reads the clock networks at SS and FF. The TT figure above
-was read once by hand with the same script (``make
-checks-clock-silene_gsr-TT-func CHECKS_CORNERS='SS TT FF'``), on sign-off's
-TT extraction. The worst pin reads 146.3 ps there against 152.2 ps at SS,
+At the time of this run ``make checks`` read the clock networks at SS and
+FF, and the TT figure above was read once by hand with the same script, on
+sign-off's TT extraction. The check now reads SS, TT and FF in both modes
+(commit ``20e177f``) and gave the same counts on this layout. The worst pin reads 146.3 ps there against 152.2 ps at SS,
 so the long wires, not the cells, set the worst of these slews.
 
 The top's clock network is over the check's limit in three places at SS:
