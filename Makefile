@@ -87,7 +87,7 @@ $(1)-slack: $(BUILD_ROOT)/$(1)/final.odb
 	signoff run $$($(1).SIGNOFF) -j 4 --only slack,electrical --out $(BUILD_ROOT)/signoff/$(1)-slack
 
 $(1)-signoff: $(BUILD_ROOT)/$(1)/1_synth.v $(BUILD_ROOT)/$(1)/final.odb $(BUILD_ROOT)/$(1)/final.gds
-	signoff run $$($(1).SIGNOFF) -j 4
+	signoff run $$($(1).SIGNOFF) -j 4 $$(SIGNOFF_FLAGS)
 
 clean-$(1):
 	rm -rf $(BUILD_ROOT)/$(1)

@@ -6,14 +6,20 @@
 #                           memory), then the own checks
 # make handoff              the views for chip integration, under build/handoff
 # make handoff-test-checks  feeds the hand-off SDC check bad inputs
+# make release              make signoff under the sign-off command's release
+#                           bars (SIGNOFF_FLAGS=--release), then make handoff
 
-.PHONY: signoff handoff handoff-views handoff-sdc handoff-sdc-check handoff-test-checks
+.PHONY: signoff release handoff handoff-views handoff-sdc handoff-sdc-check handoff-test-checks
 signoff:
 	$(MAKE) --no-print-directory gsr_lane-final gsr_lane-gds gsr_lane-views
 	$(MAKE) --no-print-directory gsr_lane-signoff
 	$(MAKE) --no-print-directory silene_gsr-final silene_gsr-views
 	$(MAKE) --no-print-directory silene_gsr-signoff
 	$(MAKE) --no-print-directory -k checks
+
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory handoff
 
 # ----------------------------------------------------------------------------
 # Hand-off inputs

@@ -476,7 +476,7 @@ silene_gsr-signoff: $(TOP_BUILD)/final.gds
 	$(call bump_sources,$(TOP_BUILD)/reports/power_sources.toml)
 	@cmp -s $(TOP_BUILD)/reports/power_sources.toml $(silene_gsr.BUMPS) || \
 	  { echo "silene_gsr: $(silene_gsr.BUMPS) does not match the routed die, run make silene_gsr-sources"; exit 1; }
-	signoff run $(silene_gsr.SIGNOFF)
+	signoff run $(silene_gsr.SIGNOFF) $(SIGNOFF_FLAGS)
 
 silene_gsr-quick: $(TOP_BUILD)/final.odb
 	signoff run $(silene_gsr.SIGNOFF) --only slack,electrical --out $(BUILD_ROOT)/signoff/silene_gsr.quick
