@@ -1,6 +1,6 @@
 ..
    ==========================================================================
-   integration.rst -- notes for placing Silene-GSR in the accelerator
+   integration.rst -- datasheet for placing Silene-GSR in the accelerator
    ==========================================================================
 
 ==============================
@@ -9,64 +9,215 @@ Silene-GSR Integration Notes
 
 .. sectnum::
 
-Deliverables
-============
+Design
+======
 
-The block is delivered as a hard macro for ASAP7. The accelerator places it
-twice. The views below are built by ``make handoff`` from a clean checkout and
-are written under ``build/handoff/``.
+Silene-GSR is the Gaussian-splatting training rasterizer of the headset
+3D-capture accelerator. It is delivered as one ASAP7 hard macro,
+``silene_gsr``, which the accelerator places twice. The macro contains
+sixteen hardened lane tiles (``gsr_lane``) and eight 256x128 SRAMs, and its
+core clock runs at 900 MHz at SS. Its ports and their behaviour are
+specified in the Silene-GSR Interface, and its function in the Silene-GSR
+Specification.
 
-=========================  ==================================================
-View                       Contents
-=========================  ==================================================
-``silene_gsr.gds``         layout, tiles and cells as instances
-``silene_gsr.lef``         abstract with pins, obstructions and supply pins
-``silene_gsr_ss.lib``      timing model at SS, 0.63 V, 100 C
-``silene_gsr_tt.lib``      timing model at TT
-``silene_gsr_ff.lib``      timing model at FF
-``silene_gsr.v``           final gate netlist
-``silene_gsr.def``         final placed and routed design
-``silene_gsr.func.sdc``    functional-mode constraints of the block
-``silene_gsr.shift.sdc``   scan-shift constraints of the block
-``silene_gsr_SS.spef``     extracted parasitics, one file a corner
-``gsr_lane.*``             GDS, netlist, LEF and Liberty views of the tile
-``pin_order.txt``          order of the stream pins on the south edge
-``vt_leakage.rpt``         Vt mix and TT leakage of each level, before and
-                           after recovery
-=========================  ==================================================
+The outline, the pins and the stream pin order were fixed at the RTL freeze
+(commit ``4f8958c``). Every other layout figure in these notes comes from
+the routed tile of commit ``99b69a1`` and the routed top of commit
+``ad7ac4b``, which both gave SIGNOFF PASS. These layouts are not yet signed
+off as a design, because the project's own clock network check finds 417
+pins of the top's clock network over the 60 ps slew limit at SS. Their
+figures will be replaced by those of the closing layouts.
 
-Placement
-=========
+Outline and pins
+================
 
-The block abuts the sort-and-update engine along its south edge, where all
-four streams leave in the order of the pin-order file. The register port,
-both clocks, both resets and the scan pins are on the west edge. The block
-uses M1 to M7 for signals and M8 and M9 for its supply mesh, so the
-accelerator's routing may cross it only on layers above M9.
+Abstract
+--------
+
+The macro's abstract is summarized below, as read from the hand-off LEF of
+the ``ad7ac4b`` layout. Coordinates are in the block's own frame, from its
+lower-left corner.
+
+=====================  =======================================================
+Item                   Value
+=====================  =======================================================
+Class                  ``BLOCK``, origin (0, 0)
+Outline                685.368 x 476.280 um
+Signal pins            498 (258 inputs, 240 outputs)
+South edge             399 stream pins on M5, pitch 1.536 um, centres from
+                       x = 37.020 to 648.348 um
+West edge              99 pins on M4, pitch 0.336 um, centres from
+                       y = 2.316 to 35.244 um
+Signal pin shape       0.024 um wide, 0.084 um deep from the die edge
+Supply pins            ``VDD`` and ``VSS``, 110 vertical M9 straps each,
+                       2 um wide, from y = 1.341 to 474.939 um
+=====================  =======================================================
+
+The west pins run from south to north in the following order, each bus in
+ascending bit order: ``reg_rdata``, ``reg_ack``, ``reg_req``, ``reg_we``,
+``reg_addr``, ``reg_wdata``, ``cfg_rst_n``, ``cfg_clk``, ``clk``,
+``rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``. The
+``clk`` pin is centred at y = 28.188 um.
+
+Pin-order file
+--------------
+
+The stream pins stand on the south edge in the order of the pin-order file
+(``pin_order.txt`` in the hand-off), which follows the pins of the
+neighbouring sort-and-update engine. The file is plain text. Empty lines
+and lines that begin with ``#`` are ignored, and the file opens with a
+ruled banner of such lines. Every other line holds one port bit, written as
+the port name with its bit index in brackets (``s_gauss_tdata[0]``), or as
+the name alone for a one-bit port. The lines run from west to east, and the
+file names each of the 399 stream pins exactly once and no other pin. The
+floorplan places the pin of line k, counted from 0, at x = 37.020 + 1.536 k
+um on the south edge.
+
+The groups of the file are listed below from west to east. Each bus is in
+ascending bit order.
+
+====================================================  ====  ===========
+Group                                                 Pins  Lines
+====================================================  ====  ===========
+``s_gauss_tdata``                                     128   0 to 127
+``s_gauss_tuser``                                     3     128 to 130
+``s_gauss_tlast``, ``s_gauss_tvalid``,                3     131 to 133
+``s_gauss_tready``
+``s_dloss_tdata``                                     64    134 to 197
+``s_dloss_tlast``, ``s_dloss_tvalid``,                3     198 to 200
+``s_dloss_tready``
+``m_color_tdata``                                     64    201 to 264
+``m_color_tlast``, ``m_color_tvalid``,                3     265 to 267
+``m_color_tready``
+``m_grad_tdata``                                      128   268 to 395
+``m_grad_tlast``, ``m_grad_tvalid``,                  3     396 to 398
+``m_grad_tready``
+====================================================  ====  ===========
+
+Layers and blockages
+====================
+
+The block uses every metal layer of the ASAP7 stack, as listed below. The
+tiles route on M1 to M5 and the top on M2 to M7.
+
+=======  =====================================================================
+Layer    Use in the block
+=======  =====================================================================
+M1, M2   cell pins and supply rails, signals
+M3       signals
+M4       signals and clock tree, west pins
+M5       signals and clock tree, south pins, supply straps of the tiles,
+         the south band and the SRAMs
+M6, M7   signals and clock tree (top only)
+M8       horizontal supply mesh, 2 um straps
+M9       vertical supply mesh, 2 um straps, which are the supply pins
+=======  =====================================================================
+
+The abstract obstructs M1 to M9 and the LVT, RVT and SLVT implant layers
+over the whole outline. The parent must therefore route no signal or supply
+across the block and place no cell over it. It connects to the signal pins
+on the west and south edges and, from the bumps, to the M9 supply straps.
+
+Orientation
+===========
+
+The neighbouring engine abuts the block's south edge, where the stream pins
+meet the neighbour's pins face to face in the order of the pin-order file.
+The register port, clock, reset and scan pins must face the parent's
+routing. The effect of each orientation on the pins is given below.
+
+===========  ============  =============================  ============  =====
+Orientation  Stream edge   Stream order, west to east     West pins     Legal
+===========  ============  =============================  ============  =====
+N (R0)       south         as in the file                 west edge     yes
+FN (MY)      south         reversed                       east edge     no
+S (R180)     north         reversed                       east edge     no
+FS (MX)      north         as in the file                 west edge,    no
+                                                          north end
+W, E,        west or east  along a vertical edge          north or      no
+FW, FE                                                    south edge
+===========  ============  =============================  ============  =====
+
+Orientations S and FS turn the streams to the north edge, away from a
+neighbour on the south. A mirror about the y axis (FN) keeps the streams
+on the south edge but reverses their order, so ``m_grad_tready`` comes to
+the west end and the pins no longer meet the neighbour's in order. It also
+moves the west pins to the east edge. FN can be used only where the neighbour is mirrored
+about the y axis as well, so that the pair is mirrored as a whole, and the
+block's east edge then faces the parent's routing. The rotations by
+90 degrees put the streams on a vertical edge and turn the block's cell
+rows, gates and preferred routing directions across the parent's, so they
+are not used.
+
+Both instances are therefore placed in orientation N, each with its
+neighbour on its south edge. The west pins lie in the lowest 36 um of the
+west edge, next to the neighbour. Where the two instances stand side by
+side, the parent must leave a routing channel west of the eastern
+instance that reaches down to that corner, because no route can cross the
+western instance.
 
 Power
 =====
 
-VDD and VSS enter through bumps on M9 on the grid of the specification
-(section "Power"). The block's own static drop is held to 1.5% of the supply in
-the top and 0.5% inside each tile, so the package and the accelerator's grid
-must keep their share of the 2% budget at the bumps.
+Bumps and straps
+----------------
 
-Clocks and resets
-=================
+Power enters from a bump array on M9. The parent must place its bumps where
+the block's IR analysis placed them, as listed below in the block's frame.
+The positions move with the instance's placement.
 
-``clk`` must be delivered at 1.111 ns with at most 30 ps of setup uncertainty
-and 10 ps of hold uncertainty at the pin. ``cfg_clk`` runs at 10 ns and is
-asynchronous to ``clk``. Each reset may be asserted and released at any time,
-asynchronously, but must stay low for its minimum length (specification,
-section "Resets"). The streams' budgets are 450 ps for input and output delay
-against ``clk``, and the register port's are 4.5 ns against ``cfg_clk``.
+=====================  =======================================================
+Item                   Value
+=====================  =======================================================
+``VDD`` bumps          117 pads centred at (50 i, 50 j) um, i = 1 to 13,
+                       j = 1 to 9
+``VSS`` bumps          126 pads centred at (25 + 50 i, 25 + 50 j) um,
+                       i = 0 to 13, j = 0 to 8
+Pad                    16 x 16 um, its current entering the M9 straps under it
+M9 straps              vertical, 2 um wide, 6.25 um pitch for each net,
+                       ``VDD`` centred at x = 3.125 + 6.25 k um and ``VSS``
+                       at x = 6.25 k um, two ``VDD`` straps under each
+                       ``VDD`` pad and three ``VSS`` straps under each
+                       ``VSS`` pad
+M8 straps              horizontal, 2 um wide, the same pitch
+=====================  =======================================================
 
-Test
-====
+The mesh reaches the tiles' and the band's M5 straps and the SRAMs' M4
+supply pins through stacked vias. Because the mesh starts from the block's
+origin, an instance in orientation N whose origin lies on the parent's
+``VDD`` bump grid keeps every pad over its straps.
 
-In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
-10 ns. Chains 0 to 7 shift on ``clk`` and chain 8 on ``cfg_clk``. The chain
-lengths are given in the scan report of the release. ASAP7's scan flop has an
-inverting output, so a chain inverts its data an odd or even number of times,
-as the report states for each chain.
+Static drop
+-----------
+
+The specification limits the static drop to 2% of the supply on each rail
+and shares it between the levels, because their drops add: 0.5% inside a
+tile and 1.5% in the top, both counted from the bumps. The two shares make
+up the whole 2%, so no share of it is left for the parent. The block's
+analysis takes each bump as an ideal source. Any drop in the package, the
+bumps or the parent's supply ahead of them therefore lies outside the
+2%, and the accelerator must hold it within a budget of its own.
+
+The drops measured by sign-off are given below. The top's analysis takes
+each SRAM at 3 mW (read every cycle, the specification's figure) and each
+tile at the power of its own sign-off run.
+
+=====================  ============  ==========  =============================
+Level                  Drop          Share       Run
+=====================  ============  ==========  =============================
+Tile                   0.320%        0.5%        sign-off of ``99b69a1``
+Top                    1.474%        1.5%        sign-off of ``ad7ac4b``
+                       (10.3 mV)
+Sum                    1.794%        2.0%
+=====================  ============  ==========  =============================
+
+The 0.206% between the sum and the limit is margin of these layouts, not a
+budget for the parent, and will change with the closing layouts.
+
+Supply power
+------------
+
+The top's sign-off run of commit ``ad7ac4b`` reads 350.6 mW for the
+workload at the SS clock period, with each SRAM at 3 mW and each tile at the
+18.66 mW of its own run (commit ``99b69a1``). The SRAM figure is the
+specification's assumption, not a result of the SRAM's model.
