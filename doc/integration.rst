@@ -221,3 +221,178 @@ The top's sign-off run of commit ``ad7ac4b`` reads 350.6 mW for the
 workload at the SS clock period, with each SRAM at 3 mW and each tile at the
 18.66 mW of its own run (commit ``99b69a1``). The SRAM figure is the
 specification's assumption, not a result of the SRAM's model.
+
+Clocks
+======
+
+The two clocks are listed below. They are asynchronous to each other, and
+the only crossing between them is inside the register port. The block's
+constraints carry 30 ps of setup and 10 ps of hold uncertainty on each
+clock on its own side, so the parent adds its own.
+
+===========  ===========  ==============  ====================================
+Clock        Functional   Scan shift      Reaches
+===========  ===========  ==============  ====================================
+``clk``      1.111 ns     10 ns           stream slices, sequencer, cache,
+                                          SRAMs and all 16 tiles
+``cfg_clk``  10 ns        10 ns           register port
+===========  ===========  ==============  ====================================
+
+The insertion delay of each clock is given below at SS and FF. As the
+specification defines it, it is the mean over the registers of the clock
+arrival counted from the block's clock pin, each taken midway between its
+early and late arrival. The range gives the earliest and latest register.
+The figures come from the project's clock network check of commit
+``20e177f`` on sign-off's extraction of the ``ad7ac4b`` and ``99b69a1``
+layouts, in functional mode.
+
+==========================  ========  ==============================  ==============================
+Registers                   Count     SS, mean (range), ps            FF, mean (range), ps
+==========================  ========  ==============================  ==============================
+``clk``, top                11,893    854.6 (810.0 to 892.6)          518.1 (494.2 to 551.4)
+``clk``, tiles in place     156,992   846.3 (826.5 to 860.5)          518.6 (504.2 to 529.9)
+``clk``, both levels        168,885   846.9 (810.0 to 892.6)          518.6 (494.2 to 551.4)
+``cfg_clk``, top            78        120.9 (119.8 to 121.5)          64.3 (63.5 to 68.1)
+==========================  ========  ==============================  ==============================
+
+The port budgets of section "Port timing" count from the mean of the top's registers,
+854.6 ps at SS and 518.1 ps at FF for ``clk``.
+
+Port timing
+===========
+
+Budgets
+-------
+
+The budgets that the block's constraints give its ports are listed below,
+in ps. The streams keep their budgets in scan shift, where they carry no
+data.
+
+================================  ===========  ======  ==========  ===========
+Ports                             Clock        Mode    Input       Output
+                                                       max, min    max, min
+================================  ===========  ======  ==========  ===========
+Streams                           ``clk``      both    450, 0      450, 0
+Register port                     ``cfg_clk``  both    4500, 0     4500, 0
+``scan_in``, ``scan_out`` 0 to 7  ``clk``      shift   4500, 0     4500, 0
+``scan_in``, ``scan_out`` 8       ``cfg_clk``  shift   4500, 0     4500, 0
+================================  ===========  ======  ==========  ===========
+
+In functional mode ``rst_n``, ``cfg_rst_n`` and the scan pins carry no
+budget. Each path from or to them is bounded by one core period (1.111 ns)
+with the clock latency ignored and has no hold check. ``scan_en`` and
+``test_mode`` are static, at 0 in functional mode and 1 in scan shift.
+Every input was timed with a ``BUFx4_ASAP7_75t_R`` driving it and every
+output with a 5 fF load.
+
+Reference point
+---------------
+
+Every budget counts from the mean clock arrival at the block's registers,
+not from the clock pin. The hand-off SDC writes this as ``-reference_pin``
+on the register clock pin nearest that mean at all three corners:
+``u_pixio.merge_word[45]$_DFFE_PP_/CLK`` for ``clk`` (0.2 ps ahead of the
+mean at SS and FF, 0.5 ps at TT) and ``u_regport.host_word[1]$_DFFE_PP_/CLK``
+for ``cfg_clk`` (0.1 ps ahead), as written by ``make handoff`` at commit
+``f2ea948`` on the ``99b69a1`` and ``ad7ac4b`` layouts. The parent's timer
+must accept a pin inside the block as a reference pin.
+
+Seen from the block's clock pin, the budgets therefore stand at the times
+below, in ps after the clock edge that launches the data. An input must
+arrive by the latest time and must not change before the earliest. An
+output is valid by its time and does not change before the insertion
+delay.
+
+===========  ======  =========  =============  ===============  ============
+Clock        Corner  Insertion  Input, latest  Input, earliest  Output valid
+===========  ======  =========  =============  ===============  ============
+``clk``      SS      854.6      1,304.6        854.6            1,515.6
+``clk``      FF      518.1      968.1          518.1            1,179.1
+``cfg_clk``  SS      120.9      4,620.9        120.9            5,620.9
+``cfg_clk``  FF      64.3       4,564.3        64.3             5,564.3
+===========  ======  =========  =============  ===============  ============
+
+Abutting neighbour
+------------------
+
+The neighbour gets its 450 ps on each side as stated when its own stream
+registers are clocked together with the block's registers, that is, one
+insertion delay after the edge reaches the block's ``clk`` pin. Each
+picosecond by which the neighbour's registers are clocked later than the
+block's comes off the neighbour's 450 ps into the block and off the hold
+margin of the streams out of it. Each picosecond earlier comes off its
+450 ps out of the block and off the hold margin of the streams into it.
+Note that the insertion delay falls from 854.6 ps at SS to 518.1 ps at FF,
+so a neighbour's tree must track it at both corners, not at one. A parent
+timed with the block's Liberty views needs no such correction, because
+their arcs count from the clock pin (section "Timing views").
+
+Register port
+-------------
+
+The register port takes the same form on ``cfg_clk``, with 4.5 ns on each
+side. The host drives ``reg_req``, ``reg_we``, ``reg_addr`` and
+``reg_wdata`` from ``cfg_clk`` and samples ``reg_ack`` and ``reg_rdata`` on
+``cfg_clk``, under the four-phase request and acknowledge handshake of the
+Silene-GSR Specification, section "Register port". The crossing to ``clk``
+is made inside the block. The cycles from request to acknowledge are given
+in the Silene-GSR Interface, section "Register port timing".
+
+Resets
+======
+
+Both resets are active low. Each may be asserted and released at any time,
+without regard to its clock, because each passes a two-register
+synchronizer in its own domain before it is distributed synchronously.
+Every register has a synchronous reset or none, so the reset's clock must
+run while it is asserted. The minimum lengths are given below, from the
+Silene-GSR Specification, section "Resets", where the effect of each reset
+alone is specified.
+
+===============  =====================  ======================================
+Reset            Minimum length         Clears
+===============  =====================  ======================================
+``rst_n``        8 ``clk`` cycles       sequencer, lanes, cache tags, FIFOs,
+                                        streams and register file
+``cfg_rst_n``    4 ``cfg_clk`` cycles   both halves of the register port
+===============  =====================  ======================================
+
+In scan shift both reset pins must be held high, because in test mode they
+reach the registers' resets directly. The timing arcs that the Liberty
+views give these pins are described in section "Timing views".
+
+Scan
+====
+
+In scan shift ``scan_en`` and ``test_mode`` are held at 1, ``rst_n`` and
+``cfg_rst_n`` at 1, and both clocks run at 10 ns (100 MHz). The block has
+nine chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 7 shift on
+``clk``, and each threads the two chains of two tiles ahead of a share of
+the top's flops. Chain 8 shifts on ``cfg_clk`` and holds the top's flops on
+that clock.
+
+The chains are listed below, as traced and simulated by the project's scan
+shift check (``make checks``) on the routed netlists of ``99b69a1`` and
+``ad7ac4b``. Each tile chain holds 4,906 flops and shifts in phase. The
+kit's scan flop has an inverting output, so a chain's polarity depends on
+its length and is given for each.
+
+=======  ===========  =========  =========  ==========  =========
+Chain    Clock        Lanes      Top flops  Length      Polarity
+=======  ===========  =========  =========  ==========  =========
+0        ``clk``      0, 1       1,487      21,111      inverted
+1        ``clk``      2, 3       1,487      21,111      inverted
+2        ``clk``      4, 5       1,487      21,111      inverted
+3        ``clk``      6, 7       1,487      21,111      inverted
+4        ``clk``      8, 9       1,488      21,112      in phase
+5        ``clk``      10, 11     1,487      21,111      inverted
+6        ``clk``      12, 13     1,487      21,111      inverted
+7        ``clk``      14, 15     1,483      21,107      inverted
+8        ``cfg_clk``  none       78         78          in phase
+=======  ===========  =========  =========  ==========  =========
+
+A chain's length is the four tile chains it threads (4 x 4,906 = 19,624
+flops) plus its top flops. Loading one pattern while the previous one is
+unloaded takes as many shift cycles as the longest chain, 21,112, which is
+211.12 us at 100 MHz. Chain 8 finishes after 78 cycles, so the tester pads
+it to the longest chain.
