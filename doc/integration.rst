@@ -396,3 +396,155 @@ flops) plus its top flops. Loading one pattern while the previous one is
 unloaded takes as many shift cycles as the longest chain, 21,112, which is
 211.12 us at 100 MHz. Chain 8 finishes after 78 cycles, so the tester pads
 it to the longest chain.
+
+Timing views
+============
+
+Views check
+-----------
+
+The top's SS and FF Liberty views were compared with the routed top of
+commit ``ad7ac4b`` at each of its 496 ports other than the two clock pins,
+by ``make views-compare`` at commit ``3896c8e``. The check reads input
+setup and hold against ``clk`` and ``cfg_clk``, and clock-to-output at
+minimum and maximum, at points of the views' tables, with both sides
+counted from the edge at the clock pin. It fails beyond 5 ps. Its result is
+given below.
+
+======  =====  ====================  =========================================
+Corner  Ports  Largest difference    Arc
+======  =====  ====================  =========================================
+SS      496    +3.25 ps              ``s_dloss_tvalid`` setup against ``clk``
+FF      496    -2.10 ps              ``m_grad_tdata[78]`` minimum output delay
+======  =====  ====================  =========================================
+
+Every port carries the same arcs in the views as in the layout. The path
+exceptions that the view writer leaves out shape no port arc.
+
+Derates and reset arcs
+----------------------
+
+The views' clock-to-output arcs leave out the block's on-chip variation,
+while their setup and hold arcs keep it. The parent must therefore apply
+its 5% cell derates to the macro, as the top does to its tiles. Read
+without them, the output arcs are optimistic by up to 75 ps at SS and
+44 ps at FF.
+
+The reset pins carry their physical setup arc, counted from the clock pin
+with the synchronizer's clock latency taken off. A parent that bounds
+``rst_n`` and ``cfg_rst_n`` with ``set_max_delay -ignore_clock_latency``,
+as the block's own SDC does, gets a bound about 750 ps looser than the
+block's (752.7 ps for ``rst_n`` and 748.0 ps for ``cfg_rst_n`` against
+``clk`` at SS). To keep the block's bound, the parent takes that latency
+off its own bound.
+
+The TT views, the tile's views, the abstract, the shift mode and the
+arcs between table points were not compared.
+
+Leakage and Vt mix
+==================
+
+The TT leakage of each level is given below, at TT, 0.7 V and 25 C, with
+every cell counted once at the state-independent leakage of its Liberty
+view. Fill, decap and tap cells have no Liberty view and count as zero. The
+figures come from ``make checks-vt`` at commit ``61f2c10`` on the routed
+layouts of ``99b69a1`` (tile) and ``ad7ac4b`` (top), after recovery, and on
+the same runs' routed layouts ahead of recovery. They are the figures of
+the hand-off Vt report.
+
+============================  ===============  ===============
+Part                          Before recovery  After recovery
+============================  ===============  ===============
+Tile, each                    143.5 uW         88.9 uW
+Top, own cells                not given        107.2 uW
+SRAMs, 8 x 128.9 uW           1.031 mW         1.031 mW
+Top level with 16 tiles       3.460 mW         2.561 mW
+============================  ===============  ===============
+
+After recovery the top level is its own 107.2 uW, 16 tiles at 88.9 uW and
+8 SRAMs at 128.9 uW, 2.561 mW in all. It is an estimate, because the SRAM
+has a typical-only model.
+
+Sign-off's power check gives a lower figure, because it weights each
+leakage state of a cell by its probability under the workload. It reads
+64.8 uW for the tile (run of ``99b69a1``) and 1.111 mW for the top's own
+cells and SRAMs, without the tiles (run of ``ad7ac4b``).
+
+The Vt mix of the same runs is given below as shares of the logic cells,
+without tie, fill and tap cells.
+The specification allows at most 28% SLVT and asks at least 35% RVT at each
+level after recovery.
+
+=====  ===============  ===============
+Level  Before recovery  After recovery
+=====  ===============  ===============
+Tile   SLVT 16.9%,      SLVT 7.4%,
+       RVT 57.6%        RVT 68.2%
+Top    SLVT 3.6%,       SLVT 3.0%,
+       RVT 89.6%        RVT 91.2%
+=====  ===============  ===============
+
+Hand-off views
+==============
+
+``make handoff`` gathers the views below under ``build/handoff/`` from the
+closing layouts without rebuilding them. It stops on a view that is missing
+or older than the layout it was written from, and writes the checksums
+last.
+
+==============================  ==============================================
+File                            Contents
+==============================  ==============================================
+``silene_gsr.gds``              top layout, with the 16 tiles merged and the
+                                SRAMs as empty cells
+``silene_gsr.lef``              abstract of the top
+``silene_gsr_ss.lib``,          timing views of the top at SS (0.63 V,
+``_tt.lib``, ``_ff.lib``        100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C)
+``silene_gsr.v``                final netlist of the top
+``silene_gsr.def``              final placed and routed top
+``silene_gsr_SS.spef``,         sign-off's extracted parasitics of the top,
+``_TT.spef``, ``_FF.spef``      one file a corner
+``silene_gsr.func.sdc``,        standalone constraints of the top, one file
+``silene_gsr.shift.sdc``        a mode
+``gsr_lane.gds``, ``.lef``,     layout, abstract, netlist and views of the
+``.v``, ``_ss.lib``,            tile
+``_tt.lib``, ``_ff.lib``
+``gsr_lane_SS.spef``,           sign-off's extracted parasitics of the tile,
+``_TT.spef``, ``_FF.spef``      one file a corner
+``gsr_lane.func.sdc``,          standalone constraints of the tile, one file
+``gsr_lane.shift.sdc``          a mode
+``pin_order.txt``               stream pin order of the south edge
+``vt_leakage.rpt``              Vt mix and TT leakage of the tile and the
+                                top, each before and after recovery
+``SHA256SUMS``                  checksums of the files above
+``checks/``                     logs and reports of the hand-off checks
+==============================  ==============================================
+
+Each standalone SDC is generated by ``scripts/handoff_sdc.tcl`` from the
+level's SDC of that mode, with every value resolved on the routed layout
+at SS, TT and FF, and says so in its first lines. It needs no file outside
+itself. Its port budgets keep the reference pins of section "Port timing".
+Each is read again in a fresh session on the hand-off netlist and
+parasitics and must time the level as its source does within 5 ps. At
+``f2ea948``, with the check's fix of ``8abb94d``, every level, mode and
+corner agreed within 2.1 ps on the ``99b69a1`` and ``ad7ac4b`` layouts.
+The analysis settings are not part of an SDC. The parent's timer must run
+on-chip variation with clock reconvergence pessimism removal and check
+recovery, removal and clock gating, as sign-off does.
+
+Estimates
+=========
+
+The SRAM has one typical Liberty view for every corner, so the following
+figures rest on it and are estimates:
+
+- the SRAMs' leakage of 128.9 uW each, and with it the top's TT leakage of
+  2.561 mW (3.460 mW before recovery) and sign-off's 1.111 mW;
+- every timing figure of the top that includes an SRAM path, which the
+  block's constraints derate by 10% each way instead of 5%.
+
+The supply power of 350.6 mW and the static drop of the top take each SRAM
+at the specification's 3 mW, an assumption rather than a figure of the
+model. No port arc of the Liberty views passes through an SRAM, because
+every port path starts or ends at a register of the stream slices or the
+register port.
