@@ -126,25 +126,26 @@ meet the neighbour's pins face to face in the order of the pin-order file.
 The register port, clock, reset and scan pins must face the parent's
 routing. The effect of each orientation on the pins is given below.
 
-===========  ============  =============================  ============  =====
-Orientation  Stream edge   Stream order, west to east     West pins     Legal
-===========  ============  =============================  ============  =====
-N (R0)       south         as in the file                 west edge     yes
-FN (MY)      south         reversed                       east edge     no
-S (R180)     north         reversed                       east edge     no
-FS (MX)      north         as in the file                 west edge,    no
-                                                          north end
-W, E,        west or east  along a vertical edge          north or      no
-FW, FE                                                    south edge
-===========  ============  =============================  ============  =====
+===========  ============  ==========================  ============  ==========
+Orientation  Stream edge   Stream order, west to east  West pins     Legal
+===========  ============  ==========================  ============  ==========
+N (R0)       south         as in the file              west edge     yes
+FN (MY)      south         reversed                    east edge     see below
+S (R180)     north         reversed                    east edge     no
+FS (MX)      north         as in the file              west edge,    no
+                                                       north end
+W, E,        west or east  along a vertical edge       north or      no
+FW, FE                                                 south edge
+===========  ============  ==========================  ============  ==========
 
 Orientations S and FS turn the streams to the north edge, away from a
 neighbour on the south. A mirror about the y axis (FN) keeps the streams
 on the south edge but reverses their order, so ``m_grad_tready`` comes to
 the west end and the pins no longer meet the neighbour's in order. It also
-moves the west pins to the east edge. FN can be used only where the neighbour is mirrored
-about the y axis as well, so that the pair is mirrored as a whole, and the
-block's east edge then faces the parent's routing. The rotations by
+moves the west pins to the east edge. FN can therefore be used only where
+the neighbour is mirrored about the y axis as well, so that the pair is
+mirrored as a whole, and where the block's east edge then faces the
+parent's routing. The rotations by
 90 degrees put the streams on a vertical edge and turn the block's cell
 rows, gates and preferred routing directions across the parent's, so they
 are not used.
@@ -246,17 +247,17 @@ The figures come from the project's clock network check of commit
 ``20e177f`` on sign-off's extraction of the ``ad7ac4b`` and ``99b69a1``
 layouts, in functional mode.
 
-==========================  ========  ==============================  ==============================
-Registers                   Count     SS, mean (range), ps            FF, mean (range), ps
-==========================  ========  ==============================  ==============================
-``clk``, top                11,893    854.6 (810.0 to 892.6)          518.1 (494.2 to 551.4)
-``clk``, tiles in place     156,992   846.3 (826.5 to 860.5)          518.6 (504.2 to 529.9)
-``clk``, both levels        168,885   846.9 (810.0 to 892.6)          518.6 (494.2 to 551.4)
-``cfg_clk``, top            78        120.9 (119.8 to 121.5)          64.3 (63.5 to 68.1)
-==========================  ========  ==============================  ==============================
+========================  ========  ======================  ======================
+Registers                 Count     SS, mean (range), ps    FF, mean (range), ps
+========================  ========  ======================  ======================
+``clk``, top              11,893    854.6 (810.0 to 892.6)  518.1 (494.2 to 551.4)
+``clk``, tiles in place   156,992   846.3 (826.5 to 860.5)  518.6 (504.2 to 529.9)
+``clk``, both levels      168,885   846.9 (810.0 to 892.6)  518.6 (494.2 to 551.4)
+``cfg_clk``, top          78        120.9 (119.8 to 121.5)  64.3 (63.5 to 68.1)
+========================  ========  ======================  ======================
 
-The port budgets of section "Port timing" count from the mean of the top's registers,
-854.6 ps at SS and 518.1 ps at FF for ``clk``.
+The port budgets of section "Port timing" count from the mean of the top's
+registers, 854.6 ps at SS and 518.1 ps at FF for ``clk``.
 
 Port timing
 ===========
@@ -374,8 +375,8 @@ that clock.
 The chains are listed below, as traced and simulated by the project's scan
 shift check (``make checks``) on the routed netlists of ``99b69a1`` and
 ``ad7ac4b``. Each tile chain holds 4,906 flops and shifts in phase. The
-kit's scan flop has an inverting output, so a chain's polarity depends on
-its length and is given for each.
+kit's scan flop has an inverting output, so the check traces the polarity
+of each chain, as given in the table.
 
 =======  ===========  =========  =========  ==========  =========
 Chain    Clock        Lanes      Top flops  Length      Polarity
@@ -444,7 +445,7 @@ arcs between table points were not compared.
 Leakage and Vt mix
 ==================
 
-The TT leakage of each level is given below, at TT, 0.7 V and 25 C, with
+The leakage of each level is given below at TT, 0.7 V and 25 C, with
 every cell counted once at the state-independent leakage of its Liberty
 view. Fill, decap and tap cells have no Liberty view and count as zero. The
 figures come from ``make checks-vt`` at commit ``61f2c10`` on the routed
@@ -471,9 +472,8 @@ leakage state of a cell by its probability under the workload. It reads
 cells and SRAMs, without the tiles (run of ``ad7ac4b``).
 
 The Vt mix of the same runs is given below as shares of the logic cells,
-without tie, fill and tap cells.
-The specification allows at most 28% SLVT and asks at least 35% RVT at each
-level after recovery.
+without tie, fill and tap cells. The specification allows at most 28% SLVT
+and asks at least 35% RVT at each level after recovery.
 
 =====  ===============  ===============
 Level  Before recovery  After recovery
@@ -490,7 +490,9 @@ Hand-off views
 ``make handoff`` gathers the views below under ``build/handoff/`` from the
 closing layouts without rebuilding them. It stops on a view that is missing
 or older than the layout it was written from, and writes the checksums
-last.
+last. ``make release`` runs ``make signoff`` under the sign-off command's
+release bars and then ``make handoff``, so that one clean run gives the
+release.
 
 ==============================  ==============================================
 File                            Contents
@@ -528,9 +530,9 @@ Each is read again in a fresh session on the hand-off netlist and
 parasitics and must time the level as its source does within 5 ps. At
 ``f2ea948``, with the check's fix of ``8abb94d``, every level, mode and
 corner agreed within 2.1 ps on the ``99b69a1`` and ``ad7ac4b`` layouts.
-The analysis settings are not part of an SDC. The parent's timer must run
-on-chip variation with clock reconvergence pessimism removal and check
-recovery, removal and clock gating, as sign-off does.
+Sign-off's analysis settings are not part of an SDC, so the parent's timer
+must itself remove clock reconvergence pessimism and check recovery,
+removal and clock gating, as sign-off does.
 
 Estimates
 =========
