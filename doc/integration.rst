@@ -450,8 +450,8 @@ every cell counted once at the state-independent leakage of its Liberty
 view. Fill, decap and tap cells have no Liberty view and count as zero. The
 figures come from ``make checks-vt`` at commit ``61f2c10`` on the routed
 layouts of ``99b69a1`` (tile) and ``ad7ac4b`` (top), after recovery, and on
-the same runs' routed layouts ahead of recovery. They are the figures of
-the hand-off Vt report.
+the same runs' routed layouts ahead of recovery. The hand-off Vt report
+is gathered from the reports of this check.
 
 ============================  ===============  ===============
 Part                          Before recovery  After recovery
