@@ -26,4 +26,10 @@ silene_gsr-signoff         ad7ac4b  top       sign-off PASS    +0.047   0.000  +
 silene_gsr-signoff         8d003d1  top       GDS, clock try   +0.004   0.000  +0.013    0         --     --      --
 silene_gsr-signoff         8d003d1  top       GDS, clock try   -0.049   0.094  +0.014    0         --     --      --
 silene_gsr-signoff         8d003d1  top       slack, clock try -0.004   0.004  +0.012    0         --     --      --
+silene_gsr-clock run 1     --       top       GDS, clock try   +0.010   0.000  +0.013    0         --     71503   --
+silene_gsr-clock run 3     --       top       GDS, clock try   +0.007   0.000  +0.011    0         --     88924   --
+silene_gsr-clock run 5     9024f89  top       slack, clocks    +0.024   0.000  +0.012    0         --     69665   --
+silene_gsr-clock run 6     088a5bc  top       slack, electr.   +0.021   0.000  +0.012    0         --     69712   10115
+close-1                    088a5bc  gsr_lane  sign-off PASS    +0.030   0.000  +0.003    0         0      49846   8201
+close-1                    088a5bc  top       stopped (disk)   --       --     --        --        --     --      --
 =========================  =======  ========  ===============  =======  =====  ========  ========  =====  ======  ======
