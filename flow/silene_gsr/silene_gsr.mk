@@ -8,7 +8,7 @@
 #   silene_gsr-floorplan   floorplan and power grid          3_pdn.odb
 #   silene_gsr-gpl         scan flops, global placement, stitching   5_2_stitch.odb
 #   silene_gsr-place       repair and detailed placement     7_place.{odb,def,v,png}
-#   silene_gsr-cts         clock trunk, H-tree and trees, repair   8_2_repair.odb
+#   silene_gsr-cts         clock trunk, H-tree and trees, scan restitch, repair   8_2_repair.odb
 #   silene_gsr-route       global and detailed routing, fill  9_2_route.odb
 #   silene_gsr-final       threshold recovery, final views   final.{odb,def,v,gds}, final.png
 #   silene_gsr-signoff     the whole sign-off run on final.{def,gds}
@@ -150,6 +150,19 @@ silene_gsr.CTS_BALANCE_LIMIT   := 15
 # The tree of the top's registers takes the kit's larger clock buffers.
 silene_gsr.CTS_TREE_ARGS       := -max_slew 40 -buf_list {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 
+# ----------------------------------------------------------------------------
+# Scan restitch behind the tree
+# ----------------------------------------------------------------------------
+# Chains are stitched by place before the tree and so cross clock gates at
+# most hops, where the derate on the unshared tree paths asked for one or
+# two hold cells a hop. Behind the tree each chain takes its flops leaf by
+# leaf, in bands of 30 um, with a lockup latch wherever it changes leaf.
+# A hop over 150 um gets no latch, because its wire covers the skew and a
+# latch would leave it half a period in the at-speed timing.
+silene_gsr.SCAN_LOCKUP_CELL    := DLLx1_ASAP7_75t_R
+silene_gsr.SCAN_LOCKUP_SPAN    := 150
+silene_gsr.SCAN_RESTITCH_BAND  := 30
+
 # Repair behind the tree, margins in ps; hold buffers in percent of cells.
 # The kit's delay cells are freed for hold repair: 8,900 cells against
 # 16,100 plain buffers on the first tree.
@@ -193,6 +206,7 @@ TOP_CTS_SETTINGS       := FLOW_ROUTING_LAYERS CTS_TRUNK_BUFFER CTS_LEAF_BUFFER C
                           CTS_PORT_LAG CTS_CLOCK_LAYERS CTS_LEAF_OFFSET CTS_SRAM_PIN_OFFSET \
                           CTS_SRAM_LEAD CTS_BALANCE_LIMIT CTS_TREE_ARGS CTS_SLEW_MARGIN CTS_SIZE_MARGIN \
                           CTS_SPLIT_BUFFER CTS_GATE_SPAN
+TOP_RESTITCH_SETTINGS  := SCAN_LOCKUP_CELL SCAN_LOCKUP_SPAN SCAN_RESTITCH_BAND
 TOP_CTS_REPAIR_SETTINGS := FLOW_ROUTING_LAYERS REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN REPAIR_MAX_WIRE_LENGTH \
                           CTS_SETUP_MARGIN CTS_HOLD_MARGIN CTS_HOLD_BUFFERS HOLD_CELLS CTS_CLOCK_LAYERS
 TOP_GRT_SETTINGS       := FLOW_ROUTING_LAYERS GRT_ADJUSTMENT GRT_SETUP_MARGIN GRT_HOLD_MARGIN CTS_HOLD_BUFFERS HOLD_CELLS CTS_CLOCK_LAYERS
@@ -380,7 +394,11 @@ $(TOP_BUILD)/8_1_cts.odb: $(BUILD_ROOT)/%/8_1_cts.odb: $(BUILD_ROOT)/%/7_place.o
                           $(TOP_SETTINGS)/CTS.txt $(TOP_LAYOUT_INPUTS)
 	$(call top_stage,clock tree,$(TOP_CTS_SETTINGS),$(TOP_FLOW)/8_1_cts.tcl,$<,$(@D)/8_1_cts)
 
-$(TOP_BUILD)/8_2_repair.odb: $(BUILD_ROOT)/%/8_2_repair.odb: $(BUILD_ROOT)/%/8_1_cts.odb $(TOP_FLOW)/8_2_repair.tcl \
+$(TOP_BUILD)/8_1b_restitch.odb: $(BUILD_ROOT)/%/8_1b_restitch.odb: $(BUILD_ROOT)/%/8_1_cts.odb $(TOP_FLOW)/8_1b_restitch.tcl \
+                               $(TOP_SETTINGS)/RESTITCH.txt $(TOP_LAYOUT_INPUTS)
+	$(call top_stage,scan restitch,$(TOP_RESTITCH_SETTINGS),$(TOP_FLOW)/8_1b_restitch.tcl,$<,$(@D)/8_1b_restitch)
+
+$(TOP_BUILD)/8_2_repair.odb: $(BUILD_ROOT)/%/8_2_repair.odb: $(BUILD_ROOT)/%/8_1b_restitch.odb $(TOP_FLOW)/8_2_repair.tcl \
                              $(TOP_FLOW)/clocks.tcl $(TOP_SETTINGS)/CTS_REPAIR.txt $(TILE_LIB_FF) $(TOP_LAYOUT_INPUTS)
 	$(call top_late_stage,repair behind the tree,$(TOP_CTS_REPAIR_SETTINGS),$(TOP_FLOW)/8_2_repair.tcl,$<,$(@D)/8_2_repair)
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# 8_0_restitch.tcl -- top scan chains restitched by clock leaf
+# 8_1b_restitch.tcl -- top scan chains restitched by clock leaf
 # ============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
