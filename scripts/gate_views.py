@@ -147,7 +147,8 @@ class Library:
                         cell.ff = {"names": args, "clocked_on": None, "next_state": None,
                                    "clear": None, "preset": None}
                     elif cell is not None and kind == "latch":
-                        cell.latch = {"names": args}
+                        cell.latch = {"names": args, "enable": None, "data_in": None,
+                                      "clear": None, "preset": None}
                     elif cell is not None and kind == "statetable":
                         cell.statetable = True
                     elif cell is not None and kind == "leakage_power":
@@ -203,6 +204,9 @@ class Library:
         elif kind == "ff" and cell.ff is not None:
             if name in cell.ff:
                 cell.ff[name] = value
+        elif kind == "latch" and cell.latch is not None:
+            if name in cell.latch:
+                cell.latch[name] = value
         elif kind == "leakage_power" and cell.leakage:
             entry = cell.leakage[-1]
             if name == "value":

@@ -51,8 +51,11 @@ class CellKind:
         elif cell.ff is not None:
             self.kind = "flop"
             self._flop(scan_in_pin, scan_enable_pin)
-        elif cell.latch is not None or cell.statetable:
-            raise CheckError(f"{self.name}: latch or state table has no model here")
+        elif cell.latch is not None:
+            self.kind = "latch"
+            self._latch()
+        elif cell.statetable:
+            raise CheckError(f"{self.name}: state table has no model here")
         elif len(self.functions) != len(self.outputs):
             self.kind = "macro"
         if self.kind == "combinational" and len(self.inputs) == 1 and len(self.outputs) == 1:
@@ -91,6 +94,31 @@ class CellKind:
         self.invert = seen.pop()
         self.scan_output = output
 
+    def _latch(self):
+        latch = self.cell.latch
+        if latch["clear"] or latch["preset"]:
+            raise CheckError(f"{self.name}: latch with clear or preset has no model here")
+        if not latch["enable"] or not latch["data_in"]:
+            raise CheckError(f"{self.name}: latch without enable or data_in")
+        self.enable = parse_function(latch["enable"])
+        data = parse_function(latch["data_in"])
+        enables = variables(self.enable)
+        if len(enables) != 1 or data[0] != "var" or len(self.outputs) != 1:
+            raise CheckError(f"{self.name}: latch enabled on '{latch['enable']}' with data '{latch['data_in']}' "
+                             "has no model here")
+        self.clock_pin = enables.pop()
+        self.data_pin = data[1]
+        self.state, self.state_inverse = latch["names"][0], latch["names"][1]
+        output = self.outputs[0]
+        if output not in self.functions:
+            raise CheckError(f"{self.name}: latch output {output} has no function")
+        values = tuple(evaluate(self.functions[output], {self.state: state, self.state_inverse: 1 - state})
+                       for state in (0, 1))
+        self.invert = {(0, 1): 0, (1, 0): 1}.get(values)
+        if self.invert is None:
+            raise CheckError(f"{self.name}: latch output does not follow its state")
+        self.scan_output = output
+
     def single_input_polarity(self):
         """0 for a buffer, 1 for an inverter, None for anything else."""
         return self.polarity
@@ -116,6 +144,17 @@ class CellKind:
                       f"      {self.state} <= 1'bx;",
                       f"    level = {clock};",
                       "  end"]
+            lines += [f"  assign {name} = {to_verilog(self.functions[name])};" for name in self.outputs]
+        elif self.kind == "latch":
+            # An unknown enable leaves the state unknown, as for the flops.
+            enable = to_verilog(self.enable)
+            lines += [f"  reg {self.state};",
+                      f"  wire {self.state_inverse} = ~{self.state};",
+                      f"  always @({self.clock_pin} or {self.data_pin})",
+                      f"    if ({enable} === 1'b1)",
+                      f"      {self.state} <= {self.data_pin};",
+                      f"    else if ({enable} !== 1'b0)",
+                      f"      {self.state} <= 1'bx;"]
             lines += [f"  assign {name} = {to_verilog(self.functions[name])};" for name in self.outputs]
         elif self.kind == "clock_gate":
             enables = [name for name in self.inputs if name != self.clock_pin]
@@ -210,6 +249,9 @@ class Design:
             if kind.kind == "flop" and pin == self.scan_in_pin:
                 hops.append(("flop", instance, parity))
                 continue
+            if kind.kind == "latch" and pin == kind.data_pin:
+                hops.append(("latch", instance, parity))
+                continue
             polarity = kind.single_input_polarity()
             if polarity is not None:
                 out = self.net_of(instance, kind.outputs[0])
@@ -270,12 +312,12 @@ class Design:
 
     def trace(self, scan_in, scan_out, clock):
         """Length, polarity and problems of the chain from one port to another."""
-        walk = {"length": 0, "flops": 0, "blocks": [], "gates": [], "problems": []}
+        walk = {"length": 0, "flops": 0, "latches": 0, "blocks": [], "gates": [], "problems": []}
         parity = self._walk(scan_in, scan_out, clock, walk)
         if walk["gates"]:
             walk["problems"].append(f"{len(walk['gates'])} flops behind clock gates that no held port "
                                     f"opens, such as {walk['gates'][0]}")
-        return walk["length"], parity, walk["flops"], walk["blocks"], walk["problems"]
+        return walk["length"], parity, walk["flops"], walk["latches"], walk["blocks"], walk["problems"]
 
     def _walk(self, net, scan_out, clock, walk):
         problems = walk["problems"]
@@ -302,11 +344,16 @@ class Design:
                 problems.append(f"chain loops back to {'/'.join(element).rstrip('/')}")
                 return None
             seen.add(element)
-            if hop[0] == "flop":
+            if hop[0] in ("flop", "latch"):
+                # A lockup latch holds the bit for half a cycle and adds no
+                # shift cycle.
                 kind = self.kinds[instance.cell]
                 clock_net = self.net_of(instance, kind.clock_pin)
-                walk["flops"] += 1
-                walk["length"] += 1
+                if hop[0] == "flop":
+                    walk["flops"] += 1
+                    walk["length"] += 1
+                else:
+                    walk["latches"] += 1
                 parity = hop[2] ^ kind.invert
                 net = self.net_of(instance, kind.scan_output)
             else:
@@ -400,9 +447,10 @@ def trace_design(design, chains, scan_in, scan_out, held=()):
     for index, clock in chains:
         source = port_bit(design.module, scan_in, index)
         target = port_bit(design.module, scan_out, index)
-        length, parity, flops, blocks, problems = design.trace(source, target, clock)
+        length, parity, flops, latches, blocks, problems = design.trace(source, target, clock)
         results.append({"index": index, "clock": clock, "in": source, "out": target, "length": length,
-                        "parity": parity, "flops": flops, "blocks": blocks, "problems": problems})
+                        "parity": parity, "flops": flops, "latches": latches, "blocks": blocks,
+                        "problems": problems})
     return results
 
 
@@ -632,7 +680,8 @@ def main():
         report.append("")
         report.append(f"{cycles} shift cycles of {args.period_ns:g} ns, pattern seed {args.seed}")
         report.append("")
-        header = f"{'chain':<6}{'clock':<9}{'flops':>7}{'blocks':>7}{'traced':>9}{'measured':>10}  {'polarity':<10}result"
+        header = (f"{'chain':<6}{'clock':<9}{'flops':>7}{'latches':>9}{'blocks':>7}{'traced':>9}{'measured':>10}  "
+                  f"{'polarity':<10}result")
         report += [header, "-" * len(header)]
         for position, chain in enumerate(chains):
             column = len(chains) - 1 - position
@@ -649,7 +698,8 @@ def main():
                                 f"the netlist traces {chain['length']}")
             polarity = "-" if parity is None else ("inverted" if parity else "in phase")
             result = "PASS" if not problems else "FAIL"
-            report.append(f"{chain['index']:<6}{chain['clock']:<9}{chain['flops']:>7}{len(chain['blocks']):>7}"
+            report.append(f"{chain['index']:<6}{chain['clock']:<9}{chain['flops']:>7}{chain['latches']:>9}"
+                          f"{len(chain['blocks']):>7}"
                           f"{chain['length']:>9}{delay if delay is not None else '-':>10}  {polarity:<10}{result}")
             for problem in problems:
                 failures.append(f"chain {chain['index']}: {problem}")

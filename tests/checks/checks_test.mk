@@ -34,9 +34,13 @@ CHECKS_LANE_SPEF = $(call checks_spef,gsr_lane,SS)
 .PHONY: checks-test
 checks-test:
 	@rm -rf $(CHECKS_TEST) && mkdir -p $(CHECKS_TEST)
-	@# Scan shift: two short chains, then one link cut, a clock gate left
-	@# shut, and one link of the lane cut
+	@# Scan shift: two short chains, one through a lockup latch, then one
+	@# link cut, a clock gate left shut, the latch held shut, and one link of
+	@# the lane cut
 	@$(call checks_pass,scan_good,$(call CHECKS_SCAN_CASE,$(CHECKS_CASES)/scan_pair.v,scan_good))
+	@grep -q 'lockup (\.CLK(clk)' $(CHECKS_CASES)/scan_pair.v
+	@sed 's/lockup (\.CLK(clk)/lockup (.CLK(1'"'"'b1)/' $(CHECKS_CASES)/scan_pair.v > $(CHECKS_TEST)/scan_latch_shut.v
+	@$(call checks_fail,scan_latch_shut,unknown bits,$(call CHECKS_SCAN_CASE,$(CHECKS_TEST)/scan_latch_shut.v,scan_latch_shut))
 	@sed 's/\.SI(link_12_inverted)/.SI()/' $(CHECKS_CASES)/scan_pair.v > $(CHECKS_TEST)/scan_cut.v
 	@$(call checks_fail,scan_cut,chain ends at net,$(call CHECKS_SCAN_CASE,$(CHECKS_TEST)/scan_cut.v,scan_cut))
 	@sed 's/\.SE(scan_en_buffered)/.SE(floating)/' $(CHECKS_CASES)/scan_pair.v > $(CHECKS_TEST)/scan_gate.v

@@ -13,6 +13,7 @@ module scan_pair (clk, scan_en, test_mode, enable, data, scan_in, scan_out);
 
  wire link_in;
  wire link_01;
+ wire link_01_held;
  wire link_12;
  wire link_12_inverted;
  wire link_3;
@@ -21,10 +22,11 @@ module scan_pair (clk, scan_en, test_mode, enable, data, scan_in, scan_out);
  wire gated_clk;
  wire scan_en_buffered;
 
- // chain 0: three flops and one inverter
+ // chain 0: three flops, a lockup latch and one inverter
  BUFx2_ASAP7_75t_R in_buffer (.A(scan_in[0]), .Y(link_in));
  SDFHx1_ASAP7_75t_R flop_0 (.CLK(clk), .D(data), .SE(scan_en), .SI(link_in), .QN(link_01));
- SDFHx1_ASAP7_75t_L flop_1 (.CLK(clk), .D(link_01), .SE(scan_en), .SI(link_01), .QN(link_12));
+ DLLx1_ASAP7_75t_R lockup (.CLK(clk), .D(link_01), .Q(link_01_held));
+ SDFHx1_ASAP7_75t_L flop_1 (.CLK(clk), .D(link_01), .SE(scan_en), .SI(link_01_held), .QN(link_12));
  INVx1_ASAP7_75t_R link_inverter (.A(link_12), .Y(link_12_inverted));
  SDFHx1_ASAP7_75t_SL flop_2 (.CLK(clk), .D(data), .SE(scan_en), .SI(link_12_inverted), .QN(scan_out[0]));
 
