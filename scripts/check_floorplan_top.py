@@ -18,6 +18,7 @@ WEST_PORTS = ["clk", "cfg_clk", "rst_n", "cfg_rst_n", "scan_en", "test_mode",
               "scan_in[*]", "scan_out[*]", "reg_*"]
 STREAM_PORTS = ["s_gauss_*", "s_dloss_*", "m_color_*", "m_grad_*"]
 CORE_CHAINS = 8
+LOCKUP_LATCH = r"DLL"
 
 
 # ----------------------------------------------------------------------------
@@ -264,8 +265,10 @@ class Netlist:
         return found
 
     def clock_port(self, inst):
+        # The top's tree has a repeater every 75 um of leg and puts up to 33
+        # cells between a port and a register.
         net = self.net_of.get((inst, "CLK"))
-        for _ in range(32):
+        for _ in range(256):
             driver = self.driver(net) if net else None
             if driver is None:
                 return None
@@ -285,20 +288,26 @@ class Netlist:
 def check_chains(report, design, directions):
     netlist = Netlist(design, directions)
     flops = {name for name, part in design["components"].items() if part["master"].startswith("SDFH")}
-    plain = [name for name, part in design["components"].items() if re.match(r"(DFF|DHL|DLL)", part["master"])]
+    latches = {name for name, part in design["components"].items() if re.match(LOCKUP_LATCH, part["master"])}
+    plain = [name for name, part in design["components"].items() if re.match(r"(DFF|DHL)", part["master"])]
     report.check(not plain, f"every flop of the top is a scan flop ({len(plain)} plain)")
     tiles = {index_of(name): name for name, part in design["components"].items() if part["master"] == "gsr_lane"}
 
-    visited = set()
+    # A lockup latch passes the chain on from its D to its Q pin. It must
+    # take the clock net of the flop or tile ahead of it, so that it holds
+    # the launched bit until the far side has captured.
+    visited, passed = set(), set()
     for chain in range(CORE_CHAINS + 1):
         clock = "clk" if chain < CORE_CHAINS else "cfg_clk"
         net = netlist.net_of.get(("PIN", f"scan_in[{chain}]"))
         members, ends, problem = [], None, None
         tile_route = []
-        for _ in range(len(flops) + 100):
+        launch_clock, wrong_latches, chain_latches, elements = None, [], [], []
+        for _ in range(len(flops) + len(latches) + 100):
             loads = [load for load in netlist.through_buffers(net)]
             scan_loads = [(inst, pin) for inst, pin in loads
-                          if pin == "SI" or pin.startswith("scan_in") or (inst == "PIN" and pin.startswith("scan_out"))]
+                          if pin == "SI" or pin.startswith("scan_in") or (inst == "PIN" and pin.startswith("scan_out"))
+                          or (pin == "D" and inst in latches)]
             if len(scan_loads) != 1:
                 problem = f"net {net} feeds {len(scan_loads)} chain inputs"
                 break
@@ -306,11 +315,19 @@ def check_chains(report, design, directions):
             if inst == "PIN":
                 ends = pin
                 break
+            elements.append(inst)
             if pin == "SI":
                 members.append(inst)
+                launch_clock = netlist.net_of.get((inst, "CLK"))
                 net = netlist.net_of.get((inst, "QN"))
+            elif pin == "D":
+                chain_latches.append(inst)
+                if launch_clock is None or netlist.net_of.get((inst, "CLK")) != launch_clock:
+                    wrong_latches.append(inst)
+                net = netlist.net_of.get((inst, "Q"))
             else:
                 tile_route.append((index_of(inst), int(index_of(pin))))
+                launch_clock = netlist.net_of.get((inst, "clk"))
                 net = netlist.net_of.get((inst, pin.replace("scan_in", "scan_out")))
             if net is None:
                 problem = f"{inst} has no chain output"
@@ -325,15 +342,20 @@ def check_chains(report, design, directions):
             report.check(tile_route == wanted, f"{label} ends in both chains of lanes {2 * chain} and {2 * chain + 1}")
         else:
             report.check(not tile_route, f"{label} holds no tile")
-        clocks = {netlist.clock_port(flop) for flop in members}
-        report.check(clocks <= {clock}, f"{label}: {len(members)} top flops, all on {clock} ({sorted(map(str, clocks))})")
-        for position, flop in enumerate(members):
+        clocks = {netlist.clock_port(flop) for flop in members + chain_latches}
+        report.check(clocks <= {clock}, f"{label}: {len(members)} top flops and {len(chain_latches)} lockup latches, "
+                     f"all on {clock} ({sorted(map(str, clocks))})")
+        report.check(not wrong_latches, f"{label}: every lockup latch on the clock net of the flop or tile ahead of it"
+                     + (f" ({len(wrong_latches)} not, such as {wrong_latches[0]})" if wrong_latches else ""))
+        for position, flop in enumerate(elements):
             if "first_stage" in flop:
-                following = members[position + 1] if position + 1 < len(members) else None
+                following = elements[position + 1] if position + 1 < len(elements) else None
                 report.check(following == flop.replace("first_stage", "second_stage"),
                              f"{label}: synchronizer stage {flop} is followed by its second stage")
         visited |= set(members)
+        passed |= set(chain_latches)
     report.check(visited == flops, f"every scan flop lies on a chain ({len(flops - visited)} left out)")
+    report.check(passed == latches, f"every latch is a lockup latch on a chain ({len(latches - passed)} left out)")
 
 
 def main():

@@ -69,6 +69,45 @@ def broken_chain(text):
     return text[:offset + match.start()] + text[offset + match.end():]
 
 
+def net_with(text, term):
+    """Start and end of the NETS statement that holds a term."""
+    offset = text.index("\nNETS ")
+    position = text.find(term, offset)
+    if position < 0:
+        sys.exit(f"bad_def.py: no net holds {term.strip()}")
+    start = text.rfind("\n    - ", offset, position) + 1
+    return start, text.index(";", position)
+
+
+def first_lockup(text):
+    match = re.search(r"^\s*- (\S+) DLL\w+ ", text, re.M)
+    if not match:
+        sys.exit("bad_def.py: no lockup latch")
+    return match.group(1)
+
+
+def lockup_on_capture(text):
+    # The first lockup latch takes the clock net of the flop that it feeds.
+    latch = first_lockup(text)
+    start, end = net_with(text, f"( {latch} Q )")
+    load = re.search(r"\( (\S+) SI \)", text[start:end])
+    if not load:
+        sys.exit(f"bad_def.py: {latch} feeds no scan input directly")
+    clock_term = f" ( {latch} CLK )"
+    start, end = net_with(text, clock_term)
+    text = text[:start] + text[start:end].replace(clock_term, "", 1) + text[end:]
+    start, end = net_with(text, f"( {load.group(1)} CLK )")
+    head = text.index(" (", start)
+    return text[:head] + clock_term + text[head:]
+
+
+def open_lockup(text):
+    # The first lockup latch's output is taken off its net.
+    term = f" ( {first_lockup(text)} Q )"
+    start, end = net_with(text, term)
+    return text[:start] + text[start:end].replace(term, "", 1) + text[end:]
+
+
 FAULTS = {
     "mirrored_tile": mirrored_tile,
     "turned_sram": turned_sram,
@@ -76,6 +115,8 @@ FAULTS = {
     "swapped_pins": swapped_pins,
     "high_pin": high_pin,
     "broken_chain": broken_chain,
+    "lockup_on_capture": lockup_on_capture,
+    "open_lockup": open_lockup,
 }
 
 
