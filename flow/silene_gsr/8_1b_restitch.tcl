@@ -272,6 +272,28 @@ dict for {chain entry} $chains {
         set previous_leaf ""
     }
 
+    # Repair before the tree may have hung functional loads on the port
+    # buffer's output. They move to a buffer of their own on the old last
+    # flop, so that only the port follows the chain's new end.
+    set buffer [$tail getInst]
+    set loads {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads]} {
+        set keep [odb::dbInst_create $block [$buffer getMaster] "scan_out_${chain}_load_buffer"]
+        $keep setLocation {*}[centre $buffer]
+        $keep setPlacementStatus PLACED
+        [$keep findITerm A] connect [$tail getNet]
+        set keep_net [odb::dbNet_create $block "scan_out_${chain}_load"]
+        [$keep findITerm Y] connect $keep_net
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $keep_net
+        }
+        puts "restitch: chain $chain, [llength $loads] functional loads moved off the port buffer"
+    }
+
     # Take the old scan wiring off
     set old_nets [list [$tail getNet]]
     $tail disconnect
@@ -317,7 +339,6 @@ dict for {chain entry} $chains {
 
     # The port buffer moves beside the new last flop.
     $tail connect $net
-    set buffer [$tail getInst]
     $buffer setLocation {*}$place
     $buffer setPlacementStatus PLACED
     foreach old $old_nets { prune $old }
