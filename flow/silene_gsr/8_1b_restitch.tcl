@@ -19,6 +19,8 @@ proc driver_of {net} {
     return NULL
 }
 
+proc pin_key {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+
 proc is_scan_flop {inst} { regexp {^SDFH} [[$inst getMaster] getName] }
 
 proc is_buffer {inst} {
@@ -273,12 +275,29 @@ dict for {chain entry} $chains {
     }
 
     # Repair before the tree may have hung functional loads on the port
-    # buffer's output. They move to a buffer of their own on the old last
-    # flop, so that only the port follows the chain's new end.
+    # buffer's output, or on the repeaters between it and the port. They
+    # move to a buffer of their own on the old last flop, so that only the
+    # port follows the chain's new end.
     set buffer [$tail getInst]
+    set path_nets {}
+    set path_pins {}
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    for {set depth 0} {1} {incr depth} {
+        if {$depth >= 64} { stage_fail "scan_out\[$chain\] is more than 64 buffers from its port buffer" }
+        lappend path_nets $net
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { stage_fail "scan_out\[$chain\] has no driver" }
+        set inst [$driver getInst]
+        if {[$inst getName] eq [$buffer getName]} break
+        if {![is_buffer $inst]} { stage_fail "scan_out\[$chain\] is driven by [$inst getName]" }
+        lappend path_pins [pin_key [$inst findITerm A]]
+        set net [[$inst findITerm A] getNet]
+    }
     set loads {}
-    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    foreach net $path_nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [lsearch -exact $path_pins [pin_key $iterm]] < 0} { lappend loads $iterm }
+        }
     }
     if {[llength $loads]} {
         set keep [odb::dbInst_create $block [$buffer getMaster] "scan_out_${chain}_load_buffer"]
