@@ -34,9 +34,13 @@ CHECKS_LANE_SPEF = $(call checks_spef,gsr_lane,SS)
 .PHONY: checks-test
 checks-test:
 	@rm -rf $(CHECKS_TEST) && mkdir -p $(CHECKS_TEST)
-	@# Scan shift: two short chains, then one link cut, a clock gate left
-	@# shut, and one link of the lane cut
+	@# Scan shift: two short chains, one through a lockup latch, then one
+	@# link cut, a clock gate left shut, the latch held shut, and one link of
+	@# the lane cut
 	@$(call checks_pass,scan_good,$(call CHECKS_SCAN_CASE,$(CHECKS_CASES)/scan_pair.v,scan_good))
+	@grep -q 'lockup (\.CLK(clk)' $(CHECKS_CASES)/scan_pair.v
+	@sed 's/lockup (\.CLK(clk)/lockup (.CLK(1'"'"'b1)/' $(CHECKS_CASES)/scan_pair.v > $(CHECKS_TEST)/scan_latch_shut.v
+	@$(call checks_fail,scan_latch_shut,unknown bits,$(call CHECKS_SCAN_CASE,$(CHECKS_TEST)/scan_latch_shut.v,scan_latch_shut))
 	@sed 's/\.SI(link_12_inverted)/.SI()/' $(CHECKS_CASES)/scan_pair.v > $(CHECKS_TEST)/scan_cut.v
 	@$(call checks_fail,scan_cut,chain ends at net,$(call CHECKS_SCAN_CASE,$(CHECKS_TEST)/scan_cut.v,scan_cut))
 	@sed 's/\.SE(scan_en_buffered)/.SE(floating)/' $(CHECKS_CASES)/scan_pair.v > $(CHECKS_TEST)/scan_gate.v
@@ -100,6 +104,14 @@ ifeq ($(CHECKS_STAGE),final)
 	@$(call checks_fail,clock_flat_no_spef,is missing,$(call checks_clock_flat,SS,func,\
 	  $(call checks_netlist,silene_gsr),$(call checks_netlist,gsr_lane),$(call checks_spef,silene_gsr,SS),\
 	  $(CHECKS_TEST)/none.spef,constraints/silene_gsr.func.sdc,$(CHECKS_TEST)/clock_flat_no_spef.txt))
+	@# Floorplan of the routed top: a lockup latch on the capturing flop's
+	@# clock, and one whose output is taken off the chain
+	@python3 $(TOP_FLOW)/bad_def.py lockup_on_capture $(call checks_def,silene_gsr) $(CHECKS_TEST)/lockup_on_capture.def
+	@$(call checks_fail,floorplan_lockup_clock,FAIL chain 0 (clk): every lockup latch,\
+	  $(call check_top_floorplan,$(CHECKS_TEST)/lockup_on_capture.def,/dev/null))
+	@python3 $(TOP_FLOW)/bad_def.py open_lockup $(call checks_def,silene_gsr) $(CHECKS_TEST)/open_lockup.def
+	@$(call checks_fail,floorplan_open_lockup,has no chain output,\
+	  $(call check_top_floorplan,$(CHECKS_TEST)/open_lockup.def,/dev/null))
 endif
 	@# Flat timing: a core period of 200 ps, and a missing lane netlist
 	@sed 's/^set core_period 1111.0$$/set core_period 200.0/' constraints/silene_gsr.func.sdc > $(CHECKS_TEST)/flat_fast.sdc

@@ -1,5 +1,5 @@
 # ============================================================================
-# 8_0_restitch.tcl -- top scan chains restitched by clock leaf
+# 8_1b_restitch.tcl -- top scan chains restitched by clock leaf
 # ============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
@@ -18,6 +18,8 @@ proc driver_of {net} {
     }
     return NULL
 }
+
+proc pin_key {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
 
 proc is_scan_flop {inst} { regexp {^SDFH} [[$inst getMaster] getName] }
 
@@ -272,6 +274,45 @@ dict for {chain entry} $chains {
         set previous_leaf ""
     }
 
+    # Repair before the tree may have hung functional loads on the port
+    # buffer's output, or on the repeaters between it and the port. They
+    # move to a buffer of their own on the old last flop, so that only the
+    # port follows the chain's new end.
+    set buffer [$tail getInst]
+    set path_nets {}
+    set path_pins {}
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    for {set depth 0} {1} {incr depth} {
+        if {$depth >= 64} { stage_fail "scan_out\[$chain\] is more than 64 buffers from its port buffer" }
+        lappend path_nets $net
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { stage_fail "scan_out\[$chain\] has no driver" }
+        set inst [$driver getInst]
+        if {[$inst getName] eq [$buffer getName]} break
+        if {![is_buffer $inst]} { stage_fail "scan_out\[$chain\] is driven by [$inst getName]" }
+        lappend path_pins [pin_key [$inst findITerm A]]
+        set net [[$inst findITerm A] getNet]
+    }
+    set loads {}
+    foreach net $path_nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [lsearch -exact $path_pins [pin_key $iterm]] < 0} { lappend loads $iterm }
+        }
+    }
+    if {[llength $loads]} {
+        set keep [odb::dbInst_create $block [$buffer getMaster] "scan_out_${chain}_load_buffer"]
+        $keep setLocation {*}[centre $buffer]
+        $keep setPlacementStatus PLACED
+        [$keep findITerm A] connect [$tail getNet]
+        set keep_net [odb::dbNet_create $block "scan_out_${chain}_load"]
+        [$keep findITerm Y] connect $keep_net
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $keep_net
+        }
+        puts "restitch: chain $chain, [llength $loads] functional loads moved off the port buffer"
+    }
+
     # Take the old scan wiring off
     set old_nets [list [$tail getNet]]
     $tail disconnect
@@ -317,7 +358,6 @@ dict for {chain entry} $chains {
 
     # The port buffer moves beside the new last flop.
     $tail connect $net
-    set buffer [$tail getInst]
     $buffer setLocation {*}$place
     $buffer setPlacementStatus PLACED
     foreach old $old_nets { prune $old }
