@@ -35,11 +35,10 @@ set before [list [worst max] [worst min]]
 # ----------------------------------------------------------------------------
 # No electrical repair here: on these wires it buffered 16,000 nets that
 # break no limit, and the placement repair left none broken. Setup repair
-# keeps the hold buffers of the tree stage. Hold is left to the routed
-# repair, because on this estimate it added cells that the extracted wires
-# did not need (8,289 hold cells routed without it, 11,186 with it).
+# keeps the hold buffers of the tree stage.
 global_route -start_incremental
 repair_timing -setup -skip_buffer_removal -setup_margin [setting GRT_SETUP_MARGIN]
+repair_timing -hold -hold_margin [setting GRT_HOLD_MARGIN] -max_buffer_percent [setting CTS_HOLD_BUFFERS]
 detailed_placement
 global_route -end_incremental
 if {[catch {check_placement -verbose} result]} { stage_fail "placement is not legal after repair: $result" }
