@@ -227,7 +227,7 @@ Fixes
 Scan restitch after the tree
 ----------------------------
 
-``flow/silene_gsr/8_0_restitch.tcl`` runs on the tree stage's database. Each
+``flow/silene_gsr/8_1b_restitch.tcl`` (``8_0_restitch.tcl`` at first) runs on the tree stage's database. Each
 chain keeps its flops and its tile ends, and takes them clock leaf by clock
 leaf, leaves in bands of 30 um and flops nearest first. Where the chain
 changes leaf, or leaves a tile, a lockup latch (``DLLx1_ASAP7_75t_R``, open
@@ -309,3 +309,65 @@ Not done
   not traced.
 - Figures for SRAM paths rest on the typical-only SRAM model and are
   estimates.
+
+Restitch on the new clock tree
+==============================
+
+The top's clock tree was rebuilt to meet its slew limit
+(``silene_gsr-clock.rst``), and the closing layout of commit ``b99b048``
+holds 20,787 hold cells: 9,409 on scan hops, 9,808 on register data alone,
+554 into the SRAMs, 115 into the tiles and 901 into output ports. Its wider
+register spread (136 ps against 45 ps at SS) costs data paths and scan hops,
+and its port registers, 12 to 35 ps ahead of the mean at FF, cost the output
+ports' hold.
+
+The restitch then joined the flow as stage ``8_1b_restitch``, and the
+scan shift and floorplan checks learned to follow chains through the
+lockup latches. Two faults of the first restitch were found on the way. It
+moved the functional loads that repair had hung on a chain's port buffer to
+the new chain end, which broke equivalence in 131 registers, and its first
+fix handed the scan_out ports back to the old last flops, which the own
+scan check caught (equivalence does not compare scan_out). The committed
+script walks back from each scan_out port to find the chain's repeaters and
+gives the real functional loads a buffer of their own.
+
+The table gives the hold cells of the rebuilt top, counted by
+``scripts/hold_cells.py``, with the flow's own final setup and hold.
+
+=======================  ==========  ==============  =================  ==========
+Class                    Closing     Restitch        Restitch, no hold  Restitch,
+                         layout                      repair at global   fixed
+                                                     route
+=======================  ==========  ==============  =================  ==========
+Scan input               9,409       21              18                 11
+Register data alone      9,808       10,509          7,729              7,813
+SRAM inputs              554         345             377                324
+Tile inputs              115         48              55                 45
+Output ports             901         263             110                70
+Total                    20,787      11,186          8,289              8,263
+Flow setup SS / hold FF  +19.2 /     +17.8 /         +28.6 / +13.1 ps   +11.7 /
+                         +12.7 ps    +15.4 ps                           +12.3 ps
+=======================  ==========  ==============  =================  ==========
+
+The middle two columns still carried the port buffer fault, so their
+counts are close but not exact. On the last layout the own scan shift check
+passed on all nine chains through 1,104 latches, the floorplan check passed
+and the own clock check read 53.0 ps worst at SS on the flow's extraction.
+Sign-off's structure, equivalence, rtl and crossing checks passed on it.
+Sign-off's timing was run only on the layout one step earlier, whose logic
+is the same but for the scan_out fault:
+
+::
+
+    FAIL  slack: setup -19.2 ps at SS in func mode, s_gauss_tdata[5] ->
+          u_gauss_skid.entry_a_data[5], 24 endpoints; hold +4.6 ps
+    FAIL  electrical: 12 pins over the slew limit at SS (worst 676 ps at
+          u_reduce.g_sum[6].word_q[69]/D), 2 over capacitance, on hold cells
+
+The electrical miss is the one that the routed stage's second slew repair
+now cures on the closing layout. The flow read +34.4 ps of setup on that
+layout, so sign-off read the stream input paths some 50 ps worse; the
+cause was not traced. The stage therefore stays off
+(``SCAN_RESTITCH := 0``), and the closing layout was built without it. A
+rebuild of commit ``b99b048``'s flow with the stage in the make file and
+switched off gave the closing layout byte for byte.

@@ -8,7 +8,7 @@
 #   silene_gsr-floorplan   floorplan and power grid          3_pdn.odb
 #   silene_gsr-gpl         scan flops, global placement, stitching   5_2_stitch.odb
 #   silene_gsr-place       repair and detailed placement     7_place.{odb,def,v,png}
-#   silene_gsr-cts         clock trunk, H-tree and trees, scan restitch, repair   8_2_repair.odb
+#   silene_gsr-cts         clock trunk, H-tree and trees, repair   8_2_repair.odb
 #   silene_gsr-route       global and detailed routing, fill  9_2_route.odb
 #   silene_gsr-final       threshold recovery, final views   final.{odb,def,v,gds}, final.png
 #   silene_gsr-signoff     the whole sign-off run on final.{def,gds}
@@ -158,7 +158,12 @@ silene_gsr.CTS_TREE_ARGS       := -max_slew 40 -buf_list {BUFx12f_ASAP7_75t_R BU
 # two hold cells a hop. Behind the tree each chain takes its flops leaf by
 # leaf, in bands of 30 um, with a lockup latch wherever it changes leaf.
 # A hop over 150 um gets no latch, because its wire covers the skew and a
-# latch would leave it half a period in the at-speed timing.
+# latch would leave it half a period in the at-speed timing. The stage is
+# off (SCAN_RESTITCH 0): it cut the rebuilt top's hold cells from 20,787 to
+# 11,186, but sign-off read setup -19.2 ps on the stream inputs of that
+# layout (runs/silene_gsr-hold.rst). With it on, the latches need an
+# [[allow]] entry in the top's sign-off configuration.
+silene_gsr.SCAN_RESTITCH       := 0
 silene_gsr.SCAN_LOCKUP_CELL    := DLLx1_ASAP7_75t_R
 silene_gsr.SCAN_LOCKUP_SPAN    := 150
 silene_gsr.SCAN_RESTITCH_BAND  := 30
@@ -398,7 +403,13 @@ $(TOP_BUILD)/8_1b_restitch.odb: $(BUILD_ROOT)/%/8_1b_restitch.odb: $(BUILD_ROOT)
                                $(TOP_SETTINGS)/RESTITCH.txt $(TOP_LAYOUT_INPUTS)
 	$(call top_stage,scan restitch,$(TOP_RESTITCH_SETTINGS),$(TOP_FLOW)/8_1b_restitch.tcl,$<,$(@D)/8_1b_restitch)
 
-$(TOP_BUILD)/8_2_repair.odb: $(BUILD_ROOT)/%/8_2_repair.odb: $(BUILD_ROOT)/%/8_1b_restitch.odb $(TOP_FLOW)/8_2_repair.tcl \
+ifeq ($(silene_gsr.SCAN_RESTITCH),1)
+TOP_TREE_STAGE := 8_1b_restitch
+else
+TOP_TREE_STAGE := 8_1_cts
+endif
+
+$(TOP_BUILD)/8_2_repair.odb: $(BUILD_ROOT)/%/8_2_repair.odb: $(BUILD_ROOT)/%/$(TOP_TREE_STAGE).odb $(TOP_FLOW)/8_2_repair.tcl \
                              $(TOP_FLOW)/clocks.tcl $(TOP_SETTINGS)/CTS_REPAIR.txt $(TILE_LIB_FF) $(TOP_LAYOUT_INPUTS)
 	$(call top_late_stage,repair behind the tree,$(TOP_CTS_REPAIR_SETTINGS),$(TOP_FLOW)/8_2_repair.tcl,$<,$(@D)/8_2_repair)
 
