@@ -105,13 +105,18 @@ ifeq ($(CHECKS_STAGE),final)
 	  $(call checks_netlist,silene_gsr),$(call checks_netlist,gsr_lane),$(call checks_spef,silene_gsr,SS),\
 	  $(CHECKS_TEST)/none.spef,constraints/silene_gsr.func.sdc,$(CHECKS_TEST)/clock_flat_no_spef.txt))
 	@# Floorplan of the routed top: a lockup latch on the capturing flop's
-	@# clock, and one whose output is taken off the chain
+	@# clock, and one whose output is taken off the chain. They need a top
+	@# built with the scan restitch, which alone places lockup latches.
+ifeq ($(silene_gsr.SCAN_RESTITCH),1)
 	@python3 $(TOP_FLOW)/bad_def.py lockup_on_capture $(call checks_def,silene_gsr) $(CHECKS_TEST)/lockup_on_capture.def
 	@$(call checks_fail,floorplan_lockup_clock,FAIL chain 0 (clk): every lockup latch,\
 	  $(call check_top_floorplan,$(CHECKS_TEST)/lockup_on_capture.def,/dev/null))
 	@python3 $(TOP_FLOW)/bad_def.py open_lockup $(call checks_def,silene_gsr) $(CHECKS_TEST)/open_lockup.def
 	@$(call checks_fail,floorplan_open_lockup,has no chain output,\
 	  $(call check_top_floorplan,$(CHECKS_TEST)/open_lockup.def,/dev/null))
+else
+	@echo "checks-test: floorplan_lockup_clock, floorplan_open_lockup: not run, the routed top has no lockup latch (SCAN_RESTITCH 0)"
+endif
 endif
 	@# Flat timing: a core period of 200 ps, and a missing lane netlist
 	@sed 's/^set core_period 1111.0$$/set core_period 200.0/' constraints/silene_gsr.func.sdc > $(CHECKS_TEST)/flat_fast.sdc
