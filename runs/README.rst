@@ -8,7 +8,11 @@ Runs
 ====
 
 Each run has a record ``runs/NAME.rst``. Slacks are at SS in ns, cells are
-the placed instances, and area is the cell area in um2.
+the placed instances, and area is the cell area in um2. The rows of
+``silene_gsr-clock`` give the flow's own extraction for runs 1 and 3 and
+sign-off's for runs 5 and 6. The ``close`` rows are ``make signoff`` or
+``make release`` from a clean checkout; their records are
+``silene_gsr-clock.rst`` and ``release-1.0.rst``.
 
 =========================  =======  ========  ===============  =======  =====  ========  ========  =====  ======  ======
 Run                        Commit   Level     Stage reached    WNS      TNS    Hold WNS  Overflow  DRC    Cells   Area
@@ -32,4 +36,6 @@ silene_gsr-clock run 5     9024f89  top       slack, clocks    +0.024   0.000  +
 silene_gsr-clock run 6     088a5bc  top       slack, electr.   +0.021   0.000  +0.012    0         --     69712   10115
 close-1                    088a5bc  gsr_lane  sign-off PASS    +0.030   0.000  +0.003    0         0      49846   8201
 close-1                    088a5bc  top       stopped (disk)   --       --     --        --        --     --      --
+close-2 (release 1.0)      b99b048  gsr_lane  sign-off PASS    +0.030   0.000  +0.003    0         0      49846   8201
+close-2 (release 1.0)      b99b048  top       sign-off PASS    +0.021   0.000  +0.012    0         0      69712   10115
 =========================  =======  ========  ===============  =======  =====  ========  ========  =====  ======  ======

@@ -11,72 +11,83 @@ copies of one hardened tile, `gsr_lane`, each own one pixel row.
 
 ![Routed top, silene_gsr](runs/silene_gsr.png)
 
-**Both levels give SIGNOFF PASS, but the design is not yet signed off**,
-because one of the project's own checks fails: 417 pins of the top's clock
-network are over the 60 ps slew limit that the check holds at SS (see
-`signoff/pending`). The RTL is frozen at commit `4f8958c`.
+Release 1.0 is commit `b99b048` and its closing run below. **Both levels
+give SIGNOFF PASS under the sign-off command's release bars, but the design
+is not signed off**, because one of the project's own checks fails: flat
+timing across both levels in functional mode misses by 22.3 ps of setup at
+SS and 2.7 ps of hold at FF (`signoff/pending`). The top's clock network now
+meets its 60 ps slew limit at every corner. The RTL was frozen at commit
+`4f8958c`, with one change after freeze in the stream slices (specification,
+RTL freeze).
 
 ## Targets and results
 
-The table compares the requirements with the measured figures. Tile figures
-come from the sign-off run of commit `99b69a1` (`runs/gsr_lane-signoff.txt`),
-top figures from the sign-off run of commit `ad7ac4b`
-(`runs/silene_gsr-signoff.txt`), and the own checks' figures from
-`make checks` on the same layouts (`runs/silene_gsr-signoff.rst`). The SRAM
-has a typical view only, so every figure that includes its timing or power
-is an estimate.
+The table compares the requirements with the measured figures. Every figure
+comes from the closing run, `make release` from a clean checkout of commit
+`b99b048`: both levels' sign-off under the release bars (excerpts
+`runs/gsr_lane-signoff.txt` and `runs/silene_gsr-signoff.txt`) and the own
+checks as named, which stopped the target on flat timing, after which
+`make handoff` ran in the same checkout. Later commits change no
+layout: the flow of the last commit rebuilt the top's routed DEF byte for
+byte. The SRAM has a typical view only, so every figure that includes its
+timing or power is an estimate.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, tile | slack >= 0 at 1.111 ns | +35.9 ps | tile sign-off |
-| Core clock, setup at SS, top | slack >= 0 at 1.111 ns | +47.1 ps | top sign-off |
-| Hold at FF, tile and top | slack >= 0 | +6.8 ps, +7.1 ps | sign-off runs |
-| Flat timing across both levels | met at SS and FF, both modes | setup +29.9 ps (SS), hold +7.0 ps (FF) | `checks-flat` |
+| Core clock, setup at SS, tile | slack >= 0 at 1.111 ns | +30.0 ps | tile sign-off |
+| Core clock, setup at SS, top | slack >= 0 at 1.111 ns | +21.4 ps | top sign-off |
+| Hold at FF, tile and top | slack >= 0 | +2.7 ps, +11.8 ps | sign-off runs |
+| Flat timing across both levels | met at SS and FF, both modes | **func: setup -22.3 ps (SS), hold -2.7 ps (FF)**; shift: +895.5 ps, +10.6 ps | `checks-flat` |
 | Throughput, cycles per item over pixels per lane | at most 1 | 8 / 8 = 1.0 | bench `workload` |
 | PIXELS | 8 to 16, nearest 430,000 cells | 8 | `runs/sizing.rst` |
-| Cells, 16 tiles and the top | about 430,000 | 745,525 synthesized; 16 x 49,969 + 61,929 placed | sign-off runs |
-| Tile cells | ceiling 52,000 | 45,108 synthesized, 49,969 placed | tile sign-off |
+| Cells, 16 tiles and the top | about 430,000 planned; about 750,000 at `PIXELS` 8 as corrected at the first synthesis (`runs/sizing.rst`) | 745,139 synthesized; 16 x 49,846 + 69,712 placed | sign-off runs |
+| Tile cells | ceiling 52,000 | 45,108 synthesized, 49,846 placed | tile sign-off |
 | Cache read to lane input | at most 4 cycles | 3 | `checks-cache` |
-| Tile utilization, placed scan netlist | 58% | 57.55% (58.73% routed) | `runs/gsr_lane-routed.rst` |
+| Tile utilization, placed scan netlist | 58% | 57.55% (58.64% routed) | `runs/gsr_lane-routed.rst`, tile sign-off |
 | Channels between tiles | at most 12 um | 12 um | `checks-floorplan` |
-| Outline, about 3:2 | fixed at freeze | top 685.368 x 476.280 um, tile 147.312 x 99.360 um | routed layouts |
-| Vt mix after recovery, tile | SLVT <= 28%, RVT >= 35% | SLVT 7.4%, RVT 68.2% (before 16.9%, 57.6%) | `checks-vt` |
-| Vt mix after recovery, top | SLVT <= 28%, RVT >= 35% | SLVT 3.0%, RVT 91.2% (before 3.6%, 89.6%) | `checks-vt` |
-| TT leakage, tile and whole top | reported | 0.178 mW and 4.09 mW (before recovery 0.287 and 5.89 mW) | `checks-vt` |
-| Static IR drop | 2% per rail, 0.5% tile and 1.5% top | 0.32% and 1.47% | sign-off runs |
-| Power, workload at the SS period | reported | tile 18.7 mW, top 350.6 mW with each SRAM at 3 mW | sign-off runs |
-| Clock slew, own check at SS | at most 60 ps on every clock pin | tile 47.8 ps; top 152.2 ps, 417 pins over | `checks-clock` |
-| Scan shift | every chain | 2 tile chains of 4,906 flops, 9 top chains | `checks-scan` |
+| Outline, about 3:2 | fixed at freeze | top 685.368 x 476.280 um, tile 147.312 x 99.360 um | sign-off goals |
+| Vt mix after recovery, tile | SLVT <= 28%, RVT >= 35% | SLVT 6.2%, RVT 68.5% (before 16.5%, 56.2%) | `checks-vt` |
+| Vt mix after recovery, top | SLVT <= 28%, RVT >= 35% | SLVT 0.3%, RVT 98.4% (before 1.7%, 92.2%) | `checks-vt` |
+| TT leakage, tile and whole top | reported | 0.087 mW and 2.44 mW, estimate (before recovery 0.144 and 3.38 mW) | `checks-vt` |
+| Static IR drop | 2% per rail, 0.5% tile and 1.5% top | 0.24% and 1.46% | sign-off runs |
+| Power, workload at the SS period | reported | tile 18.5 mW, top 351.2 mW with each SRAM at 3 mW, estimate | sign-off runs |
+| Clock slew, own check, every clock pin | at most 60 ps at SS, TT and FF | tile 52.3 ps; top 51.4 / 45.6 / 44.3 ps, 0 pins over | `checks-clock` |
+| Clock skew and insertion at SS | reported | tile 23.7 / 156.6 ps, top 134.6 / 1090.2 ps, flat 151.3 / 1053.2 ps | `checks-clock` |
+| Scan shift | every chain | 2 tile chains of 4,906 flops, 9 top chains (8 of 21,111 cycles) | `checks-scan` |
+| Hold cells | reported by class | top 20,787 (9,409 scan, 9,808 data), tile 1,838 | `runs/silene_gsr-hold.rst` |
 
 ## Status
 
 Closed:
-- Specification (`doc/specification.rst`) with the RTL freeze, interface,
-  integration notes and the design review table with its tests.
+- Specification (`doc/specification.rst`) with the RTL freeze and its one
+  later change, interface, integration notes and the design review table.
 - Bit-exact reference model, with a floating-point comparison of its accuracy.
-- RTL of both levels, frozen at `4f8958c`. The testbench passes all nine runs
-  against the model at 8 and 16 pixels. Coverage and mutant bars are met
-  (29 of 30 and 19 of 20 caught at the top).
-- Both levels routed to GDS with SIGNOFF PASS in both modes at SS, TT and FF:
-  tile at `99b69a1`, top at `ad7ac4b`, with the tile's passing run on the GDS
-  that the top merges.
+- RTL of both levels. The testbench passes every run against the model at 8
+  and 16 pixels, coverage and mutant bars are met (29 of 30 and 19 of 20
+  caught at the top), and the stream slice changed after freeze is proved
+  equal at its ports to the frozen one (`make formal-skid`).
+- Both levels routed to GDS with SIGNOFF PASS in both modes at SS, TT and FF,
+  under the release bars, from one clean checkout (`make release`, which
+  then stopped on the flat timing check below).
+- The top's clock network meets the 60 ps slew limit at every corner and
+  mode (`runs/silene_gsr-clock.rst`); it had 417 pins over at the last
+  release candidate.
 - Own checks on the routed layouts: scan shift, Vt mix and leakage, cache
-  latency, flat timing and floorplan pass.
-- `make signoff` from a clean checkout (commit `7a23f1c`) rebuilt both levels
-  to the same routed layouts and gave SIGNOFF PASS at both.
-- Hand-off views: GDS, LEF and SS, TT and FF Liberty of both levels, the
-  pin-order file `flow/silene_gsr/pin_order.txt` and both modes' SDC
-  (`make handoff`).
+  latency, clock networks with skew and insertion delay, floorplan pass.
+- Hand-off views (`make handoff`): GDS of the top with the tiles, LEF, SS, TT
+  and FF Liberty of both levels, netlists, SPEF of both levels at each
+  corner, one standalone SDC per level and mode read back in a fresh timing
+  session, the pin-order file and the Vt and leakage reports.
 
 Open:
-- The own clock network check of the top (`signoff/pending`). The
-  hand-placed H-tree leaves and SRAM branch and the tree builder's gated
-  subtrees have long wires at SS. Four attempts missed and were not kept
-  (`runs/silene_gsr-signoff.rst`). The last two brought the slew within
-  2 pins of the limit but cost the stream port paths their setup margin
-  (sign-off setup -3.6 ps on the last). Hand-off goes on
-  from the layouts above, and the design is not signed off until this check
-  passes.
+- Flat timing across both levels in functional mode (`signoff/pending`):
+  read flat, the port budgets count from the mean over every register of
+  both levels, which the tiles set about 23 ps earlier than the top's own
+  registers that the flow and sign-off count from.
+- The top holds 20,787 hold cells. A scan restitch by clock leaf with lockup
+  latches cut them to 8,263 in rebuilds, but sign-off read -19.2 ps of
+  setup on its stream inputs, so the stage is in the flow but switched off
+  (`runs/silene_gsr-hold.rst`).
 - Two mutants survive at the top: a padding bit of the stored loss word and
   the one-cycle-late capture of a lane's group flag. Neither shows at the
   ports in functional mode, as argued in `runs/silene_gsr-signoff.rst`.
@@ -96,8 +107,10 @@ minutes.
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on the tile and then on the top, and runs the project's own
 checks (scan shift, Vt mix and leakage before and after recovery, clock
-network slew, cache latency, flat timing and the routed floorplan). `make handoff` gathers the views for chip integration. Other
-targets are listed at the head of the `Makefile`.
+network slew, skew and insertion delay, cache latency, flat timing and the
+routed floorplan). `make handoff` gathers the views for chip integration,
+and `make release` runs both under the sign-off command's release bars.
+Other targets are listed at the head of the `Makefile`.
 
 ## Tools
 
