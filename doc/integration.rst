@@ -22,11 +22,29 @@ Specification.
 
 The outline, the pins and the stream pin order were fixed at the RTL freeze
 (commit ``4f8958c``). Every other layout figure in these notes comes from
-the routed tile of commit ``99b69a1`` and the routed top of commit
-``ad7ac4b``, which both gave SIGNOFF PASS. These layouts are not yet signed
-off as a design, because the project's own clock network check finds 417
-pins of the top's clock network over the 60 ps slew limit at SS. Their
-figures will be replaced by those of the closing layouts.
+the closing run, which rebuilt the tile and the top from a clean checkout
+of commit ``b99b048``, unless the figure names an earlier layout. Both
+levels gave SIGNOFF PASS under the release bars. The top's clock network
+now meets the 60 ps slew limit, with a worst slew of 51.4 ps at SS and no
+pin over the limit at SS, TT or FF.
+
+The design is nevertheless not signed off, because three of the project's
+own checks fail on these layouts:
+
+- Flat timing of both levels in functional mode misses setup by 22.3 ps at
+  SS, from ``u_grad_skid.read_ptr`` to ``m_grad_tdata[85]``, and hold by
+  2.7 ps at FF, from ``s_dloss_tvalid`` to ``u_pixio.port_left[0]``.
+- The floorplan check fails 4 of its 98 items, one for each of the chains
+  0, 1, 4 and 7, because it cannot trace the clock of 634 stream slice
+  flops to ``clk``. Its trace gives up after 32 cells, and the slices' own
+  clock tree puts these flops 32 or 33 buffers, inverters and clock gates
+  behind the pin. The scan shift
+  check, which simulates the same chains, passes.
+- The Liberty views check fails at SS and FF, because the views give the
+  minimum output delay of up to 150 stream outputs as much as 12.90 ps
+  earlier than the routed top (section "Timing views").
+
+Every other check of ``make checks`` passed.
 
 Outline and pins
 ================
@@ -34,9 +52,9 @@ Outline and pins
 Abstract
 --------
 
-The macro's abstract is summarized below, as read from the hand-off LEF of
-the ``ad7ac4b`` layout. Coordinates are in the block's own frame, from its
-lower-left corner.
+The macro's abstract is summarized below, as read from the top's LEF of the
+closing run of ``b99b048``. Coordinates are in the block's own frame, from
+its lower-left corner.
 
 =====================  =======================================================
 Item                   Value
@@ -49,7 +67,7 @@ South edge             399 stream pins on M5, pitch 1.536 um, centres from
 West edge              99 pins on M4, pitch 0.336 um, centres from
                        y = 2.316 to 35.244 um
 Signal pin shape       0.024 um wide, 0.084 um deep from the die edge
-Supply pins            ``VDD`` and ``VSS``, 110 vertical M9 straps each,
+Supply pins            ``VDD`` and ``VSS``, 109 vertical M9 straps each,
                        2 um wide, from y = 1.341 to 474.939 um
 =====================  =======================================================
 
@@ -176,10 +194,10 @@ Item                   Value
                        i = 0 to 13, j = 0 to 8
 Pad                    16 x 16 um, its current entering the M9 straps under it
 M9 straps              vertical, 2 um wide, 6.25 um pitch for each net,
-                       ``VDD`` centred at x = 3.125 + 6.25 k um and ``VSS``
-                       at x = 6.25 k um, two ``VDD`` straps under each
-                       ``VDD`` pad and three ``VSS`` straps under each
-                       ``VSS`` pad
+                       ``VDD`` centred at x = 3.124 + 6.25 k um and ``VSS``
+                       at x = 6.248 + 6.25 k um, k = 0 to 108, two ``VDD``
+                       straps under each ``VDD`` pad and three ``VSS``
+                       straps under each ``VSS`` pad
 M8 straps              horizontal, 2 um wide, the same pitch
 =====================  =======================================================
 
@@ -199,29 +217,33 @@ analysis takes each bump as an ideal source. Any drop in the package, the
 bumps or the parent's supply ahead of them therefore lies outside the
 2%, and the accelerator must hold it within a budget of its own.
 
-The drops measured by sign-off are given below. The top's analysis takes
-each SRAM at 3 mW (read every cycle, the specification's figure) and each
-tile at the power of its own sign-off run.
+The drops measured by sign-off in the closing run of ``b99b048`` are given
+below, each on the worse of the two rails (``VSS`` in the tile, ``VDD`` in
+the top). The top's analysis takes each tile at the power of its own
+sign-off run and each SRAM at the power given in section "Supply power".
 
 =====================  ============  ==========  =============================
 Level                  Drop          Share       Run
 =====================  ============  ==========  =============================
-Tile                   0.320%        0.5%        sign-off of ``99b69a1``
-Top                    1.474%        1.5%        sign-off of ``ad7ac4b``
-                       (10.3 mV)
-Sum                    1.794%        2.0%
+Tile                   0.244%        0.5%        sign-off of ``b99b048``
+                       (1.71 mV)
+Top                    1.463%        1.5%        sign-off of ``b99b048``
+                       (10.2 mV)
+Sum                    1.707%        2.0%
 =====================  ============  ==========  =============================
 
-The 0.206% between the sum and the limit is margin of these layouts, not a
-budget for the parent, and will change with the closing layouts.
+The 0.293% between the sum and the limit is margin of these layouts, not a
+budget for the parent.
 
 Supply power
 ------------
 
-The top's sign-off run of commit ``ad7ac4b`` reads 350.6 mW for the
-workload at the SS clock period, with each SRAM at 3 mW and each tile at the
-18.66 mW of its own run (commit ``99b69a1``). The SRAM figure is the
-specification's assumption, not a result of the SRAM's model.
+The top's sign-off run in the closing run of ``b99b048`` reads 351.2 mW for
+the workload at the SS clock period. The 16 tiles count 296.3 mW of it, each
+at the 18.52 mW of its own sign-off run in the same closing run. Each SRAM
+counts 5.55 mW, the 2.55 mW of its typical-only Liberty view and the 3 mW
+(read every cycle) that the specification assumes, so the SRAMs' share is
+an estimate. The top's own cells take the remaining 10.5 mW.
 
 Clocks
 ======
@@ -243,21 +265,21 @@ The insertion delay of each clock is given below at SS and FF. As the
 specification defines it, it is the mean over the registers of the clock
 arrival counted from the block's clock pin, each taken midway between its
 early and late arrival. The range gives the earliest and latest register.
-The figures come from the project's clock network check of commit
-``20e177f`` on sign-off's extraction of the ``ad7ac4b`` and ``99b69a1``
-layouts, in functional mode.
+The figures come from the project's clock network checks (``make checks``)
+in the closing run of ``b99b048``, on sign-off's extraction of both levels,
+in functional mode.
 
-========================  ========  ======================  ======================
-Registers                 Count     SS, mean (range), ps    FF, mean (range), ps
-========================  ========  ======================  ======================
-``clk``, top              11,893    854.6 (810.0 to 892.6)  518.1 (494.2 to 551.4)
-``clk``, tiles in place   156,992   846.3 (826.5 to 860.5)  518.6 (504.2 to 529.9)
-``clk``, both levels      168,885   846.9 (810.0 to 892.6)  518.6 (494.2 to 551.4)
-``cfg_clk``, top          78        120.9 (119.8 to 121.5)  64.3 (63.5 to 68.1)
-========================  ========  ======================  ======================
+=======================  =======  ============================  ======================
+Registers                Count    SS, mean (range), ps          FF, mean (range), ps
+=======================  =======  ============================  ======================
+``clk``, top             11,897   1,090.2 (1,042.1 to 1,176.6)  651.3 (603.0 to 710.0)
+``clk``, tiles in place  156,992  1,050.4 (1,025.4 to 1,069.1)  627.5 (611.0 to 640.2)
+``clk``, both levels     168,889  1,053.2 (1,025.4 to 1,176.6)  629.2 (603.0 to 710.0)
+``cfg_clk``, top         78       117.7 (114.9 to 119.6)        62.9 (61.9 to 66.5)
+=======================  =======  ============================  ======================
 
 The port budgets of section "Port timing" count from the mean of the top's
-registers, 854.6 ps at SS and 518.1 ps at FF for ``clk``.
+registers, 1,090.2 ps at SS and 651.3 ps at FF for ``clk``.
 
 Port timing
 ===========
@@ -292,11 +314,11 @@ Reference point
 Every budget counts from the mean clock arrival at the block's registers,
 not from the clock pin. The hand-off SDC writes this as ``-reference_pin``
 on the register clock pin nearest that mean at all three corners:
-``u_pixio.merge_word[45]$_DFFE_PP_/CLK`` for ``clk`` (0.2 ps ahead of the
-mean at SS and FF, 0.5 ps at TT) and ``u_regport.host_word[1]$_DFFE_PP_/CLK``
-for ``cfg_clk`` (0.1 ps ahead), as written by ``make handoff`` at commit
-``f2ea948`` on the ``99b69a1`` and ``ad7ac4b`` layouts. The parent's timer
-must accept a pin inside the block as a reference pin.
+``u_pixio.merge_word[43]$_DFFE_PP_/CLK`` for ``clk`` (within 0.3 ps of the
+mean at SS, TT and FF) and ``u_regport.host_word[2]$_DFFE_PP_/CLK`` for
+``cfg_clk`` (within 0.1 ps), as written by ``make handoff`` on the layouts
+of the closing run of ``b99b048``. The parent's timer must accept a pin
+inside the block as a reference pin.
 
 Seen from the block's clock pin, the budgets therefore stand at the times
 below, in ps after the clock edge that launches the data. An input must
@@ -307,10 +329,10 @@ delay.
 ===========  ======  =========  =============  ===============  ============
 Clock        Corner  Insertion  Input, latest  Input, earliest  Output valid
 ===========  ======  =========  =============  ===============  ============
-``clk``      SS      854.6      1,304.6        854.6            1,515.6
-``clk``      FF      518.1      968.1          518.1            1,179.1
-``cfg_clk``  SS      120.9      4,620.9        120.9            5,620.9
-``cfg_clk``  FF      64.3       4,564.3        64.3             5,564.3
+``clk``      SS      1,090.2    1,540.2        1,090.2          1,751.2
+``clk``      FF      651.3      1,101.3        651.3            1,312.3
+``cfg_clk``  SS      117.7      4,617.7        117.7            5,617.7
+``cfg_clk``  FF      62.9       4,562.9        62.9             5,562.9
 ===========  ======  =========  =============  ===============  ============
 
 Abutting neighbour
@@ -323,10 +345,10 @@ picosecond by which the neighbour's registers are clocked later than the
 block's comes off the neighbour's 450 ps into the block and off the hold
 margin of the streams out of it. Each picosecond earlier comes off its
 450 ps out of the block and off the hold margin of the streams into it.
-Note that the insertion delay falls from 854.6 ps at SS to 518.1 ps at FF,
-so a neighbour's tree must track it at both corners, not at one. A parent
-timed with the block's Liberty views needs no such correction, because
-their arcs count from the clock pin (section "Timing views").
+Note that the insertion delay falls from 1,090.2 ps at SS to 651.3 ps at
+FF, so a neighbour's tree must track it at both corners, not at one. A
+parent timed with the block's Liberty views needs no such correction,
+because their arcs count from the clock pin (section "Timing views").
 
 Register port
 -------------
@@ -373,8 +395,8 @@ the top's flops. Chain 8 shifts on ``cfg_clk`` and holds the top's flops on
 that clock.
 
 The chains are listed below, as traced and simulated by the project's scan
-shift check (``make checks``) on the routed netlists of ``99b69a1`` and
-``ad7ac4b``. Each tile chain holds 4,906 flops and shifts in phase. The
+shift check (``make checks``) on the routed netlists of the closing run of
+``b99b048``. Each tile chain holds 4,906 flops and shifts in phase. The
 kit's scan flop has an inverting output, so the check traces the polarity
 of each chain, as given in the table.
 
@@ -385,10 +407,10 @@ Chain    Clock        Lanes      Top flops  Length      Polarity
 1        ``clk``      2, 3       1,487      21,111      inverted
 2        ``clk``      4, 5       1,487      21,111      inverted
 3        ``clk``      6, 7       1,487      21,111      inverted
-4        ``clk``      8, 9       1,488      21,112      in phase
+4        ``clk``      8, 9       1,487      21,111      inverted
 5        ``clk``      10, 11     1,487      21,111      inverted
 6        ``clk``      12, 13     1,487      21,111      inverted
-7        ``clk``      14, 15     1,483      21,107      inverted
+7        ``clk``      14, 15     1,488      21,112      in phase
 8        ``cfg_clk``  none       78         78          in phase
 =======  ===========  =========  =========  ==========  =========
 
@@ -404,23 +426,34 @@ Timing views
 Views check
 -----------
 
-The top's SS and FF Liberty views were compared with the routed top of
-commit ``ad7ac4b`` at each of its 496 ports other than the two clock pins,
-by ``make views-compare`` at commit ``3896c8e``. The check reads input
-setup and hold against ``clk`` and ``cfg_clk``, and clock-to-output at
-minimum and maximum, at points of the views' tables, with both sides
-counted from the edge at the clock pin. It fails beyond 5 ps. Its result is
-given below.
+The top's SS and FF Liberty views of the closing run were compared with the
+routed top of the same run (``b99b048``) at each of its 496 ports other
+than the two clock pins, by ``make views-compare``. Both sides use the
+flow's extraction of the top, from which the views were written. The check
+reads input setup and hold against ``clk`` and ``cfg_clk``, and
+clock-to-output at minimum and maximum, at points of the views' tables,
+with both sides counted from the edge at the clock pin. It fails beyond
+5 ps. It fails at both corners, as given below. Over counts the arcs
+beyond the bound, and a negative difference means that the view is earlier
+than the routed top.
 
-======  =====  ====================  =========================================
-Corner  Ports  Largest difference    Arc
-======  =====  ====================  =========================================
-SS      496    +3.25 ps              ``s_dloss_tvalid`` setup against ``clk``
-FF      496    -2.10 ps              ``m_grad_tdata[78]`` minimum output delay
-======  =====  ====================  =========================================
+======  =====  ====  ==========  =============================================
+Corner  Ports  Over  Largest     Arc
+======  =====  ====  ==========  =============================================
+SS      496    484   -12.90 ps   ``m_grad_tdata[3]`` minimum output delay,
+                                 rising, at 46.08 fF
+FF      496    19    -6.89 ps    the same arc
+======  =====  ====  ==========  =============================================
 
-Every port carries the same arcs in the views as in the layout. The path
-exceptions that the view writer leaves out shape no port arc.
+Every arc over the bound is a minimum output delay of ``m_color_tdata`` or
+``m_grad_tdata``, on 150 ports at SS and 11 at FF. On these arcs the views
+give the earliest output change up to 12.90 ps earlier than the routed top,
+so a hold check of the neighbour against the views is pessimistic by as
+much, not optimistic. Every other arc stays within the bound, the largest
+being +4.57 ps (``s_dloss_tvalid`` setup at SS). Every port carries the
+same arcs in the views as in the layout. The path exceptions that the view
+writer leaves out shape no port arc, as found on the earlier layout of
+``ad7ac4b``.
 
 Derates and reset arcs
 ----------------------
@@ -428,16 +461,17 @@ Derates and reset arcs
 The views' clock-to-output arcs leave out the block's on-chip variation,
 while their setup and hold arcs keep it. The parent must therefore apply
 its 5% cell derates to the macro, as the top does to its tiles. Read
-without them, the output arcs are optimistic by up to 75 ps at SS and
-44 ps at FF.
+without them, the output arcs are optimistic by up to 101.4 ps at SS and
+53.2 ps at FF (``scan_out[5]``), as found by reading the closing run's
+views without derates against its routed top.
 
 The reset pins carry their physical setup arc, counted from the clock pin
 with the synchronizer's clock latency taken off. A parent that bounds
 ``rst_n`` and ``cfg_rst_n`` with ``set_max_delay -ignore_clock_latency``,
-as the block's own SDC does, gets a bound about 750 ps looser than the
-block's (752.7 ps for ``rst_n`` and 748.0 ps for ``cfg_rst_n`` against
-``clk`` at SS). To keep the block's bound, the parent takes that latency
-off its own bound.
+as the block's own SDC does, gets a bound about 1,000 ps looser than the
+block's (1,001.4 ps for ``rst_n`` and 999.6 ps for ``cfg_rst_n`` against
+``clk`` at SS, on the flow's extraction of the closing run's top). To keep
+the block's bound, the parent takes that latency off its own bound.
 
 The TT views, the tile's views, the abstract, the shift mode and the
 arcs between table points were not compared.
@@ -448,28 +482,29 @@ Leakage and Vt mix
 The leakage of each level is given below at TT, 0.7 V and 25 C, with
 every cell counted once at the state-independent leakage of its Liberty
 view. Fill, decap and tap cells have no Liberty view and count as zero. The
-figures come from ``make checks-vt`` at commit ``61f2c10`` on the routed
-layouts of ``99b69a1`` (tile) and ``ad7ac4b`` (top), after recovery, and on
-the same runs' routed layouts ahead of recovery. The hand-off Vt report
-is gathered from the reports of this check.
+figures come from the Vt check (``make checks-vt``, part of ``make
+checks``) in the closing run of ``b99b048``, on the routed layouts of both
+levels after recovery and on the same run's routed layouts ahead of
+recovery. The hand-off Vt report is gathered from the reports of this
+check.
 
 ============================  ===============  ===============
 Part                          Before recovery  After recovery
 ============================  ===============  ===============
-Tile, each                    143.5 uW         88.9 uW
-Top, own cells                not given        107.2 uW
+Tile, each                    143.5 uW         86.9 uW
+Top, own cells                50.3 uW          17.9 uW
 SRAMs, 8 x 128.9 uW           1.031 mW         1.031 mW
-Top level with 16 tiles       3.460 mW         2.561 mW
+Top level with 16 tiles       3.378 mW         2.440 mW
 ============================  ===============  ===============
 
-After recovery the top level is its own 107.2 uW, 16 tiles at 88.9 uW and
-8 SRAMs at 128.9 uW, 2.561 mW in all. It is an estimate, because the SRAM
+After recovery the top level is its own 17.9 uW, 16 tiles at 86.9 uW and
+8 SRAMs at 128.9 uW, 2.440 mW in all. It is an estimate, because the SRAM
 has a typical-only model.
 
 Sign-off's power check gives a lower figure, because it weights each
-leakage state of a cell by its probability under the workload. It reads
-64.8 uW for the tile (run of ``99b69a1``) and 1.111 mW for the top's own
-cells and SRAMs, without the tiles (run of ``ad7ac4b``).
+leakage state of a cell by its probability under the workload. In the same
+closing run it reads 66.6 uW for the tile and 1.047 mW for the top's own
+cells and SRAMs, without the tiles.
 
 The Vt mix of the same runs is given below as shares of the logic cells,
 without tie, fill and tap cells. The specification allows at most 28% SLVT
@@ -478,10 +513,10 @@ and asks at least 35% RVT at each level after recovery.
 =====  ===============  ===============
 Level  Before recovery  After recovery
 =====  ===============  ===============
-Tile   SLVT 16.9%,      SLVT 7.4%,
-       RVT 57.6%        RVT 68.2%
-Top    SLVT 3.6%,       SLVT 3.0%,
-       RVT 89.6%        RVT 91.2%
+Tile   SLVT 16.5%,      SLVT 6.2%,
+       RVT 56.2%        RVT 68.5%
+Top    SLVT 1.7%,       SLVT 0.3%,
+       RVT 92.2%        RVT 98.4%
 =====  ===============  ===============
 
 Hand-off views
@@ -527,9 +562,10 @@ level's SDC of that mode, with every value resolved on the routed layout
 at SS, TT and FF, and says so in its first lines. It needs no file outside
 itself. Its port budgets keep the reference pins of section "Port timing".
 Each is read again in a fresh session on the hand-off netlist and
-parasitics and must time the level as its source does within 5 ps. At
-``f2ea948``, with the check's fix of ``8abb94d``, every level, mode and
-corner agreed within 2.1 ps on the ``99b69a1`` and ``ad7ac4b`` layouts.
+parasitics and must time the level as its source does within 5 ps. On the
+layouts of the closing run of ``b99b048``, all twelve checks passed. In
+functional mode every level and corner agreed within 1.4 ps, and in shift
+mode within 3.5 ps (the top's port setup at FF).
 Sign-off's analysis settings are not part of an SDC, so the parent's timer
 must itself remove clock reconvergence pessimism and check recovery,
 removal and clock gating, as sign-off does.
@@ -541,12 +577,12 @@ The SRAM has one typical Liberty view for every corner, so the following
 figures rest on it and are estimates:
 
 - the SRAMs' leakage of 128.9 uW each, and with it the top's TT leakage of
-  2.561 mW (3.460 mW before recovery) and sign-off's 1.111 mW;
+  2.440 mW (3.378 mW before recovery) and sign-off's 1.047 mW;
 - every timing figure of the top that includes an SRAM path, which the
   block's constraints derate by 10% each way instead of 5%.
 
-The supply power of 350.6 mW and the static drop of the top take each SRAM
-at the specification's 3 mW, an assumption rather than a figure of the
-model. No port arc of the Liberty views passes through an SRAM, because
-every port path starts or ends at a register of the stream slices or the
-register port.
+The supply power of 351.2 mW and the static drop of the top take each SRAM
+at 5.55 mW, the 2.55 mW of the typical-only model and the specification's
+3 mW, which is an assumption rather than a figure of the model. No port arc
+of the Liberty views passes through an SRAM, because every port path
+starts or ends at a register of the stream slices or the register port.
