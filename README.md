@@ -13,9 +13,10 @@ copies of one hardened tile, `gsr_lane`, each own one pixel row.
 
 Release 1.0 is commit `b99b048` and its closing run below. **Both levels
 give SIGNOFF PASS under the sign-off command's release bars, but the design
-is not signed off**, because one of the project's own checks fails: flat
+is not signed off**, because two of the project's own checks fail: flat
 timing across both levels in functional mode misses by 22.3 ps of setup at
-SS and 2.7 ps of hold at FF (`signoff/pending`). The top's clock network now
+SS and 2.7 ps of hold at FF, and the top's Liberty views differ from the
+routed top by up to 12.9 ps on some output arcs (`signoff/pending`). The top's clock network now
 meets its 60 ps slew limit at every corner. The RTL was frozen at commit
 `4f8958c`, with one change after freeze in the stream slices (specification,
 RTL freeze).
@@ -73,7 +74,10 @@ Closed:
   mode (`runs/silene_gsr-clock.rst`); it had 417 pins over at the last
   release candidate.
 - Own checks on the routed layouts: scan shift, Vt mix and leakage, cache
-  latency, clock networks with skew and insertion delay, floorplan pass.
+  latency, clock networks with skew and insertion delay pass. The floorplan
+  check failed 4 of 98 items in the closing run, because its trace of a
+  flop's clock stopped at 32 cells and the stream slices' tree is 33 deep;
+  with the bound raised (commit `ddced4f`) it passes on the same layout.
 - Hand-off views (`make handoff`): GDS of the top with the tiles, LEF, SS, TT
   and FF Liberty of both levels, netlists, SPEF of both levels at each
   corner, one standalone SDC per level and mode read back in a fresh timing
@@ -84,6 +88,10 @@ Open:
   read flat, the port budgets count from the mean over every register of
   both levels, which the tiles set about 23 ps earlier than the top's own
   registers that the flow and sign-off count from.
+- The Liberty views check (`make views-compare`): the top's views give the
+  minimum clock-to-output of the output streams up to 12.9 ps (SS) and
+  6.9 ps (FF) earlier than the routed top, over its 5 ps bound; the error
+  is on the pessimistic side for the neighbour's hold (`signoff/pending`).
 - The top holds 20,787 hold cells. A scan restitch by clock leaf with lockup
   latches cut them to 8,263 in rebuilds, but sign-off read -19.2 ps of
   setup on its stream inputs, so the stage is in the flow but switched off
