@@ -26,6 +26,7 @@ Step   Level     Result
 1      tile      SIGNOFF PASS, 27 checks, release bars met
 2      top       SIGNOFF PASS, 29 checks, release bars met
 3      both      own checks: all pass but flat timing in functional mode
+                 and the floorplan check
 4      both      ``make handoff`` in the same clone, after step 3 stopped
                  the target
 =====  ========  ==========================================================
@@ -75,7 +76,12 @@ Cache read latency                   pass, 3 cycles
 Flat timing, shift mode              pass, +895.5 ps setup, +10.6 ps hold
 Flat timing, functional mode         **fail**, -22.3 ps setup at SS,
                                      -2.7 ps hold at FF
-Floorplan of the routed top          pass
+Floorplan of the routed top          **fail**, 4 of 98 items: the trace
+                                     of a flop's clock stopped at 32
+                                     cells; passes with commit ``ddced4f``
+Liberty views against the routed     **fail**, run afterwards by hand:
+top (``make views-compare``)         minimum clock-to-output of the output
+                                     streams up to 12.9 ps early at SS
 ===================================  =====================================
 
 ::
@@ -117,6 +123,7 @@ Release bars and open items
 
 ``--release`` reported nothing open at either level, since sign-off's own
 checks all passed and the pending list held no sign-off item. The items
-still open in the project are the flat timing miss above, the top's 20,787
+still open in the project are the flat timing miss above, the views
+check's miss on the output streams, the top's 20,787
 hold cells (``silene_gsr-hold.rst``) and the two surviving top mutants
 argued unobservable at the ports (``silene_gsr-signoff.rst``).
