@@ -29,7 +29,7 @@ silene_gsr-signoff         99b69a1  gsr_lane  sign-off PASS    +0.036   0.000  +
 silene_gsr-signoff         ad7ac4b  top       sign-off PASS    +0.047   0.000  +0.007    0         0      61929   10082
 silene_gsr-signoff         8d003d1  top       GDS, clock try   +0.004   0.000  +0.013    0         --     --      --
 silene_gsr-signoff         8d003d1  top       GDS, clock try   -0.049   0.094  +0.014    0         --     --      --
-silene_gsr-signoff         8d003d1  top       slack, clock try -0.004   0.004  +0.012    0         --     --      --
+silene_gsr-signoff         8d003d1  top       slack, clk try   -0.004   0.004  +0.012    0         --     --      --
 silene_gsr-clock run 1     --       top       GDS, clock try   +0.010   0.000  +0.013    0         --     71503   --
 silene_gsr-clock run 3     --       top       GDS, clock try   +0.007   0.000  +0.011    0         --     88924   --
 silene_gsr-clock run 5     9024f89  top       slack, clocks    +0.024   0.000  +0.012    0         --     69665   --

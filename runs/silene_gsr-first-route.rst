@@ -226,7 +226,7 @@ SRAM column node between SRAM pins   40 ps spread     2.4 ps spread
 Hold cells HB2 to HB4 freed          16,077 cells     8,853 cells
 No electrical repair on global       17,328 buffers   0 buffers
 Mirrored tile pins on M5 tracks      24 pins blocked  routed
-Scan port hold budgets for the flow  -65.4 ps (shift) +10.5 ps (shift)
+Scan port hold budgets for the flow  -65.4 ps, shift  +10.5 ps, shift
 At most seven rows in M5 to M8 vias  1,931 M6.W.2     0 markers
 Mesh pitch 10 um to 6.25 um          1.884 % drop     1.474 % drop
 ===================================  ===============  ===============
