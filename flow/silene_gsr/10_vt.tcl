@@ -40,6 +40,7 @@ if {[setting VT_PASS] eq "apply"} {
 # Choosing pass
 # ----------------------------------------------------------------------------
 extracted_parasitics [setting FLOW_OUT].spef
+port_reference {read_spef [setting FLOW_OUT].spef}
 
 proc worst {side} {
     tee -variable text -quiet [list report_worst_slack -$side -digits 3]

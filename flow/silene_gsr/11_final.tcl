@@ -44,6 +44,7 @@ write_verilog -remove_cells [list [setting FLOW_TAP_CELL] {*}[setting FILL_CELLS
 # Reports on extracted wires
 # ----------------------------------------------------------------------------
 extracted_parasitics [setting FLOW_OUT].spef
+port_reference {read_spef [setting FLOW_OUT].spef}
 
 set handle [open $reports/final_summary.txt w]
 puts $handle "tile_views          [setting TILE_VIEWS]"

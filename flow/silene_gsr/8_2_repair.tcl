@@ -14,6 +14,7 @@ set_dont_use [setting FLOW_DONT_USE]
 unset_dont_use [get_lib_cells [lmap cell [setting HOLD_CELLS] { string cat */ $cell }]]
 set_routing_layers -signal [setting FLOW_ROUTING_LAYERS] -clock [setting CTS_CLOCK_LAYERS]
 estimate_parasitics -placement
+port_reference {estimate_parasitics -placement}
 
 set reports [setting FLOW_REPORTS]
 # Worst setup and hold slack at each corner, in ps

@@ -23,6 +23,7 @@ foreach {layer share} [string map {: " "} [setting GRT_ADJUSTMENT]] {
 global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+port_reference {estimate_parasitics -global_routing}
 proc worst {side} {
     tee -variable text -quiet [list report_worst_slack -$side -digits 1]
     regexp {(-?[0-9.]+)\s*$} [string trim $text] -> value

@@ -41,6 +41,7 @@ proc worst {side} {
     return $value
 }
 extracted_parasitics [setting FLOW_OUT].spef
+port_reference {read_spef [setting FLOW_OUT].spef}
 set routed [list [worst max] [worst min]]
 
 # ----------------------------------------------------------------------------

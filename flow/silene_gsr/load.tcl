@@ -25,6 +25,17 @@ proc read_constraints {} {
     if {[setting FLOW_CLOCK_TREE_BUILT 0]} { set_propagated_clock [all_clocks] }
 }
 
+# The SDC takes the port budgets' reference pin from the clock arrivals at
+# the moment it is read, and load_stage reads it before any wire is in the
+# timer. It is read again once the wires are estimated or extracted, as
+# sign-off reads it behind its parasitics, and the parasitics are then
+# loaded again, because the timer applies an output load that is set after
+# them only once they are read anew.
+proc port_reference {parasitics} {
+    read_constraints
+    uplevel 1 $parasitics
+}
+
 # With FLOW_LIBS_FF given, the session holds the slow corner (ss) and the
 # fast one (ff), so that repairs see setup and hold together.
 proc load_libraries {} {
