@@ -543,10 +543,17 @@ proc take_out {name} {
 
 # Delay buffers go ahead of each load pin, one round at a time, until the
 # next round would not bring the arrival nearer. Each stands by its load,
-# so that it drives a short wire.
+# so that it drives a short wire. Every round is legalized before it is
+# timed, because the chain's cells spread out on legalization and their
+# wires moved a branch by 10 to 13 ps after the last round.
 set delay_cell [setting CTS_DELAY_BUFFER]
 set chain_count 0
+proc legal_arrivals {} {
+    detailed_placement
+    estimate_parasitics -placement
+}
 proc balance {label loads kind lead} {
+    legal_arrivals
     set error [expr {[mean_of $kind] - ([tile_target] - $lead)}]
     for {set round 1} {$round <= 60} {incr round} {
         set added {}
@@ -556,12 +563,12 @@ proc balance {label loads kind lead} {
                 -location [list $x [expr {$y + 0.3}]] -buffer_name clk_delay_$label -net_name clk_delay_${label}_net]
             lappend added [expr {[catch {$buffer getName} name] ? [get_full_name $buffer] : $name}]
         }
-        estimate_parasitics -placement
+        legal_arrivals
         set next [expr {[mean_of $kind] - ([tile_target] - $lead)}]
         puts [format "cts: delay round %d before %s, off by %.1f ps" $round $loads $next]
         if {abs($next) >= abs($error)} {
             foreach name $added { take_out $name }
-            estimate_parasitics -placement
+            legal_arrivals
             break
         }
         set error $next
@@ -570,20 +577,28 @@ proc balance {label loads kind lead} {
     return $error
 }
 
+# The port registers aim CTS_PORT_LAG ps behind the mean of the other
+# registers at SS, because the branch's delay cells scale down more than
+# the tree from SS to FF, which leaves the branch early at FF. They are
+# balanced first, since the registers' mean counts them: balanced after
+# the tiles, their chain moved that mean 17 ps behind the tiles' target.
+set port_names [lmap pin [dict get $sinks ports] { get_full_name $pin }]
+dict set sinks others [lmap pin [dict get $sinks registers] {
+    if {[get_full_name $pin] in $port_names} continue
+    set pin
+}]
+set port_lead [expr {[tile_target] - [mean_of others] - [setting CTS_PORT_LAG]}]
+set port_error [expr {[mean_of ports] - ([tile_target] - $port_lead)}]
+if {$port_error < 0} {
+    set port_error [balance port clk_port_root/A ports $port_lead]
+}
+
 set lead [setting CTS_SRAM_LEAD]
 set top_error [expr {[mean_of registers] - [tile_target]}]
 if {$top_error < 0} {
     set top_error [balance top clk_top_root/A registers 0]
 } else {
     set top_error [balance tiles {clk_htree_west/A clk_htree_east/A} registers 0]
-}
-# The port registers aim CTS_PORT_LAG ps behind the registers' mean at SS,
-# because the branch's delay cells scale down more than the tree from SS to
-# FF, which leaves the branch early at FF.
-set port_lead [expr {[tile_target] - [mean_of registers] - [setting CTS_PORT_LAG]}]
-set port_error [expr {[mean_of ports] - ([tile_target] - $port_lead)}]
-if {$port_error < 0} {
-    set port_error [balance port clk_port_root/A ports $port_lead]
 }
 set sram_error [expr {[mean_of srams] - ([tile_target] - $lead)}]
 if {$sram_error < 0} {
