@@ -186,7 +186,12 @@ silene_gsr.GRT_HOLD_MARGIN     := 5
 # The routed round keeps 12 ps of hold in hand: at 2 ps, sign-off read one
 # scan path 9 ps worse than the flow's own extraction (-1.4 ps at FF).
 silene_gsr.ROUTE_HOLD_MARGIN   := 12
-silene_gsr.ROUTE_SETUP_MARGIN  := 10
+# It also keeps 40 ps of setup. Read flat, the stream ports' budgets count
+# from a tile register, whose clock path shares less of the tree with the
+# stream slices, and the outputs read 24 ps worse than in the top alone.
+# The margin lets the round resize the hold cells that the earlier rounds
+# left on the stream paths beyond their need.
+silene_gsr.ROUTE_SETUP_MARGIN  := 40
 silene_gsr.DRT_END_ITERATION   := 64
 silene_gsr.FILL_CELLS          := $(KIT_FILL_CELLS)
 
