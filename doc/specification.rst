@@ -548,7 +548,12 @@ The stream slices hold the port registers, against whose mean clock arrival
 the port budgets count at every corner. Their clock gates and registers form
 a tree of their own, built and balanced apart from the rest of the top's
 registers and joined to the root of the top's tree afterwards, with delay
-cells ahead of it that bring its mean to the registers' mean. The tree
+cells ahead of it that put its mean 25 ps behind the mean of the other
+registers at SS, because those cells scale down more than the tree from SS
+to FF. The slices are balanced first. The top's registers, the slices
+among them, are then balanced to the tiles' registers, so that the mean
+over both levels, against which the port budgets count when the block is
+read flat, stays within a few picoseconds of the top's own. The tree
 builder aims at the SDC's limit and the flow's repair behind it drives every
 clock net whose loads read more than 45 ps in the placement estimate with a
 larger buffer, or splits its loads behind a new buffer.
