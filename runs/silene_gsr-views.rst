@@ -133,6 +133,57 @@ the same exception on these pins gets a bound looser by that latency (at
 SS 752.7 ps for ``rst_n`` and 748.0 ps for ``cfg_rst_n`` against ``clk``).
 The block's own bound on them has about 1,000 ps of slack.
 
+Release 1.0 layout
+==================
+
+On the closing layout of commit ``b99b048`` the same check failed at both
+corners, on the minimum clock-to-output arcs of ``m_color_tdata`` and
+``m_grad_tdata`` alone:
+
+::
+
+    stream outputs      198  1584     0   484     -12.90  m_grad_tdata[3] output_min rise against clk at load 46.08
+    FAULT m_grad_tdata[3] output_min rise against clk at load own: model 1250.87 ps, routed top 1261.97 ps
+
+At FF 19 arcs were over, up to -6.9 ps. Every other arc stayed within
+4.6 ps.
+
+The routed top was then read a second time with the layout tool's own timer
+(``VIEWS_FLAT_TIMER``), the one that wrote the model. Its stream outputs
+came within 3.17 ps of the model at SS, none over. Its input requirements
+missed both sides by up to 1,028 ps, because the script's searches of the
+inputs are written for OpenROAD, and they were not used.
+
+On the minimum path of ``m_grad_tdata[3]`` the two timers differ at one
+cell, the slice's two-entry read multiplexer, and at the buffer behind it
+through the slew:
+
+========================================  ==========  ===========
+Stage                                     OpenROAD    Layout tool
+========================================  ==========  ===========
+``_29373_`` OAI22x1, B1 fall to Y rise    17.62 ps    8.45 ps
+Slew at Y                                 21.76 ps    16.96 ps
+``rebuffer133020`` BUFx2                  46.36 ps    44.75 ps
+Arrival at the port                       1261.97 ps  1250.96 ps
+========================================  ==========  ===========
+
+Every clock and data stage before the multiplexer agrees within 0.2 ps.
+Both timers' delay reports (``report_dcalc``) for that cell give 20.1 to
+21.3 ps for the arc from B1 falling to Y rising at this load and slew, one
+figure for each of its four timing groups (three under a ``when``
+condition). The layout tool's 8.45 ps on the path therefore does not come
+from its own table lookup, and what it does come from was not found. The
+model carries the layout tool's figure, so it is early on these arcs, which
+is the pessimistic side for a parent's hold check. The bound of the check,
+which rests on the two timers computing the same delays, does not hold for
+this cell.
+
+A model written by OpenROAD's own ``write_timing_model`` from the same
+netlist, parasitics and SDC was compared as well. It missed the routed top
+in every class, by up to 195 ps (``scan_en`` setup) and 166 ps
+(``m_grad_tdata[113]`` minimum clock-to-output), so it was not taken
+further, and the views stay as the layout tool writes them.
+
 Not checked
 ===========
 
