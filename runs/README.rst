@@ -12,7 +12,7 @@ the placed instances, and area is the cell area in um2. The rows of
 ``silene_gsr-clock`` give the flow's own extraction for runs 1 and 3 and
 sign-off's for runs 5 and 6. The ``close`` rows are ``make signoff`` or
 ``make release`` from a clean checkout; their records are
-``silene_gsr-clock.rst`` and ``release-1.0.rst``. The ``silene_gsr-flat``
+``silene_gsr-clock.rst``, ``release-1.0.rst`` and ``release-1.1.rst``. The ``silene_gsr-flat``
 rows give the flow's own extraction for run 1 and sign-off's for runs 3
 and 4; run 4 is a whole sign-off run with ``--record``, whose levels check
 failed only because it read the tile's sign-off from another build.
@@ -44,4 +44,6 @@ close-2 (release 1.0)      b99b048  top       sign-off PASS    +0.021   0.000  +
 silene_gsr-flat run 1      --       top       GDS, flat try    +0.011   0.000  +0.011    0         --     70379   --
 silene_gsr-flat run 3      --       top       slack, electr.   +0.005   0.000  +0.012    0         --     70476   --
 silene_gsr-flat run 4      92d0410  top       sign-off record  +0.035   0.000  +0.012    0         0      70474   10107
+close-3 (release 1.1)      a706e63  gsr_lane  sign-off PASS    +0.030   0.000  +0.003    0         0      49846   8201
+close-3 (release 1.1)      a706e63  top       sign-off PASS    +0.035   0.000  +0.012    0         0      70474   10107
 =========================  =======  ========  ===============  =======  =====  ========  ========  =====  ======  ======

@@ -159,3 +159,7 @@ Not done
   timer does not take back between an input's reference register and the
   capturing register.
 - ``CTS_PORT_LAG`` was left at 25 ps.
+- The tree still balances against the tile's Liberty insertion delay,
+  which is its longest clock path, not its mean. Read flat on sign-off's
+  extraction of the release 1.1 layout, the tiles' registers come 12.6 ps
+  ahead of that target (``release-1.1.rst``).
