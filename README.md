@@ -11,51 +11,48 @@ copies of one hardened tile, `gsr_lane`, each own one pixel row.
 
 ![Routed top, silene_gsr](runs/silene_gsr.png)
 
-Release 1.0 is commit `b99b048` and its closing run below. **Both levels
-give SIGNOFF PASS under the sign-off command's release bars, but the design
-is not signed off**, because two of the project's own checks fail: flat
-timing across both levels in functional mode misses by 22.3 ps of setup at
-SS and 2.7 ps of hold at FF, and the top's Liberty views differ from the
-routed top by up to 12.9 ps on some output arcs (`signoff/pending`). The top's clock network now
-meets its 60 ps slew limit at every corner. The RTL was frozen at commit
-`4f8958c`, with one change after freeze in the stream slices (specification,
-RTL freeze).
+Release 1.1 is commit `a706e63` and its closing run below. **Both levels
+give SIGNOFF PASS under the sign-off command's release bars, and every own
+check of `make signoff` passes**, flat timing across both levels included.
+One own check outside it still fails: the top's Liberty views differ from
+the routed top by up to 13.2 ps on some minimum output arcs, on the
+pessimistic side (`signoff/pending`, `runs/silene_gsr-views.rst`). The RTL
+was frozen at commit `4f8958c`, with one change after freeze in the stream
+slices (specification, RTL freeze).
 
 ## Targets and results
 
 The table compares the requirements with the measured figures. Every figure
 comes from the closing run, `make release` from a clean checkout of commit
-`b99b048`: both levels' sign-off under the release bars (excerpts
-`runs/gsr_lane-signoff.txt` and `runs/silene_gsr-signoff.txt`) and the own
-checks as named, which stopped the target on flat timing, after which
-`make handoff` ran in the same checkout. Later commits change no
-layout: the flow of the last commit rebuilt the top's routed DEF byte for
-byte. The SRAM has a typical view only, so every figure that includes its
-timing or power is an estimate.
+`a706e63`: both levels' sign-off under the release bars (excerpts
+`runs/gsr_lane-signoff.txt` and `runs/silene_gsr-signoff.txt`), the own
+checks as named, and `make handoff` (`runs/release-1.1.rst`). Later commits
+change no layout. The SRAM has a typical view only, so every figure that
+includes its timing or power is an estimate.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS, tile | slack >= 0 at 1.111 ns | +30.0 ps | tile sign-off |
-| Core clock, setup at SS, top | slack >= 0 at 1.111 ns | +21.4 ps | top sign-off |
-| Hold at FF, tile and top | slack >= 0 | +2.7 ps, +11.8 ps | sign-off runs |
-| Flat timing across both levels | met at SS and FF, both modes | **func: setup -22.3 ps (SS), hold -2.7 ps (FF)**; shift: +895.5 ps, +10.6 ps | `checks-flat` |
+| Core clock, setup at SS, top | slack >= 0 at 1.111 ns | +34.9 ps | top sign-off |
+| Hold at FF, tile and top | slack >= 0 | +2.7 ps, +11.9 ps | sign-off runs |
+| Flat timing across both levels | met at SS and FF, both modes | func: setup +25.5 ps (SS), hold +10.6 ps (FF); shift: +894.5 ps, +10.6 ps | `checks-flat` |
 | Throughput, cycles per item over pixels per lane | at most 1 | 8 / 8 = 1.0 | bench `workload` |
 | PIXELS | 8 to 16, nearest 430,000 cells | 8 | `runs/sizing.rst` |
-| Cells, 16 tiles and the top | about 430,000 planned; about 750,000 at `PIXELS` 8 as corrected at the first synthesis (`runs/sizing.rst`) | 745,139 synthesized; 16 x 49,846 + 69,712 placed | sign-off runs |
+| Cells, 16 tiles and the top | about 430,000 planned; about 750,000 at `PIXELS` 8 as corrected at the first synthesis (`runs/sizing.rst`) | 745,139 synthesized; 16 x 49,846 + 70,474 placed | sign-off runs |
 | Tile cells | ceiling 52,000 | 45,108 synthesized, 49,846 placed | tile sign-off |
 | Cache read to lane input | at most 4 cycles | 3 | `checks-cache` |
 | Tile utilization, placed scan netlist | 58% | 57.55% (58.64% routed) | `runs/gsr_lane-routed.rst`, tile sign-off |
 | Channels between tiles | at most 12 um | 12 um | `checks-floorplan` |
 | Outline, about 3:2 | fixed at freeze | top 685.368 x 476.280 um, tile 147.312 x 99.360 um | sign-off goals |
 | Vt mix after recovery, tile | SLVT <= 28%, RVT >= 35% | SLVT 6.2%, RVT 68.5% (before 16.5%, 56.2%) | `checks-vt` |
-| Vt mix after recovery, top | SLVT <= 28%, RVT >= 35% | SLVT 0.3%, RVT 98.4% (before 1.7%, 92.2%) | `checks-vt` |
-| TT leakage, tile and whole top | reported | 0.087 mW and 2.44 mW, estimate (before recovery 0.144 and 3.38 mW) | `checks-vt` |
+| Vt mix after recovery, top | SLVT <= 28%, RVT >= 35% | SLVT 0.9%, RVT 98.2% (before 2.9%, 90.0%) | `checks-vt` |
+| TT leakage, tile and whole top | reported | 0.087 mW and 2.45 mW, estimate (before recovery 0.144 and 3.40 mW) | `checks-vt` |
 | Static IR drop | 2% per rail, 0.5% tile and 1.5% top | 0.24% and 1.46% | sign-off runs |
 | Power, workload at the SS period | reported | tile 18.5 mW, top 351.2 mW with each SRAM at 3 mW, estimate | sign-off runs |
-| Clock slew, own check, every clock pin | at most 60 ps at SS, TT and FF | tile 52.3 ps; top 51.4 / 45.6 / 44.3 ps, 0 pins over | `checks-clock` |
-| Clock skew and insertion at SS | reported | tile 23.7 / 156.6 ps, top 134.6 / 1090.2 ps, flat 151.3 / 1053.2 ps | `checks-clock` |
+| Clock slew, own check, every clock pin | at most 60 ps at SS, TT and FF | tile 52.3 ps; top 52.6 / 47.9 / 46.4 ps, 0 pins over | `checks-clock` |
+| Clock skew and insertion at SS | reported | tile 23.7 / 156.6 ps, top 132.1 / 1083.9 ps, flat 132.1 / 1066.6 ps | `checks-clock` |
 | Scan shift | every chain | 2 tile chains of 4,906 flops, 9 top chains (8 of 21,111 cycles) | `checks-scan` |
-| Hold cells | reported by class | top 20,787 (9,409 scan, 9,808 data), tile 1,838 | `runs/silene_gsr-hold.rst` |
+| Hold cells | reported by class | top 21,334 (9,235 scan, 10,084 data), tile 1,838 | `runs/silene_gsr-flat.rst` |
 
 ## Status
 
@@ -68,31 +65,31 @@ Closed:
   caught at the top), and the stream slice changed after freeze is proved
   equal at its ports to the frozen one (`make formal-skid`).
 - Both levels routed to GDS with SIGNOFF PASS in both modes at SS, TT and FF,
-  under the release bars, from one clean checkout (`make release`, which
-  then stopped on the flat timing check below).
+  under the release bars, from one clean checkout (`make release`).
 - The top's clock network meets the 60 ps slew limit at every corner and
   mode (`runs/silene_gsr-clock.rst`); it had 417 pins over at the last
   release candidate.
-- Own checks on the routed layouts: scan shift, Vt mix and leakage, cache
-  latency, clock networks with skew and insertion delay pass. The floorplan
-  check failed 4 of 98 items in the closing run, because its trace of a
-  flop's clock stopped at 32 cells and the stream slices' tree is 33 deep;
-  with the bound raised (commit `ddced4f`) it passes on the same layout.
+- Every own check of `make signoff` on the routed layouts passes: scan
+  shift, Vt mix and leakage, cache latency, clock networks with skew and
+  insertion delay, the routed floorplan, and flat timing across both levels
+  in both modes. Flat timing had missed by 22.3 ps of setup in release 1.0;
+  its causes and fixes are in `runs/silene_gsr-flat.rst`.
 - Hand-off views (`make handoff`): GDS of the top with the tiles, LEF, SS, TT
   and FF Liberty of both levels, netlists, SPEF of both levels at each
   corner, one standalone SDC per level and mode read back in a fresh timing
   session, the pin-order file and the Vt and leakage reports.
 
 Open:
-- Flat timing across both levels in functional mode (`signoff/pending`):
-  read flat, the port budgets count from the mean over every register of
-  both levels, which the tiles set about 23 ps earlier than the top's own
-  registers that the flow and sign-off count from.
-- The Liberty views check (`make views-compare`): the top's views give the
-  minimum clock-to-output of the output streams up to 12.9 ps (SS) and
-  6.9 ps (FF) earlier than the routed top, over its 5 ps bound; the error
-  is on the pessimistic side for the neighbour's hold (`signoff/pending`).
-- The top holds 20,787 hold cells. A scan restitch by clock leaf with lockup
+- The Liberty views check (`make views-compare`, run by hand after the
+  hand-off): the top's views give the minimum clock-to-output of some output
+  stream bits up to 13.2 ps (SS) and 5.9 ps (FF) earlier than the routed
+  top, over its 5 ps bound, and the hold arc of `m_grad_tready` 6.3 ps
+  larger, both on the pessimistic side for the neighbour (`signoff/pending`). The difference sits at the stream
+  slices' read multiplexer cell, whose delay on the minimum path the layout
+  tool's timer reads at 8.45 ps against 20.1 to 21.3 ps in its own delay
+  report; the cause inside the tool was not found
+  (`runs/silene_gsr-views.rst`).
+- The top holds 21,334 hold cells. A scan restitch by clock leaf with lockup
   latches cut them to 8,263 in rebuilds, but sign-off read -19.2 ps of
   setup on its stream inputs, so the stage is in the flow but switched off
   (`runs/silene_gsr-hold.rst`).
