@@ -22,29 +22,17 @@ Specification.
 
 The outline, the pins and the stream pin order were fixed at the RTL freeze
 (commit ``4f8958c``). Every other layout figure in these notes comes from
-the closing run, which rebuilt the tile and the top from a clean checkout
-of commit ``b99b048``, unless the figure names an earlier layout. Both
-levels gave SIGNOFF PASS under the release bars. The top's clock network
-now meets the 60 ps slew limit, with a worst slew of 51.4 ps at SS and no
-pin over the limit at SS, TT or FF.
+the closing run of release 1.1, which rebuilt the tile and the top from a
+clean checkout of commit ``a706e63``, unless the figure names an earlier
+layout. Both levels gave SIGNOFF PASS under the release bars, and every
+check of ``make checks`` passed, flat timing across both levels included.
+The top's clock network meets the 60 ps slew limit, with a worst slew of
+52.6 ps at SS and no pin over the limit at SS, TT or FF.
 
-The design is nevertheless not signed off, because three of the project's
-own checks fail on these layouts:
-
-- Flat timing of both levels in functional mode misses setup by 22.3 ps at
-  SS, from ``u_grad_skid.read_ptr`` to ``m_grad_tdata[85]``, and hold by
-  2.7 ps at FF, from ``s_dloss_tvalid`` to ``u_pixio.port_left[0]``.
-- The floorplan check fails 4 of its 98 items, one for each of the chains
-  0, 1, 4 and 7, because it cannot trace the clock of 634 stream slice
-  flops to ``clk``. Its trace gives up after 32 cells, and the slices' own
-  clock tree puts these flops 32 or 33 buffers, inverters and clock gates
-  behind the pin. The scan shift
-  check, which simulates the same chains, passes.
-- The Liberty views check fails at SS and FF, because the views give the
-  minimum output delay of up to 150 stream outputs as much as 12.90 ps
-  earlier than the routed top (section "Timing views").
-
-Every other check of ``make checks`` passed.
+One of the project's own checks outside ``make checks`` fails on these
+layouts: the Liberty views check, because the views give the minimum
+output delay of 71 stream output bits as much as 13.22 ps earlier than the
+routed top (section "Timing views").
 
 Outline and pins
 ================
@@ -53,7 +41,7 @@ Abstract
 --------
 
 The macro's abstract is summarized below, as read from the top's LEF of the
-closing run of ``b99b048``. Coordinates are in the block's own frame, from
+closing run of ``a706e63``. Coordinates are in the block's own frame, from
 its lower-left corner.
 
 =====================  =======================================================
@@ -217,7 +205,7 @@ analysis takes each bump as an ideal source. Any drop in the package, the
 bumps or the parent's supply ahead of them therefore lies outside the
 2%, and the accelerator must hold it within a budget of its own.
 
-The drops measured by sign-off in the closing run of ``b99b048`` are given
+The drops measured by sign-off in the closing run of ``a706e63`` are given
 below, each on the worse of the two rails (``VSS`` in the tile, ``VDD`` in
 the top). The top's analysis takes each tile at the power of its own
 sign-off run and each SRAM at the power given in section "Supply power".
@@ -225,9 +213,9 @@ sign-off run and each SRAM at the power given in section "Supply power".
 =====================  ============  ==========  =============================
 Level                  Drop          Share       Run
 =====================  ============  ==========  =============================
-Tile                   0.244%        0.5%        sign-off of ``b99b048``
+Tile                   0.244%        0.5%        sign-off of ``a706e63``
                        (1.71 mV)
-Top                    1.463%        1.5%        sign-off of ``b99b048``
+Top                    1.463%        1.5%        sign-off of ``a706e63``
                        (10.2 mV)
 Sum                    1.707%        2.0%
 =====================  ============  ==========  =============================
@@ -238,7 +226,7 @@ budget for the parent.
 Supply power
 ------------
 
-The top's sign-off run in the closing run of ``b99b048`` reads 351.2 mW for
+The top's sign-off run in the closing run of ``a706e63`` reads 351.2 mW for
 the workload at the SS clock period. The 16 tiles count 296.3 mW of it, each
 at the 18.52 mW of its own sign-off run in the same closing run. Each SRAM
 counts 5.55 mW, the 2.55 mW of its typical-only Liberty view and the 3 mW
@@ -266,20 +254,20 @@ specification defines it, it is the mean over the registers of the clock
 arrival counted from the block's clock pin, each taken midway between its
 early and late arrival. The range gives the earliest and latest register.
 The figures come from the project's clock network checks (``make checks``)
-in the closing run of ``b99b048``, on sign-off's extraction of both levels,
+in the closing run of ``a706e63``, on sign-off's extraction of both levels,
 in functional mode.
 
 =======================  =======  ============================  ======================
 Registers                Count    SS, mean (range), ps          FF, mean (range), ps
 =======================  =======  ============================  ======================
-``clk``, top             11,897   1,090.2 (1,042.1 to 1,176.6)  651.3 (603.0 to 710.0)
-``clk``, tiles in place  156,992  1,050.4 (1,025.4 to 1,069.1)  627.5 (611.0 to 640.2)
-``clk``, both levels     168,889  1,053.2 (1,025.4 to 1,176.6)  629.2 (603.0 to 710.0)
-``cfg_clk``, top         78       117.7 (114.9 to 119.6)        62.9 (61.9 to 66.5)
+``clk``, top             11,897   1,083.9 (1,033.9 to 1,166.0)  646.1 (610.2 to 702.5)
+``clk``, tiles in place  156,992  1,065.3 (1,039.0 to 1,082.4)  632.6 (615.0 to 644.0)
+``clk``, both levels     168,889  1,066.6 (1,033.9 to 1,166.0)  633.6 (610.2 to 702.5)
+``cfg_clk``, top         78       117.6 (115.0 to 119.5)        62.9 (61.9 to 66.6)
 =======================  =======  ============================  ======================
 
 The port budgets of section "Port timing" count from the mean of the top's
-registers, 1,090.2 ps at SS and 651.3 ps at FF for ``clk``.
+registers, 1,083.9 ps at SS and 646.1 ps at FF for ``clk``.
 
 Port timing
 ===========
@@ -314,10 +302,11 @@ Reference point
 Every budget counts from the mean clock arrival at the block's registers,
 not from the clock pin. The hand-off SDC writes this as ``-reference_pin``
 on the register clock pin nearest that mean at all three corners:
-``u_pixio.merge_word[43]$_DFFE_PP_/CLK`` for ``clk`` (within 0.3 ps of the
-mean at SS, TT and FF) and ``u_regport.host_word[2]$_DFFE_PP_/CLK`` for
-``cfg_clk`` (within 0.1 ps), as written by ``make handoff`` on the layouts
-of the closing run of ``b99b048``. The parent's timer must accept a pin
+``u_pixio.g_load_row[3].row_pixel[2]$_DFFE_PP_/CLK`` for ``clk`` (within
+0.1 ps of the mean at SS, TT and FF) and
+``u_regport.host_word[3]$_DFFE_PP_/CLK`` for ``cfg_clk`` (within 0.1 ps), as
+written by ``make handoff`` on the layouts of the closing run of
+``a706e63``. The parent's timer must accept a pin
 inside the block as a reference pin.
 
 Seen from the block's clock pin, the budgets therefore stand at the times
@@ -329,9 +318,9 @@ delay.
 ===========  ======  =========  =============  ===============  ============
 Clock        Corner  Insertion  Input, latest  Input, earliest  Output valid
 ===========  ======  =========  =============  ===============  ============
-``clk``      SS      1,090.2    1,540.2        1,090.2          1,751.2
-``clk``      FF      651.3      1,101.3        651.3            1,312.3
-``cfg_clk``  SS      117.7      4,617.7        117.7            5,617.7
+``clk``      SS      1,083.9    1,533.9        1,083.9          1,744.9
+``clk``      FF      646.1      1,096.1        646.1            1,307.1
+``cfg_clk``  SS      117.6      4,617.6        117.6            5,617.6
 ``cfg_clk``  FF      62.9       4,562.9        62.9             5,562.9
 ===========  ======  =========  =============  ===============  ============
 
@@ -345,7 +334,7 @@ picosecond by which the neighbour's registers are clocked later than the
 block's comes off the neighbour's 450 ps into the block and off the hold
 margin of the streams out of it. Each picosecond earlier comes off its
 450 ps out of the block and off the hold margin of the streams into it.
-Note that the insertion delay falls from 1,090.2 ps at SS to 651.3 ps at
+Note that the insertion delay falls from 1,083.9 ps at SS to 646.1 ps at
 FF, so a neighbour's tree must track it at both corners, not at one. A
 parent timed with the block's Liberty views needs no such correction,
 because their arcs count from the clock pin (section "Timing views").
@@ -396,7 +385,7 @@ that clock.
 
 The chains are listed below, as traced and simulated by the project's scan
 shift check (``make checks``) on the routed netlists of the closing run of
-``b99b048``. Each tile chain holds 4,906 flops and shifts in phase. The
+``a706e63``. Each tile chain holds 4,906 flops and shifts in phase. The
 kit's scan flop has an inverting output, so the check traces the polarity
 of each chain, as given in the table.
 
@@ -427,7 +416,7 @@ Views check
 -----------
 
 The top's SS and FF Liberty views of the closing run were compared with the
-routed top of the same run (``b99b048``) at each of its 496 ports other
+routed top of the same run (``a706e63``) at each of its 496 ports other
 than the two clock pins, by ``make views-compare``. Both sides use the
 flow's extraction of the top, from which the views were written. The check
 reads input setup and hold against ``clk`` and ``cfg_clk``, and
@@ -440,20 +429,24 @@ than the routed top.
 ======  =====  ====  ==========  =============================================
 Corner  Ports  Over  Largest     Arc
 ======  =====  ====  ==========  =============================================
-SS      496    484   -12.90 ps   ``m_grad_tdata[3]`` minimum output delay,
+SS      496    209   -13.22 ps   ``m_grad_tdata[8]`` minimum output delay,
                                  rising, at 46.08 fF
-FF      496    19    -6.89 ps    the same arc
+FF      496    2     -5.89 ps    ``m_grad_tdata[22]`` minimum output delay,
+                                 rising, at 46.08 fF
 ======  =====  ====  ==========  =============================================
 
-Every arc over the bound is a minimum output delay of ``m_color_tdata`` or
-``m_grad_tdata``, on 150 ports at SS and 11 at FF. On these arcs the views
-give the earliest output change up to 12.90 ps earlier than the routed top,
-so a hold check of the neighbour against the views is pessimistic by as
-much, not optimistic. Every other arc stays within the bound, the largest
-being +4.57 ps (``s_dloss_tvalid`` setup at SS). Every port carries the
-same arcs in the views as in the layout. The path exceptions that the view
-writer leaves out shape no port arc, as found on the earlier layout of
-``ad7ac4b``.
+Every arc over the bound but one is a minimum output delay of
+``m_color_tdata`` or ``m_grad_tdata``, on 71 ports at SS. On these arcs the
+views give the earliest output change up to 13.22 ps earlier than the
+routed top, so a hold check of the neighbour against the views is
+pessimistic by as much, not optimistic. The other is the hold arc of
+``m_grad_tready`` at SS, 6.27 ps larger in the views, which is pessimistic
+too. Every other arc stays within the bound. Every port carries the same
+arcs in the views as in the layout. The difference was traced to the
+stream slices' read multiplexer cell, whose minimum-path delay the layout
+tool reads lower than its own delay tables give. The path exceptions that
+the view writer leaves out shape no port arc, as found on the earlier
+layout of ``ad7ac4b``.
 
 Derates and reset arcs
 ----------------------
@@ -462,15 +455,15 @@ The views' clock-to-output arcs leave out the block's on-chip variation,
 while their setup and hold arcs keep it. The parent must therefore apply
 its 5% cell derates to the macro, as the top does to its tiles. Read
 without them, the output arcs are optimistic by up to 101.4 ps at SS and
-53.2 ps at FF (``scan_out[5]``), as found by reading the closing run's
-views without derates against its routed top.
+53.2 ps at FF (``scan_out[5]``), as found by reading the views of release
+1.0 (commit ``b99b048``) without derates against its routed top.
 
 The reset pins carry their physical setup arc, counted from the clock pin
 with the synchronizer's clock latency taken off. A parent that bounds
 ``rst_n`` and ``cfg_rst_n`` with ``set_max_delay -ignore_clock_latency``,
 as the block's own SDC does, gets a bound about 1,000 ps looser than the
 block's (1,001.4 ps for ``rst_n`` and 999.6 ps for ``cfg_rst_n`` against
-``clk`` at SS, on the flow's extraction of the closing run's top). To keep
+``clk`` at SS, on the flow's extraction of the top of release 1.0). To keep
 the block's bound, the parent takes that latency off its own bound.
 
 The TT views, the tile's views, the abstract, the shift mode and the
@@ -483,7 +476,7 @@ The leakage of each level is given below at TT, 0.7 V and 25 C, with
 every cell counted once at the state-independent leakage of its Liberty
 view. Fill, decap and tap cells have no Liberty view and count as zero. The
 figures come from the Vt check (``make checks-vt``, part of ``make
-checks``) in the closing run of ``b99b048``, on the routed layouts of both
+checks``) in the closing run of ``a706e63``, on the routed layouts of both
 levels after recovery and on the same run's routed layouts ahead of
 recovery. The hand-off Vt report is gathered from the reports of this
 check.
@@ -492,18 +485,18 @@ check.
 Part                          Before recovery  After recovery
 ============================  ===============  ===============
 Tile, each                    143.5 uW         86.9 uW
-Top, own cells                50.3 uW          17.9 uW
+Top, own cells                69.3 uW          27.4 uW
 SRAMs, 8 x 128.9 uW           1.031 mW         1.031 mW
-Top level with 16 tiles       3.378 mW         2.440 mW
+Top level with 16 tiles       3.397 mW         2.449 mW
 ============================  ===============  ===============
 
-After recovery the top level is its own 17.9 uW, 16 tiles at 86.9 uW and
-8 SRAMs at 128.9 uW, 2.440 mW in all. It is an estimate, because the SRAM
+After recovery the top level is its own 27.4 uW, 16 tiles at 86.9 uW and
+8 SRAMs at 128.9 uW, 2.449 mW in all. It is an estimate, because the SRAM
 has a typical-only model.
 
 Sign-off's power check gives a lower figure, because it weights each
 leakage state of a cell by its probability under the workload. In the same
-closing run it reads 66.6 uW for the tile and 1.047 mW for the top's own
+closing run it reads 66.6 uW for the tile and 1.055 mW for the top's own
 cells and SRAMs, without the tiles.
 
 The Vt mix of the same runs is given below as shares of the logic cells,
@@ -515,8 +508,8 @@ Level  Before recovery  After recovery
 =====  ===============  ===============
 Tile   SLVT 16.5%,      SLVT 6.2%,
        RVT 56.2%        RVT 68.5%
-Top    SLVT 1.7%,       SLVT 0.3%,
-       RVT 92.2%        RVT 98.4%
+Top    SLVT 2.9%,       SLVT 0.9%,
+       RVT 90.0%        RVT 98.2%
 =====  ===============  ===============
 
 Hand-off views
@@ -563,9 +556,9 @@ at SS, TT and FF, and says so in its first lines. It needs no file outside
 itself. Its port budgets keep the reference pins of section "Port timing".
 Each is read again in a fresh session on the hand-off netlist and
 parasitics and must time the level as its source does within 5 ps. On the
-layouts of the closing run of ``b99b048``, all twelve checks passed. In
+layouts of the closing run of ``a706e63``, all twelve checks passed. In
 functional mode every level and corner agreed within 1.4 ps, and in shift
-mode within 3.5 ps (the top's port setup at FF).
+mode within 1.8 ps (the top's port setup at SS).
 Sign-off's analysis settings are not part of an SDC, so the parent's timer
 must itself remove clock reconvergence pessimism and check recovery,
 removal and clock gating, as sign-off does.
@@ -577,7 +570,7 @@ The SRAM has one typical Liberty view for every corner, so the following
 figures rest on it and are estimates:
 
 - the SRAMs' leakage of 128.9 uW each, and with it the top's TT leakage of
-  2.440 mW (3.378 mW before recovery) and sign-off's 1.047 mW;
+  2.449 mW (3.397 mW before recovery) and sign-off's 1.055 mW;
 - every timing figure of the top that includes an SRAM path, which the
   block's constraints derate by 10% each way instead of 5%.
 
