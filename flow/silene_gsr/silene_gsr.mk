@@ -404,7 +404,7 @@ $(TOP_BUILD)/8_1_cts.odb: $(BUILD_ROOT)/%/8_1_cts.odb: $(BUILD_ROOT)/%/7_place.o
                           $(TOP_SETTINGS)/CTS.txt $(TOP_LAYOUT_INPUTS)
 	$(call top_stage,clock tree,$(TOP_CTS_SETTINGS),$(TOP_FLOW)/8_1_cts.tcl,$<,$(@D)/8_1_cts)
 
-$(TOP_BUILD)/8_1b_restitch.odb: $(BUILD_ROOT)/%/8_1b_restitch.odb: $(BUILD_ROOT)/%/8_1_cts.odb $(TOP_FLOW)/8_1b_restitch.tcl \
+$(TOP_BUILD)/8_1b_restitch.odb: $(BUILD_ROOT)/%/8_1b_restitch.odb: $(BUILD_ROOT)/%/8_1_cts.odb $(TOP_FLOW)/8_1b_restitch.tcl $(FLOW_COMMON)/restitch.tcl \
                                $(TOP_SETTINGS)/RESTITCH.txt $(TOP_LAYOUT_INPUTS)
 	$(call top_stage,scan restitch,$(TOP_RESTITCH_SETTINGS),$(TOP_FLOW)/8_1b_restitch.tcl,$<,$(@D)/8_1b_restitch)
 
