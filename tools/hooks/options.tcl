@@ -8,6 +8,11 @@
 # which laypnr otherwise leaves with all their loads (RSZ-9702).
 set ::tool_options(repair_design_held) {-case_ports}
 
+# repair_timing -hold: laypnr pads ends that meet the hold margin narrowly
+# and aims repaired ends past it; with HOLD_REPAIR_PAD 0 it repairs the ends
+# that miss the margin, to the margin, and leaves the others as they are.
+set ::tool_options(repair_hold) {[expr {[setting HOLD_REPAIR_PAD 1] ? "" : "-hold_missed_only"}]}
+
 # clock_tree_synthesis: a bound on all skew, without which laypnr spends
 # skew on data paths, and the slew aimed at on register clock pins.
 set ::tool_options(cts) {-max_skew [setting CTS_MAX_SKEW] -max_slew [setting CTS_MAX_SLEW]}
