@@ -27,6 +27,20 @@ clock_tree_synthesis -buf_list [setting CTS_BUFFERS] -root_buf [setting CTS_ROOT
     -sink_clustering_max_diameter [setting CTS_CLUSTER_DIAMETER]
 
 # ----------------------------------------------------------------------------
+# Scan restitch by clock leaf
+# ----------------------------------------------------------------------------
+# The chains were stitched by place before the tree, so most hops changed
+# clock gate, and the derate on the unshared tree paths asked for a hold
+# cell or two on each. Each chain now takes its flops leaf by leaf, with a
+# lockup latch wherever it changes leaf.
+if {[setting SCAN_RESTITCH 0]} {
+    source $::env(FLOW_COMMON)/restitch.tcl
+    restitch::chains [setting SCAN_OUT_PORTS] [setting SCAN_LOCKUP_CELL] [setting SCAN_RESTITCH_BAND] \
+        [setting SCAN_LOCKUP_SPAN] [report_file 8_cts_restitch.txt]
+    detailed_placement -max_displacement [setting DPL_MAX_DISPLACEMENT]
+}
+
+# ----------------------------------------------------------------------------
 # Constraints on the built tree
 # ----------------------------------------------------------------------------
 load_clocked_constraints
@@ -43,10 +57,13 @@ report_worst_slack -min -digits 1 >> [report_file 8_cts_clock.txt]
 # Timing repair
 # ----------------------------------------------------------------------------
 # Flat timing at the top reads hold a few ps worse than the tile alone, so
-# hold is repaired to HOLD_MARGIN.
+# hold is repaired to HOLD_MARGIN, in the stages that HOLD_REPAIR_STAGES
+# names.
 repair_design -slew_margin [setting SLEW_MARGIN] -cap_margin [setting CAP_MARGIN]
 repair_timing -setup -setup_margin [setting SETUP_MARGIN]
-repair_timing -hold -hold_margin [setting HOLD_MARGIN]
+if {"cts" in [setting HOLD_REPAIR_STAGES]} {
+    repair_timing -hold -hold_margin [setting HOLD_MARGIN] {*}[tool_options repair_hold]
+}
 
 detailed_placement -max_displacement [setting DPL_MAX_DISPLACEMENT]
 check_placement -verbose

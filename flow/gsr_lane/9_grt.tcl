@@ -26,7 +26,9 @@ report_stage 9_grt_before_repair
 global_route -start_incremental
 repair_design -slew_margin [setting SLEW_MARGIN] -cap_margin [setting CAP_MARGIN]
 repair_timing -setup -setup_margin [setting SETUP_MARGIN]
-repair_timing -hold -hold_margin [setting HOLD_MARGIN]
+if {"grt" in [setting HOLD_REPAIR_STAGES]} {
+    repair_timing -hold -hold_margin [setting HOLD_MARGIN] {*}[tool_options repair_hold]
+}
 detailed_placement -max_displacement [setting DPL_MAX_DISPLACEMENT]
 global_route -end_incremental -congestion_report_file [report_file 9_grt_congestion.rpt]
 

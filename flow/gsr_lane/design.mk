@@ -62,6 +62,14 @@ gsr_lane.SCAN_STRIP_WIDTH := 5.4
 # (gsr_sync's first_stage)
 gsr_lane.SCAN_NO_END      := *first_stage*
 
+# Restitch behind the tree: each chain takes its flops clock leaf by leaf,
+# in bands of SCAN_RESTITCH_BAND um, with a lockup latch at every change of
+# leaf closer than SCAN_LOCKUP_SPAN um. Off in release 1.1.
+gsr_lane.SCAN_RESTITCH      := 0
+gsr_lane.SCAN_LOCKUP_CELL   := DLLx1_ASAP7_75t_R
+gsr_lane.SCAN_RESTITCH_BAND := 20
+gsr_lane.SCAN_LOCKUP_SPAN   := 150
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
@@ -103,6 +111,12 @@ gsr_lane.MIN_CLOCK_LAYER      := M4
 gsr_lane.SETUP_MARGIN         := 0
 # Flat timing at the top reads hold 4 to 6 ps worse than the tile alone.
 gsr_lane.HOLD_MARGIN          := 12
+# Stages that repair hold: cts, grt and route (the extracted wires). With
+# HOLD_REPAIR_PAD 1 the repair also pads the ends that meet its margin
+# narrowly; with 0 it brings the ends that miss up to the margin alone.
+# Release 1.1 repairs behind the tree and on the global route, with padding.
+gsr_lane.HOLD_REPAIR_STAGES   := cts grt
+gsr_lane.HOLD_REPAIR_PAD      := 1
 
 # ----------------------------------------------------------------------------
 # Routing

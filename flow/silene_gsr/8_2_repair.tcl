@@ -46,7 +46,10 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 repair_timing -setup -setup_margin [setting CTS_SETUP_MARGIN]
 lappend history [slack_line "setup repair"]
-repair_timing -hold -hold_margin [setting CTS_HOLD_MARGIN] -max_buffer_percent [setting CTS_HOLD_BUFFERS]
+if {"cts" in [setting HOLD_REPAIR_STAGES]} {
+    repair_timing -hold -hold_margin [setting CTS_HOLD_MARGIN] -max_buffer_percent [setting CTS_HOLD_BUFFERS] \
+        {*}[tool_options repair_hold]
+}
 lappend history [slack_line "hold repair "]
 detailed_placement
 if {[catch {check_placement -verbose} result]} { stage_fail "placement is not legal after repair: $result" }

@@ -39,7 +39,10 @@ set before [list [worst max] [worst min]]
 # keeps the hold buffers of the tree stage.
 global_route -start_incremental
 repair_timing -setup -skip_buffer_removal -setup_margin [setting GRT_SETUP_MARGIN]
-repair_timing -hold -hold_margin [setting GRT_HOLD_MARGIN] -max_buffer_percent [setting CTS_HOLD_BUFFERS]
+if {"grt" in [setting HOLD_REPAIR_STAGES]} {
+    repair_timing -hold -hold_margin [setting GRT_HOLD_MARGIN] -max_buffer_percent [setting CTS_HOLD_BUFFERS] \
+        {*}[tool_options repair_hold]
+}
 detailed_placement
 global_route -end_incremental
 if {[catch {check_placement -verbose} result]} { stage_fail "placement is not legal after repair: $result" }

@@ -61,7 +61,8 @@ global_route -start_incremental
 remove_fillers
 repair_design -slew_margin [setting REPAIR_SLEW_MARGIN] -cap_margin [setting REPAIR_CAP_MARGIN]
 repair_timing -setup -skip_buffer_removal -setup_margin [setting ROUTE_SETUP_MARGIN]
-repair_timing -hold -hold_margin [setting ROUTE_HOLD_MARGIN] -max_buffer_percent [setting CTS_HOLD_BUFFERS]
+repair_timing -hold -hold_margin [setting ROUTE_HOLD_MARGIN] -setup_margin [setting ROUTE_HOLD_SETUP_KEEP] \
+    -max_buffer_percent [setting CTS_HOLD_BUFFERS] {*}[tool_options repair_hold]
 # Hold repair puts its cells beside the driver, so a hold cell ahead of a
 # far register drives the whole wire: one run left 51 pins over the slew
 # limit at SS, up to 740 ps, behind delay cells on the reduction tree's sums.

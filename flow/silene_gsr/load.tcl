@@ -63,6 +63,19 @@ proc load_stage {} {
     source [setting FLOW_SET_RC]
 }
 
+# Options that only the layout tool takes, from FLOW_HOOKS/options.tcl,
+# substituted when the step asks
+proc tool_options {step} {
+    if {![array exists ::tool_options]} {
+        array set ::tool_options {}
+        if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/options.tcl]} {
+            source $::env(FLOW_HOOKS)/options.tcl
+        }
+    }
+    if {[info exists ::tool_options($step)]} { return [subst $::tool_options($step)] }
+    return {}
+}
+
 # Extracted parasitics go to the timer through a SPEF file.
 proc extracted_parasitics {spef} {
     extract_parasitics -ext_model_file [setting FLOW_RCX]

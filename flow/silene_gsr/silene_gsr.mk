@@ -172,6 +172,13 @@ silene_gsr.SCAN_RESTITCH_BAND  := 30
 # The kit's delay cells are freed for hold repair: 8,900 cells against
 # 16,100 plain buffers on the first tree.
 silene_gsr.HOLD_CELLS          := HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# Stages that repair hold: cts (behind the tree), grt (global route) and
+# route (the extracted wires). With HOLD_REPAIR_PAD 1 the repair also pads
+# the ends that meet its margin narrowly and aims past it at the ends that
+# miss; with 0 it brings the ends that miss up to the margin alone. Release
+# 1.1 repairs in all three stages, with padding.
+silene_gsr.HOLD_REPAIR_STAGES  := cts grt route
+silene_gsr.HOLD_REPAIR_PAD     := 1
 silene_gsr.CTS_SETUP_MARGIN    := 0
 silene_gsr.CTS_HOLD_MARGIN     := 10
 silene_gsr.CTS_HOLD_BUFFERS    := 40
@@ -192,6 +199,10 @@ silene_gsr.ROUTE_HOLD_MARGIN   := 12
 # The margin lets the round resize the hold cells that the earlier rounds
 # left on the stream paths beyond their need.
 silene_gsr.ROUTE_SETUP_MARGIN  := 40
+# Setup slack that the routed hold repair leaves on a path it delays, in ps.
+# At 0 it put a delay cell on a net shared with the sequencer's cache
+# lookup and left that path 3.5 ps of setup.
+silene_gsr.ROUTE_HOLD_SETUP_KEEP := 0
 silene_gsr.DRT_END_ITERATION   := 64
 silene_gsr.FILL_CELLS          := $(KIT_FILL_CELLS)
 
@@ -218,10 +229,13 @@ TOP_CTS_SETTINGS       := FLOW_ROUTING_LAYERS CTS_TRUNK_BUFFER CTS_LEAF_BUFFER C
                           CTS_SPLIT_BUFFER CTS_GATE_SPAN
 TOP_RESTITCH_SETTINGS  := SCAN_LOCKUP_CELL SCAN_LOCKUP_SPAN SCAN_RESTITCH_BAND
 TOP_CTS_REPAIR_SETTINGS := FLOW_ROUTING_LAYERS REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN REPAIR_MAX_WIRE_LENGTH \
-                          CTS_SETUP_MARGIN CTS_HOLD_MARGIN CTS_HOLD_BUFFERS HOLD_CELLS CTS_CLOCK_LAYERS
-TOP_GRT_SETTINGS       := FLOW_ROUTING_LAYERS GRT_ADJUSTMENT GRT_SETUP_MARGIN GRT_HOLD_MARGIN CTS_HOLD_BUFFERS HOLD_CELLS CTS_CLOCK_LAYERS
+                          CTS_SETUP_MARGIN CTS_HOLD_MARGIN CTS_HOLD_BUFFERS HOLD_CELLS CTS_CLOCK_LAYERS \
+                          HOLD_REPAIR_STAGES HOLD_REPAIR_PAD
+TOP_GRT_SETTINGS       := FLOW_ROUTING_LAYERS GRT_ADJUSTMENT GRT_SETUP_MARGIN GRT_HOLD_MARGIN CTS_HOLD_BUFFERS HOLD_CELLS CTS_CLOCK_LAYERS \
+                          HOLD_REPAIR_STAGES HOLD_REPAIR_PAD
 TOP_ROUTE_SETTINGS     := FLOW_ROUTING_LAYERS DRT_END_ITERATION FILL_CELLS HOLD_CELLS CTS_CLOCK_LAYERS \
-                          ROUTE_HOLD_MARGIN ROUTE_SETUP_MARGIN CTS_HOLD_BUFFERS REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN
+                          ROUTE_HOLD_MARGIN ROUTE_SETUP_MARGIN CTS_HOLD_BUFFERS REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN \
+                          HOLD_REPAIR_PAD ROUTE_HOLD_SETUP_KEEP
 TOP_VT_SETTINGS        := VT_SLVT_MAX VT_RVT_MIN VT_SETUP_KEEP
 TOP_FINAL_SETTINGS     := FLOW_ROUTING_LAYERS FILL_CELLS
 
