@@ -223,6 +223,29 @@ checks-floorplan:
 	@tail -1 $(CHECKS_DIR)/silene_gsr/floorplan.txt
 
 # ----------------------------------------------------------------------------
+# Hold repair cells
+# ----------------------------------------------------------------------------
+# Cells that hold repair inserted, by class, with the specification's limit
+# for each level.
+CHECKS_HOLD_LIMIT.gsr_lane   := 600
+CHECKS_HOLD_LIMIT.silene_gsr := 8500
+CHECKS_HOLD_VIEWS.gsr_lane   :=
+CHECKS_HOLD_VIEWS.silene_gsr  = --liberty $(KIT_SRAM_LIB) --liberty $(call checks_tile_lib,FF) \
+  --block gsr_lane --macro fakeram_256x128
+
+.PHONY: checks-hold $(addprefix checks-hold-,$(CHECKS_LEVELS))
+checks-hold: $(addprefix checks-hold-,$(CHECKS_LEVELS))
+
+$(addprefix checks-hold-,$(CHECKS_LEVELS)): checks-hold-%:
+	@echo "checks: hold repair cells of $*"
+	@mkdir -p $(CHECKS_DIR)/$*
+	@python3 scripts/hold_cells.py --netlist $(call checks_netlist,$*) --top $* \
+	  $(addprefix --liberty ,$(KIT_LIBS_FF)) $(CHECKS_HOLD_VIEWS.$*) --limit $(CHECKS_HOLD_LIMIT.$*) \
+	  --report $(CHECKS_DIR)/$*/hold_cells.txt --endpoints $(CHECKS_DIR)/$*/hold_endpoints.tsv \
+	  > $(CHECKS_DIR)/$*/hold_cells.log 2>&1 || { tail -1 $(CHECKS_DIR)/$*/hold_cells.log; exit 1; }
+	@tail -1 $(CHECKS_DIR)/$*/hold_cells.log
+
+# ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 .PHONY: checks

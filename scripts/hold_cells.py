@@ -285,6 +285,7 @@ def main():
     parser.add_argument("--cells", default="", help="cells hold repair may use, blank separated")
     parser.add_argument("--report", required=True)
     parser.add_argument("--endpoints", help="table of the scan hops and of the endpoints behind hold cells")
+    parser.add_argument("--limit", type=int, help="most hold cells allowed; more fail the check")
     args = parser.parse_args()
 
     try:
@@ -428,6 +429,11 @@ def main():
             handle.write("class\tendpoint\tlaunch\trelation\tgates\thold_cells\n")
             for row in rows:
                 handle.write("\t".join(str(item) for item in row) + "\n")
+    if args.limit is not None:
+        verdict = "PASS" if total <= args.limit else "FAIL"
+        print(f"hold cells: {verdict} {total} hold cells, limit {args.limit}")
+        if verdict == "FAIL":
+            return 1
     return 0
 
 

@@ -118,6 +118,15 @@ else
 	@echo "checks-test: floorplan_lockup_clock, floorplan_open_lockup: not run, the routed top has no lockup latch (SCAN_RESTITCH 0)"
 endif
 endif
+	@# Hold cells: the lane's count under a limit of its own count passes,
+	@# under a limit of one cell fails, and a netlist without hold cells fails
+	@$(call checks_pass,hold_good,python3 scripts/hold_cells.py --netlist $(call checks_netlist,gsr_lane) --top gsr_lane \
+	  $(addprefix --liberty ,$(KIT_LIBS_FF)) --limit 100000 --report $(CHECKS_TEST)/hold_good.txt)
+	@$(call checks_fail,hold_over,FAIL,python3 scripts/hold_cells.py --netlist $(call checks_netlist,gsr_lane) --top gsr_lane \
+	  $(addprefix --liberty ,$(KIT_LIBS_FF)) --limit 1 --report $(CHECKS_TEST)/hold_over.txt)
+	@sed 's/ hold\([0-9]\)/ delay\1/' $(call checks_netlist,gsr_lane) > $(CHECKS_TEST)/hold_none.v
+	@$(call checks_fail,hold_none,is named like,python3 scripts/hold_cells.py --netlist $(CHECKS_TEST)/hold_none.v --top gsr_lane \
+	  $(addprefix --liberty ,$(KIT_LIBS_FF)) --limit 100000 --report $(CHECKS_TEST)/hold_none.txt)
 	@# Flat timing: a core period of 200 ps, and a missing lane netlist
 	@sed 's/^set core_period 1111.0$$/set core_period 200.0/' constraints/silene_gsr.func.sdc > $(CHECKS_TEST)/flat_fast.sdc
 	@grep -q '^set core_period 200.0$$' $(CHECKS_TEST)/flat_fast.sdc
