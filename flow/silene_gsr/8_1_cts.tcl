@@ -352,12 +352,12 @@ create_clock -name clk -period $period [get_pins clk_top_root/Y]
 set_max_transition -clock_path $slew_limit [get_clocks clk]
 set tree_args [setting CTS_TREE_ARGS none]
 if {$tree_args eq "none"} { set tree_args {} }
-clock_tree_synthesis -apply_ndr none {*}$tree_args
+clock_tree_synthesis -apply_ndr none {*}$tree_args {*}[tool_options cts_tree]
 
 # The port registers' tree, from the port branch's root alone
 create_clock -name clk -period $period [get_pins clk_port_node/Y]
 set_max_transition -clock_path $slew_limit [get_clocks clk]
-clock_tree_synthesis -apply_ndr none {*}$tree_args
+clock_tree_synthesis -apply_ndr none {*}$tree_args {*}[tool_options cts_tree]
 
 # The port branch joins the root of the top's tree.
 set port_root [$block findInst clk_port_root]

@@ -149,6 +149,12 @@ silene_gsr.CTS_SRAM_LEAD       := 60
 silene_gsr.CTS_BALANCE_LIMIT   := 15
 # The tree of the top's registers takes the kit's larger clock buffers.
 silene_gsr.CTS_TREE_ARGS       := -max_slew 40 -buf_list {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+# Bound on the skew of the top's register trees in ps, which are then built
+# without regard to the data paths; 0 leaves the tree builder free to spend
+# skew on them. Release 1.1 leaves it free, and its registers spread over
+# 134 ps at SS in the flow's timing; left free on the release 1.2 flow,
+# they spread over 262 ps.
+silene_gsr.CTS_TREE_MAX_SKEW   := 0
 
 # ----------------------------------------------------------------------------
 # Scan restitch behind the tree
@@ -226,7 +232,7 @@ TOP_TILE_SETTINGS      := TILE_DB TILE_SDC
 TOP_CTS_SETTINGS       := FLOW_ROUTING_LAYERS CTS_TRUNK_BUFFER CTS_LEAF_BUFFER CTS_DELAY_BUFFER CTS_LEG_STEP \
                           CTS_PORT_LAG CTS_CLOCK_LAYERS CTS_LEAF_OFFSET CTS_SRAM_PIN_OFFSET \
                           CTS_SRAM_LEAD CTS_BALANCE_LIMIT CTS_TREE_ARGS CTS_SLEW_MARGIN CTS_SIZE_MARGIN \
-                          CTS_SPLIT_BUFFER CTS_GATE_SPAN
+                          CTS_SPLIT_BUFFER CTS_GATE_SPAN CTS_TREE_MAX_SKEW
 TOP_RESTITCH_SETTINGS  := SCAN_LOCKUP_CELL SCAN_LOCKUP_SPAN SCAN_RESTITCH_BAND
 TOP_CTS_REPAIR_SETTINGS := FLOW_ROUTING_LAYERS REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN REPAIR_MAX_WIRE_LENGTH \
                           CTS_SETUP_MARGIN CTS_HOLD_MARGIN CTS_HOLD_BUFFERS HOLD_CELLS CTS_CLOCK_LAYERS \
