@@ -140,6 +140,9 @@ def read_def(path):
         name = unescape(words[0])
         members = []
         for match in re.finditer(r"\( (\S+) (\S+) \)", " ".join(words[1:])):
+            # Routed nets also hold wire points, ( x y ) and ( * y ).
+            if re.match(r"-?\d|\*$", match.group(1)):
+                continue
             members.append((unescape(match.group(1)), unescape(match.group(2))))
         design["nets"][name] = members
 
@@ -332,11 +335,16 @@ def is_repeater(master):
     return re.match(r"(BUF|INV|HB)", master) is not None
 
 
+def is_lockup(master):
+    return master.startswith("DLL")
+
+
 def check_scan(report, design, cells, chains, clock, enable, no_end):
     pin_net, ports = net_index(design)
     port_net = {port: net for net, names in ports.items() for port in names}
     flops = sorted(name for name, (master, _) in design["components"].items()
                    if "SI" in cells.get(master, {}).get("pins", ()))
+    latches = {name for name, (master, _) in design["components"].items() if is_lockup(master)}
 
     loads = defaultdict(list)
     for (inst, pin), net in pin_net.items():
@@ -353,7 +361,7 @@ def check_scan(report, design, cells, chains, clock, enable, no_end):
             reached += [("PORT", port) for port in ports.get(current, [])]
             for inst, pin in loads[current]:
                 master = design["components"][inst][0]
-                if pin == "SI" and inst in flops:
+                if (pin == "SI" and inst in flops) or (pin == "D" and inst in latches):
                     reached.append((inst, pin))
                 elif is_repeater(master) and pin == "A" and (inst, "Y") in pin_net:
                     todo.append(pin_net[(inst, "Y")])
@@ -382,6 +390,10 @@ def check_scan(report, design, cells, chains, clock, enable, no_end):
     covered = []
     problems = []
     lengths = []
+    # A lockup latch passes the chain on from D to Q, and must take the
+    # clock net of the flop ahead of it.
+    chain_latches = []
+    wrong_latches = []
     for chain, (start, end) in enumerate(zip(in_ports, out_ports)):
         if start not in port_net:
             problems.append(f"chain {chain}: {start} is on no net")
@@ -397,6 +409,18 @@ def check_scan(report, design, cells, chains, clock, enable, no_end):
                                 f"{len(flops_here)} next flops")
                 break
             flop = flops_here[0]
+            if flop in latches:
+                if flop in chain_latches:
+                    problems.append(f"chain {chain}: loops at {flop}")
+                    break
+                chain_latches.append(flop)
+                if not order or pin_net.get((flop, "CLK")) != pin_net.get((order[-1], "CLK")):
+                    wrong_latches.append(flop)
+                if (flop, "Q") not in pin_net:
+                    problems.append(f"chain {chain}: {flop} drives nothing")
+                    break
+                net = pin_net[(flop, "Q")]
+                continue
             if flop in order:
                 problems.append(f"chain {chain}: loops at {flop}")
                 break
@@ -419,6 +443,10 @@ def check_scan(report, design, cells, chains, clock, enable, no_end):
                 not missing and len(covered) == len(set(covered)) and flops)
     for item in missing[:5]:
         print(f"    not in a chain: {item}")
+    report.line("lockup latches", f"{len(chain_latches)} of {len(latches)} on a chain, {len(wrong_latches)} off "
+                "the clock ahead", "all, on the clock ahead", set(chain_latches) == latches and not wrong_latches)
+    for item in wrong_latches[:5]:
+        print(f"    not on the clock net of the flop ahead: {item}")
 
     off_clock = [flop for flop in flops
                  if clock not in driver_chain(pin_net.get((flop, "CLK"), ""))]

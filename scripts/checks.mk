@@ -210,17 +210,22 @@ $(CHECKS_FLAT_TARGETS): checks-flat-%:
 	  constraints/silene_gsr.$(call checks_part,2).sdc,$(CHECKS_DIR)/silene_gsr/flat_$(call checks_part,2)_$(call checks_part,1).txt)
 
 # ----------------------------------------------------------------------------
-# Floorplan of the routed top
+# Floorplan of the routed levels
 # ----------------------------------------------------------------------------
 # Tile array and channels, SRAM places and orientation, pin sides and order,
-# chains and routing layers, read from the routed DEF. The tile's own
-# utilization is judged on its placed netlist, where the target is defined.
+# chains and routing layers, read from the routed DEF. The tile's outline,
+# pins, layers and chains, lockup latches included, are read from its own
+# routed DEF; its utilization target is defined on the placed netlist, and
+# the routed figure is reported against the same bounds.
 .PHONY: checks-floorplan
 checks-floorplan:
 	@echo "checks: floorplan of the routed silene_gsr"
-	@mkdir -p $(CHECKS_DIR)/silene_gsr
+	@mkdir -p $(CHECKS_DIR)/silene_gsr $(CHECKS_DIR)/gsr_lane
 	@$(call check_top_floorplan,$(call checks_def,silene_gsr),$(CHECKS_DIR)/silene_gsr/floorplan.txt) > /dev/null
 	@tail -1 $(CHECKS_DIR)/silene_gsr/floorplan.txt
+	@echo "checks: floorplan and chains of the routed gsr_lane"
+	@$(call check_floorplan,gsr_lane,$(call checks_def,gsr_lane),$(CHECKS_DIR)/gsr_lane/floorplan.txt) > /dev/null
+	@tail -1 $(CHECKS_DIR)/gsr_lane/floorplan.txt
 
 # ----------------------------------------------------------------------------
 # Hold repair cells

@@ -117,6 +117,15 @@ ifeq ($(silene_gsr.SCAN_RESTITCH),1)
 else
 	@echo "checks-test: floorplan_lockup_clock, floorplan_open_lockup: not run, the routed top has no lockup latch (SCAN_RESTITCH 0)"
 endif
+	@# Routed tile: a lockup latch taken off its clock
+ifeq ($(gsr_lane.SCAN_RESTITCH),1)
+	@grep -q ' ( scan_lockup_0 CLK )' $(CHECKS_LANE_DEF)
+	@sed 's/ ( scan_lockup_0 CLK )//' $(CHECKS_LANE_DEF) > $(CHECKS_TEST)/lane_lockup_unclocked.def
+	@$(call checks_fail,floorplan_lane_lockup,not on the clock net of the flop ahead,\
+	  $(call check_floorplan,gsr_lane,$(CHECKS_TEST)/lane_lockup_unclocked.def,/dev/null))
+else
+	@echo "checks-test: floorplan_lane_lockup: not run, the routed tile has no lockup latch (SCAN_RESTITCH 0)"
+endif
 endif
 	@# Hold cells: the lane's count under a limit of its own count passes,
 	@# under a limit of one cell fails, and a netlist without hold cells fails
