@@ -85,6 +85,27 @@ class Graph:
 # ----------------------------------------------------------------------------
 # Forward from the SRAM outputs
 # ----------------------------------------------------------------------------
+def scan_only(graph, net, depth=0):
+    """True if a net reaches flop scan pins and block scan inputs alone."""
+    if depth > 16:
+        return False
+    for load in graph.loads.get(net, []):
+        if load[0] in ("port", "assign"):
+            return False
+        instance, pin = load
+        kind = graph.kind(instance)
+        if kind == "flop" and pin in graph.scan_pins:
+            continue
+        if kind == "block" and pin.startswith("scan_in"):
+            continue
+        if kind == "combinational" and all(scan_only(graph, out, depth + 1)
+                                           for out in graph.outputs(instance) if out is not None):
+            continue
+        return False
+    return True
+
+
+
 def forward(graph, net, limit, block_pin):
     """Block input pins that a net reaches, with the registers passed."""
     reached = {}
@@ -115,6 +136,10 @@ def forward(graph, net, limit, block_pin):
                 elif kind == "combinational":
                     following = [(out, stages) for out in graph.outputs(instance)]
                 elif kind == "latch":
+                    # A lockup latch between scan hops feeds scan inputs alone
+                    # and carries no data; any other latch is an uncounted stage.
+                    if all(scan_only(graph, out) for out in graph.outputs(instance) if out is not None):
+                        continue
                     raise CheckError(f"data reaches latch {instance.name}, whose stages are not counted")
                 else:
                     others.add(f"{instance.cell} pin {pin}")

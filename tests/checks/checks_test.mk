@@ -65,8 +65,9 @@ checks-test:
 	@echo '{"figures": {}}' > $(CHECKS_TEST)/signoff_no_power.json
 	@$(call checks_fail,vt_signoff_no_power,gives no leakage_power_mw,$(call CHECKS_VT_CASE,$(CHECKS_CASES)/vt_mixed.v,\
 	  vt_mixed,vt_signoff) --signoff-report $(CHECKS_TEST)/signoff_no_power.json)
-	@# Cache latency: three cycles, then two more register stages and one
-	@# lane pin left open
+	@# Cache latency: three cycles, then two more register stages, one lane
+	@# pin left open, a lockup latch on a scan hop (passes) and a latch on
+	@# the data path
 	@python3 tests/checks/cache_case.py $(CHECKS_TEST)/cache
 	@$(call checks_pass,cache_good,$(call checks_cache,$(CHECKS_TEST)/cache/good.v,$(CHECKS_TEST)/cache/lane.v,\
 	  $(CHECKS_TEST)/cache_good.txt,case_top,case_lane))
@@ -74,6 +75,10 @@ checks-test:
 	  $(CHECKS_TEST)/cache/lane.v,$(CHECKS_TEST)/cache_slow.txt,case_top,case_lane))
 	@$(call checks_fail,cache_open,reached from no SRAM,$(call checks_cache,$(CHECKS_TEST)/cache/open.v,\
 	  $(CHECKS_TEST)/cache/lane.v,$(CHECKS_TEST)/cache_open.txt,case_top,case_lane))
+	@$(call checks_pass,cache_lockup,$(call checks_cache,$(CHECKS_TEST)/cache/lockup.v,$(CHECKS_TEST)/cache/lane.v,\
+	  $(CHECKS_TEST)/cache_lockup.txt,case_top,case_lane))
+	@$(call checks_fail,cache_latch,whose stages are not counted,$(call checks_cache,$(CHECKS_TEST)/cache/latch.v,\
+	  $(CHECKS_TEST)/cache/lane.v,$(CHECKS_TEST)/cache_latch.txt,case_top,case_lane))
 	@# Clock networks: the lane passes under its own SDC, and fails on a
 	@# copy without the clock path limit, on a limit of 40 ps, and on missing
 	@# parasitics, whole or for one net. The top fails on a limit that
