@@ -354,10 +354,13 @@ set tree_args [setting CTS_TREE_ARGS none]
 if {$tree_args eq "none"} { set tree_args {} }
 clock_tree_synthesis -apply_ndr none {*}$tree_args {*}[tool_options cts_tree]
 
-# The port registers' tree, from the port branch's root alone
+# The port registers' tree, from the port branch's root alone. It takes no
+# skew bound: bounded to 30 ps and built without regard to the data paths,
+# it spread the slices over 82 ps at SS against 53 ps, and put three of
+# them over sign-off's port register skew limit.
 create_clock -name clk -period $period [get_pins clk_port_node/Y]
 set_max_transition -clock_path $slew_limit [get_clocks clk]
-clock_tree_synthesis -apply_ndr none {*}$tree_args {*}[tool_options cts_tree]
+clock_tree_synthesis -apply_ndr none {*}$tree_args
 
 # The port branch joins the root of the top's tree.
 set port_root [$block findInst clk_port_root]

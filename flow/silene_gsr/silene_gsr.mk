@@ -149,11 +149,11 @@ silene_gsr.CTS_SRAM_LEAD       := 60
 silene_gsr.CTS_BALANCE_LIMIT   := 15
 # The tree of the top's registers takes the kit's larger clock buffers.
 silene_gsr.CTS_TREE_ARGS       := -max_slew 40 -buf_list {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
-# Bound on the skew of the top's register trees in ps, which are then built
-# without regard to the data paths; 0 leaves the tree builder free to spend
-# skew on them. Release 1.1 leaves it free, and its registers spread over
-# 134 ps at SS in the flow's timing; left free on the release 1.2 flow,
-# they spread over 262 ps.
+# Bound on the skew of the tree of the top's registers, the stream slices
+# aside, in ps. The tree is then built without regard to the data paths; 0
+# leaves the tree builder free to spend skew on them. Release 1.1 leaves it
+# free, and its registers spread over 134 ps at SS in the flow's timing;
+# left free on the release 1.2 flow, they spread over 262 ps.
 silene_gsr.CTS_TREE_MAX_SKEW   := 0
 
 # ----------------------------------------------------------------------------
