@@ -254,6 +254,6 @@ $(addprefix checks-hold-,$(CHECKS_LEVELS)): checks-hold-%:
 # All checks
 # ----------------------------------------------------------------------------
 .PHONY: checks
-checks: checks-scan checks-vt checks-clock checks-cache checks-flat checks-floorplan
+checks: checks-scan checks-vt checks-clock checks-cache checks-flat checks-floorplan checks-hold
 
 include tests/checks/checks_test.mk

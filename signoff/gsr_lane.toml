@@ -44,3 +44,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location"
+
+# ----------------------------------------------------------------------------
+# Lockup latches of the scan chains
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "the two chains are restitched by clock leaf behind the clock tree, and each change of leaf passes through a DLLx1 lockup latch clocked by the launching side and open while the clock is low; it lies on the scan path alone, which functional mode does not select"

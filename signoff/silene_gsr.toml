@@ -46,6 +46,14 @@ names  = ["reg_addr[0]", "reg_addr[1]", "s_dloss_tdata[48]", "s_dloss_tdata[49]"
 reason = "reg_addr is a byte address whose two low bits are ignored, and bits 63:48 of a loss beat are unused"
 
 # ----------------------------------------------------------------------------
+# Lockup latches of the scan chains
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "the chains are restitched by clock leaf behind the clock tree, and each change of leaf, and each exit from a tile, passes through a DLLx1 lockup latch clocked by the launching side and open while the clock is low; it lies on the scan path alone, which functional mode does not select"
+
+# ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
 [[crossing]]

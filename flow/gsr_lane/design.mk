@@ -64,8 +64,9 @@ gsr_lane.SCAN_NO_END      := *first_stage*
 
 # Restitch behind the tree: each chain takes its flops clock leaf by leaf,
 # in bands of SCAN_RESTITCH_BAND um, with a lockup latch at every change of
-# leaf closer than SCAN_LOCKUP_SPAN um. Off in release 1.1.
-gsr_lane.SCAN_RESTITCH      := 0
+# leaf closer than SCAN_LOCKUP_SPAN um. Release 1.1 kept the chains as
+# stitched by place, and 1,755 of its 1,838 hold cells sat on their hops.
+gsr_lane.SCAN_RESTITCH      := 1
 gsr_lane.SCAN_LOCKUP_CELL   := DLLx1_ASAP7_75t_R
 gsr_lane.SCAN_RESTITCH_BAND := 20
 gsr_lane.SCAN_LOCKUP_SPAN   := 150
@@ -108,15 +109,19 @@ gsr_lane.CTS_CLUSTER_SIZE     := 24
 gsr_lane.CTS_CLUSTER_DIAMETER := 20
 gsr_lane.CTS_WIRE_LAYER       := M5
 gsr_lane.MIN_CLOCK_LAYER      := M4
-gsr_lane.SETUP_MARGIN         := 0
+# The restitch's latches move cells on legalization, and the repairs then
+# closed at 15.9 ps of setup, so they keep 10 ps in hand.
+gsr_lane.SETUP_MARGIN         := 10
 # Flat timing at the top reads hold 4 to 6 ps worse than the tile alone.
 gsr_lane.HOLD_MARGIN          := 12
 # Stages that repair hold: cts, grt and route (the extracted wires). With
 # HOLD_REPAIR_PAD 1 the repair also pads the ends that meet its margin
 # narrowly; with 0 it brings the ends that miss up to the margin alone.
-# Release 1.1 repairs behind the tree and on the global route, with padding.
-gsr_lane.HOLD_REPAIR_STAGES   := cts grt
-gsr_lane.HOLD_REPAIR_PAD      := 1
+# Release 1.1 repaired behind the tree and on the global route, with
+# padding, and the estimates there asked for cells that the routed wires do
+# not need.
+gsr_lane.HOLD_REPAIR_STAGES   := route
+gsr_lane.HOLD_REPAIR_PAD      := 0
 
 # ----------------------------------------------------------------------------
 # Routing

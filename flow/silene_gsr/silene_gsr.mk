@@ -164,12 +164,9 @@ silene_gsr.CTS_TREE_MAX_SKEW   := 0
 # two hold cells a hop. Behind the tree each chain takes its flops leaf by
 # leaf, in bands of 30 um, with a lockup latch wherever it changes leaf.
 # A hop over 150 um gets no latch, because its wire covers the skew and a
-# latch would leave it half a period in the at-speed timing. The stage is
-# off (SCAN_RESTITCH 0): it cut the rebuilt top's hold cells from 20,787 to
-# 11,186, but sign-off read setup -19.2 ps on the stream inputs of that
-# layout (runs/silene_gsr-hold.rst). With it on, the latches need an
-# [[allow]] entry in the top's sign-off configuration.
-silene_gsr.SCAN_RESTITCH       := 0
+# latch would leave it half a period in the at-speed timing. The latches
+# need an [[allow]] entry in the sign-off configuration.
+silene_gsr.SCAN_RESTITCH       := 1
 silene_gsr.SCAN_LOCKUP_CELL    := DLLx1_ASAP7_75t_R
 silene_gsr.SCAN_LOCKUP_SPAN    := 150
 silene_gsr.SCAN_RESTITCH_BAND  := 30
@@ -182,9 +179,10 @@ silene_gsr.HOLD_CELLS          := HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp6
 # route (the extracted wires). With HOLD_REPAIR_PAD 1 the repair also pads
 # the ends that meet its margin narrowly and aims past it at the ends that
 # miss; with 0 it brings the ends that miss up to the margin alone. Release
-# 1.1 repairs in all three stages, with padding.
-silene_gsr.HOLD_REPAIR_STAGES  := cts grt route
-silene_gsr.HOLD_REPAIR_PAD     := 1
+# 1.1 repaired in all three stages, with padding, and put 10,416 cells on
+# 2,736 ends in its routed round alone.
+silene_gsr.HOLD_REPAIR_STAGES  := route
+silene_gsr.HOLD_REPAIR_PAD     := 0
 silene_gsr.CTS_SETUP_MARGIN    := 0
 silene_gsr.CTS_HOLD_MARGIN     := 10
 silene_gsr.CTS_HOLD_BUFFERS    := 40
@@ -196,9 +194,11 @@ silene_gsr.CTS_HOLD_BUFFERS    := 40
 silene_gsr.GRT_ADJUSTMENT      := M2:0.5 M3:0.3 M4:0.2 M5:0.2 M6:0.1 M7:0.1
 silene_gsr.GRT_SETUP_MARGIN    := 0
 silene_gsr.GRT_HOLD_MARGIN     := 5
-# The routed round keeps 12 ps of hold in hand: at 2 ps, sign-off read one
-# scan path 9 ps worse than the flow's own extraction (-1.4 ps at FF).
-silene_gsr.ROUTE_HOLD_MARGIN   := 12
+# The routed round keeps 18 ps of hold in hand. Sign-off's extraction reads
+# the deep tree of the top's registers later than the flow's, and paths from
+# the stream slices or the tiles into it read up to 12.5 ps worse at FF; at
+# a 12 ps margin one such path missed by 0.5 ps.
+silene_gsr.ROUTE_HOLD_MARGIN   := 18
 # It also keeps 40 ps of setup. Read flat, the stream ports' budgets count
 # from a tile register, whose clock path shares less of the tree with the
 # stream slices, and the outputs read 24 ps worse than in the top alone.
@@ -208,7 +208,7 @@ silene_gsr.ROUTE_SETUP_MARGIN  := 40
 # Setup slack that the routed hold repair leaves on a path it delays, in ps.
 # At 0 it put a delay cell on a net shared with the sequencer's cache
 # lookup and left that path 3.5 ps of setup.
-silene_gsr.ROUTE_HOLD_SETUP_KEEP := 0
+silene_gsr.ROUTE_HOLD_SETUP_KEEP := 30
 silene_gsr.DRT_END_ITERATION   := 64
 silene_gsr.FILL_CELLS          := $(KIT_FILL_CELLS)
 
