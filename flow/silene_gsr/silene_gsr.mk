@@ -154,7 +154,7 @@ silene_gsr.CTS_TREE_ARGS       := -max_slew 40 -buf_list {BUFx12f_ASAP7_75t_R BU
 # leaves the tree builder free to spend skew on them. Release 1.1 leaves it
 # free, and its registers spread over 134 ps at SS in the flow's timing;
 # left free on the release 1.2 flow, they spread over 262 ps.
-silene_gsr.CTS_TREE_MAX_SKEW   := 0
+silene_gsr.CTS_TREE_MAX_SKEW   := 30
 
 # ----------------------------------------------------------------------------
 # Scan restitch behind the tree
