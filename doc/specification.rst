@@ -477,6 +477,19 @@ top's registers. Scan flops are inserted after the floorplan and the share is
 stitched by location after placement, so the RTL carries the ports and the
 tile threading only.
 
+Once the clock tree is built, each chain of both levels is stitched again by
+clock leaf. It keeps its flops, its ports and, at the top, its tile ends,
+and takes its flops leaf by leaf, the leaves in bands of 30 um at the top
+and 20 um in a tile and the flops of a leaf nearest first. Wherever the chain
+changes leaf, and where a top chain leaves a tile, a lockup latch
+(``DLLx1``, open while the clock is low) clocked from the launching leaf
+passes the bit half a cycle later. A change of leaf over more than 150 um
+gets no latch, because its wire covers the skew at FF. A synchronizer's
+second stage stays right behind its first. A chain stitched by place changes
+clock gate at most hops, and the derate on the unshared tree paths asked for
+one or two hold cells a hop. The latches shift in the same cycle as the
+flops, so chain lengths in shift cycles are unchanged.
+
 Floorplan, clocks and power
 ===========================
 
@@ -550,7 +563,11 @@ a tree of their own, built and balanced apart from the rest of the top's
 registers and joined to the root of the top's tree afterwards, with delay
 cells ahead of it that put its mean 25 ps behind the mean of the other
 registers at SS, because those cells scale down more than the tree from SS
-to FF. The slices are balanced first. The top's registers, the slices
+to FF. The trees of the top's registers and of the slices are built without
+regard to the data paths, with their skew bounded to 30 ps by the tree
+builder, because a tree builder free to spend skew on setup spread the
+registers over 262 ps at SS, and every picosecond of that spread that a
+capturing register stands behind its launch costs hold cells. The slices are balanced first. The top's registers, the slices
 among them, are then balanced to the tiles' registers, so that the mean
 over both levels, against which the port budgets count when the block is
 read flat, stays within a few picoseconds of the top's own. The tree
@@ -586,6 +603,36 @@ the extracted layouts at SS and FF. Note that the timer's own clock skew
 report is a different figure: it pairs the launch and capture pins of timed
 paths only, clock gates included, and adds the derates of both clock paths
 and the clock uncertainty.
+
+Hold repair
+-----------
+
+Hold is repaired once, on the extracted wires of the routed layout, and only
+at the ends that miss the margin, up to the margin. The placement and global
+route estimates asked for cells that the routed wires do not need, and a
+repair that pads the ends that meet the margin narrowly put 3.8 cells on
+each failing end. The tile keeps 12 ps of hold in hand, and the top 18 ps,
+because sign-off's extraction reads the deep tree of the top's registers
+later than the flow's, by up to 12.5 ps at FF on paths from the stream slices
+or the tiles. The top's routed hold repair keeps 30 ps of setup on every
+path that it delays.
+
+The hold repair cells are counted on the routed netlist of each level by
+``scripts/hold_cells.py`` (``make checks-hold``), which names each cell's
+class by the endpoints behind it. The limits and the other figures of
+release 1.2 are listed below. Power and cell area are reported against
+release 1.1.
+
+=========================================  ===================================
+Figure                                     Limit
+=========================================  ===================================
+Hold repair cells, top                     at most 8,500
+Hold repair cells, one tile                at most 600
+Setup slack at SS, tile and top sign-off   at least +25 ps each
+Hold slack at FF, tile and top sign-off    at least +5 ps each
+Flat setup slack at SS                     at least +20 ps
+Flat hold slack at FF                      at least +5 ps
+=========================================  ===================================
 
 Power
 -----
