@@ -194,11 +194,12 @@ silene_gsr.CTS_HOLD_BUFFERS    := 40
 silene_gsr.GRT_ADJUSTMENT      := M2:0.5 M3:0.3 M4:0.2 M5:0.2 M6:0.1 M7:0.1
 silene_gsr.GRT_SETUP_MARGIN    := 0
 silene_gsr.GRT_HOLD_MARGIN     := 5
-# The routed round keeps 18 ps of hold in hand. Sign-off's extraction reads
+# The routed round keeps 22 ps of hold in hand. Sign-off's extraction reads
 # the deep tree of the top's registers later than the flow's, and paths from
-# the stream slices or the tiles into it read up to 12.5 ps worse at FF; at
-# a 12 ps margin one such path missed by 0.5 ps.
-silene_gsr.ROUTE_HOLD_MARGIN   := 18
+# the stream slices or the tiles into it read up to 15 ps worse at FF. At a
+# 12 ps margin one such path missed by 0.5 ps, and at 18 ps the tiles' sums
+# into the reduction tree kept +3.4 ps.
+silene_gsr.ROUTE_HOLD_MARGIN   := 22
 # It also keeps 40 ps of setup. Read flat, the stream ports' budgets count
 # from a tile register, whose clock path shares less of the tree with the
 # stream slices, and the outputs read 24 ps worse than in the top alone.
