@@ -61,8 +61,21 @@ global_route -start_incremental
 remove_fillers
 repair_design -slew_margin [setting REPAIR_SLEW_MARGIN] -cap_margin [setting REPAIR_CAP_MARGIN]
 repair_timing -setup -skip_buffer_removal -setup_margin [setting ROUTE_SETUP_MARGIN]
+# For the hold repair alone, the tiles' arcs may take an early derate below
+# the SDC's (ROUTE_TILE_EARLY_DERATE), which holds the paths from the tiles
+# into the top's register tree further from their margin. Sign-off's
+# extraction reads that tree later than the flow's, and the tiles' sums into
+# the reduction tree read up to 15 ps worse there. Setup is timed late and
+# does not see the derate, and the stage's later timing reads the SDC alone.
+set tile_derate [setting ROUTE_TILE_EARLY_DERATE 0]
+if {$tile_derate > 0} {
+    set_timing_derate -early -cell_delay $tile_derate [get_lib_cells */gsr_lane]
+}
 repair_timing -hold -hold_margin [setting ROUTE_HOLD_MARGIN] -setup_margin [setting ROUTE_HOLD_SETUP_KEEP] \
     -max_buffer_percent [setting CTS_HOLD_BUFFERS] {*}[tool_options repair_hold]
+if {$tile_derate > 0} {
+    set_timing_derate -early -cell_delay 0.95 [get_lib_cells */gsr_lane]
+}
 # Hold repair puts its cells beside the driver, so a hold cell ahead of a
 # far register drives the whole wire: one run left 51 pins over the slew
 # limit at SS, up to 740 ps, behind delay cells on the reduction tree's sums.

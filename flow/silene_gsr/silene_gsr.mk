@@ -210,6 +210,9 @@ silene_gsr.ROUTE_SETUP_MARGIN  := 40
 # At 0 it put a delay cell on a net shared with the sequencer's cache
 # lookup and left that path 3.5 ps of setup.
 silene_gsr.ROUTE_HOLD_SETUP_KEEP := 30
+# Early derate of the tiles' arcs in the routed hold repair alone; 0 keeps
+# the SDC's 0.95.
+silene_gsr.ROUTE_TILE_EARLY_DERATE := 0
 silene_gsr.DRT_END_ITERATION   := 64
 silene_gsr.FILL_CELLS          := $(KIT_FILL_CELLS)
 
@@ -242,7 +245,7 @@ TOP_GRT_SETTINGS       := FLOW_ROUTING_LAYERS GRT_ADJUSTMENT GRT_SETUP_MARGIN GR
                           HOLD_REPAIR_STAGES HOLD_REPAIR_PAD
 TOP_ROUTE_SETTINGS     := FLOW_ROUTING_LAYERS DRT_END_ITERATION FILL_CELLS HOLD_CELLS CTS_CLOCK_LAYERS \
                           ROUTE_HOLD_MARGIN ROUTE_SETUP_MARGIN CTS_HOLD_BUFFERS REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN \
-                          HOLD_REPAIR_PAD ROUTE_HOLD_SETUP_KEEP
+                          HOLD_REPAIR_PAD ROUTE_HOLD_SETUP_KEEP ROUTE_TILE_EARLY_DERATE
 TOP_VT_SETTINGS        := VT_SLVT_MAX VT_RVT_MIN VT_SETUP_KEEP
 TOP_FINAL_SETTINGS     := FLOW_ROUTING_LAYERS FILL_CELLS
 
