@@ -211,8 +211,9 @@ silene_gsr.ROUTE_SETUP_MARGIN  := 40
 # lookup and left that path 3.5 ps of setup.
 silene_gsr.ROUTE_HOLD_SETUP_KEEP := 30
 # Early derate of the tiles' arcs in the routed hold repair alone; 0 keeps
-# the SDC's 0.95.
-silene_gsr.ROUTE_TILE_EARLY_DERATE := 0
+# the SDC's 0.95. At 0.95 sign-off read one sum into the reduction tree at
+# +2.5 ps at FF; at 0.90 the worst end read +5.9 ps.
+silene_gsr.ROUTE_TILE_EARLY_DERATE := 0.90
 silene_gsr.DRT_END_ITERATION   := 64
 silene_gsr.FILL_CELLS          := $(KIT_FILL_CELLS)
 
