@@ -1,31 +1,31 @@
 name,figure,value
 gsr_lane,bench_item_cycles,8
 gsr_lane,bench_lane_pixels,8
-gsr_lane,cell_area_um2,8213.45
+gsr_lane,cell_area_um2,8306.14
 gsr_lane,core_area_um2,14066.8
 gsr_lane,die_area_um2,14636.9
 gsr_lane,excepted_endpoints,0
 gsr_lane,exceptions,4
-gsr_lane,hold_slack_ns,0.006785
+gsr_lane,hold_slack_ns,0.008829
 gsr_lane,period_ns,1.111
-gsr_lane,power_mw,18.6594
-gsr_lane,setup_slack_ns,0.035935
+gsr_lane,power_mw,18.8659
+gsr_lane,setup_slack_ns,0.041588
 gsr_lane,synth_cells,45108
-gsr_lane,timed_endpoints,40430
-gsr_lane,wire_length_um,224413
+gsr_lane,timed_endpoints,42034
+gsr_lane,wire_length_um,229821
 silene_gsr,bench_item_cycles,8
 silene_gsr,bench_lane_pixels,8
-silene_gsr,cell_area_um2,10106.7
+silene_gsr,cell_area_um2,9224.02
 silene_gsr,core_area_um2,323298
 silene_gsr,die_area_um2,326427
 silene_gsr,excepted_endpoints,999
 silene_gsr,exceptions,21
-silene_gsr,hold_slack_ns,0.011922
+silene_gsr,hold_slack_ns,0.002514
 silene_gsr,item_cycles_per_pixel,1
 silene_gsr,max_delays_ns,1.111
 silene_gsr,period_ns,1.111
 silene_gsr,power_mw,350.612
-silene_gsr,setup_slack_ns,0.034907
+silene_gsr,setup_slack_ns,0.031161
 silene_gsr,synth_cells,24438
-silene_gsr,timed_endpoints,59229
-silene_gsr,wire_length_um,1.52723e+06
+silene_gsr,timed_endpoints,61885
+silene_gsr,wire_length_um,1.53651e+06
