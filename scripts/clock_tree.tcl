@@ -279,20 +279,31 @@ if {[catch {
             }
             if {[llength $registers] == 0} { error "clock $name reaches no register" }
 
-            # Insertion delay and skew
-            set values [insertion $registers]
+            # Insertion delay and skew count the edge-triggered registers, as
+            # the specification defines them; the lockup latches of the scan
+            # chains stay in the slew check below.
+            set edge_pins [dict create]
+            foreach pin [all_registers -clock_pins -edge_triggered] { dict set edge_pins [get_full_name $pin] 1 }
+            set timed {}
+            foreach pin $registers {
+                if {[dict exists $edge_pins [get_full_name $pin]]} { lappend timed $pin }
+            }
+            if {[llength $timed] == 0} { error "clock $name reaches no edge-triggered register" }
+            set latch_count [expr {[llength $registers] - [llength $timed]}]
+            set values [insertion $timed]
             set mean [lindex [summary $values] 1]
             say ""
             say "Clock $name"
             say [format "  %-30s %8s %8s %8s %8s" "insertion delay (ps)" count min mean max]
             row "registers" $values
+            if {$latch_count} { say [format "  %-30s %8d   on the network, not counted in insertion or skew" "latches" $latch_count] }
             set macro_means [dict create]
             dict for {master pins} $macros {
                 set arrivals [insertion $pins]
                 row "$master clock pins" $arrivals
                 dict set macro_means $master [lindex [summary $arrivals] 1]
             }
-            spread $registers $values
+            spread $timed $values
             dict for {master macro_mean} $macro_means {
                 say [format "  %s clock pins against the registers, mean %+.1f ps" $master [expr {$macro_mean - $mean}]]
             }
