@@ -22,17 +22,18 @@ Specification.
 
 The outline, the pins and the stream pin order were fixed at the RTL freeze
 (commit ``4f8958c``). Every other layout figure in these notes comes from
-the closing run of release 1.1, which rebuilt the tile and the top from a
-clean checkout of commit ``a706e63``, unless the figure names an earlier
+the closing run of release 1.2, which rebuilt the tile and the top from a
+clean checkout of commit ``c3a6be5``, unless the figure names an earlier
 layout. Both levels gave SIGNOFF PASS under the release bars, and every
-check of ``make checks`` passed, flat timing across both levels included.
-The top's clock network meets the 60 ps slew limit, with a worst slew of
-52.6 ps at SS and no pin over the limit at SS, TT or FF.
+check of ``make checks`` passed, flat timing across both levels and the
+hold cell limits included. The top's clock network meets the 60 ps slew
+limit, with a worst slew of 54.4 ps at SS and no pin over the limit at
+SS, TT or FF.
 
-One of the project's own checks outside ``make checks`` fails on these
-layouts: the Liberty views check, because the views give the minimum
-output delay of 71 stream output bits as much as 13.22 ps earlier than the
-routed top (section "Timing views").
+One of the project's own checks outside ``make checks`` failed on the
+layouts of release 1.1 and was not run on these: the Liberty views check,
+because the views gave the minimum output delay of 71 stream output bits
+as much as 13.22 ps earlier than the routed top (section "Timing views").
 
 Outline and pins
 ================
@@ -41,7 +42,7 @@ Abstract
 --------
 
 The macro's abstract is summarized below, as read from the top's LEF of the
-closing run of ``a706e63``. Coordinates are in the block's own frame, from
+closing run of ``c3a6be5``. Coordinates are in the block's own frame, from
 its lower-left corner.
 
 =====================  =======================================================
@@ -205,7 +206,7 @@ analysis takes each bump as an ideal source. Any drop in the package, the
 bumps or the parent's supply ahead of them therefore lies outside the
 2%, and the accelerator must hold it within a budget of its own.
 
-The drops measured by sign-off in the closing run of ``a706e63`` are given
+The drops measured by sign-off in the closing run of ``c3a6be5`` are given
 below, each on the worse of the two rails (``VSS`` in the tile, ``VDD`` in
 the top). The top's analysis takes each tile at the power of its own
 sign-off run and each SRAM at the power given in section "Supply power".
@@ -213,25 +214,25 @@ sign-off run and each SRAM at the power given in section "Supply power".
 =====================  ============  ==========  =============================
 Level                  Drop          Share       Run
 =====================  ============  ==========  =============================
-Tile                   0.244%        0.5%        sign-off of ``a706e63``
-                       (1.71 mV)
-Top                    1.463%        1.5%        sign-off of ``a706e63``
-                       (10.2 mV)
-Sum                    1.707%        2.0%
+Tile                   0.280%        0.5%        sign-off of ``c3a6be5``
+                       (1.95 mV)
+Top                    1.490%        1.5%        sign-off of ``c3a6be5``
+                       (10.43 mV)
+Sum                    1.770%        2.0%
 =====================  ============  ==========  =============================
 
-The 0.293% between the sum and the limit is margin of these layouts, not a
+The 0.230% between the sum and the limit is margin of these layouts, not a
 budget for the parent.
 
 Supply power
 ------------
 
-The top's sign-off run in the closing run of ``a706e63`` reads 351.2 mW for
-the workload at the SS clock period. The 16 tiles count 296.3 mW of it, each
-at the 18.52 mW of its own sign-off run in the same closing run. Each SRAM
+The top's sign-off run in the closing run of ``c3a6be5`` reads 356.9 mW for
+the workload at the SS clock period. The 16 tiles count 301.9 mW of it, each
+at the 18.87 mW of its own sign-off run in the same closing run. Each SRAM
 counts 5.55 mW, the 2.55 mW of its typical-only Liberty view and the 3 mW
 (read every cycle) that the specification assumes, so the SRAMs' share is
-an estimate. The top's own cells take the remaining 10.5 mW.
+an estimate. The top's own cells take the remaining 10.6 mW.
 
 Clocks
 ======
@@ -254,20 +255,20 @@ specification defines it, it is the mean over the registers of the clock
 arrival counted from the block's clock pin, each taken midway between its
 early and late arrival. The range gives the earliest and latest register.
 The figures come from the project's clock network checks (``make checks``)
-in the closing run of ``a706e63``, on sign-off's extraction of both levels,
+in the closing run of ``c3a6be5``, on sign-off's extraction of both levels,
 in functional mode.
 
 =======================  =======  ============================  ======================
 Registers                Count    SS, mean (range), ps          FF, mean (range), ps
 =======================  =======  ============================  ======================
-``clk``, top             11,897   1,083.9 (1,033.9 to 1,166.0)  646.1 (610.2 to 702.5)
-``clk``, tiles in place  156,992  1,065.3 (1,039.0 to 1,082.4)  632.6 (615.0 to 644.0)
-``clk``, both levels     168,889  1,066.6 (1,033.9 to 1,166.0)  633.6 (610.2 to 702.5)
-``cfg_clk``, top         78       117.6 (115.0 to 119.5)        62.9 (61.9 to 66.6)
+``clk``, top             11,897   1,052.4 (1,010.9 to 1,153.6)  627.2 (590.7 to 697.1)
+``clk``, tiles in place  156,992  1,042.2 (1,009.0 to 1,063.7)  620.9 (599.9 to 633.9)
+``clk``, both levels     168,889  1,042.9 (1,009.0 to 1,153.6)  621.3 (590.7 to 697.1)
+``cfg_clk``, top         78       116.0 (115.0 to 117.2)        61.8 (61.0 to 65.3)
 =======================  =======  ============================  ======================
 
 The port budgets of section "Port timing" count from the mean of the top's
-registers, 1,083.9 ps at SS and 646.1 ps at FF for ``clk``.
+registers, 1,052.4 ps at SS and 627.2 ps at FF for ``clk``.
 
 Port timing
 ===========
@@ -302,12 +303,10 @@ Reference point
 Every budget counts from the mean clock arrival at the block's registers,
 not from the clock pin. The hand-off SDC writes this as ``-reference_pin``
 on the register clock pin nearest that mean at all three corners:
-``u_pixio.g_load_row[3].row_pixel[2]$_DFFE_PP_/CLK`` for ``clk`` (within
-0.1 ps of the mean at SS, TT and FF) and
-``u_regport.host_word[3]$_DFFE_PP_/CLK`` for ``cfg_clk`` (within 0.1 ps), as
-written by ``make handoff`` on the layouts of the closing run of
-``a706e63``. The parent's timer must accept a pin
-inside the block as a reference pin.
+``u_bcast.g_row[0].rec_q[57]$_DFF_P_/CLK`` for ``clk`` and
+``u_regport.host_rdata[23]$_DFFE_PP_/CLK`` for ``cfg_clk``, as written by
+``make handoff`` on the layouts of the closing run of ``c3a6be5``. The
+parent's timer must accept a pin inside the block as a reference pin.
 
 Seen from the block's clock pin, the budgets therefore stand at the times
 below, in ps after the clock edge that launches the data. An input must
@@ -318,10 +317,10 @@ delay.
 ===========  ======  =========  =============  ===============  ============
 Clock        Corner  Insertion  Input, latest  Input, earliest  Output valid
 ===========  ======  =========  =============  ===============  ============
-``clk``      SS      1,083.9    1,533.9        1,083.9          1,744.9
-``clk``      FF      646.1      1,096.1        646.1            1,307.1
-``cfg_clk``  SS      117.6      4,617.6        117.6            5,617.6
-``cfg_clk``  FF      62.9       4,562.9        62.9             5,562.9
+``clk``      SS        1,052.4        1,502.4          1,052.4       1,713.4
+``clk``      FF          627.2        1,077.2            627.2       1,288.2
+``cfg_clk``  SS          116.0        4,616.0            116.0       5,616.0
+``cfg_clk``  FF           61.8        4,561.8             61.8       5,561.8
 ===========  ======  =========  =============  ===============  ============
 
 Abutting neighbour
@@ -334,7 +333,7 @@ picosecond by which the neighbour's registers are clocked later than the
 block's comes off the neighbour's 450 ps into the block and off the hold
 margin of the streams out of it. Each picosecond earlier comes off its
 450 ps out of the block and off the hold margin of the streams into it.
-Note that the insertion delay falls from 1,083.9 ps at SS to 646.1 ps at
+Note that the insertion delay falls from 1,052.4 ps at SS to 627.2 ps at
 FF, so a neighbour's tree must track it at both corners, not at one. A
 parent timed with the block's Liberty views needs no such correction,
 because their arcs count from the clock pin (section "Timing views").
@@ -385,26 +384,29 @@ that clock.
 
 The chains are listed below, as traced and simulated by the project's scan
 shift check (``make checks``) on the routed netlists of the closing run of
-``a706e63``. Each tile chain holds 4,906 flops and shifts in phase. The
-kit's scan flop has an inverting output, so the check traces the polarity
-of each chain, as given in the table.
+``c3a6be5``. Each tile chain holds 4,906 flops and 306 or 496 lockup latches
+and shifts in phase. The chains are stitched by clock leaf, and a lockup
+latch, open while the clock is low, passes each change of leaf and each
+exit from a tile on to the next flop in the same cycle, so a latch adds no
+shift cycle. The kit's scan flop has an inverting output, so the check
+traces the polarity of each chain, as given in the table.
 
-=======  ===========  =========  =========  ==========  =========
-Chain    Clock        Lanes      Top flops  Length      Polarity
-=======  ===========  =========  =========  ==========  =========
-0        ``clk``      0, 1       1,487      21,111      inverted
-1        ``clk``      2, 3       1,487      21,111      inverted
-2        ``clk``      4, 5       1,487      21,111      inverted
-3        ``clk``      6, 7       1,487      21,111      inverted
-4        ``clk``      8, 9       1,487      21,111      inverted
-5        ``clk``      10, 11     1,487      21,111      inverted
-6        ``clk``      12, 13     1,487      21,111      inverted
-7        ``clk``      14, 15     1,488      21,112      in phase
-8        ``cfg_clk``  none       78         78          in phase
-=======  ===========  =========  =========  ==========  =========
+=======  ===========  =========  =========  =========  ==========  =========
+Chain    Clock        Lanes      Top flops  Latches    Length      Polarity
+=======  ===========  =========  =========  =========  ==========  =========
+0        ``clk``      0, 1       1,487      209        21,111      inverted
+1        ``clk``      2, 3       1,487      176        21,111      inverted
+2        ``clk``      4, 5       1,487      133        21,111      inverted
+3        ``clk``      6, 7       1,487      123        21,111      inverted
+4        ``clk``      8, 9       1,487      164        21,111      inverted
+5        ``clk``      10, 11     1,487      156        21,111      inverted
+6        ``clk``      12, 13     1,487      203        21,111      inverted
+7        ``clk``      14, 15     1,488      149        21,112      in phase
+8        ``cfg_clk``  none       78         13         78          in phase
+=======  ===========  =========  =========  =========  ==========  =========
 
 A chain's length is the four tile chains it threads (4 x 4,906 = 19,624
-flops) plus its top flops. Loading one pattern while the previous one is
+flops) plus its top flops; its latches add no cycle. Loading one pattern while the previous one is
 unloaded takes as many shift cycles as the longest chain, 21,112, which is
 211.12 us at 100 MHz. Chain 8 finishes after 78 cycles, so the tester pads
 it to the longest chain.
@@ -415,8 +417,9 @@ Timing views
 Views check
 -----------
 
-The top's SS and FF Liberty views of the closing run were compared with the
-routed top of the same run (``a706e63``) at each of its 496 ports other
+The check was not run on release 1.2. On release 1.1, the top's SS and FF
+Liberty views were compared with the routed top of its closing run
+(``a706e63``) at each of its 496 ports other
 than the two clock pins, by ``make views-compare``. Both sides use the
 flow's extraction of the top, from which the views were written. The check
 reads input setup and hold against ``clk`` and ``cfg_clk``, and
@@ -476,7 +479,7 @@ The leakage of each level is given below at TT, 0.7 V and 25 C, with
 every cell counted once at the state-independent leakage of its Liberty
 view. Fill, decap and tap cells have no Liberty view and count as zero. The
 figures come from the Vt check (``make checks-vt``, part of ``make
-checks``) in the closing run of ``a706e63``, on the routed layouts of both
+checks``) in the closing run of ``c3a6be5``, on the routed layouts of both
 levels after recovery and on the same run's routed layouts ahead of
 recovery. The hand-off Vt report is gathered from the reports of this
 check.
@@ -484,19 +487,19 @@ check.
 ============================  ===============  ===============
 Part                          Before recovery  After recovery
 ============================  ===============  ===============
-Tile, each                    143.5 uW         86.9 uW
-Top, own cells                69.3 uW          27.4 uW
+Tile, each                    143.6 uW         92.0 uW
+Top, own cells                101.0 uW         29.8 uW
 SRAMs, 8 x 128.9 uW           1.031 mW         1.031 mW
-Top level with 16 tiles       3.397 mW         2.449 mW
+Top level with 16 tiles       3.430 mW         2.532 mW
 ============================  ===============  ===============
 
-After recovery the top level is its own 27.4 uW, 16 tiles at 86.9 uW and
-8 SRAMs at 128.9 uW, 2.449 mW in all. It is an estimate, because the SRAM
+After recovery the top level is its own 29.8 uW, 16 tiles at 92.0 uW and
+8 SRAMs at 128.9 uW, 2.532 mW in all. It is an estimate, because the SRAM
 has a typical-only model.
 
 Sign-off's power check gives a lower figure, because it weights each
 leakage state of a cell by its probability under the workload. In the same
-closing run it reads 66.6 uW for the tile and 1.055 mW for the top's own
+closing run it reads 70.5 uW for the tile and 1.056 mW for the top's own
 cells and SRAMs, without the tiles.
 
 The Vt mix of the same runs is given below as shares of the logic cells,
@@ -506,10 +509,10 @@ and asks at least 35% RVT at each level after recovery.
 =====  ===============  ===============
 Level  Before recovery  After recovery
 =====  ===============  ===============
-Tile   SLVT 16.5%,      SLVT 6.2%,
-       RVT 56.2%        RVT 68.5%
-Top    SLVT 2.9%,       SLVT 0.9%,
-       RVT 90.0%        RVT 98.2%
+Tile   SLVT 16.5%,      SLVT 7.1%,
+       RVT 56.5%        RVT 67.7%
+Top    SLVT 3.8%,       SLVT 1.2%,
+       RVT 90.7%        RVT 95.5%
 =====  ===============  ===============
 
 Hand-off views
@@ -556,9 +559,12 @@ at SS, TT and FF, and says so in its first lines. It needs no file outside
 itself. Its port budgets keep the reference pins of section "Port timing".
 Each is read again in a fresh session on the hand-off netlist and
 parasitics and must time the level as its source does within 5 ps. On the
-layouts of the closing run of ``a706e63``, all twelve checks passed. In
-functional mode every level and corner agreed within 1.4 ps, and in shift
-mode within 1.8 ps (the top's port setup at SS).
+layouts of the closing run of ``c3a6be5``, eleven of the twelve checks
+passed, every one within 1.8 ps. The top's shift-mode SDC at FF read the
+register port's input setup 5.1 ps away from its source: read at FF alone,
+the source takes lockup latch ``scan_lockup_1320`` as the reference of
+``cfg_clk``, where the hand-off SDC keeps the register that it takes with all
+corners loaded. The miss is listed in ``signoff/pending``.
 Sign-off's analysis settings are not part of an SDC, so the parent's timer
 must itself remove clock reconvergence pessimism and check recovery,
 removal and clock gating, as sign-off does.
@@ -570,11 +576,11 @@ The SRAM has one typical Liberty view for every corner, so the following
 figures rest on it and are estimates:
 
 - the SRAMs' leakage of 128.9 uW each, and with it the top's TT leakage of
-  2.449 mW (3.397 mW before recovery) and sign-off's 1.055 mW;
+  2.532 mW (3.430 mW before recovery) and sign-off's 1.056 mW;
 - every timing figure of the top that includes an SRAM path, which the
   block's constraints derate by 10% each way instead of 5%.
 
-The supply power of 351.2 mW and the static drop of the top take each SRAM
+The supply power of 356.9 mW and the static drop of the top take each SRAM
 at 5.55 mW, the 2.55 mW of the typical-only model and the specification's
 3 mW, which is an assumption rather than a figure of the model. No port arc
 of the Liberty views passes through an SRAM, because every port path

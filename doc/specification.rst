@@ -611,11 +611,12 @@ Hold is repaired once, on the extracted wires of the routed layout, and only
 at the ends that miss the margin, up to the margin. The placement and global
 route estimates asked for cells that the routed wires do not need, and a
 repair that pads the ends that meet the margin narrowly put 3.8 cells on
-each failing end. The tile keeps 12 ps of hold in hand, and the top 18 ps,
+each failing end. The tile keeps 12 ps of hold in hand, and the top 22 ps,
 because sign-off's extraction reads the deep tree of the top's registers
-later than the flow's, by up to 12.5 ps at FF on paths from the stream slices
-or the tiles. The top's routed hold repair keeps 30 ps of setup on every
-path that it delays.
+later than the flow's, by up to 15 ps at FF on paths from the stream slices
+or the tiles. For the tiles' outputs the top's routed hold repair also
+derates the tiles' arcs early by 0.90 instead of 0.95, and it keeps 30 ps of
+setup on every path that it delays.
 
 The hold repair cells are counted on the routed netlist of each level by
 ``scripts/hold_cells.py`` (``make checks-hold``), which names each cell's

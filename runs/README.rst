@@ -12,10 +12,16 @@ the placed instances, and area is the cell area in um2. The rows of
 ``silene_gsr-clock`` give the flow's own extraction for runs 1 and 3 and
 sign-off's for runs 5 and 6. The ``close`` rows are ``make signoff`` or
 ``make release`` from a clean checkout; their records are
-``silene_gsr-clock.rst``, ``release-1.0.rst`` and ``release-1.1.rst``. The ``silene_gsr-flat``
+``silene_gsr-clock.rst``, ``release-1.0.rst``, ``release-1.1.rst`` and
+``release-1.2.rst``. The ``silene_gsr-flat``
 rows give the flow's own extraction for run 1 and sign-off's for runs 3
 and 4; run 4 is a whole sign-off run with ``--record``, whose levels check
-failed only because it read the tile's sign-off from another build.
+failed only because it read the tile's sign-off from another build. The
+``hold-recovery`` rows (``hold-recovery.rst``) give sign-off's figures, from
+runs with ``--only`` of the checks named there; ``a018e19`` is the rebuild
+of that commit with the scan restitch switched on, and the other runs were
+made with settings given on make's command line. Their cells and area come
+from sign-off's placement check where it ran.
 
 =========================  =======  ========  ===============  =======  =====  ========  ========  =====  ======  ======
 Run                        Commit   Level     Stage reached    WNS      TNS    Hold WNS  Overflow  DRC    Cells   Area
@@ -46,4 +52,13 @@ silene_gsr-flat run 3      --       top       slack, electr.   +0.005   0.000  +
 silene_gsr-flat run 4      92d0410  top       sign-off record  +0.035   0.000  +0.012    0         0      70474   10107
 close-3 (release 1.1)      a706e63  gsr_lane  sign-off PASS    +0.030   0.000  +0.003    0         0      49846   8201
 close-3 (release 1.1)      a706e63  top       sign-off PASS    +0.035   0.000  +0.012    0         0      70474   10107
+hold-recovery a018e19      a018e19  top       slack FAIL       -0.049   0.728  +0.013    0         --     --      --
+hold-recovery run 1        --       top       slack            +0.053   0.000  -0.005    0         --     --      --
+hold-recovery run 3        --       top       slack            +0.031   0.000  -0.001    0         --     --      --
+hold-recovery run T3       --       gsr_lane  sign-off record  +0.042   0.000  +0.009    0         --     49655   8306
+hold-recovery run 8        --       top       clocks FAIL      +0.053   0.000  +0.003    0         --     52630   8996
+hold-recovery run 10       --       top       sign-off record  +0.031   0.000  +0.003    0         --     55721   9224
+hold-recovery run 11       --       top       slack            +0.030   0.000  +0.006    0         --     --      --
+close-4 (release 1.2)      c3a6be5  gsr_lane  sign-off PASS    +0.042   0.000  +0.009    0         0      49655   8306
+close-4 (release 1.2)      c3a6be5  top       sign-off PASS    +0.030   0.000  +0.006    0         0      56276   9272
 =========================  =======  ========  ===============  =======  =====  ========  ========  =====  ======  ======

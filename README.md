@@ -11,48 +11,82 @@ copies of one hardened tile, `gsr_lane`, each own one pixel row.
 
 ![Routed top, silene_gsr](runs/silene_gsr.png)
 
-Release 1.1 is commit `a706e63` and its closing run below. **Both levels
+Release 1.2 is commit `c3a6be5` and its closing run below. **Both levels
 give SIGNOFF PASS under the sign-off command's release bars, and every own
-check of `make signoff` passes**, flat timing across both levels included.
-One own check outside it still fails: the top's Liberty views differ from
-the routed top by up to 13.2 ps on some minimum output arcs, on the
-pessimistic side (`signoff/pending`, `runs/silene_gsr-views.rst`). The RTL
-was frozen at commit `4f8958c`, with one change after freeze in the stream
-slices (specification, RTL freeze).
+check of `make signoff` passes**, flat timing across both levels and the
+hold cell limits included. Release 1.2 takes out most of the hold repair
+cells at their causes: the scan chains are restitched by clock leaf with
+lockup latches at both levels, hold is repaired once on the extracted wires
+and only where an end misses its margin, and the tree of the top's
+registers is built to a 30 ps skew bound (`runs/hold-recovery.rst`). The
+previous release, 1.1, is commit `a706e63`, which still builds its own
+layouts. `make handoff` wrote every view, but its check of the standalone
+SDCs failed on one of its twelve reads: the top's shift-mode SDC at FF
+times the register port's setup 5.1 ps away from its source, over the
+5 ps bound (`signoff/pending`). The Liberty views check, outside
+`make signoff`, failed on release 1.1 and was not run on 1.2. The
+RTL was frozen at commit `4f8958c`, with one change after freeze in the
+stream slices (specification, RTL freeze).
 
 ## Targets and results
 
 The table compares the requirements with the measured figures. Every figure
 comes from the closing run, `make release` from a clean checkout of commit
-`a706e63`: both levels' sign-off under the release bars (excerpts
+`c3a6be5`: both levels' sign-off under the release bars (excerpts
 `runs/gsr_lane-signoff.txt` and `runs/silene_gsr-signoff.txt`), the own
-checks as named, and `make handoff` (`runs/release-1.1.rst`). Later commits
+checks as named, and `make handoff` (`runs/release-1.2.rst`). Later commits
 change no layout. The SRAM has a typical view only, so every figure that
 includes its timing or power is an estimate.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, tile | slack >= 0 at 1.111 ns | +30.0 ps | tile sign-off |
-| Core clock, setup at SS, top | slack >= 0 at 1.111 ns | +34.9 ps | top sign-off |
-| Hold at FF, tile and top | slack >= 0 | +2.7 ps, +11.9 ps | sign-off runs |
-| Flat timing across both levels | met at SS and FF, both modes | func: setup +25.5 ps (SS), hold +10.6 ps (FF); shift: +894.5 ps, +10.6 ps | `checks-flat` |
+| Core clock, setup at SS, tile | slack >= 0 at 1.111 ns; +25 ps for release 1.2 | +41.6 ps | tile sign-off |
+| Core clock, setup at SS, top | slack >= 0 at 1.111 ns; +25 ps for release 1.2 | +29.8 ps | top sign-off |
+| Hold at FF, tile and top | slack >= 0; +5 ps for release 1.2 | +8.8 ps, +5.9 ps | sign-off runs |
+| Flat timing across both levels | met at SS and FF, both modes; +20 ps setup and +5 ps hold for release 1.2 | func: setup +39.2 ps (SS), hold +5.4 ps (FF); shift: +911.6 ps, +5.4 ps | `checks-flat` |
+| Hold repair cells | at most 600 a tile, 8,500 at the top | 453 a tile, 7,122 at the top | `checks-hold` |
 | Throughput, cycles per item over pixels per lane | at most 1 | 8 / 8 = 1.0 | bench `workload` |
 | PIXELS | 8 to 16, nearest 430,000 cells | 8 | `runs/sizing.rst` |
-| Cells, 16 tiles and the top | about 430,000 planned; about 750,000 at `PIXELS` 8 as corrected at the first synthesis (`runs/sizing.rst`) | 745,139 synthesized; 16 x 49,846 + 70,474 placed | sign-off runs |
-| Tile cells | ceiling 52,000 | 45,108 synthesized, 49,846 placed | tile sign-off |
+| Cells, 16 tiles and the top | about 430,000 planned; about 750,000 at `PIXELS` 8 as corrected at the first synthesis (`runs/sizing.rst`) | 745,139 synthesized; 16 x 49,655 + 56,276 placed | sign-off runs |
+| Tile cells | ceiling 52,000 | 45,108 synthesized, 49,655 placed | tile sign-off |
 | Cache read to lane input | at most 4 cycles | 3 | `checks-cache` |
-| Tile utilization, placed scan netlist | 58% | 57.55% (58.64% routed) | `runs/gsr_lane-routed.rst`, tile sign-off |
+| Tile utilization, placed scan netlist | 58% | 57.55% (59.38% routed) | `runs/gsr_lane-routed.rst`, tile sign-off |
 | Channels between tiles | at most 12 um | 12 um | `checks-floorplan` |
 | Outline, about 3:2 | fixed at freeze | top 685.368 x 476.280 um, tile 147.312 x 99.360 um | sign-off goals |
-| Vt mix after recovery, tile | SLVT <= 28%, RVT >= 35% | SLVT 6.2%, RVT 68.5% (before 16.5%, 56.2%) | `checks-vt` |
-| Vt mix after recovery, top | SLVT <= 28%, RVT >= 35% | SLVT 0.9%, RVT 98.2% (before 2.9%, 90.0%) | `checks-vt` |
-| TT leakage, tile and whole top | reported | 0.087 mW and 2.45 mW, estimate (before recovery 0.144 and 3.40 mW) | `checks-vt` |
-| Static IR drop | 2% per rail, 0.5% tile and 1.5% top | 0.24% and 1.46% | sign-off runs |
-| Power, workload at the SS period | reported | tile 18.5 mW, top 351.2 mW with each SRAM at 3 mW, estimate | sign-off runs |
-| Clock slew, own check, every clock pin | at most 60 ps at SS, TT and FF | tile 52.3 ps; top 52.6 / 47.9 / 46.4 ps, 0 pins over | `checks-clock` |
-| Clock skew and insertion at SS | reported | tile 23.7 / 156.6 ps, top 132.1 / 1083.9 ps, flat 132.1 / 1066.6 ps | `checks-clock` |
-| Scan shift | every chain | 2 tile chains of 4,906 flops, 9 top chains (8 of 21,111 cycles) | `checks-scan` |
-| Hold cells | reported by class | top 21,334 (9,235 scan, 10,084 data), tile 1,838 | `runs/silene_gsr-flat.rst` |
+| Vt mix after recovery, tile | SLVT <= 28%, RVT >= 35% | SLVT 7.1%, RVT 67.7% (before 16.5%, 56.5%) | `checks-vt` |
+| Vt mix after recovery, top | SLVT <= 28%, RVT >= 35% | SLVT 1.2%, RVT 95.5% (before 3.8%, 90.7%) | `checks-vt` |
+| TT leakage, tile and whole top | reported | 0.092 mW and 2.53 mW, estimate (before recovery 0.144 and 3.43 mW) | `checks-vt` |
+| Static IR drop | 2% per rail, 0.5% tile and 1.5% top | 0.28% and 1.49% | sign-off runs |
+| Power, workload at the SS period | reported | tile 18.9 mW, top 356.9 mW with each SRAM at 3 mW, estimate | sign-off runs |
+| Clock slew, own check, every clock pin | at most 60 ps at SS, TT and FF | tile 52.4 ps; top 54.4 / 45.0 / 42.8 ps, 0 pins over | `checks-clock` |
+| Clock skew and insertion at SS | reported | tile 25.1 / 157.5 ps, top 142.7 / 1052.4 ps, flat 144.6 / 1042.9 ps | `checks-clock` |
+| Clock skew and insertion at FF | reported | tile 16.5 / 102.0 ps, top 106.4 / 627.2 ps, flat 106.4 / 621.3 ps | `checks-clock` |
+| Scan shift | every chain | 2 tile chains of 4,906 flops with 306 and 496 lockup latches, 9 top chains (8 of 21,111 cycles) | `checks-scan` |
+
+Release 1.2 is compared with release 1.1 below, both from their closing
+runs. Hold cells are counted by `scripts/hold_cells.py` (`checks-hold`),
+power is sign-off's at the workload, and area is sign-off's cell area.
+
+| Figure | Release 1.1 (`a706e63`) | Release 1.2 (`c3a6be5`) |
+|---|---|---|
+| Hold cells, top | 21,334 | 7,122 |
+| of them on scan inputs | 9,235 | 2,395 |
+| on register data pins alone | 10,084 | 4,149 |
+| on SRAM inputs | 1,008 | 376 |
+| on tile inputs | 468 | 140 |
+| on output ports | 539 | 62 |
+| Hold cells, one tile | 1,838 | 453 |
+| of them on scan inputs | 1,514 | 153 |
+| on register data pins alone | 324 | 300 |
+| Lockup latches, top and one tile | 0, 0 | 1,326, 802 |
+| Placed cells, top and one tile | 70,474, 49,846 | 56,276, 49,655 |
+| Cell area, top and one tile | 10,107, 8,201 um2 | 9,272, 8,306 um2 |
+| Power at the workload, top and one tile | 351.2, 18.5 mW | 356.9, 18.9 mW |
+| Setup at SS, top and tile sign-off | +34.9, +30.0 ps | +29.8, +41.6 ps |
+| Hold at FF, top and tile sign-off | +11.9, +2.7 ps | +5.9, +8.8 ps |
+| Flat setup at SS, flat hold at FF | +25.5, +10.6 ps | +39.2, +5.4 ps |
+| Top skew and insertion, SS | 132.1, 1,083.9 ps | 142.7, 1052.4 ps |
+| Top skew and insertion, FF | 92.3, 646.1 ps | 106.4, 627.2 ps |
 
 ## Status
 
@@ -66,33 +100,52 @@ Closed:
   equal at its ports to the frozen one (`make formal-skid`).
 - Both levels routed to GDS with SIGNOFF PASS in both modes at SS, TT and FF,
   under the release bars, from one clean checkout (`make release`).
-- The top's clock network meets the 60 ps slew limit at every corner and
-  mode (`runs/silene_gsr-clock.rst`); it had 417 pins over at the last
-  release candidate.
+- Hold repair cells at both levels within the specification's limits, from
+  21,334 to 7,122 at the top and from 1,838 to 453 a tile, with setup at
+  SS and hold at FF above +25 and +5 ps at sign-off and above +20 and +5 ps
+  flat (`runs/hold-recovery.rst`). The stream input path that held the
+  restitched top of release 1.1's records was traced to sign-off taking a
+  lockup latch as the port budgets' reference register on a layout whose
+  hold cells had been sized on the estimates.
+- The clock networks of both levels meet the 60 ps slew limit at every
+  corner and mode (`runs/silene_gsr-clock.rst`).
 - Every own check of `make signoff` on the routed layouts passes: scan
-  shift, Vt mix and leakage, cache latency, clock networks with skew and
-  insertion delay, the routed floorplan, and flat timing across both levels
-  in both modes. Flat timing had missed by 22.3 ps of setup in release 1.0;
-  its causes and fixes are in `runs/silene_gsr-flat.rst`.
+  shift through every chain and its lockup latches, Vt mix and leakage,
+  cache latency, clock networks with skew and insertion delay, the routed
+  floorplans and chains of both levels, flat timing across both levels in
+  both modes, and the hold cell counts.
 - Hand-off views (`make handoff`): GDS of the top with the tiles, LEF, SS, TT
   and FF Liberty of both levels, netlists, SPEF of both levels at each
-  corner, one standalone SDC per level and mode read back in a fresh timing
-  session, the pin-order file and the Vt and leakage reports.
+  corner, one standalone SDC per level and mode, the pin-order file and the
+  Vt and leakage reports. Eleven of the twelve reads of the SDCs in a fresh
+  timing session agree with their sources within 1.8 ps.
 
 Open:
+- The hand-off SDC check fails on the top's shift-mode SDC at FF: the
+  register port's input setup reads 4,918.1 ps against 4,923.2 ps from the
+  source, 5.1 ps apart against a 5 ps bound. Read at FF alone, the source's
+  port budget helper takes lockup latch `scan_lockup_1320` of chain 8 as
+  the reference of `cfg_clk`, where the hand-off SDC keeps the register that
+  it takes with all corners loaded. The checksum file was not written, since
+  it follows that check.
+- The top's register skew at SS is 142.7 ps on sign-off's extraction
+  against 132.1 ps in release 1.1, though the middle 80% of each module's
+  registers lie closer (`runs/hold-recovery.rst`); the earliest and latest
+  registers are in `u_cache` and `u_pixio`.
 - The Liberty views check (`make views-compare`, run by hand after the
-  hand-off): the top's views give the minimum clock-to-output of some output
-  stream bits up to 13.2 ps (SS) and 5.9 ps (FF) earlier than the routed
-  top, over its 5 ps bound, and the hold arc of `m_grad_tready` 6.3 ps
-  larger, both on the pessimistic side for the neighbour (`signoff/pending`). The difference sits at the stream
-  slices' read multiplexer cell, whose delay on the minimum path the layout
-  tool's timer reads at 8.45 ps against 20.1 to 21.3 ps in its own delay
-  report; the cause inside the tool was not found
-  (`runs/silene_gsr-views.rst`).
-- The top holds 21,334 hold cells. A scan restitch by clock leaf with lockup
-  latches cut them to 8,263 in rebuilds, but sign-off read -19.2 ps of
-  setup on its stream inputs, so the stage is in the flow but switched off
-  (`runs/silene_gsr-hold.rst`).
+  hand-off) was last run on release 1.1, whose views gave the minimum
+  clock-to-output of some output stream bits up to 13.2 ps (SS) earlier than
+  the routed top, over its 5 ps bound, on the pessimistic side for the
+  neighbour (`signoff/pending`, `runs/silene_gsr-views.rst`). It was not run
+  on release 1.2.
+- The top's routed hold repair keeps a 22 ps margin on every end to cover
+  the gap between the flow's and sign-off's extraction of the top's
+  register tree, and so puts one cell on each of 2,389 scan hops within a
+  clock leaf that the gap does not reach. A margin that follows the
+  unshared clock path was not built.
+- Sign-off's port budget helper counts lockup latches among the registers
+  and may take one as the reference; on the release 1.2 layouts it took
+  flip-flops.
 - Two mutants survive at the top: a padding bit of the stored loss word and
   the one-cycle-late capture of a lane's group flag. Neither shows at the
   ports in functional mode, as argued in `runs/silene_gsr-signoff.rst`.
@@ -112,8 +165,8 @@ minutes.
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on the tile and then on the top, and runs the project's own
 checks (scan shift, Vt mix and leakage before and after recovery, clock
-network slew, skew and insertion delay, cache latency, flat timing and the
-routed floorplan). `make handoff` gathers the views for chip integration,
+network slew, skew and insertion delay, cache latency, flat timing, the
+routed floorplans and the hold repair cells). `make handoff` gathers the views for chip integration,
 and `make release` runs both under the sign-off command's release bars.
 Other targets are listed at the head of the `Makefile`.
 
