@@ -297,8 +297,10 @@ Not done and open
 =================
 
 - Sign-off's port budget helper may take a lockup latch as the reference
-  register, as it did on the rebuild of ``a018e19``. On the layouts of this
-  job it took flip-flops. The project's SDC takes the helper as given.
+  register, as it did on the rebuild of ``a018e19``. On the closing layout
+  of release 1.2 it took flip-flops for ``clk``, and a latch of chain 8 for
+  ``cfg_clk`` at FF, which failed the hand-off SDC check
+  (``release-1.2.rst``). The project's SDC takes the helper as given.
 - The gap between the flow's and sign-off's extraction on the top's register
   tree is covered by the 18 ps margin, not removed.
 - The top's register spread of 125 ps at SS remains in the gated subtrees of

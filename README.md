@@ -85,7 +85,7 @@ power is sign-off's at the workload, and area is sign-off's cell area.
 | Setup at SS, top and tile sign-off | +34.9, +30.0 ps | +29.8, +41.6 ps |
 | Hold at FF, top and tile sign-off | +11.9, +2.7 ps | +5.9, +8.8 ps |
 | Flat setup at SS, flat hold at FF | +25.5, +10.6 ps | +39.2, +5.4 ps |
-| Top skew and insertion, SS | 132.1, 1,083.9 ps | 142.7, 1052.4 ps |
+| Top skew and insertion, SS | 132.1, 1,083.9 ps | 142.7, 1,052.4 ps |
 | Top skew and insertion, FF | 92.3, 646.1 ps | 106.4, 627.2 ps |
 
 ## Status
@@ -144,8 +144,9 @@ Open:
   clock leaf that the gap does not reach. A margin that follows the
   unshared clock path was not built.
 - Sign-off's port budget helper counts lockup latches among the registers
-  and may take one as the reference; on the release 1.2 layouts it took
-  flip-flops.
+  and may take one as the reference. On the release 1.2 top it took
+  flip-flops for `clk`, and for `cfg_clk` at FF it took a latch of chain 8,
+  the cause of the hand-off SDC miss above.
 - Two mutants survive at the top: a padding bit of the stored loss word and
   the one-cycle-late capture of a lane's group flag. Neither shows at the
   ports in functional mode, as argued in `runs/silene_gsr-signoff.rst`.
