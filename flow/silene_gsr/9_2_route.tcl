@@ -71,10 +71,24 @@ set tile_derate [setting ROUTE_TILE_EARLY_DERATE 0]
 if {$tile_derate > 0} {
     set_timing_derate -early -cell_delay $tile_derate [get_lib_cells */gsr_lane]
 }
+# The clock network is read late by ROUTE_CLOCK_LATE_DERATE in the hold
+# repair alone, for the gap between the flow's extraction and sign-off's on
+# the top's register tree. On a hold check the derate falls on the capture
+# clock, and the share of the common path comes back as reconvergence
+# pessimism removal, so a path pays it on its unshared clock path only.
+set clock_late [setting ROUTE_CLOCK_LATE_DERATE 0]
+if {$clock_late > 0} {
+    set_timing_derate -late -clock -cell_delay $clock_late
+    set_timing_derate -late -clock -net_delay $clock_late
+}
 repair_timing -hold -hold_margin [setting ROUTE_HOLD_MARGIN] -setup_margin [setting ROUTE_HOLD_SETUP_KEEP] \
     -max_buffer_percent [setting CTS_HOLD_BUFFERS] {*}[tool_options repair_hold]
 if {$tile_derate > 0} {
     set_timing_derate -early -cell_delay 0.95 [get_lib_cells */gsr_lane]
+}
+if {$clock_late > 0} {
+    set_timing_derate -late -clock -cell_delay 1.05
+    set_timing_derate -late -clock -net_delay 1.05
 }
 # Hold repair puts its cells beside the driver, so a hold cell ahead of a
 # far register drives the whole wire: one run left 51 pins over the slew

@@ -194,12 +194,16 @@ silene_gsr.CTS_HOLD_BUFFERS    := 40
 silene_gsr.GRT_ADJUSTMENT      := M2:0.5 M3:0.3 M4:0.2 M5:0.2 M6:0.1 M7:0.1
 silene_gsr.GRT_SETUP_MARGIN    := 0
 silene_gsr.GRT_HOLD_MARGIN     := 5
-# The routed round keeps 22 ps of hold in hand. Sign-off's extraction reads
-# the deep tree of the top's registers later than the flow's, and paths from
-# the stream slices or the tiles into it read up to 15 ps worse at FF. At a
-# 12 ps margin one such path missed by 0.5 ps, and at 18 ps the tiles' sums
-# into the reduction tree kept +3.4 ps.
-silene_gsr.ROUTE_HOLD_MARGIN   := 22
+# The routed round keeps 12 ps of hold in hand, as the tile does, and reads
+# the clock network late by ROUTE_CLOCK_LATE_DERATE in its hold repair.
+# Sign-off's extraction reads the deep tree of the top's registers about 5%
+# later than the flow's (the capturing clock gate of a tile sum into the
+# reduction tree 27 ps later at FF), while a scan hop within one clock leaf
+# shares all but its last wire. A uniform margin of 22 ps covered the gap
+# and put a hold cell on 2,389 such hops; the derate is paid only on the
+# capture clock's unshared path, since the common path's share returns as
+# clock reconvergence pessimism removal.
+silene_gsr.ROUTE_HOLD_MARGIN   := 12
 # It also keeps 40 ps of setup. Read flat, the stream ports' budgets count
 # from a tile register, whose clock path shares less of the tree with the
 # stream slices, and the outputs read 24 ps worse than in the top alone.
@@ -214,6 +218,13 @@ silene_gsr.ROUTE_HOLD_SETUP_KEEP := 30
 # the SDC's 0.95. At 0.95 sign-off read one sum into the reduction tree at
 # +2.5 ps at FF; at 0.90 the worst end read +5.9 ps.
 silene_gsr.ROUTE_TILE_EARLY_DERATE := 0.90
+# Late derate of the clock network in the routed hold repair alone, over
+# the SDC's 1.05; 0 keeps the SDC's. Read at FF on an extraction made as
+# sign-off makes it, at 1.10 with the 12 ps margin hold came to +16.0 ps,
+# with 4,742 cells on register data pins against 4,149 at the uniform 22 ps;
+# at 1.075 with the tiles' arcs at the SDC's 0.95, the tiles' sums into the
+# reduction tree came to +5.5 ps, and with them at 0.90 to +9.2 ps.
+silene_gsr.ROUTE_CLOCK_LATE_DERATE := 1.075
 silene_gsr.DRT_END_ITERATION   := 64
 silene_gsr.FILL_CELLS          := $(KIT_FILL_CELLS)
 
@@ -246,7 +257,7 @@ TOP_GRT_SETTINGS       := FLOW_ROUTING_LAYERS GRT_ADJUSTMENT GRT_SETUP_MARGIN GR
                           HOLD_REPAIR_STAGES HOLD_REPAIR_PAD
 TOP_ROUTE_SETTINGS     := FLOW_ROUTING_LAYERS DRT_END_ITERATION FILL_CELLS HOLD_CELLS CTS_CLOCK_LAYERS \
                           ROUTE_HOLD_MARGIN ROUTE_SETUP_MARGIN CTS_HOLD_BUFFERS REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN \
-                          HOLD_REPAIR_PAD ROUTE_HOLD_SETUP_KEEP ROUTE_TILE_EARLY_DERATE
+                          HOLD_REPAIR_PAD ROUTE_HOLD_SETUP_KEEP ROUTE_TILE_EARLY_DERATE ROUTE_CLOCK_LATE_DERATE
 TOP_VT_SETTINGS        := VT_SLVT_MAX VT_RVT_MIN VT_SETUP_KEEP
 TOP_FINAL_SETTINGS     := FLOW_ROUTING_LAYERS FILL_CELLS
 
