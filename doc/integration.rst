@@ -23,7 +23,7 @@ Specification.
 The outline, the pins and the stream pin order were fixed at the RTL freeze
 (commit ``4f8958c``). Every other layout figure in these notes comes from
 the closing run of release 1.2, which rebuilt the tile and the top from a
-clean checkout of commit ``c3a6be5``, unless the figure names an earlier
+clean checkout of commit ``1f027b2``, unless the figure names an earlier
 layout. Both levels gave SIGNOFF PASS under the release bars, and every
 check of ``make checks`` passed, flat timing across both levels and the
 hold cell limits included. The top's clock network meets the 60 ps slew
@@ -42,7 +42,7 @@ Abstract
 --------
 
 The macro's abstract is summarized below, as read from the top's LEF of the
-closing run of ``c3a6be5``. Coordinates are in the block's own frame, from
+closing run of ``1f027b2``. Coordinates are in the block's own frame, from
 its lower-left corner.
 
 =====================  =======================================================
@@ -206,7 +206,7 @@ analysis takes each bump as an ideal source. Any drop in the package, the
 bumps or the parent's supply ahead of them therefore lies outside the
 2%, and the accelerator must hold it within a budget of its own.
 
-The drops measured by sign-off in the closing run of ``c3a6be5`` are given
+The drops measured by sign-off in the closing run of ``1f027b2`` are given
 below, each on the worse of the two rails (``VSS`` in the tile, ``VDD`` in
 the top). The top's analysis takes each tile at the power of its own
 sign-off run and each SRAM at the power given in section "Supply power".
@@ -214,9 +214,9 @@ sign-off run and each SRAM at the power given in section "Supply power".
 =====================  ============  ==========  =============================
 Level                  Drop          Share       Run
 =====================  ============  ==========  =============================
-Tile                   0.280%        0.5%        sign-off of ``c3a6be5``
+Tile                   0.280%        0.5%        sign-off of ``1f027b2``
                        (1.95 mV)
-Top                    1.490%        1.5%        sign-off of ``c3a6be5``
+Top                    1.490%        1.5%        sign-off of ``1f027b2``
                        (10.43 mV)
 Sum                    1.770%        2.0%
 =====================  ============  ==========  =============================
@@ -227,7 +227,7 @@ budget for the parent.
 Supply power
 ------------
 
-The top's sign-off run in the closing run of ``c3a6be5`` reads 356.9 mW for
+The top's sign-off run in the closing run of ``1f027b2`` reads 356.9 mW for
 the workload at the SS clock period. The 16 tiles count 301.9 mW of it, each
 at the 18.87 mW of its own sign-off run in the same closing run. Each SRAM
 counts 5.55 mW, the 2.55 mW of its typical-only Liberty view and the 3 mW
@@ -255,7 +255,7 @@ specification defines it, it is the mean over the registers of the clock
 arrival counted from the block's clock pin, each taken midway between its
 early and late arrival. The range gives the earliest and latest register.
 The figures come from the project's clock network checks (``make checks``)
-in the closing run of ``c3a6be5``, on sign-off's extraction of both levels,
+in the closing run of ``1f027b2``, on sign-off's extraction of both levels,
 in functional mode.
 
 =======================  =======  ============================  ======================
@@ -301,12 +301,27 @@ Reference point
 ---------------
 
 Every budget counts from the mean clock arrival at the block's registers,
-not from the clock pin. The hand-off SDC writes this as ``-reference_pin``
-on the register clock pin nearest that mean at all three corners:
-``u_bcast.g_row[0].rec_q[57]$_DFF_P_/CLK`` for ``clk`` and
-``u_regport.host_rdata[23]$_DFFE_PP_/CLK`` for ``cfg_clk``, as written by
-``make handoff`` on the layouts of the closing run of ``c3a6be5``. The
-parent's timer must accept a pin inside the block as a reference pin.
+not from the clock pin. The hand-off SDC of each corner writes this as
+``-reference_pin`` on the register clock pin nearest that mean at that
+corner, which is the pin that sign-off takes when it reads that corner
+alone. In functional mode, as written by ``make handoff`` on the layouts of
+the closing run of ``1f027b2``, these are:
+
+===========  ======  ======================================================
+Clock        Corner  Reference pin
+===========  ======  ======================================================
+``clk``      SS      ``u_pixio.g_pix[4].word_q[22]$_DFF_P_/CLK``
+``clk``      TT      ``u_reduce.column_part[33]$_DFF_P_/CLK``
+``clk``      FF      ``u_reduce.g_entry[1].g_beat[1].beat_q[37]$_DFF_P_/CLK``
+``cfg_clk``  SS      ``u_regport.host_wdata[17]$_DFFE_PP_/CLK``
+``cfg_clk``  TT      ``scan_lockup_1316/CLK``
+``cfg_clk``  FF      ``scan_lockup_1313/CLK``
+===========  ======  ======================================================
+
+The latches are lockup latches of scan chain 8, which sign-off's port
+budget helper counts among the registers of ``cfg_clk``. The parent's timer
+must accept a pin inside the block as a reference pin, and must read each
+corner with that corner's SDC.
 
 Seen from the block's clock pin, the budgets therefore stand at the times
 below, in ps after the clock edge that launches the data. An input must
@@ -384,7 +399,7 @@ that clock.
 
 The chains are listed below, as traced and simulated by the project's scan
 shift check (``make checks``) on the routed netlists of the closing run of
-``c3a6be5``. Each tile chain holds 4,906 flops and 306 or 496 lockup latches
+``1f027b2``. Each tile chain holds 4,906 flops and 306 or 496 lockup latches
 and shifts in phase. The chains are stitched by clock leaf, and a lockup
 latch, open while the clock is low, passes each change of leaf and each
 exit from a tile on to the next flop in the same cycle, so a latch adds no
@@ -479,7 +494,7 @@ The leakage of each level is given below at TT, 0.7 V and 25 C, with
 every cell counted once at the state-independent leakage of its Liberty
 view. Fill, decap and tap cells have no Liberty view and count as zero. The
 figures come from the Vt check (``make checks-vt``, part of ``make
-checks``) in the closing run of ``c3a6be5``, on the routed layouts of both
+checks``) in the closing run of ``1f027b2``, on the routed layouts of both
 levels after recovery and on the same run's routed layouts ahead of
 recovery. The hand-off Vt report is gathered from the reports of this
 check.
@@ -537,15 +552,19 @@ File                            Contents
 ``silene_gsr.def``              final placed and routed top
 ``silene_gsr_SS.spef``,         sign-off's extracted parasitics of the top,
 ``_TT.spef``, ``_FF.spef``      one file a corner
-``silene_gsr.func.sdc``,        standalone constraints of the top, one file
-``silene_gsr.shift.sdc``        a mode
+``silene_gsr_func_ss.sdc``,     standalone constraints of the top, one file
+``_tt.sdc``, ``_ff.sdc``,       a mode and corner
+``silene_gsr_shift_ss.sdc``,
+``_tt.sdc``, ``_ff.sdc``
 ``gsr_lane.gds``, ``.lef``,     layout, abstract, netlist and views of the
 ``.v``, ``_ss.lib``,            tile
 ``_tt.lib``, ``_ff.lib``
 ``gsr_lane_SS.spef``,           sign-off's extracted parasitics of the tile,
 ``_TT.spef``, ``_FF.spef``      one file a corner
-``gsr_lane.func.sdc``,          standalone constraints of the tile, one file
-``gsr_lane.shift.sdc``          a mode
+``gsr_lane_func_ss.sdc``,       standalone constraints of the tile, one file
+``_tt.sdc``, ``_ff.sdc``,       a mode and corner
+``gsr_lane_shift_ss.sdc``,
+``_tt.sdc``, ``_ff.sdc``
 ``pin_order.txt``               stream pin order of the south edge
 ``vt_leakage.rpt``              Vt mix and TT leakage of the tile and the
                                 top, each before and after recovery
@@ -555,16 +574,16 @@ File                            Contents
 
 Each standalone SDC is generated by ``scripts/handoff_sdc.tcl`` from the
 level's SDC of that mode, with every value resolved on the routed layout
-at SS, TT and FF, and says so in its first lines. It needs no file outside
-itself. Its port budgets keep the reference pins of section "Port timing".
-Each is read again in a fresh session on the hand-off netlist and
-parasitics and must time the level as its source does within 5 ps. On the
-layouts of the closing run of ``c3a6be5``, eleven of the twelve checks
-passed, every one within 1.8 ps. The top's shift-mode SDC at FF read the
-register port's input setup 5.1 ps away from its source: read at FF alone,
-the source takes lockup latch ``scan_lockup_1320`` as the reference of
-``cfg_clk``, where the hand-off SDC keeps the register that it takes with all
-corners loaded. The miss is listed in ``signoff/pending``.
+at its corner, in a session with that corner alone as sign-off reads it,
+and says so in its first lines. It needs no file outside itself. Its port
+budgets keep the reference pins of section "Port timing". Each is read
+again in a fresh session on the hand-off netlist and parasitics and must
+time the level as its source does within 0.5 ps. On the layouts of the
+closing run of ``1f027b2``, all twelve agree with their sources to 0.0 ps.
+The first closing run of release 1.2 (``c3a6be5``) had written one SDC a
+mode with all three corners loaded, so that one reference pin stood for
+every corner, and the top's shift-mode SDC at FF then missed its source by
+5.1 ps.
 Sign-off's analysis settings are not part of an SDC, so the parent's timer
 must itself remove clock reconvergence pessimism and check recovery,
 removal and clock gating, as sign-off does.

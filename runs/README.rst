@@ -13,7 +13,8 @@ the placed instances, and area is the cell area in um2. The rows of
 sign-off's for runs 5 and 6. The ``close`` rows are ``make signoff`` or
 ``make release`` from a clean checkout; their records are
 ``silene_gsr-clock.rst``, ``release-1.0.rst``, ``release-1.1.rst`` and
-``release-1.2.rst``. The ``silene_gsr-flat``
+``release-1.2.rst``; close-4 and close-5 built the same layouts, and
+close-4's hand-off SDC check missed. The ``silene_gsr-flat``
 rows give the flow's own extraction for run 1 and sign-off's for runs 3
 and 4; run 4 is a whole sign-off run with ``--record``, whose levels check
 failed only because it read the tile's sign-off from another build. The
@@ -61,4 +62,6 @@ hold-recovery run 10       --       top       sign-off record  +0.031   0.000  +
 hold-recovery run 11       --       top       slack            +0.030   0.000  +0.006    0         --     --      --
 close-4 (release 1.2)      c3a6be5  gsr_lane  sign-off PASS    +0.042   0.000  +0.009    0         0      49655   8306
 close-4 (release 1.2)      c3a6be5  top       sign-off PASS    +0.030   0.000  +0.006    0         0      56276   9272
+close-5 (release 1.2)      1f027b2  gsr_lane  sign-off PASS    +0.042   0.000  +0.009    0         0      49655   8306
+close-5 (release 1.2)      1f027b2  top       sign-off PASS    +0.030   0.000  +0.006    0         0      56276   9272
 =========================  =======  ========  ===============  =======  =====  ========  ========  =====  ======  ======

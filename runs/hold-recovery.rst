@@ -302,7 +302,20 @@ Not done and open
   ``cfg_clk`` at FF, which failed the hand-off SDC check
   (``release-1.2.rst``). The project's SDC takes the helper as given.
 - The gap between the flow's and sign-off's extraction on the top's register
-  tree is covered by the 18 ps margin, not removed.
+  tree is covered by the 22 ps routed margin, not removed. Its cause lies in
+  the extraction, not in how the flow reads it. Sign-off's notes warn that a
+  flow which reads one SPEF into a session with several corners may time
+  the fast corner off. On the closing layout of release 1.2, read in the
+  layout tool, the path from tile 15 into ``u_reduce.g_sum[15]`` gives
+  +15.24 ps of hold at FF with the flow's SPEF read once into the two-corner
+  session, read once a corner, or read at FF alone. Sign-off's FF SPEF in
+  the same session gives +5.87 ps, with the capturing clock gate reached
+  27 ps later (654.5 against 627.4 ps). Sign-off extracts with OpenROAD's
+  extractor and the same rules file and via resistances below M9; the two SPEFs
+  differ in how the capacitance is split, sign-off's holding about 11% less
+  total and 27% more coupling capacitance (median over the nets). The flow
+  extracts with the layout tool, and a correction for that difference was
+  not built.
 - The top's register spread of 125 ps at SS remains in the gated subtrees of
   ``u_cache``, ``u_pixio`` and ``u_reduce``. A tree with lower partings for
   the tiles' boundary registers was not built.

@@ -184,6 +184,29 @@ in every class, by up to 195 ps (``scan_en`` setup) and 166 ps
 (``m_grad_tdata[113]`` minimum clock-to-output), so it was not taken
 further, and the views stay as the layout tool writes them.
 
+Release 1.2 layout
+==================
+
+On the closing layout of release 1.2 (the build of the closing run of
+``c3a6be5``, whose routed top is the same as that of ``1f027b2``) the check
+was run again with ``make views-compare`` (about 4 minutes on 4 threads).
+FF passed, with its largest difference -2.80 ps (``m_grad_tdata[4]``
+minimum clock-to-output). SS failed on one arc of 2,870:
+
+::
+
+    stream outputs      198  1584     0     1      -5.29  m_grad_tdata[24] output_min rise against clk at load 46.08
+    FAULT m_grad_tdata[24] output_min rise against clk at load 46.08: model 1313.60 ps, routed top 1318.89 ps
+    VIEWS FAIL: 1 faults
+
+Every other arc at SS stayed within 2.93 ps (``scan_out[5]``). The minimum
+path of ``m_grad_tdata[24]`` runs from ``u_grad_skid.entry_a_data[24]``
+through the slice's OAI22x1 read multiplexer (``_29386_``), the cell that
+the layout tool's timer reads short on release 1.1 (above). The fault is of
+the same kind and lies on the same side, pessimistic for a parent's hold
+check; it is 0.29 ps over the bound, where release 1.1's views were up to
+13.2 ps over on 208 arcs. It stays listed in ``signoff/pending``.
+
 Not checked
 ===========
 

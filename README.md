@@ -11,28 +11,29 @@ copies of one hardened tile, `gsr_lane`, each own one pixel row.
 
 ![Routed top, silene_gsr](runs/silene_gsr.png)
 
-Release 1.2 is commit `c3a6be5` and its closing run below. **Both levels
-give SIGNOFF PASS under the sign-off command's release bars, and every own
-check of `make signoff` passes**, flat timing across both levels and the
-hold cell limits included. Release 1.2 takes out most of the hold repair
-cells at their causes: the scan chains are restitched by clock leaf with
-lockup latches at both levels, hold is repaired once on the extracted wires
-and only where an end misses its margin, and the tree of the top's
-registers is built to a 30 ps skew bound (`runs/hold-recovery.rst`). The
-previous release, 1.1, is commit `a706e63`, which still builds its own
-layouts. `make handoff` wrote every view, but its check of the standalone
-SDCs failed on one of its twelve reads: the top's shift-mode SDC at FF
-times the register port's setup 5.1 ps away from its source, over the
-5 ps bound (`signoff/pending`). The Liberty views check, outside
-`make signoff`, failed on release 1.1 and was not run on 1.2. The
-RTL was frozen at commit `4f8958c`, with one change after freeze in the
-stream slices (specification, RTL freeze).
+Release 1.2 is commit `1f027b2` and its closing run below. **Both levels
+give SIGNOFF PASS under the sign-off command's release bars, every own
+check of `make signoff` passes, and `make handoff` writes and checks every
+view.** Release 1.2 takes out most of the hold repair cells at their
+causes: the scan chains are restitched by clock leaf with lockup latches at
+both levels, hold is repaired once on the extracted wires and only where an
+end misses its margin, and the tree of the top's registers is built to a
+30 ps skew bound (`runs/hold-recovery.rst`). The previous release, 1.1, is
+commit `a706e63`, which still builds its own layouts. A first closing run
+of release 1.2 at `c3a6be5` built the same layouts, but one of its
+standalone hand-off SDCs missed its source by 5.1 ps; the hand-off now
+writes one SDC a level, mode and corner, as sign-off reads the layout, and
+all twelve agree with their sources (`runs/release-1.2.rst`). The Liberty
+views check, outside `make signoff`, fails at SS on one arc of 2,870 by
+0.29 ps over its bound (`signoff/pending`). The RTL was frozen at commit
+`4f8958c`, with one change after freeze in the stream slices
+(specification, RTL freeze).
 
 ## Targets and results
 
 The table compares the requirements with the measured figures. Every figure
 comes from the closing run, `make release` from a clean checkout of commit
-`c3a6be5`: both levels' sign-off under the release bars (excerpts
+`1f027b2`: both levels' sign-off under the release bars (excerpts
 `runs/gsr_lane-signoff.txt` and `runs/silene_gsr-signoff.txt`), the own
 checks as named, and `make handoff` (`runs/release-1.2.rst`). Later commits
 change no layout. The SRAM has a typical view only, so every figure that
@@ -67,7 +68,7 @@ Release 1.2 is compared with release 1.1 below, both from their closing
 runs. Hold cells are counted by `scripts/hold_cells.py` (`checks-hold`),
 power is sign-off's at the workload, and area is sign-off's cell area.
 
-| Figure | Release 1.1 (`a706e63`) | Release 1.2 (`c3a6be5`) |
+| Figure | Release 1.1 (`a706e63`) | Release 1.2 (`1f027b2`) |
 |---|---|---|
 | Hold cells, top | 21,334 | 7,122 |
 | of them on scan inputs | 9,235 | 2,395 |
@@ -116,37 +117,37 @@ Closed:
   both modes, and the hold cell counts.
 - Hand-off views (`make handoff`): GDS of the top with the tiles, LEF, SS, TT
   and FF Liberty of both levels, netlists, SPEF of both levels at each
-  corner, one standalone SDC per level and mode, the pin-order file and the
-  Vt and leakage reports. Eleven of the twelve reads of the SDCs in a fresh
-  timing session agree with their sources within 1.8 ps.
+  corner, one standalone SDC per level, mode and corner, the pin-order file,
+  the Vt and leakage reports and the checksums. Each SDC, read in a fresh
+  timing session, times its level as its source does to 0.0 ps, within the
+  check's 0.5 ps bound.
 
 Open:
-- The hand-off SDC check fails on the top's shift-mode SDC at FF: the
-  register port's input setup reads 4,918.1 ps against 4,923.2 ps from the
-  source, 5.1 ps apart against a 5 ps bound. Read at FF alone, the source's
-  port budget helper takes lockup latch `scan_lockup_1320` of chain 8 as
-  the reference of `cfg_clk`, where the hand-off SDC keeps the register that
-  it takes with all corners loaded. The checksum file was not written, since
-  it follows that check.
 - The top's register skew at SS is 142.7 ps on sign-off's extraction
   against 132.1 ps in release 1.1, though the middle 80% of each module's
   registers lie closer (`runs/hold-recovery.rst`); the earliest and latest
   registers are in `u_cache` and `u_pixio`.
 - The Liberty views check (`make views-compare`, run by hand after the
-  hand-off) was last run on release 1.1, whose views gave the minimum
-  clock-to-output of some output stream bits up to 13.2 ps (SS) earlier than
-  the routed top, over its 5 ps bound, on the pessimistic side for the
-  neighbour (`signoff/pending`, `runs/silene_gsr-views.rst`). It was not run
-  on release 1.2.
+  hand-off) fails at SS on release 1.2: the views give the minimum
+  clock-to-output of `m_grad_tdata[24]` 5.29 ps earlier than the routed top,
+  over its 5 ps bound, on the pessimistic side for the neighbour; every
+  other arc lies within 2.93 ps, and FF passes. The cause is the layout
+  tool's reading of the stream slices' read multiplexer, as on release 1.1,
+  which had 208 arcs over by up to 13.2 ps (`signoff/pending`,
+  `runs/silene_gsr-views.rst`).
 - The top's routed hold repair keeps a 22 ps margin on every end to cover
   the gap between the flow's and sign-off's extraction of the top's
   register tree, and so puts one cell on each of 2,389 scan hops within a
-  clock leaf that the gap does not reach. A margin that follows the
-  unshared clock path was not built.
+  clock leaf that the gap does not reach. The gap lies in the extraction
+  itself: read into one session at each corner, at both or alone, the
+  flow's SPEF gives the same hold, while sign-off's SPEF of the same layout
+  reaches the capturing clock gate 27 ps later on the worst tile sum. A
+  margin that follows the unshared clock path, or a correction of the
+  flow's extraction, was not built.
 - Sign-off's port budget helper counts lockup latches among the registers
-  and may take one as the reference. On the release 1.2 top it took
-  flip-flops for `clk`, and for `cfg_clk` at FF it took a latch of chain 8,
-  the cause of the hand-off SDC miss above.
+  and may take one as the reference of a port budget: on the release 1.2
+  top it takes latches of chain 8 for `cfg_clk` at TT and FF. The hand-off
+  SDCs keep the pin that sign-off takes at each corner.
 - Two mutants survive at the top: a padding bit of the stored loss word and
   the one-cycle-late capture of a lane's group flag. Neither shows at the
   ports in functional mode, as argued in `runs/silene_gsr-signoff.rst`.
