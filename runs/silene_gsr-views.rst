@@ -199,7 +199,7 @@ minimum clock-to-output). SS failed on one arc of 2,870:
     FAULT m_grad_tdata[24] output_min rise against clk at load 46.08: model 1313.60 ps, routed top 1318.89 ps
     VIEWS FAIL: 1 faults
 
-Every other arc at SS stayed within 2.93 ps (``scan_out[5]``). The minimum
+Every other arc at SS stayed within 4.59 ps (``m_grad_tdata[40]``). The minimum
 path of ``m_grad_tdata[24]`` runs from ``u_grad_skid.entry_a_data[24]``
 through the slice's OAI22x1 read multiplexer (``_29386_``), the cell that
 the layout tool's timer reads short on release 1.1 (above). The fault is of

@@ -131,7 +131,7 @@ Open:
   hand-off) fails at SS on release 1.2: the views give the minimum
   clock-to-output of `m_grad_tdata[24]` 5.29 ps earlier than the routed top,
   over its 5 ps bound, on the pessimistic side for the neighbour; every
-  other arc lies within 2.93 ps, and FF passes. The cause is the layout
+  other arc lies within 4.59 ps, and FF passes. The cause is the layout
   tool's reading of the stream slices' read multiplexer, as on release 1.1,
   which had 208 arcs over by up to 13.2 ps (`signoff/pending`,
   `runs/silene_gsr-views.rst`).
