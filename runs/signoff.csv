@@ -20,12 +20,12 @@ silene_gsr,core_area_um2,323298
 silene_gsr,die_area_um2,326427
 silene_gsr,excepted_endpoints,999
 silene_gsr,exceptions,21
-silene_gsr,hold_slack_ns,0.002514
+silene_gsr,hold_slack_ns,0.009182
 silene_gsr,item_cycles_per_pixel,1
 silene_gsr,max_delays_ns,1.111
 silene_gsr,period_ns,1.111
 silene_gsr,power_mw,350.612
-silene_gsr,setup_slack_ns,0.031161
+silene_gsr,setup_slack_ns,0.05382
 silene_gsr,synth_cells,24438
 silene_gsr,timed_endpoints,61885
 silene_gsr,wire_length_um,1.53651e+06
