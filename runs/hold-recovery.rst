@@ -208,8 +208,66 @@ leaf take a hold cell each, where at 18 ps two did (run 10 against run 8).
 The flow-versus-sign-off gap lies on paths whose launch and capture part
 high in the tree, and none on a hop within one leaf, so a margin that
 follows the unshared clock path, such as a larger late derate on the clock
-network in the routed repair alone, would spare those cells. It was not
-tried.
+network in the routed repair alone, would spare those cells. Runs 12 to 15
+below try it.
+
+Runs 12 to 15: a margin on the unshared clock path
+--------------------------------------------------
+
+Sign-off's extraction reads the top's register tree about 5% later than the
+flow's below ``clk_top_root``: on the worst tile sum of run 11 the capturing
+clock gate ``u_reduce.g_sum[15].u_sum_gate`` is reached at 654.5 ps at FF
+on sign-off's SPEF and at 627.4 ps on the flow's, in the same timing
+session, and the end reads +5.87 and +15.24 ps. A hop within one clock leaf
+shares all of its clock path but the last wire and loses nothing. In a
+hold check a late derate falls on the capture clock, and clock
+reconvergence pessimism removal returns its share of the common path, so a
+late derate on the clock network alone charges each end for its unshared
+capture path only. Runs 12 to 15 rebuild run 11's top from its global
+route with the routed hold margin at 12 ps, as the tile keeps, and the
+clock network derated late in the hold repair alone
+(``ROUTE_CLOCK_LATE_DERATE``); the SDC's derates stand everywhere else.
+
+Each run was judged without sign-off first, on an extraction made as
+sign-off makes it (OpenROAD's extractor, the kit's rules and via
+resistances, from the run's DEF), timed at FF and SS in the layout tool
+with the functional SDC. On run 11's layout that extraction gave the same
+counts of nets, segments and coupling capacitors as sign-off's, and the same
+worst hold at FF, +5.87 ps against sign-off's +5.9 ps.
+
+=====  ================================  ======  ========  ==========  ==========
+Run    Change against run 11             Hold    Inserted  Hold FF,    Setup SS,
+                                         cells   routed    sign-off's  sign-off's
+                                                           extraction  extraction
+=====  ================================  ======  ========  ==========  ==========
+11     margin 22 ps, tiles' arcs 0.90    7,122   7,023     +5.87 ps    +37.8 ps
+12     margin 12, clock late 1.10,       5,682   5,583     +15.99 ps   +54.1 ps
+       tiles' arcs at the SDC's 0.95
+13     margin 12, clock late 1.075,      4,174   4,075     +5.54 ps    +57.6 ps
+       tiles' arcs 0.95
+14     margin 8, clock late 1.10,        4,913   4,814     +7.13 ps    +58.5 ps
+       tiles' arcs 0.95
+15     margin 12, clock late 1.075,      4,744   4,645     +9.17 ps    +54.1 ps
+       tiles' arcs 0.90
+=====  ================================  ======  ========  ==========  ==========
+
+The setup figures of this table are not sign-off's: sign-off's worst setup
+at SS lies on a stream port, whose budget counts from a reference pin that
+this session chose before the parasitics were read, and read 29.8 ps on
+run 11.
+
+In every run the scan hops within one leaf took no hold cell, and six hold
+cells were left on scan inputs, against 2,395 in run 11. Run 12's derate
+charged the register data paths more than the gap (4,742 cells on them,
+against 4,149) and left hold at +16 ps. At 1.075 (run 13) the tiles' sums
+into the reduction tree again set the worst end, at +5.54 ps, as in runs 8
+to 10; their launch clock runs through the H-tree and the tile's view,
+which the extractions read alike, so the gap on them is smaller than the
+derate charges, and they still need the tiles' early derate of run 11.
+With it (run 15) the worst end at FF reads +9.17 ps, the next a stream
+output at +11.1 ps, and 4,744 hold cells stand. Run 15's settings became
+the flow's defaults at ``d04b9a3``.
+
 
 The top's register arrivals are listed below by module, on the flow's
 extraction at SS, for release 1.1 and run 11. The spread lies in the gated
@@ -258,40 +316,47 @@ it repairs. The latches' legalization left the tile's setup repairs at
 Release 1.2 figures
 ===================
 
-The closing run of release 1.2 (``release-1.2.rst``) rebuilt run 11's top
-and run T3's tile byte for byte from a clean checkout of ``c3a6be5``. Its
-hold cells are listed below by class against release 1.1, with the
-sign-off figures of both runs.
+The closing run of release 1.2 (``release-1.2.rst``) rebuilt run 15's top
+and run T3's tile byte for byte from a clean checkout of ``e3a7d7e``. An
+earlier closing run at ``1f027b2`` (and one at ``c3a6be5``) had rebuilt run
+11's top with the same tile. The hold cells are listed below by class
+against release 1.1, with the sign-off figures of each run.
 
-==============================  ==========  ==========  ==========  ==========
-Figure                          Top, 1.1    Top, 1.2    Tile, 1.1   Tile, 1.2
-==============================  ==========  ==========  ==========  ==========
-Scan input                      9,235       2,395       1,514       153
-Register data pins alone        10,084      4,149       324         300
-SRAM inputs                     1,008       376         --          --
-Tile functional inputs          468         140         --          --
-Output ports                    539         62          0           0
-Hold cells in all               21,334      7,122       1,838       453
-Lockup latches                  0           1,326       0           802
-Setup at SS, sign-off           +34.9 ps    +29.8 ps    +30.0 ps    +41.6 ps
-Hold at FF, sign-off            +11.9 ps    +5.9 ps     +2.7 ps     +8.8 ps
-Power at the workload           351.2 mW    356.9 mW    18.5 mW     18.9 mW
-Cell area                       10,107 um2  9,272 um2   8,201 um2   8,306 um2
-Skew, insertion at SS           132.1,      142.7,      23.7,       25.1,
-                                1,083.9 ps  1,052.4 ps  156.6 ps    157.5 ps
-Skew, insertion at FF           92.3,       106.4,      16.6,       16.5,
-                                646.1 ps    627.2 ps    101.4 ps    102.0 ps
-==============================  ==========  ==========  ==========  ==========
+==============================  ==========  ==========  ==========  ==========  ==========
+Figure                          Top, 1.1    Top, run    Top, 1.2    Tile, 1.1   Tile, 1.2
+                                            11
+==============================  ==========  ==========  ==========  ==========  ==========
+Scan input                      9,235       2,395       6           1,514       153
+Register data pins alone        10,084      4,149       4,222       324         300
+SRAM inputs                     1,008       376         366         --          --
+Tile functional inputs          468         140         92          --          --
+Output ports                    539         62          58          0           0
+Hold cells in all               21,334      7,122       4,744       1,838       453
+Lockup latches                  0           1,326       1,326       0           802
+Setup at SS, sign-off           +34.9 ps    +29.8 ps    +53.8 ps    +30.0 ps    +41.6 ps
+Hold at FF, sign-off            +11.9 ps    +5.9 ps     +9.2 ps     +2.7 ps     +8.8 ps
+Power at the workload           351.2 mW    356.9 mW    356.8 mW    18.5 mW     18.9 mW
+Cell area                       10,107 um2  9,272 um2   9,101 um2   8,201 um2   8,306 um2
+Skew, insertion at SS           132.1,      142.7,      142.4,      23.7,       25.1,
+                                1,083.9 ps  1,052.4 ps  1,052.4 ps  156.6 ps    157.5 ps
+Skew, insertion at FF           92.3,       106.4,      106.2,      16.6,       16.5,
+                                646.1 ps    627.2 ps    627.2 ps    101.4 ps    102.0 ps
+==============================  ==========  ==========  ==========  ==========  ==========
 
 The tile's power rises by 0.35 mW: its 802 latches toggle with the flops
 that drive them in functional mode, as the hold cells did, and load the
 clock tree, where 1,385 fewer hold cells leave. The top with its tiles rises
-by 5.7 mW, 5.5 mW of it in the tiles. The top's own cell area falls by
-8.3%. The top's register skew on sign-off's extraction rose from 132.1 to
-142.7 ps at SS, although the middle 80% of every module lies closer,
-because the earliest and latest registers, in ``u_cache`` and ``u_pixio``,
-moved apart. Power and SRAM paths rest on the typical-only SRAM model and
-are estimates.
+by 5.6 mW, 5.5 mW of it in the tiles. The top's own cell area falls by
+10.0%. Against run 11, release 1.2's top has 2,378 fewer hold cells, and its
+setup at SS rises by 24 ps. Sign-off's worst setup path of run 11 ran from
+the stream input ``s_dloss_tvalid`` to ``u_pixio.port_left[8]`` through a
+57 ps hold cell (``HB2xp67``); in release 1.2 that path is not among
+sign-off's fifteen worst, and the worst, at +53.8 ps, runs between two
+registers of ``u_pixio``. The top's
+register skew on sign-off's extraction rose from 132.1 to 142.4 ps at SS,
+although the middle 80% of every module lies closer, because the earliest
+and latest registers, in ``u_cache`` and ``u_pixio``, moved apart. Power
+and SRAM paths rest on the typical-only SRAM model and are estimates.
 
 Not done and open
 =================
@@ -302,7 +367,8 @@ Not done and open
   ``cfg_clk`` at FF, which failed the hand-off SDC check
   (``release-1.2.rst``). The project's SDC takes the helper as given.
 - The gap between the flow's and sign-off's extraction on the top's register
-  tree is covered by the 22 ps routed margin, not removed. Its cause lies in
+  tree is covered by the routed repair's late clock derate and 12 ps margin
+  (runs 12 to 15), not removed. Its cause lies in
   the extraction, not in how the flow reads it. Sign-off's notes warn that a
   flow which reads one SPEF into a session with several corners may time
   the fast corner off. On the closing layout of release 1.2, read in the

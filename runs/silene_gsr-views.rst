@@ -207,6 +207,32 @@ the same kind and lies on the same side, pessimistic for a parent's hold
 check; it is 0.29 ps over the bound, where release 1.1's views were up to
 13.2 ps over on 208 arcs. It stays listed in ``signoff/pending``.
 
+Release 1.2 layout of d04b9a3
+=============================
+
+With the routed hold margin on the unshared clock path (``d04b9a3``), the
+check was run on the layout of run 15 of ``hold-recovery.rst``, which the
+closing run of that commit rebuilt. FF passed, with its largest difference
++3.62 ps (``m_grad_tready`` hold). SS failed on three arcs of 2,870:
+
+::
+
+    stream inputs       201   740     0     2      +8.18  m_grad_tready hold rise against clk
+    stream outputs      198  1584     0     1      -5.16  m_grad_tdata[24] output_min rise against clk at load 46.08
+    FAULT m_grad_tready hold fall against clk: model 855.28 ps, routed top 847.21 ps
+    FAULT m_grad_tready hold rise against clk: model 871.95 ps, routed top 863.77 ps
+    FAULT m_grad_tdata[24] output_min rise against clk at load 46.08: model 1313.29 ps, routed top 1318.45 ps
+    VIEWS FAIL: 3 faults
+
+Every other arc lay within 4.59 ps. The views ask 8.2 ps more hold on
+``m_grad_tready`` than the routed top needs, which is the pessimistic side
+for the neighbour. Its minimum path runs from the port through one hold
+cell, an OA21x2, two slew buffers, an inverter and an AO33x2 into
+``u_grad_skid.read_ptr``. The hold cell (an HB3xp67 right behind the
+port) is new in this layout: on that of ``1f027b2`` the port's minimum path
+runs through no hold cell, into ``u_grad_skid.spare_valid``. Which stage the
+layout tool's timer reads short was not traced.
+
 Not checked
 ===========
 
