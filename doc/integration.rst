@@ -23,17 +23,18 @@ Specification.
 The outline, the pins and the stream pin order were fixed at the RTL freeze
 (commit ``4f8958c``). Every other layout figure in these notes comes from
 the closing run of release 1.2, which rebuilt the tile and the top from a
-clean checkout of commit ``1f027b2``, unless the figure names an earlier
+clean checkout of commit ``e3a7d7e``, unless the figure names an earlier
 layout. Both levels gave SIGNOFF PASS under the release bars, and every
 check of ``make checks`` passed, flat timing across both levels and the
 hold cell limits included. The top's clock network meets the 60 ps slew
 limit, with a worst slew of 54.4 ps at SS and no pin over the limit at
 SS, TT or FF.
 
-One of the project's own checks outside ``make checks`` failed on the
-layouts of release 1.1 and was not run on these: the Liberty views check,
-because the views gave the minimum output delay of 71 stream output bits
-as much as 13.22 ps earlier than the routed top (section "Timing views").
+One of the project's own checks outside ``make checks`` fails on these
+layouts: the Liberty views check, because the views give the minimum
+output delay of one stream output bit 5.16 ps earlier than the routed top
+and ask 8.18 ps more hold on ``m_grad_tready``, both at SS and on the
+pessimistic side for the neighbour (section "Timing views").
 
 Outline and pins
 ================
@@ -42,7 +43,7 @@ Abstract
 --------
 
 The macro's abstract is summarized below, as read from the top's LEF of the
-closing run of ``1f027b2``. Coordinates are in the block's own frame, from
+closing run of ``e3a7d7e``. Coordinates are in the block's own frame, from
 its lower-left corner.
 
 =====================  =======================================================
@@ -206,7 +207,7 @@ analysis takes each bump as an ideal source. Any drop in the package, the
 bumps or the parent's supply ahead of them therefore lies outside the
 2%, and the accelerator must hold it within a budget of its own.
 
-The drops measured by sign-off in the closing run of ``1f027b2`` are given
+The drops measured by sign-off in the closing run of ``e3a7d7e`` are given
 below, each on the worse of the two rails (``VSS`` in the tile, ``VDD`` in
 the top). The top's analysis takes each tile at the power of its own
 sign-off run and each SRAM at the power given in section "Supply power".
@@ -214,9 +215,9 @@ sign-off run and each SRAM at the power given in section "Supply power".
 =====================  ============  ==========  =============================
 Level                  Drop          Share       Run
 =====================  ============  ==========  =============================
-Tile                   0.280%        0.5%        sign-off of ``1f027b2``
+Tile                   0.280%        0.5%        sign-off of ``e3a7d7e``
                        (1.95 mV)
-Top                    1.490%        1.5%        sign-off of ``1f027b2``
+Top                    1.490%        1.5%        sign-off of ``e3a7d7e``
                        (10.43 mV)
 Sum                    1.770%        2.0%
 =====================  ============  ==========  =============================
@@ -227,7 +228,7 @@ budget for the parent.
 Supply power
 ------------
 
-The top's sign-off run in the closing run of ``1f027b2`` reads 356.9 mW for
+The top's sign-off run in the closing run of ``e3a7d7e`` reads 356.8 mW for
 the workload at the SS clock period. The 16 tiles count 301.9 mW of it, each
 at the 18.87 mW of its own sign-off run in the same closing run. Each SRAM
 counts 5.55 mW, the 2.55 mW of its typical-only Liberty view and the 3 mW
@@ -255,16 +256,16 @@ specification defines it, it is the mean over the registers of the clock
 arrival counted from the block's clock pin, each taken midway between its
 early and late arrival. The range gives the earliest and latest register.
 The figures come from the project's clock network checks (``make checks``)
-in the closing run of ``1f027b2``, on sign-off's extraction of both levels,
+in the closing run of ``e3a7d7e``, on sign-off's extraction of both levels,
 in functional mode.
 
 =======================  =======  ============================  ======================
 Registers                Count    SS, mean (range), ps          FF, mean (range), ps
 =======================  =======  ============================  ======================
-``clk``, top             11,897   1,052.4 (1,010.9 to 1,153.6)  627.2 (590.7 to 697.1)
-``clk``, tiles in place  156,992  1,042.2 (1,009.0 to 1,063.7)  620.9 (599.9 to 633.9)
-``clk``, both levels     168,889  1,042.9 (1,009.0 to 1,153.6)  621.3 (590.7 to 697.1)
-``cfg_clk``, top         78       116.0 (115.0 to 117.2)        61.8 (61.0 to 65.3)
+``clk``, top             11,897   1,052.4 (1,011.2 to 1,153.6)  627.2 (590.9 to 697.1)
+``clk``, tiles in place  156,992  1,041.9 (1,008.2 to 1,063.8)  620.7 (599.3 to 634.0)
+``clk``, both levels     168,889  1,042.6 (1,008.2 to 1,153.6)  621.1 (590.9 to 697.1)
+``cfg_clk``, top         78       116.0 (115.0 to 117.3)        61.7 (61.0 to 65.3)
 =======================  =======  ============================  ======================
 
 The port budgets of section "Port timing" count from the mean of the top's
@@ -305,15 +306,15 @@ not from the clock pin. The hand-off SDC of each corner writes this as
 ``-reference_pin`` on the register clock pin nearest that mean at that
 corner, which is the pin that sign-off takes when it reads that corner
 alone. In functional mode, as written by ``make handoff`` on the layouts of
-the closing run of ``1f027b2``, these are:
+the closing run of ``e3a7d7e``, these are:
 
 ===========  ======  ======================================================
 Clock        Corner  Reference pin
 ===========  ======  ======================================================
-``clk``      SS      ``u_pixio.g_pix[4].word_q[22]$_DFF_P_/CLK``
-``clk``      TT      ``u_reduce.column_part[33]$_DFF_P_/CLK``
-``clk``      FF      ``u_reduce.g_entry[1].g_beat[1].beat_q[37]$_DFF_P_/CLK``
-``cfg_clk``  SS      ``u_regport.host_wdata[17]$_DFFE_PP_/CLK``
+``clk``      SS      ``u_pixio.g_pix[4].word_q[52]$_DFF_P_/CLK``
+``clk``      TT      ``u_reduce.g_sum[12].word_q[0]$_DFF_P_/CLK``
+``clk``      FF      ``u_reduce.column_part[75]$_DFF_P_/CLK``
+``cfg_clk``  SS      ``u_regport.host_rdata[23]$_DFFE_PP_/CLK``
 ``cfg_clk``  TT      ``scan_lockup_1316/CLK``
 ``cfg_clk``  FF      ``scan_lockup_1313/CLK``
 ===========  ======  ======================================================
@@ -399,7 +400,7 @@ that clock.
 
 The chains are listed below, as traced and simulated by the project's scan
 shift check (``make checks``) on the routed netlists of the closing run of
-``1f027b2``. Each tile chain holds 4,906 flops and 306 or 496 lockup latches
+``e3a7d7e``. Each tile chain holds 4,906 flops and 306 or 496 lockup latches
 and shifts in phase. The chains are stitched by clock leaf, and a lockup
 latch, open while the clock is low, passes each change of leaf and each
 exit from a tile on to the next flop in the same cycle, so a latch adds no
@@ -432,39 +433,34 @@ Timing views
 Views check
 -----------
 
-The check was not run on release 1.2. On release 1.1, the top's SS and FF
-Liberty views were compared with the routed top of its closing run
-(``a706e63``) at each of its 496 ports other
-than the two clock pins, by ``make views-compare``. Both sides use the
-flow's extraction of the top, from which the views were written. The check
-reads input setup and hold against ``clk`` and ``cfg_clk``, and
-clock-to-output at minimum and maximum, at points of the views' tables,
-with both sides counted from the edge at the clock pin. It fails beyond
-5 ps. It fails at both corners, as given below. Over counts the arcs
-beyond the bound, and a negative difference means that the view is earlier
-than the routed top.
+The top's SS and FF Liberty views were compared with the routed top of the
+closing layout of release 1.2 at each of its 496 ports other than the two
+clock pins, by ``make views-compare``. Both sides use the flow's extraction
+of the top, from which the views were written. The check reads input setup
+and hold against ``clk`` and ``cfg_clk``, and clock-to-output at minimum
+and maximum, at points of the views' tables, with both sides counted from
+the edge at the clock pin. It fails beyond 5 ps. It passes at FF and fails
+at SS, as given below. Over counts the arcs beyond the bound, and a
+negative difference means that the view is earlier than the routed top.
 
 ======  =====  ====  ==========  =============================================
 Corner  Ports  Over  Largest     Arc
 ======  =====  ====  ==========  =============================================
-SS      496    209   -13.22 ps   ``m_grad_tdata[8]`` minimum output delay,
-                                 rising, at 46.08 fF
-FF      496    2     -5.89 ps    ``m_grad_tdata[22]`` minimum output delay,
-                                 rising, at 46.08 fF
+SS      496    3     +8.18 ps    ``m_grad_tready`` hold, rising
+FF      496    0     +3.62 ps    ``m_grad_tready`` hold, falling
 ======  =====  ====  ==========  =============================================
 
-Every arc over the bound but one is a minimum output delay of
-``m_color_tdata`` or ``m_grad_tdata``, on 71 ports at SS. On these arcs the
-views give the earliest output change up to 13.22 ps earlier than the
-routed top, so a hold check of the neighbour against the views is
-pessimistic by as much, not optimistic. The other is the hold arc of
-``m_grad_tready`` at SS, 6.27 ps larger in the views, which is pessimistic
-too. Every other arc stays within the bound. Every port carries the same
-arcs in the views as in the layout. The difference was traced to the
-stream slices' read multiplexer cell, whose minimum-path delay the layout
-tool reads lower than its own delay tables give. The path exceptions that
-the view writer leaves out shape no port arc, as found on the earlier
-layout of ``ad7ac4b``.
+At SS the views ask 8.18 and 8.07 ps more hold on ``m_grad_tready`` than
+the routed top needs, and give the earliest change of ``m_grad_tdata[24]``
+5.16 ps earlier than the routed top, so a neighbour's checks against the
+views are pessimistic by as much, not optimistic. Every other arc stays
+within 4.59 ps. Every port carries the same arcs in the views as in the
+layout. The output difference was traced on release 1.1, where 209 arcs
+were over at SS by up to 13.22 ps, to the stream slices' read multiplexer
+cell, whose minimum-path delay the layout tool reads lower than its own
+delay tables give; the input's was not traced. The path exceptions that the
+view writer leaves out shape no port arc, as found on the earlier layout of
+``ad7ac4b``.
 
 Derates and reset arcs
 ----------------------
@@ -494,7 +490,7 @@ The leakage of each level is given below at TT, 0.7 V and 25 C, with
 every cell counted once at the state-independent leakage of its Liberty
 view. Fill, decap and tap cells have no Liberty view and count as zero. The
 figures come from the Vt check (``make checks-vt``, part of ``make
-checks``) in the closing run of ``1f027b2``, on the routed layouts of both
+checks``) in the closing run of ``e3a7d7e``, on the routed layouts of both
 levels after recovery and on the same run's routed layouts ahead of
 recovery. The hand-off Vt report is gathered from the reports of this
 check.
@@ -503,18 +499,18 @@ check.
 Part                          Before recovery  After recovery
 ============================  ===============  ===============
 Tile, each                    143.6 uW         92.0 uW
-Top, own cells                101.0 uW         29.8 uW
+Top, own cells                100.7 uW         21.3 uW
 SRAMs, 8 x 128.9 uW           1.031 mW         1.031 mW
-Top level with 16 tiles       3.430 mW         2.532 mW
+Top level with 16 tiles       3.430 mW         2.524 mW
 ============================  ===============  ===============
 
-After recovery the top level is its own 29.8 uW, 16 tiles at 92.0 uW and
-8 SRAMs at 128.9 uW, 2.532 mW in all. It is an estimate, because the SRAM
+After recovery the top level is its own 21.3 uW, 16 tiles at 92.0 uW and
+8 SRAMs at 128.9 uW, 2.524 mW in all. It is an estimate, because the SRAM
 has a typical-only model.
 
 Sign-off's power check gives a lower figure, because it weights each
 leakage state of a cell by its probability under the workload. In the same
-closing run it reads 70.5 uW for the tile and 1.056 mW for the top's own
+closing run it reads 70.5 uW for the tile and 1.050 mW for the top's own
 cells and SRAMs, without the tiles.
 
 The Vt mix of the same runs is given below as shares of the logic cells,
@@ -526,8 +522,8 @@ Level  Before recovery  After recovery
 =====  ===============  ===============
 Tile   SLVT 16.5%,      SLVT 7.1%,
        RVT 56.5%        RVT 67.7%
-Top    SLVT 3.8%,       SLVT 1.2%,
-       RVT 90.7%        RVT 95.5%
+Top    SLVT 3.9%,       SLVT 0.8%,
+       RVT 90.3%        RVT 97.1%
 =====  ===============  ===============
 
 Hand-off views
@@ -579,7 +575,7 @@ and says so in its first lines. It needs no file outside itself. Its port
 budgets keep the reference pins of section "Port timing". Each is read
 again in a fresh session on the hand-off netlist and parasitics and must
 time the level as its source does within 0.5 ps. On the layouts of the
-closing run of ``1f027b2``, all twelve agree with their sources to 0.0 ps.
+closing run of ``e3a7d7e``, all twelve agree with their sources to 0.0 ps.
 The first closing run of release 1.2 (``c3a6be5``) had written one SDC a
 mode with all three corners loaded, so that one reference pin stood for
 every corner, and the top's shift-mode SDC at FF then missed its source by
@@ -595,11 +591,11 @@ The SRAM has one typical Liberty view for every corner, so the following
 figures rest on it and are estimates:
 
 - the SRAMs' leakage of 128.9 uW each, and with it the top's TT leakage of
-  2.532 mW (3.430 mW before recovery) and sign-off's 1.056 mW;
+  2.524 mW (3.430 mW before recovery) and sign-off's 1.050 mW;
 - every timing figure of the top that includes an SRAM path, which the
   block's constraints derate by 10% each way instead of 5%.
 
-The supply power of 356.9 mW and the static drop of the top take each SRAM
+The supply power of 356.8 mW and the static drop of the top take each SRAM
 at 5.55 mW, the 2.55 mW of the typical-only model and the specification's
 3 mW, which is an assumption rather than a figure of the model. No port arc
 of the Liberty views passes through an SRAM, because every port path

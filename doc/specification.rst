@@ -611,10 +611,13 @@ Hold is repaired once, on the extracted wires of the routed layout, and only
 at the ends that miss the margin, up to the margin. The placement and global
 route estimates asked for cells that the routed wires do not need, and a
 repair that pads the ends that meet the margin narrowly put 3.8 cells on
-each failing end. The tile keeps 12 ps of hold in hand, and the top 22 ps,
-because sign-off's extraction reads the deep tree of the top's registers
-later than the flow's, by up to 15 ps at FF on paths from the stream slices
-or the tiles. For the tiles' outputs the top's routed hold repair also
+each failing end. Both levels keep 12 ps of hold in hand. Sign-off's
+extraction reads the deep tree of the top's registers about 5% later than
+the flow's, so the top's routed hold repair alone reads the clock network
+late by 1.075 instead of 1.05. The derate falls on the capture clock, and
+its share of the common clock path returns as reconvergence pessimism
+removal, so each end pays for its unshared capture path only, and a scan hop
+within one clock leaf pays nothing. For the tiles' outputs the same repair
 derates the tiles' arcs early by 0.90 instead of 0.95, and it keeps 30 ps of
 setup on every path that it delays.
 

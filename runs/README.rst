@@ -14,7 +14,11 @@ sign-off's for runs 5 and 6. The ``close`` rows are ``make signoff`` or
 ``make release`` from a clean checkout; their records are
 ``silene_gsr-clock.rst``, ``release-1.0.rst``, ``release-1.1.rst`` and
 ``release-1.2.rst``; close-4 and close-5 built the same layouts, and
-close-4's hand-off SDC check missed. The ``silene_gsr-flat``
+close-4's hand-off SDC check missed; close-6 and close-7 built run 15 of
+``hold-recovery.rst``, and close-6's top failed the record check alone,
+on its setup slack, before the record was renewed. The runs 12 to 15 of
+``hold-recovery.rst`` were judged on an extraction made as sign-off's and
+have no row here. The ``silene_gsr-flat``
 rows give the flow's own extraction for run 1 and sign-off's for runs 3
 and 4; run 4 is a whole sign-off run with ``--record``, whose levels check
 failed only because it read the tile's sign-off from another build. The
@@ -64,4 +68,8 @@ close-4 (release 1.2)      c3a6be5  gsr_lane  sign-off PASS    +0.042   0.000  +
 close-4 (release 1.2)      c3a6be5  top       sign-off PASS    +0.030   0.000  +0.006    0         0      56276   9272
 close-5 (release 1.2)      1f027b2  gsr_lane  sign-off PASS    +0.042   0.000  +0.009    0         0      49655   8306
 close-5 (release 1.2)      1f027b2  top       sign-off PASS    +0.030   0.000  +0.006    0         0      56276   9272
+close-6                    d04b9a3  gsr_lane  sign-off PASS    +0.042   0.000  +0.009    0         0      49655   8306
+close-6                    d04b9a3  top       FAIL (record)    +0.054   0.000  +0.009    0         0      53898   9101
+close-7 (release 1.2)      e3a7d7e  gsr_lane  sign-off PASS    +0.042   0.000  +0.009    0         0      49655   8306
+close-7 (release 1.2)      e3a7d7e  top       sign-off PASS    +0.054   0.000  +0.009    0         0      53898   9101
 =========================  =======  ========  ===============  =======  =====  ========  ========  =====  ======  ======

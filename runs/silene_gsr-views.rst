@@ -184,11 +184,11 @@ in every class, by up to 195 ps (``scan_en`` setup) and 166 ps
 (``m_grad_tdata[113]`` minimum clock-to-output), so it was not taken
 further, and the views stay as the layout tool writes them.
 
-Release 1.2 layout
-==================
+Layout of 1f027b2
+=================
 
-On the closing layout of release 1.2 (the build of the closing run of
-``c3a6be5``, whose routed top is the same as that of ``1f027b2``) the check
+On the layout of the closing run of ``1f027b2`` (the build of the closing
+run of ``c3a6be5``, whose routed top is the same) the check
 was run again with ``make views-compare`` (about 4 minutes on 4 threads).
 FF passed, with its largest difference -2.80 ps (``m_grad_tdata[4]``
 minimum clock-to-output). SS failed on one arc of 2,870:
@@ -205,14 +205,15 @@ through the slice's OAI22x1 read multiplexer (``_29386_``), the cell that
 the layout tool's timer reads short on release 1.1 (above). The fault is of
 the same kind and lies on the same side, pessimistic for a parent's hold
 check; it is 0.29 ps over the bound, where release 1.1's views were up to
-13.2 ps over on 208 arcs. It stays listed in ``signoff/pending``.
+13.2 ps early on 208 output arcs, with 209 arcs over in all. It stays
+listed in ``signoff/pending``.
 
-Release 1.2 layout of d04b9a3
-=============================
+Release 1.2 layout
+==================
 
 With the routed hold margin on the unshared clock path (``d04b9a3``), the
 check was run on the layout of run 15 of ``hold-recovery.rst``, which the
-closing run of that commit rebuilt. FF passed, with its largest difference
+closing run of release 1.2 (``e3a7d7e``) rebuilt byte for byte. FF passed, with its largest difference
 +3.62 ps (``m_grad_tready`` hold). SS failed on three arcs of 2,870:
 
 ::
