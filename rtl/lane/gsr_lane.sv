@@ -98,34 +98,58 @@ module gsr_lane
   logic [CONTROL_DEPTH:1] valid_pipe;
   logic [CONTROL_DEPTH:1] first_pipe;
   logic [CONTROL_DEPTH:1] last_pipe;
+  logic [CONTROL_DEPTH:1] backward_pipe;
   logic [3:0]             column;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      valid_pipe <= '0;
-      first_pipe <= '0;
-      last_pipe  <= '0;
-      column     <= '0;
+      valid_pipe    <= '0;
+      first_pipe    <= '0;
+      last_pipe     <= '0;
+      backward_pipe <= '0;
+      column        <= '0;
     end else begin
       if (command_start) begin
-        valid_pipe[1] <= 1'b1;
-        first_pipe[1] <= 1'b1;
-        last_pipe[1]  <= 1'b0;
-        column        <= '0;
+        valid_pipe[1]    <= 1'b1;
+        first_pipe[1]    <= 1'b1;
+        last_pipe[1]     <= 1'b0;
+        backward_pipe[1] <= command_held == CMD_BGAUSS;
+        column           <= '0;
       end else if (valid_pipe[1] && !last_pipe[1]) begin
         first_pipe[1] <= 1'b0;
         last_pipe[1]  <= 32'(column) == PIXELS - 2;
         column        <= column + 4'd1;
       end else begin
-        valid_pipe[1] <= 1'b0;
-        first_pipe[1] <= 1'b0;
-        last_pipe[1]  <= 1'b0;
+        valid_pipe[1]    <= 1'b0;
+        first_pipe[1]    <= 1'b0;
+        last_pipe[1]     <= 1'b0;
+        backward_pipe[1] <= 1'b0;
       end
-      valid_pipe[CONTROL_DEPTH:2] <= valid_pipe[CONTROL_DEPTH-1:1];
-      first_pipe[CONTROL_DEPTH:2] <= first_pipe[CONTROL_DEPTH-1:1];
-      last_pipe[CONTROL_DEPTH:2]  <= last_pipe[CONTROL_DEPTH-1:1];
+      valid_pipe[CONTROL_DEPTH:2]    <= valid_pipe[CONTROL_DEPTH-1:1];
+      first_pipe[CONTROL_DEPTH:2]    <= first_pipe[CONTROL_DEPTH-1:1];
+      last_pipe[CONTROL_DEPTH:2]     <= last_pipe[CONTROL_DEPTH-1:1];
+      backward_pipe[CONTROL_DEPTH:2] <= backward_pipe[CONTROL_DEPTH-1:1];
     end
   end
+
+  // ==========================================================================
+  // Clock of the backward-only stages
+  // ==========================================================================
+  // The reciprocal, the gradient stage and the delay lines that feed it
+  // serve backward Gaussians alone. Their clock runs while a backward
+  // Gaussian's pixel is anywhere from stage 1 to the lane sums.
+  logic grad_busy;
+  logic backward_enable;
+  logic backward_clk;
+
+  assign backward_enable = (|backward_pipe) || grad_busy;
+
+  gsr_clock_gate u_backward_gate (
+    .clk       (clk),
+    .enable    (backward_enable),
+    .scan_en   (scan_en),
+    .gated_clk (backward_clk)
+  );
 
   logic [PIXELS-1:0] early_select;
   logic [PIXELS-1:0] late_select;
@@ -298,11 +322,12 @@ module gsr_lane
   );
 
   lane_recip u_recip (
-    .clk        (clk),
-    .alpha      (alpha),
-    .alpha_late (alpha_late),
-    .recip      (recip),
-    .gain       (gain)
+    .clk          (clk),
+    .backward_clk (backward_clk),
+    .alpha        (alpha),
+    .alpha_late   (alpha_late),
+    .recip        (recip),
+    .gain         (gain)
   );
 
   // ==========================================================================
@@ -326,11 +351,14 @@ module gsr_lane
   logic [19:0]              recip_grad;
 
   always_ff @(posedge clk) begin
+    skip_pipe <= ~{skip_pipe[SKIP_DELAY-2:0], skip};
+  end
+
+  always_ff @(posedge backward_clk) begin
     gauss_pipe[0] <= ~gauss;
     for (int stage = 1; stage < GAUSS_DELAY; stage++) begin
       gauss_pipe[stage] <= ~gauss_pipe[stage-1];
     end
-    skip_pipe     <= ~{skip_pipe[SKIP_DELAY-2:0], skip};
     clamped_pipe  <= ~{clamped_pipe[CLAMPED_DELAY-2:0], clamped};
     recip_pipe[0] <= ~recip;
     for (int stage = 1; stage < RECIP_DELAY; stage++) begin
@@ -468,7 +496,7 @@ module gsr_lane
   logic [24:0] transmit_grad;
   logic        active_grad;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge backward_clk) begin
     weight_pipe[0] <= ~weight;
     weight_pipe[1] <= ~weight_pipe[0];
     weight_pipe[2] <= ~weight_pipe[1];
@@ -478,6 +506,7 @@ module gsr_lane
 
   lane_grad u_grad (
     .clk            (clk),
+    .data_clk       (backward_clk),
     .rst            (reset),
     .lane_row       (row),
     .valid          (valid_pipe[GRAD_START]),
@@ -499,6 +528,7 @@ module gsr_lane
     .active         (~active_grad),
     .clamped        (clamped_grad),
     .gauss          (gauss_grad),
+    .busy           (grad_busy),
     .sum_valid      (sum_valid),
     .sum_data       (sum_data)
   );

@@ -6,6 +6,7 @@ module lane_grad
   import gsr_pkg::*;
 (
   input  logic             clk,
+  input  logic             data_clk,
   input  logic             rst,
   input  logic [3:0]       lane_row,
 
@@ -34,6 +35,7 @@ module lane_grad
   input  logic             clamped,
   input  logic [16:0]      gauss,
 
+  output logic             busy,
   output logic             sum_valid,
   output logic [95:0]      sum_data
 );
@@ -46,24 +48,31 @@ module lane_grad
   logic [DEPTH-1:0] valid_pipe;
   logic [DEPTH-1:0] first_pipe;
   logic [DEPTH-1:0] done_pipe;
+  logic [DEPTH-1:0] backward_pipe;
   logic [DEPTH-1:0] active_pipe;
   logic [DEPTH-1:0] clamped_pipe;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid_pipe <= '0;
-      first_pipe <= '0;
-      done_pipe  <= '0;
+      valid_pipe    <= '0;
+      first_pipe    <= '0;
+      done_pipe     <= '0;
+      backward_pipe <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[DEPTH-2:0], valid};
-      first_pipe <= {first_pipe[DEPTH-2:0], valid && first};
-      done_pipe  <= {done_pipe[DEPTH-2:0], valid && last && command == CMD_BGAUSS};
+      valid_pipe    <= {valid_pipe[DEPTH-2:0], valid};
+      first_pipe    <= {first_pipe[DEPTH-2:0], valid && first};
+      done_pipe     <= {done_pipe[DEPTH-2:0], valid && last && command == CMD_BGAUSS};
+      backward_pipe <= {backward_pipe[DEPTH-2:0], valid && command == CMD_BGAUSS};
     end
   end
 
+  // Every register below runs on data_clk, which runs while busy or while
+  // the lane's earlier stages hold a backward Gaussian.
+  assign busy = |backward_pipe;
+
   // Delay lines here hold the complement in every other stage, so that each
   // flop drives the next without an inverter between them.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     active_pipe  <= ~{active_pipe[DEPTH-2:0], active};
     clamped_pipe <= ~{clamped_pipe[DEPTH-2:0], clamped};
   end
@@ -80,12 +89,12 @@ module lane_grad
   logic [15:0]      conic_a_row;
   logic [15:0]      conic_b_row;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     shade_late <= shade;
   end
 
   // loaded with pixel 0, at most eight stages apart
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (first_pipe[6]) begin
       opacity_late  <= opacity;
       offset_y_late <= 16'({lane_row, 8'h80} - mean_y);
@@ -116,17 +125,17 @@ module lane_grad
 
     assign biased = 27'(late_behind[channel]) + 27'd128;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
       behind[channel] <= {biased[26:9], biased[8] & (|biased[7:0])};
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     loss     <= late_loss;
     transmit <= transmit_ahead;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     loss_pipe[0] <= ~loss;
     for (int stage = 1; stage < 4; stage++) begin
       loss_pipe[stage] <= ~loss_pipe[stage-1];
@@ -138,7 +147,7 @@ module lane_grad
       .A_WIDTH (19), .B_WIDTH (20), .A_SIGNED (1'b0), .B_SIGNED (1'b0),
       .SHIFT (16), .OUT_WIDTH (25), .STAGES (3), .SCALE_BITS (3)
     ) u_behind_ahead (
-      .clk     (clk),
+      .clk     (data_clk),
       .a       (behind[channel]),
       .b       (recip),
       .product (behind_ahead[channel])
@@ -148,7 +157,7 @@ module lane_grad
       .A_WIDTH (25), .B_WIDTH (16), .A_SIGNED (1'b0),
       .SHIFT (20), .OUT_WIDTH (21), .STAGES (3)
     ) u_color_gradient (
-      .clk     (clk),
+      .clk     (data_clk),
       .a       (weight),
       .b       (loss[channel]),
       .product (color_gradient[channel])
@@ -158,7 +167,7 @@ module lane_grad
       .A_WIDTH (25), .B_WIDTH (12), .A_SIGNED (1'b0), .B_SIGNED (1'b0),
       .SHIFT (20), .OUT_WIDTH (16), .STAGES (2)
     ) u_own (
-      .clk     (clk),
+      .clk     (data_clk),
       .a       (transmit),
       .b       (shade_late[channel]),
       .product (own[channel])
@@ -173,7 +182,7 @@ module lane_grad
   logic [31:0]      alpha_sum;
   logic [23:0]      alpha_gradient;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     for (int channel = 0; channel < 3; channel++) begin
       difference[channel] <= ~(26'(own[channel]) - 26'(behind_ahead[channel]));
     end
@@ -184,7 +193,7 @@ module lane_grad
       .A_WIDTH (26), .B_WIDTH (16),
       .SHIFT (12), .OUT_WIDTH (30), .STAGES (3)
     ) u_alpha_term (
-      .clk     (clk),
+      .clk     (data_clk),
       .a       (~difference[channel]),
       .b       (loss_pipe[3][channel]),
       .product (alpha_term[channel])
@@ -193,7 +202,7 @@ module lane_grad
 
   assign alpha_sum = 32'(signed'(alpha_term[0])) + 32'(signed'(alpha_term[1])) + 32'(signed'(alpha_term[2]));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (active_pipe[6] || !clamped_pipe[6]) begin
       alpha_gradient <= '0;
     end else if ($signed(alpha_sum) > 32'sd8388607) begin
@@ -212,7 +221,7 @@ module lane_grad
   logic [23:0] gauss_gradient;
   logic [24:0] opacity_gradient;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     gauss_pipe[0] <= ~gauss;
     gauss_pipe[1] <= ~gauss_pipe[0];
   end
@@ -221,7 +230,7 @@ module lane_grad
     .A_WIDTH (24), .B_WIDTH (12), .B_SIGNED (1'b0),
     .SHIFT (12), .OUT_WIDTH (24), .STAGES (2)
   ) u_gauss_gradient (
-    .clk     (clk),
+    .clk     (data_clk),
     .a       (alpha_gradient),
     .b       (opacity_late),
     .product (gauss_gradient)
@@ -231,7 +240,7 @@ module lane_grad
     .A_WIDTH (24), .B_WIDTH (17), .B_SIGNED (1'b0),
     .SHIFT (16), .OUT_WIDTH (25), .STAGES (3)
   ) u_opacity_gradient (
-    .clk     (clk),
+    .clk     (data_clk),
     .a       (alpha_gradient),
     .b       (gauss),
     .product (opacity_gradient)
@@ -245,7 +254,7 @@ module lane_grad
     .A_WIDTH (24), .B_WIDTH (17), .B_SIGNED (1'b0),
     .SHIFT (17), .OUT_WIDTH (23), .STAGES (2)
   ) u_quad_gradient (
-    .clk     (clk),
+    .clk     (data_clk),
     .a       (gauss_gradient),
     .b       (gauss_pipe[1]),
     .product (quad_product)
@@ -254,7 +263,7 @@ module lane_grad
   // One copy for each of the five products below, to spare the fan-out. The
   // copies and the difference hold the complement, which the products take
   // from the flops' inverted outputs.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     for (int term = 0; term < 5; term++) begin
       quad_copy[term] <= ~quad_product;
     end
@@ -289,7 +298,7 @@ module lane_grad
   lane_mult #(
     .A_WIDTH (17), .B_WIDTH (17), .OUT_WIDTH (34), .STAGES (2)
   ) u_item (
-    .clk     (clk),
+    .clk     (data_clk),
     .a       (factor_a),
     .b       (factor_b),
     .product (item_product)
@@ -306,7 +315,7 @@ module lane_grad
   logic signed [32:0] slope_x_start;
   logic signed [32:0] slope_y_start;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (first_pipe[2]) begin
       start_x_held   <= start_x;
       square_x_start <= item_rounded[25:0];
@@ -342,7 +351,7 @@ module lane_grad
   logic signed [32:0] slope_x_sum;
   logic signed [32:0] slope_y_sum;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (first_pipe[9]) begin
       offset_x    <= start_x_held;
       square_x    <= square_x_start;
@@ -373,21 +382,21 @@ module lane_grad
   assign slope_x_biased = slope_x_sum + 33'sd2048;
   assign slope_y_biased = slope_y_sum + 33'sd2048;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     slope_x_early  <= ~{slope_x_biased[32:13], slope_x_biased[12] & (|slope_x_biased[11:0])};
     slope_y_early  <= ~{slope_y_biased[32:13], slope_y_biased[12] & (|slope_y_biased[11:0])};
     square_x_early <= ~square_x[23:0];
     mixed_early    <= ~mixed[24:0];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     slope_x       <= ~slope_x_early;
     slope_y       <= ~slope_y_early;
     square_x_late <= ~square_x_early;
     mixed_late    <= ~mixed_early;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (first_pipe[11]) begin
       square_y_late <= ~square_y_start;
     end
@@ -402,7 +411,7 @@ module lane_grad
     .A_WIDTH (23), .B_WIDTH (24), .B_SIGNED (1'b0),
     .SHIFT (10), .NEGATE (1'b1), .OUT_WIDTH (40), .STAGES (3)
   ) u_conic_a (
-    .clk     (clk),
+    .clk     (data_clk),
     .a       (~quad_copy[0]),
     .b       (square_x_late),
     .product (shape_gradient[0])
@@ -412,7 +421,7 @@ module lane_grad
     .A_WIDTH (23), .B_WIDTH (25),
     .SHIFT (9), .NEGATE (1'b1), .OUT_WIDTH (40), .STAGES (3)
   ) u_conic_b (
-    .clk     (clk),
+    .clk     (data_clk),
     .a       (~quad_copy[1]),
     .b       (mixed_late),
     .product (shape_gradient[1])
@@ -422,7 +431,7 @@ module lane_grad
     .A_WIDTH (23), .B_WIDTH (24), .B_SIGNED (1'b0),
     .SHIFT (10), .NEGATE (1'b1), .OUT_WIDTH (40), .STAGES (3)
   ) u_conic_c (
-    .clk     (clk),
+    .clk     (data_clk),
     .a       (~quad_copy[2]),
     .b       (square_y_late),
     .product (shape_gradient[2])
@@ -432,7 +441,7 @@ module lane_grad
     .A_WIDTH (23), .B_WIDTH (21),
     .SHIFT (7), .OUT_WIDTH (40), .STAGES (3)
   ) u_mean_x (
-    .clk     (clk),
+    .clk     (data_clk),
     .a       (~quad_copy[3]),
     .b       (slope_x),
     .product (shape_gradient[3])
@@ -442,7 +451,7 @@ module lane_grad
     .A_WIDTH (23), .B_WIDTH (21),
     .SHIFT (7), .OUT_WIDTH (40), .STAGES (3)
   ) u_mean_y (
-    .clk     (clk),
+    .clk     (data_clk),
     .a       (~quad_copy[4]),
     .b       (slope_y),
     .product (shape_gradient[4])
@@ -472,7 +481,7 @@ module lane_grad
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (valid_pipe[2]) begin
       for (int channel = 0; channel < 3; channel++) begin
         color_total[channel] <= (first_pipe[2] ? 32'd0 : color_total[channel])
@@ -502,7 +511,7 @@ module lane_grad
 
   logic [95:0]      sum_inverse;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (done_pipe[3]) begin
       color_held <= ~color_total;
     end
@@ -523,7 +532,7 @@ module lane_grad
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (done_pipe[16]) begin
       sum_inverse <= ~color_late;
     end else if (done_pipe[17]) begin
