@@ -251,6 +251,26 @@ $(addprefix checks-hold-,$(CHECKS_LEVELS)): checks-hold-%:
 	@tail -1 $(CHECKS_DIR)/$*/hold_cells.log
 
 # ----------------------------------------------------------------------------
+# Power by unit and cell class
+# ----------------------------------------------------------------------------
+# A report, not a check: it reads the power and activity of the level's last
+# sign-off run and fails only where an input is missing or unreadable. The
+# top counts each tile at its own run's power and each SRAM with the fixed
+# power that the limits add, as sign-off does.
+POWER_VIEWS.gsr_lane   :=
+POWER_VIEWS.silene_gsr  = --liberty $(KIT_SRAM_LIB) --liberty $(call checks_tile_lib,FF) --other-clock cfg_clk \
+  --block gsr_lane=$(BUILD_ROOT)/signoff/gsr_lane/report.json --limits signoff/silene_gsr.limits.toml
+
+.PHONY: power-breakdown $(addprefix power-breakdown-,$(CHECKS_LEVELS))
+power-breakdown: $(addprefix power-breakdown-,$(CHECKS_LEVELS))
+
+$(addprefix power-breakdown-,$(CHECKS_LEVELS)): power-breakdown-%:
+	@mkdir -p $(CHECKS_DIR)/$*
+	@python3 scripts/power_breakdown.py --top $* --netlist $(call checks_netlist,$*) \
+	  --instances $(BUILD_ROOT)/signoff/$*/power/instances.tsv --activity $(BUILD_ROOT)/signoff/$*/activity/activity.tcl \
+	  $(addprefix --liberty ,$(KIT_LIBS_FF)) $(POWER_VIEWS.$*) --report $(CHECKS_DIR)/$*/power_breakdown.txt
+
+# ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 .PHONY: checks
