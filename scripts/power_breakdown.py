@@ -343,9 +343,13 @@ def main():
             print(f"power breakdown: FAIL no activity on {pin}", file=sys.stderr)
             return 1
         duty = activity[pin][1]
+        # A gate over many register groups is named by its own instance.
         groups = Counter(register_group(flop) for flop in flops)
-        group = groups.most_common(1)[0][0]
-        row = group_rows[(units[flops[0]], group)]
+        group, count = groups.most_common(1)[0]
+        if count * 2 < len(flops):
+            group = f"{gate} ({len(groups)} groups)"
+        unit = Counter(units[flop] for flop in flops).most_common(1)[0][0]
+        row = group_rows[(unit, group)]
         row[0] += 1
         row[1] += len(flops)
         row[2] += duty * len(flops)
