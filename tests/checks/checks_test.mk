@@ -28,6 +28,9 @@ CHECKS_VT_CASE   = python3 scripts/vt_mix.py --netlist $(strip $(1)) --top $(str
   $(addprefix --liberty ,$(KIT_LIBS_TT)) --report $(CHECKS_TEST)/$(strip $(3)).txt
 CHECKS_VT_SUM    = python3 -c "import json, sys; \
   sys.exit(abs(json.load(open('$(CHECKS_TEST)/vt_good.json'))['total_leakage_uw'] - 0.0158622) > 1e-6)"
+CHECKS_POWER_CASE = python3 scripts/power_breakdown.py --netlist $(CHECKS_CASES)/scan_pair.v --top scan_pair \
+  $(addprefix --liberty ,$(KIT_LIBS_FF)) --instances $(strip $(1)) --activity $(strip $(2)) \
+  --report $(CHECKS_TEST)/$(strip $(3)).txt
 CHECKS_LANE_DEF  = $(call checks_def,gsr_lane)
 CHECKS_LANE_SPEF = $(call checks_spef,gsr_lane,SS)
 
@@ -65,6 +68,14 @@ checks-test:
 	@echo '{"figures": {}}' > $(CHECKS_TEST)/signoff_no_power.json
 	@$(call checks_fail,vt_signoff_no_power,gives no leakage_power_mw,$(call CHECKS_VT_CASE,$(CHECKS_CASES)/vt_mixed.v,\
 	  vt_mixed,vt_signoff) --signoff-report $(CHECKS_TEST)/signoff_no_power.json)
+	@# Power breakdown: the scan pair with its power table and activity, then
+	@# an unreadable activity line and a cell missing from the table
+	@$(call checks_pass,power_good,$(call CHECKS_POWER_CASE,$(CHECKS_CASES)/power_pair.tsv,$(CHECKS_CASES)/power_pair.tcl,power_good))
+	@grep -q 'gate (3 groups) *1 *3 *0.250' $(CHECKS_TEST)/power_good.txt
+	@sed 's/{1e+06 0.25}/{1e+06}/' $(CHECKS_CASES)/power_pair.tcl > $(CHECKS_TEST)/power_bad.tcl
+	@$(call checks_fail,power_bad_activity,unparsed line,$(call CHECKS_POWER_CASE,$(CHECKS_CASES)/power_pair.tsv,$(CHECKS_TEST)/power_bad.tcl,power_bad_activity))
+	@grep -v '^flop_4' $(CHECKS_CASES)/power_pair.tsv > $(CHECKS_TEST)/power_short.tsv
+	@$(call checks_fail,power_short_table,missing from the power table,$(call CHECKS_POWER_CASE,$(CHECKS_TEST)/power_short.tsv,$(CHECKS_CASES)/power_pair.tcl,power_short_table))
 	@# Cache latency: three cycles, then two more register stages, one lane
 	@# pin left open, a lockup latch on a scan hop (passes) and a latch on
 	@# the data path
