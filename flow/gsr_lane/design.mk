@@ -63,13 +63,25 @@ gsr_lane.SCAN_STRIP_WIDTH := 5.4
 gsr_lane.SCAN_NO_END      := *first_stage*
 
 # Restitch behind the tree: each chain takes its flops clock leaf by leaf,
-# in bands of SCAN_RESTITCH_BAND um, with a lockup latch at every change of
-# leaf closer than SCAN_LOCKUP_SPAN um. Release 1.1 kept the chains as
-# stitched by place, and 1,755 of its 1,838 hold cells sat on their hops.
-gsr_lane.SCAN_RESTITCH      := 1
-gsr_lane.SCAN_LOCKUP_CELL   := DLLx1_ASAP7_75t_R
-gsr_lane.SCAN_RESTITCH_BAND := 20
-gsr_lane.SCAN_LOCKUP_SPAN   := 150
+# the leaves depth first in the order of the clock tree. Leaves on one
+# parent go nearest first among those whose mean arrival at FF rises by at
+# most SCAN_RESTITCH_RISE ps. A lockup latch goes only on a hop whose clock
+# skew at FF, with SCAN_LOCKUP_DERATE on each unshared clock path (the
+# SDC's early and late derates), exceeds SCAN_LOCKUP_SKEW ps, and is closer
+# than SCAN_LOCKUP_SPAN um. A hop between R flops keeps about 12 ps of hold
+# slack above the repair's margin at zero skew, half of which the latch
+# limit leaves it. Release 1.1 kept the chains as stitched by place, and
+# 1,755 of its 1,838 hold cells sat on their hops; release 1.2 took the
+# leaves in bands of SCAN_RESTITCH_BAND um with a latch at every change of
+# leaf, 802 in all.
+gsr_lane.SCAN_RESTITCH       := 1
+gsr_lane.SCAN_RESTITCH_ORDER := tree
+gsr_lane.SCAN_RESTITCH_RISE  := 1
+gsr_lane.SCAN_RESTITCH_BAND  := 20
+gsr_lane.SCAN_LOCKUP_CELL    := DLLx1_ASAP7_75t_R
+gsr_lane.SCAN_LOCKUP_SKEW    := 6
+gsr_lane.SCAN_LOCKUP_DERATE  := 0.05
+gsr_lane.SCAN_LOCKUP_SPAN    := 150
 
 # ----------------------------------------------------------------------------
 # Power grid
