@@ -121,9 +121,10 @@ gsr_lane.CTS_CLUSTER_SIZE     := 24
 gsr_lane.CTS_CLUSTER_DIAMETER := 20
 gsr_lane.CTS_WIRE_LAYER       := M5
 gsr_lane.MIN_CLOCK_LAYER      := M4
-# The restitch's latches move cells on legalization, and the repairs then
-# closed at 15.9 ps of setup, so they keep 10 ps in hand.
-gsr_lane.SETUP_MARGIN         := 10
+# The routed setup slack follows the repairs' margin loosely. With 10 ps in
+# hand the tile closed at +35.2 ps in release 1.2 and at +22.2 ps once the
+# restitch took the tree order, so the repairs keep 20 ps.
+gsr_lane.SETUP_MARGIN         := 20
 # Flat timing at the top reads hold 4 to 6 ps worse than the tile alone.
 gsr_lane.HOLD_MARGIN          := 12
 # Stages that repair hold: cts, grt and route (the extracted wires). With
