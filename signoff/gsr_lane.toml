@@ -51,4 +51,4 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "the two chains are restitched by clock leaf behind the clock tree, and each change of leaf passes through a DLLx1 lockup latch clocked by the launching side and open while the clock is low; it lies on the scan path alone, which functional mode does not select"
+reason = "the two chains are restitched in the order of the clock tree behind it, and a change of leaf whose clock skew at FF, with the derate on both unshared clock paths, exceeds 6 ps passes through a DLLx1 lockup latch clocked by the launching side and open while the clock is low; it lies on the scan path alone, which functional mode does not select"
