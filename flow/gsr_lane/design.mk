@@ -68,9 +68,9 @@ gsr_lane.SCAN_NO_END      := *first_stage*
 # most SCAN_RESTITCH_RISE ps. A lockup latch goes only on a hop whose clock
 # skew at FF, with SCAN_LOCKUP_DERATE on each unshared clock path (the
 # SDC's early and late derates), exceeds SCAN_LOCKUP_SKEW ps, and is closer
-# than SCAN_LOCKUP_SPAN um. A hop between R flops keeps about 12 ps of hold
-# slack above the repair's margin at zero skew, half of which the latch
-# limit leaves it. Release 1.1 kept the chains as stitched by place, and
+# than SCAN_LOCKUP_SPAN um. A hop between R flops keeps about 11 ps of hold
+# slack above the repair's margin at zero skew, and the latch limit spends
+# about half of it. Release 1.1 kept the chains as stitched by place, and
 # 1,755 of its 1,838 hold cells sat on their hops; release 1.2 took the
 # leaves in bands of SCAN_RESTITCH_BAND um with a latch at every change of
 # leaf, 802 in all.
