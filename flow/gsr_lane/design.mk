@@ -63,13 +63,25 @@ gsr_lane.SCAN_STRIP_WIDTH := 5.4
 gsr_lane.SCAN_NO_END      := *first_stage*
 
 # Restitch behind the tree: each chain takes its flops clock leaf by leaf,
-# in bands of SCAN_RESTITCH_BAND um, with a lockup latch at every change of
-# leaf closer than SCAN_LOCKUP_SPAN um. Release 1.1 kept the chains as
-# stitched by place, and 1,755 of its 1,838 hold cells sat on their hops.
-gsr_lane.SCAN_RESTITCH      := 1
-gsr_lane.SCAN_LOCKUP_CELL   := DLLx1_ASAP7_75t_R
-gsr_lane.SCAN_RESTITCH_BAND := 20
-gsr_lane.SCAN_LOCKUP_SPAN   := 150
+# the leaves depth first in the order of the clock tree. Leaves on one
+# parent go nearest first among those whose mean arrival at FF rises by at
+# most SCAN_RESTITCH_RISE ps. A lockup latch goes only on a hop whose clock
+# skew at FF, with SCAN_LOCKUP_DERATE on each unshared clock path (the
+# SDC's early and late derates), exceeds SCAN_LOCKUP_SKEW ps, and is closer
+# than SCAN_LOCKUP_SPAN um. A hop between R flops keeps about 11 ps of hold
+# slack above the repair's margin at zero skew, and the latch limit spends
+# about half of it. Release 1.1 kept the chains as stitched by place, and
+# 1,755 of its 1,838 hold cells sat on their hops; release 1.2 took the
+# leaves in bands of SCAN_RESTITCH_BAND um with a latch at every change of
+# leaf, 802 in all.
+gsr_lane.SCAN_RESTITCH       := 1
+gsr_lane.SCAN_RESTITCH_ORDER := tree
+gsr_lane.SCAN_RESTITCH_RISE  := 1
+gsr_lane.SCAN_RESTITCH_BAND  := 20
+gsr_lane.SCAN_LOCKUP_CELL    := DLLx1_ASAP7_75t_R
+gsr_lane.SCAN_LOCKUP_SKEW    := 6
+gsr_lane.SCAN_LOCKUP_DERATE  := 0.05
+gsr_lane.SCAN_LOCKUP_SPAN    := 150
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -109,9 +121,10 @@ gsr_lane.CTS_CLUSTER_SIZE     := 24
 gsr_lane.CTS_CLUSTER_DIAMETER := 20
 gsr_lane.CTS_WIRE_LAYER       := M5
 gsr_lane.MIN_CLOCK_LAYER      := M4
-# The restitch's latches move cells on legalization, and the repairs then
-# closed at 15.9 ps of setup, so they keep 10 ps in hand.
-gsr_lane.SETUP_MARGIN         := 10
+# The routed setup slack follows the repairs' margin loosely. With 10 ps in
+# hand the tile closed at +35.2 ps in release 1.2 and at +22.2 ps once the
+# restitch took the tree order, so the repairs keep 20 ps.
+gsr_lane.SETUP_MARGIN         := 20
 # Flat timing at the top reads hold 4 to 6 ps worse than the tile alone.
 gsr_lane.HOLD_MARGIN          := 12
 # Stages that repair hold: cts, grt and route (the extracted wires). With
