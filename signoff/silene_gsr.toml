@@ -51,7 +51,7 @@ reason = "reg_addr is a byte address whose two low bits are ignored, and bits 63
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "the chains are restitched by clock leaf behind the clock tree, and each change of leaf, and each exit from a tile, passes through a DLLx1 lockup latch clocked by the launching side and open while the clock is low; it lies on the scan path alone, which functional mode does not select"
+reason = "the chains are restitched behind the clock tree, leaf by leaf in the order of the tree, and a DLLx1 lockup latch clocked by the launching side and open while the clock is low stands where a chain leaves a tile and on each hop whose clock skew at FF, with the 5% derate on both unshared clock paths, exceeds 6 ps; it lies on the scan path alone, which functional mode does not select"
 
 # ----------------------------------------------------------------------------
 # Resets

@@ -162,14 +162,23 @@ silene_gsr.CTS_TREE_MAX_SKEW   := 30
 # Chains are stitched by place before the tree and so cross clock gates at
 # most hops, where the derate on the unshared tree paths asked for one or
 # two hold cells a hop. Behind the tree each chain takes its flops leaf by
-# leaf, in bands of 30 um, with a lockup latch wherever it changes leaf.
-# A hop over 150 um gets no latch, because its wire covers the skew and a
-# latch would leave it half a period in the at-speed timing. The latches
-# need an [[allow]] entry in the sign-off configuration.
+# leaf. Release 1.2 took the leaves in bands of 30 um with a lockup latch at
+# every change of leaf (1,326 latches). A hop over 150 um gets no latch,
+# because its wire covers the skew and a latch would leave it half a period
+# in the at-speed timing. The latches need an [[allow]] entry in the
+# sign-off configuration.
 silene_gsr.SCAN_RESTITCH       := 1
 silene_gsr.SCAN_LOCKUP_CELL    := DLLx1_ASAP7_75t_R
 silene_gsr.SCAN_LOCKUP_SPAN    := 150
 silene_gsr.SCAN_RESTITCH_BAND  := 30
+# In the tree order, as in the tile, each chain takes its leaves depth first
+# down the built tree, and a latch goes only where a chain leaves a tile or a
+# hop's skew at FF, with the derate on both unshared clock paths, exceeds
+# SCAN_LOCKUP_SKEW ps.
+silene_gsr.SCAN_RESTITCH_ORDER := tree
+silene_gsr.SCAN_RESTITCH_RISE  := 1
+silene_gsr.SCAN_LOCKUP_SKEW    := 6
+silene_gsr.SCAN_LOCKUP_DERATE  := 0.05
 
 # Repair behind the tree, margins in ps; hold buffers in percent of cells.
 # The kit's delay cells are freed for hold repair: 8,900 cells against
@@ -249,7 +258,8 @@ TOP_CTS_SETTINGS       := FLOW_ROUTING_LAYERS CTS_TRUNK_BUFFER CTS_LEAF_BUFFER C
                           CTS_PORT_LAG CTS_CLOCK_LAYERS CTS_LEAF_OFFSET CTS_SRAM_PIN_OFFSET \
                           CTS_SRAM_LEAD CTS_BALANCE_LIMIT CTS_TREE_ARGS CTS_SLEW_MARGIN CTS_SIZE_MARGIN \
                           CTS_SPLIT_BUFFER CTS_GATE_SPAN CTS_TREE_MAX_SKEW
-TOP_RESTITCH_SETTINGS  := SCAN_LOCKUP_CELL SCAN_LOCKUP_SPAN SCAN_RESTITCH_BAND
+TOP_RESTITCH_SETTINGS  := SCAN_LOCKUP_CELL SCAN_LOCKUP_SPAN SCAN_RESTITCH_BAND SCAN_RESTITCH_ORDER SCAN_RESTITCH_RISE \
+                          SCAN_LOCKUP_SKEW SCAN_LOCKUP_DERATE
 TOP_CTS_REPAIR_SETTINGS := FLOW_ROUTING_LAYERS REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN REPAIR_MAX_WIRE_LENGTH \
                           CTS_SETUP_MARGIN CTS_HOLD_MARGIN CTS_HOLD_BUFFERS HOLD_CELLS CTS_CLOCK_LAYERS \
                           HOLD_REPAIR_STAGES HOLD_REPAIR_PAD
