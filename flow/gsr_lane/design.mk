@@ -41,6 +41,10 @@ gsr_lane.CORE_ASPECT_RATIO := 1.5
 # Steps in um: 8 sites and 9 M5 tracks across, 8 rows and 45 M4 tracks up
 gsr_lane.CORE_WIDTH_STEP   := 0.432
 gsr_lane.CORE_HEIGHT_STEP  := 2.16
+# Core fixed at RTL freeze (die 147.312 x 99.360 um); the sizing above
+# gave it at freeze and is kept for the estimate in the log
+gsr_lane.CORE_WIDTH        := 144.72
+gsr_lane.CORE_HEIGHT       := 97.2
 # Keep-out between core and die edge, in um
 gsr_lane.CORE_MARGIN_X     := 1.296
 gsr_lane.CORE_MARGIN_Y     := 1.08
