@@ -1,18 +1,18 @@
 name,figure,value
 gsr_lane,bench_item_cycles,8
 gsr_lane,bench_lane_pixels,8
-gsr_lane,cell_area_um2,8306.14
+gsr_lane,cell_area_um2,8139.23
 gsr_lane,core_area_um2,14066.8
 gsr_lane,die_area_um2,14636.9
 gsr_lane,excepted_endpoints,0
 gsr_lane,exceptions,4
-gsr_lane,hold_slack_ns,0.008829
+gsr_lane,hold_slack_ns,0.010204
 gsr_lane,period_ns,1.111
-gsr_lane,power_mw,18.8659
-gsr_lane,setup_slack_ns,0.041588
-gsr_lane,synth_cells,45108
-gsr_lane,timed_endpoints,42034
-gsr_lane,wire_length_um,229821
+gsr_lane,power_mw,12.1624
+gsr_lane,setup_slack_ns,0.040242
+gsr_lane,synth_cells,45328
+gsr_lane,timed_endpoints,40750
+gsr_lane,wire_length_um,231499
 silene_gsr,bench_item_cycles,8
 silene_gsr,bench_lane_pixels,8
 silene_gsr,cell_area_um2,9224.02
