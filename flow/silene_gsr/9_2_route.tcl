@@ -35,6 +35,43 @@ if {[catch {check_placement -verbose} result]} { stage_fail "placement is not le
 # ----------------------------------------------------------------------------
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter [setting DRT_END_ITERATION] -verbose 1
 
+# Hold cells at the data pins of the ends under margin. Each round times
+# again and adds one cell at each such end: the slowest of the hold cells
+# whose setup cost fits the setup slack at the pin less keep. A cell's
+# delay at SS is about twice its delay at FF; the FF delays are the kit's
+# rise delays at the fourth load point of its tables.
+proc hold_at_data_pins {margin keep cells} {
+    set fast_delay [dict create HB2xp67_ASAP7_75t_R 30 HB3xp67_ASAP7_75t_R 38 HB4xp67_ASAP7_75t_R 48]
+    set inserted 0
+    for {set round 0} {$round < 6} {incr round} {
+        set placed 0
+        foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $margin] {
+            set pin [get_property $path endpoint]
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
+            set setup [get_property $pin slack_max]
+            if {![string is double -strict $setup]} continue
+            set chosen ""
+            foreach cell [lreverse $cells] {
+                if {[dict exists $fast_delay $cell] && $setup >= $keep + 2.05 * [dict get $fast_delay $cell]} {
+                    set chosen $cell
+                    break
+                }
+            }
+            puts [format "route: data pin %s hold %.1f setup %.1f cell %s" [get_full_name $pin] \
+                [get_property $path slack] $setup [expr {$chosen eq "" ? "none" : $chosen}]]
+            if {$chosen eq ""} continue
+            set name "hold_data_$inserted"
+            insert_buffer -buffer_cell [lindex [get_lib_cells */$chosen] 0] -load_pins [list $pin] \
+                -buffer_name $name -net_name ${name}_net
+            incr inserted
+            incr placed
+        }
+        if {!$placed} break
+    }
+    if {$inserted} { detailed_placement }
+    return $inserted
+}
+
 proc worst {side} {
     tee -variable text -quiet [list report_worst_slack -$side -digits 1]
     regexp {(-?[0-9.]+)\s*$} [string trim $text] -> value
@@ -83,6 +120,7 @@ if {$clock_late > 0} {
 }
 repair_timing -hold -hold_margin [setting ROUTE_HOLD_MARGIN] -setup_margin [setting ROUTE_HOLD_SETUP_KEEP] \
     -max_buffer_percent [setting CTS_HOLD_BUFFERS] {*}[tool_options repair_hold]
+
 if {$tile_derate > 0} {
     set_timing_derate -early -cell_delay 0.95 [get_lib_cells */gsr_lane]
 }
@@ -90,6 +128,16 @@ if {$clock_late > 0} {
     set_timing_derate -late -clock -cell_delay 1.05
     set_timing_derate -late -clock -net_delay 1.05
 }
+
+# The repair buffers a net at its driver, and leaves an end that misses
+# where that net also carries a late path to another end, as the borrow
+# chain of a counter that a stream input decrements. Such an end gets its
+# hold cells at its own data pin, where setup slack allows. This step reads
+# the SDC's own derates, as sign-off does, so that setup is not read short
+# by the repair's late clock.
+set data_pin_cells [hold_at_data_pins [setting ROUTE_HOLD_MARGIN] [setting ROUTE_HOLD_SETUP_KEEP] \
+    [setting HOLD_CELLS]]
+puts "route: $data_pin_cells hold cells at data pins"
 # Hold repair puts its cells beside the driver, so a hold cell ahead of a
 # far register drives the whole wire: one run left 51 pins over the slew
 # limit at SS, up to 740 ps, behind delay cells on the reduction tree's sums.
