@@ -478,17 +478,21 @@ stitched by location after placement, so the RTL carries the ports and the
 tile threading only.
 
 Once the clock tree is built, each chain of both levels is stitched again by
-clock leaf. It keeps its flops, its ports and, at the top, its tile ends,
-and takes its flops leaf by leaf, the leaves in bands of 30 um at the top
-and 20 um in a tile and the flops of a leaf nearest first. Wherever the chain
-changes leaf, and where a top chain leaves a tile, a lockup latch
-(``DLLx1``, open while the clock is low) clocked from the launching leaf
-passes the bit half a cycle later. A change of leaf over more than 150 um
-gets no latch, because its wire covers the skew at FF. A synchronizer's
-second stage stays right behind its first. A chain stitched by place changes
-clock gate at most hops, and the derate on the unshared tree paths asked for
-one or two hold cells a hop. The latches shift in the same cycle as the
-flops, so chain lengths in shift cycles are unchanged.
+clock leaf. It keeps its flops, its ports and, at the top, its tile ends. It
+takes its leaves depth first down the built tree, the leaves on one parent
+nearest first as long as their mean arrival at FF rises by no more than
+1 ps, and the flops of a leaf nearest first. A lockup latch (``DLLx1``, open
+while the clock is low) clocked from the launching leaf passes the bit half
+a cycle later where a top chain leaves a tile and on each hop whose clock
+skew at FF, with a 5% derate on both unshared clock paths, exceeds 6 ps. A
+hop over 150 um gets no latch, because its wire covers the skew at FF. A
+synchronizer's second stage stays right behind its first. A chain stitched
+by place changes clock gate at most hops, and the derate on the unshared
+tree paths asked for one or two hold cells a hop, while a hop within one
+leaf or between leaves of one parent keeps about 11 ps of hold slack at zero
+skew. The latches shift in the same cycle as the flops, so chain lengths in
+shift cycles are unchanged. Release 1.2 took the leaves in bands instead and
+put a latch at every change of leaf, 802 in a tile and 1,326 at the top.
 
 Floorplan, clocks and power
 ===========================
@@ -619,7 +623,11 @@ its share of the common clock path returns as reconvergence pessimism
 removal, so each end pays for its unshared capture path only, and a scan hop
 within one clock leaf pays nothing. For the tiles' outputs the same repair
 derates the tiles' arcs early by 0.90 instead of 0.95, and it keeps 30 ps of
-setup on every path that it delays.
+setup on every path that it delays. The repair buffers a net at its driver,
+so an end whose data shares a net with a late path to another end can stay
+under margin. Such an end then gets hold cells at its own data pin, timed
+with the SDC's derates alone, as long as twice the cell's delay at FF plus
+the 30 ps fits the setup slack at the pin.
 
 The hold repair cells are counted on the routed netlist of each level by
 ``scripts/hold_cells.py`` (``make checks-hold``), which names each cell's
@@ -636,6 +644,20 @@ Setup slack at SS, tile and top sign-off   at least +25 ps each
 Hold slack at FF, tile and top sign-off    at least +5 ps each
 Flat setup slack at SS                     at least +20 ps
 Flat hold slack at FF                      at least +5 ps
+=========================================  ===================================
+
+Release 1.3 keeps these limits and adds the power and area targets below,
+measured on its closing layouts. Every other target of this specification
+stays as it is.
+
+=========================================  ===================================
+Figure                                     Target
+=========================================  ===================================
+Power at the workload, whole block         at most 333 mW
+Power at the workload, one tile            at most 17.3 mW
+Lockup latches, one tile                   at most 100
+Cell area, one tile                        under 8,201 um2
+Cell area, top                             at most 9,101 um2
 =========================================  ===================================
 
 Power
@@ -674,6 +696,26 @@ data bits in the cycle after a reset's first edge, while ``m_valid`` is low.
 The top's bench, coverage and mutant runs and the lane's bench and coverage
 passed again after the change (29 of 30 and 19 of 20 mutants caught, the same
 draw as at freeze), and both levels were rebuilt from it.
+
+A second change was made for release 1.3, for power. The reciprocal, the
+gradient stage and the lane's delay lines that feed it (3,887 registers of
+``lane_recip``, ``lane_grad`` and ``gsr_lane``) serve backward Gaussians
+alone, but were clocked in every cycle, and in forward passes and empty
+slots they computed on whatever the earlier stages held. They now run on
+``backward_clk`` from one clock gate in ``gsr_lane`` (``u_backward_gate``),
+enabled while a backward Gaussian's pixel is in the lane's control pipeline
+(stages 1 to 33) or in the gradient stage's own (``backward_pipe``, 52
+registers with reset). Every register behind the gate takes its data from
+stages that the same window covers, and the lane sums and the sum beats are
+loaded only for backward Gaussians, so what the lane presents at its ports
+while ``sum_valid`` is high is unchanged. The gate is enabled in 36.9% of the
+cycles of the workload, and the tile's power at the workload fell from 18.87
+to 12.49 mW on a tile routed with the flow of release 1.2. The lane's bench
+cases at 8, 12 and 16 pixels, the top's bench at 8 and 16 pixels (13 of 13
+runs), coverage and mutants (29 of 30 and 19 of 20 caught at the lane, 29
+of 30 and 18 of 20 at the top) passed on the changed RTL, and the placed netlist was proved equal
+to it. No proof compares the changed lane with the frozen one; the bench
+alone covers that.
 
 The frozen figures are given below. The outlines are those of the routed
 layouts at that commit.
