@@ -26,7 +26,12 @@ failed only because it read the tile's sign-off from another build. The
 runs with ``--only`` of the checks named there; ``a018e19`` is the rebuild
 of that commit with the scan restitch switched on, and the other runs were
 made with settings given on make's command line. Their cells and area come
-from sign-off's placement check where it ran.
+from sign-off's placement check where it ran. The ``gsr_lane-scan-order``
+row is run 2 of ``gsr_lane-scan-order.rst``, with sign-off's slack check
+and the cell area summed from its DEF. The ``power-recovery`` rows
+(``power-recovery.rst``) were built on the branch ``power-rtl``, which has
+not replaced release 1.2 on main; run A's tile read 12.49 mW at sign-off's
+power check and was not timed, and run B's cells and area are the flow's.
 
 =========================  =======  ========  ===============  =======  =====  ========  ========  =====  ======  ======
 Run                        Commit   Level     Stage reached    WNS      TNS    Hold WNS  Overflow  DRC    Cells   Area
@@ -72,4 +77,12 @@ close-6                    d04b9a3  gsr_lane  sign-off PASS    +0.042   0.000  +
 close-6                    d04b9a3  top       FAIL (record)    +0.054   0.000  +0.009    0         0      53898   9101
 close-7 (release 1.2)      e3a7d7e  gsr_lane  sign-off PASS    +0.042   0.000  +0.009    0         0      49655   8306
 close-7 (release 1.2)      e3a7d7e  top       sign-off PASS    +0.054   0.000  +0.009    0         0      53898   9101
+gsr_lane-scan-order run 2  e2425b9  gsr_lane  sign-off slack   +0.043   0.000  +0.010    --        --     48677   8137
+power-recovery A           bcc5310  gsr_lane  sign-off power   --       --     --        --        --     --      --
+power-recovery B           e32553b  gsr_lane  sign-off slack   +0.043   0.000  +0.009    --        --     --      --
+power-recovery B           e32553b  top       sign-off slack   +0.061   0.000  +0.011    --        --     53691   9080
+power-recovery C           ec83304  gsr_lane  sign-off slack   +0.040   0.000  +0.010    --        --     --      --
+power-recovery C           ec83304  top       slack FAIL       +0.061   0.000  -0.039    --        --     --      --
+power-recovery D           a3239f1  gsr_lane  sign-off record  +0.040   0.000  +0.010    0         --     49009   8139
+power-recovery D           a3239f1  top       sign-off record  +0.032   0.000  +0.009    0         --     55855   9196
 =========================  =======  ========  ===============  =======  =====  ========  ========  =====  ======  ======

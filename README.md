@@ -14,22 +14,20 @@ copies of one hardened tile, `gsr_lane`, each own one pixel row.
 Release 1.2 is commit `e3a7d7e` and its closing run below. **Both levels
 give SIGNOFF PASS under the sign-off command's release bars, every own
 check of `make signoff` passes, and `make handoff` writes and checks every
-view.** Release 1.2 takes out most of the hold repair cells at their
-causes: the scan chains are restitched by clock leaf with lockup latches at
-both levels, hold is repaired once on the extracted wires and only where an
-end misses its margin, the tree of the top's registers is built to a 30 ps
-skew bound, and the top's routed hold repair charges the gap to sign-off's
-extraction on each end's unshared capture clock path rather than as a
-uniform margin (`runs/hold-recovery.rst`). The previous release, 1.1, is
-commit `a706e63`, which still builds its own layouts. Two earlier closing
-runs of release 1.2 built the same tile and a top with a uniform routed
-hold margin of 22 ps: at `c3a6be5` one standalone hand-off SDC missed its
-source by 5.1 ps, and at `1f027b2`, with the hand-off writing one SDC a
-level, mode and corner, every check passed (`runs/release-1.2.rst`). The
-Liberty views check, outside `make signoff`, fails at SS on three arcs of
-2,870, by up to 3.2 ps over its bound (`signoff/pending`). The RTL was
-frozen at commit `4f8958c`, with one change after freeze in the stream
-slices (specification, RTL freeze).
+view.** Main still builds release 1.2's design. The history of its closing
+runs is in `runs/release-1.2.rst`, and the previous release, 1.1, is commit
+`a706e63`.
+
+Work on release 1.3, which cuts the workload power, is open and has not
+replaced release 1.2 (`runs/power-recovery.rst`). A clock gate over the
+lane's backward-only stages and scan chains stitched in the order of the
+clock tree take the tile from 18.87 to 12.16 mW and from 802 to 55 lockup
+latches, and the block from 356.8 to 249.3 mW, on layouts that pass
+sign-off's slack checks at both levels. That top fails the project's flat
+hold check at FF by 8.0 ps at a stream counter and is 95 um2 over its area
+target, and no release run was made. The Liberty views check of release
+1.2, outside `make signoff`, fails at SS on three arcs of 2,870
+(`signoff/pending`).
 
 ## Targets and results
 
@@ -127,6 +125,17 @@ Closed:
   check's 0.5 ps bound.
 
 Open:
+- Release 1.3, the power job (`runs/power-recovery.rst`). The candidate
+  layouts, built on the branch `power-rtl` and not on main, meet the power,
+  latch and tile area targets (block 249.3 mW against 333, tile 12.16 mW
+  against 17.3, 55 latches a tile, tile area 8,139 um2) and pass sign-off's
+  slack checks at both levels, but the top's flat hold at FF reads -8.0 ps
+  at `u_pixio.port_left`, whose clock comes late and whose setup slack
+  bounds the hold cells, and the top's cell area is 9,196 um2 against
+  9,101. Three fixes of that counter's hold were tried. The tile's
+  backward clock gate deepened its tree by about 40 ps, and the top's tree,
+  balanced to the tile's view, now captures the tiles' outputs later,
+  which costs about 2,000 more hold cells. No release run was made.
 - The top's register skew at SS is 142.4 ps on sign-off's extraction
   against 132.1 ps in release 1.1, though the middle 80% of each module's
   registers lie closer (`runs/hold-recovery.rst`); the earliest and latest
