@@ -31,7 +31,8 @@ row is run 2 of ``gsr_lane-scan-order.rst``, with sign-off's slack check
 and the cell area summed from its DEF. The ``power-recovery`` rows
 (``power-recovery.rst``) were built on the branch ``power-rtl``, which has
 not replaced release 1.2 on main; run A's tile read 12.49 mW at sign-off's
-power check and was not timed, and run B's cells and area are the flow's.
+power check and was not timed, and run B's cells and area are the flow's. Runs E and F give the flow's own
+extraction, and their changes were taken back.
 
 =========================  =======  ========  ===============  =======  =====  ========  ========  =====  ======  ======
 Run                        Commit   Level     Stage reached    WNS      TNS    Hold WNS  Overflow  DRC    Cells   Area
@@ -85,4 +86,6 @@ power-recovery C           ec83304  gsr_lane  sign-off slack   +0.040   0.000  +
 power-recovery C           ec83304  top       slack FAIL       +0.061   0.000  -0.039    --        --     --      --
 power-recovery D           a3239f1  gsr_lane  sign-off record  +0.040   0.000  +0.010    0         --     49009   8139
 power-recovery D           a3239f1  top       sign-off record  +0.032   0.000  +0.009    0         --     55855   9196
+power-recovery E           --       top       GDS, flow        +0.015   0.000  +0.013    0         --     --      9200
+power-recovery F           --       top       GDS, flow        -0.010   0.020  +0.013    0         --     --      --
 =========================  =======  ========  ===============  =======  =====  ========  ========  =====  ======  ======

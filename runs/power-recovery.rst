@@ -176,6 +176,10 @@ C      ec83304   as B with the frozen outline; sign-off slack at both levels
 D      a3239f1   as C with the hold cells at data pins; sign-off size, placement,
                  routing, power, slack, constrained, exceptions and goals at both
                  levels with ``--record``, and the project's own checks
+E      --        as D with ends launched by input ports aimed at 30 ps in the
+                 data-pin step; the top's flow to GDS only
+F      --        as D with the registers that stream inputs reach through logic
+                 alone on the slices' clock branch; the top's flow to GDS only
 =====  ========  ==================================================================
 
 Run B's top was the best of the runs, with 468 latches, 4,928 hold cells,
@@ -236,10 +240,10 @@ its registers to the tile's view (``max_clock_tree_path``, 211.6 ps at SS
 against 164.6 in release 1.2), which stands 10.2 ps after the tile's mean
 register arrival at SS (201.4 ps) where release 1.2's stood 6.6 ps after
 it; the backward gate's subtree deepened the tile's tree by about 40 ps.
-Three fixes of the counter's hold were tried. The route stage's repair
+Four fixes of the counter's hold were tried. The route stage's repair
 alone left it at -39.4 ps at sign-off (run C). Hold cells at its data pins
 in the SDC's timing (run D) pass sign-off's hold at +9.2 ps but leave the
-flat reading at -8.0 ps. A third run aimed the ends that input ports launch
+flat reading at -8.0 ps. A third run (E) aimed the ends that input ports launch
 at 30 ps in the same step, for the flat budgets' earlier reference: 49
 cells, of which 8 on the counter and 41 on the register port's inputs, and
 the flow then read setup at SS of +14.8 ps at ``port_left[6]`` and +15.1 ps
@@ -247,8 +251,16 @@ at ``port_left[3]``, under the +25 ps target, because the cells' delay at
 SS ran above twice the FF figure that the step assumed. That change was
 taken back. The counter needs a clock nearer the port budgets' reference,
 and its setup slack then needs its long path from ``u_seq.idle_timer``
-shortened; both need the top's clock tree to place the registers that
-capture the tiles nearer the tiles' mean arrival, which was not built.
+shortened. A fourth run (F) put the registers that a stream input reaches
+through logic alone (the nine bits of ``port_left``) into the slices'
+clock branch, which the tree balances to the port budgets' reference: the
+counter then needed no hold cells and the flow read hold at FF of
++12.6 ps, but the rebuilt tree left setup at SS of -10.2 ps at
+``u_color_skid.entry_a_data[0]`` and +10.3 ps at ``u_cache.sram_address``,
+and was not taken further. The top's tree moves as a whole with each such
+change, so the counter's window and the top's balance to the tiles (which
+also decides the hold cells on the tiles' outputs) need to be settled
+together in the clock tree stage; that was not built.
 
 The top's mutant run on the changed RTL left three survivors: a constant
 bit of the stored loss word, ``valid_pipe[9]`` stuck at 1 in the pixel
