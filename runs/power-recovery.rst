@@ -235,11 +235,15 @@ clock. The counter's clock is the same late branch that failed sign-off in
 run C, and the data-pin hold cells are bounded by its setup slack at SS
 (78 ps at ``port_left[8]``). The top's cell area is 95 um2 over its
 target, from 1,968 more hold cells than release 1.2, most of them on the
-tiles' sums and colours into ``u_reduce`` and ``u_pixio``. The top balances
-its registers to the tile's view (``max_clock_tree_path``, 211.6 ps at SS
-against 164.6 in release 1.2), which stands 10.2 ps after the tile's mean
-register arrival at SS (201.4 ps) where release 1.2's stood 6.6 ps after
-it; the backward gate's subtree deepened the tile's tree by about 40 ps.
+tiles' sums and colours into ``u_reduce`` and ``u_pixio``. The backward
+gate's subtree deepened the tile's tree: its view's insertion at FF rose
+from 107.2 to 137.5 ps and its outputs' clock-to-output (``pix_data``,
+``sum_data``) from 175 and 179 ps to 214 and 218 ps. The top balances its
+registers to the view's insertion, and its registers' mean arrival at FF
+came 2.4 ps after the tiles' registers, against 5.9 ps before them in
+release 1.2. Why the hold cells on the tiles' outputs grew by so much more
+than these shifts was not traced.
+
 Four fixes of the counter's hold were tried. The route stage's repair
 alone left it at -39.4 ps at sign-off (run C). Hold cells at its data pins
 in the SDC's timing (run D) pass sign-off's hold at +9.2 ps but leave the

@@ -132,10 +132,9 @@ Open:
   slack checks at both levels, but the top's flat hold at FF reads -8.0 ps
   at `u_pixio.port_left`, whose clock comes late and whose setup slack
   bounds the hold cells, and the top's cell area is 9,196 um2 against
-  9,101. Four fixes of that counter's hold were tried. The tile's
-  backward clock gate deepened its tree by about 40 ps, and the top's tree,
-  balanced to the tile's view, now captures the tiles' outputs later,
-  which costs about 2,000 more hold cells. No release run was made.
+  9,101, from about 2,000 more hold cells on the tiles' outputs, whose
+  cause was not traced. Four fixes of that counter's hold were tried. No
+  release run was made.
 - The top's register skew at SS is 142.4 ps on sign-off's extraction
   against 132.1 ps in release 1.1, though the middle 80% of each module's
   registers lie closer (`runs/hold-recovery.rst`); the earliest and latest
