@@ -332,7 +332,7 @@ def net_index(design):
 
 
 def is_repeater(master):
-    return re.match(r"(BUF|INV|HB)", master) is not None
+    return re.match(r"(BUF|INV|HB|CKINV)", master) is not None
 
 
 def is_lockup(master):

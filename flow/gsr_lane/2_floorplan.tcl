@@ -62,6 +62,17 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set core_area_needed [expr {($placed_area + $rows * $taps_per_row * $tap_area) / $utilization}]
 }
 
+# The outline was fixed at RTL freeze. Where CORE_WIDTH and CORE_HEIGHT give
+# it, the core keeps that size and the utilization follows from it.
+if {[setting CORE_WIDTH 0] > 0} {
+    set core_width  [setting CORE_WIDTH]
+    set core_height [setting CORE_HEIGHT]
+    set rows [expr {round($core_height / $row_height)}]
+    set taps_per_row [expr {2 + int(ceil($core_width / [setting TAP_DISTANCE]))}]
+    puts [format "floorplan: frozen core, %.2f %% of it for the placed scan netlist" \
+        [expr {100.0 * ($placed_area + $rows * $taps_per_row * $tap_area) / ($core_width * $core_height)}]]
+}
+
 set margin_x [setting CORE_MARGIN_X]
 set margin_y [setting CORE_MARGIN_Y]
 set die_width  [expr {$core_width + 2 * $margin_x}]

@@ -31,12 +31,21 @@ clock_tree_synthesis -buf_list [setting CTS_BUFFERS] -root_buf [setting CTS_ROOT
 # ----------------------------------------------------------------------------
 # The chains were stitched by place before the tree, so most hops changed
 # clock gate, and the derate on the unshared tree paths asked for a hold
-# cell or two on each. Each chain now takes its flops leaf by leaf, with a
-# lockup latch wherever it changes leaf.
+# cell or two on each. Each chain now takes its flops leaf by leaf. In the
+# tree order the leaves follow the clock tree, which needs the arrivals of
+# the built tree, and a lockup latch goes only where a hop's skew calls for
+# one.
 if {[setting SCAN_RESTITCH 0]} {
     source $::env(FLOW_COMMON)/restitch.tcl
+    set restitch_options {}
+    if {[setting SCAN_RESTITCH_ORDER bands] eq "tree"} {
+        set_propagated_clock [all_clocks]
+        estimate_parasitics -placement
+        set restitch_options [dict create order tree rise [setting SCAN_RESTITCH_RISE] \
+            skew [setting SCAN_LOCKUP_SKEW] derate [setting SCAN_LOCKUP_DERATE]]
+    }
     restitch::chains [setting SCAN_OUT_PORTS] [setting SCAN_LOCKUP_CELL] [setting SCAN_RESTITCH_BAND] \
-        [setting SCAN_LOCKUP_SPAN] [report_file 8_cts_restitch.txt]
+        [setting SCAN_LOCKUP_SPAN] [report_file 8_cts_restitch.txt] $restitch_options
     detailed_placement -max_displacement [setting DPL_MAX_DISPLACEMENT]
 }
 

@@ -41,6 +41,10 @@ gsr_lane.CORE_ASPECT_RATIO := 1.5
 # Steps in um: 8 sites and 9 M5 tracks across, 8 rows and 45 M4 tracks up
 gsr_lane.CORE_WIDTH_STEP   := 0.432
 gsr_lane.CORE_HEIGHT_STEP  := 2.16
+# Core fixed at RTL freeze (die 147.312 x 99.360 um); the sizing above
+# gave it at freeze and is kept for the estimate in the log
+gsr_lane.CORE_WIDTH        := 144.72
+gsr_lane.CORE_HEIGHT       := 97.2
 # Keep-out between core and die edge, in um
 gsr_lane.CORE_MARGIN_X     := 1.296
 gsr_lane.CORE_MARGIN_Y     := 1.08
@@ -66,10 +70,15 @@ gsr_lane.SCAN_NO_END      := *first_stage*
 # in bands of SCAN_RESTITCH_BAND um, with a lockup latch at every change of
 # leaf closer than SCAN_LOCKUP_SPAN um. Release 1.1 kept the chains as
 # stitched by place, and 1,755 of its 1,838 hold cells sat on their hops.
-gsr_lane.SCAN_RESTITCH      := 1
-gsr_lane.SCAN_LOCKUP_CELL   := DLLx1_ASAP7_75t_R
-gsr_lane.SCAN_RESTITCH_BAND := 20
-gsr_lane.SCAN_LOCKUP_SPAN   := 150
+# SCAN_RESTITCH_ORDER tree takes the leaves in the order of the clock tree
+# instead, with a latch only where a hop's skew at FF, with
+# SCAN_LOCKUP_DERATE on each unshared clock path, exceeds SCAN_LOCKUP_SKEW
+# ps (runs/gsr_lane-scan-order.rst); release 1.2 keeps the bands.
+gsr_lane.SCAN_RESTITCH       := 1
+gsr_lane.SCAN_RESTITCH_ORDER := bands
+gsr_lane.SCAN_LOCKUP_CELL    := DLLx1_ASAP7_75t_R
+gsr_lane.SCAN_RESTITCH_BAND  := 20
+gsr_lane.SCAN_LOCKUP_SPAN    := 150
 
 # ----------------------------------------------------------------------------
 # Power grid
