@@ -161,7 +161,11 @@ The runs were made in build folders of their own on 4 to 8 threads, each
 level to GDS in 3 to 5 minutes, and judged by sign-off with ``--only`` of
 the checks named. The power of a tile is sign-off's, with the workload's
 activity. The commits are on the branch ``power-rtl``, which has not
-replaced release 1.2 on main.
+replaced release 1.2 on main. The tree-order restitch and the tile's fixed
+outline are on main as settings (``SCAN_RESTITCH_ORDER``, ``CORE_WIDTH``
+and ``CORE_HEIGHT``), with release 1.2 keeping the band order; both levels
+of release 1.2 rebuilt with them from the floorplan on give its closing
+run's final DEFs (sha256 ``5af87907`` and ``0dc0dc6f``).
 
 =====  ========  ==================================================================
 Run    Commit    What ran

@@ -125,8 +125,11 @@ Closed:
   check's 0.5 ps bound.
 
 Open:
-- Release 1.3, the power job (`runs/power-recovery.rst`). The candidate
-  layouts, built on the branch `power-rtl` and not on main, meet the power,
+- Release 1.3, the power job (`runs/power-recovery.rst`). The scan
+  restitch in the order of the clock tree and the tile's fixed outline are
+  on main as settings, with release 1.2 keeping the band order (both levels
+  rebuild to release 1.2's final DEFs). The candidate layouts, built with
+  the RTL change on the branch `power-rtl` and not on main, meet the power,
   latch and tile area targets (block 249.3 mW against 333, tile 12.16 mW
   against 17.3, 55 latches a tile, tile area 8,139 um2) and pass sign-off's
   slack checks at both levels, but the top's flat hold at FF reads -8.0 ps
