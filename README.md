@@ -125,17 +125,19 @@ Closed:
   check's 0.5 ps bound.
 
 Open:
-- Release 1.3, the power job (`runs/power-recovery.rst`). The candidate
-  layouts, built on the branch `power-rtl` and not on main, meet the power,
+- Release 1.3, the power job (`runs/power-recovery.rst`). The scan
+  restitch in the order of the clock tree and the tile's fixed outline are
+  on main as settings, with release 1.2 keeping the band order (both levels
+  rebuild to release 1.2's final DEFs). The candidate layouts, built with
+  the RTL change on the branch `power-rtl` and not on main, meet the power,
   latch and tile area targets (block 249.3 mW against 333, tile 12.16 mW
   against 17.3, 55 latches a tile, tile area 8,139 um2) and pass sign-off's
   slack checks at both levels, but the top's flat hold at FF reads -8.0 ps
   at `u_pixio.port_left`, whose clock comes late and whose setup slack
   bounds the hold cells, and the top's cell area is 9,196 um2 against
-  9,101. Three fixes of that counter's hold were tried. The tile's
-  backward clock gate deepened its tree by about 40 ps, and the top's tree,
-  balanced to the tile's view, now captures the tiles' outputs later,
-  which costs about 2,000 more hold cells. No release run was made.
+  9,101, from about 2,000 more hold cells on the tiles' outputs, whose
+  cause was not traced. Four fixes of that counter's hold were tried. No
+  release run was made.
 - The top's register skew at SS is 142.4 ps on sign-off's extraction
   against 132.1 ps in release 1.1, though the middle 80% of each module's
   registers lie closer (`runs/hold-recovery.rst`); the earliest and latest
