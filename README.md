@@ -22,7 +22,9 @@ Work on release 1.3, which cuts the workload power, is open and has not
 replaced release 1.2 (`runs/power-recovery.rst`). A clock gate over the
 lane's backward-only stages and scan chains stitched in the order of the
 clock tree take the tile from 18.87 to 12.16 mW and from 802 to 55 lockup
-latches, and the block from 356.8 to 249.3 mW, on layouts that pass
+latches, and the block from 356.8 to 249.3 mW (an estimate, with the
+SRAM's typical-only model and the tiles counted at their own run), on
+layouts that pass
 sign-off's slack checks at both levels. That top fails the project's flat
 hold check at FF by 8.0 ps at a stream counter and is 95 um2 over its area
 target, and no release run was made. The Liberty views check of release
@@ -130,7 +132,7 @@ Open:
   on main as settings, with release 1.2 keeping the band order (both levels
   rebuild to release 1.2's final DEFs). The candidate layouts, built with
   the RTL change on the branch `power-rtl` and not on main, meet the power,
-  latch and tile area targets (block 249.3 mW against 333, tile 12.16 mW
+  latch and tile area targets (block 249.3 mW, estimate, against 333; tile 12.16 mW
   against 17.3, 55 latches a tile, tile area 8,139 um2) and pass sign-off's
   slack checks at both levels, but the top's flat hold at FF reads -8.0 ps
   at `u_pixio.port_left`, whose clock comes late and whose setup slack
