@@ -6,6 +6,8 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
 
 load_stage
+# The tree is built and balanced on the tiles' real clock pins.
+if {[llength [tile_clock_pins]]} { unset_clock_latency [tile_clock_pins] }
 set_dont_use [setting FLOW_DONT_USE]
 set_routing_layers -signal [setting FLOW_ROUTING_LAYERS] -clock [setting CTS_CLOCK_LAYERS]
 
@@ -371,6 +373,101 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Registers that stream inputs reach through logic
+# ----------------------------------------------------------------------------
+# A register outside the slices that a stream input reaches through logic
+# alone (the loss stream's counter u_pixio.port_left) has setup and hold
+# counted from the port budgets' reference register, with the derate on
+# both clock paths and no common path taken back. On the top's tree the
+# counter sat behind three leaf buffers in a row, 57 ps before the port
+# branch at SS and 30 ps after it at FF, so that hold cells for FF used up
+# its setup at SS. Such registers join the port branch instead: a leaf
+# buffer of their own beside the branch's nearest leaf that no clock gate
+# drives, where the branch's delay cells make the clock later at SS and
+# earlier at FF than on the top's tree. CTS_PORT_FED_INPUTS names the
+# stream inputs; with none, the step is left out.
+set fed_inputs [setting CTS_PORT_FED_INPUTS none]
+set fed_count 0
+if {$fed_inputs ne "none"} {
+    set fed_ports [get_ports $fed_inputs]
+    if {![llength $fed_ports]} { stage_fail "CTS_PORT_FED_INPUTS names no port: $fed_inputs" }
+    set fed {}
+    foreach path [find_timing_paths -from $fed_ports -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        set end [get_property $path endpoint]
+        if {[get_property $end is_port]} continue
+        set cell [get_cells -of_objects $end]
+        if {[regexp $port_pattern [get_full_name $cell]]} continue
+        set inst [sta::sta_to_db_inst $cell]
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} { stage_fail "[$inst getName] has no clock pin on a net" }
+        dict set fed [$inst getName] $clock_pin
+    }
+    if {[dict size $fed]} {
+        lassign [centre_of [dict values $fed]] fed_x fed_y
+        # Leaves of the port branch that no clock gate drives
+        set best ""
+        set todo [list $port_node_net]
+        while {[llength $todo]} {
+            set net [lindex $todo 0]
+            set todo [lrange $todo 1 end]
+            set registers {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} continue
+                set master [[$iterm getInst] getMaster]
+                if {[$master isBlock]} continue
+                set name [$master getName]
+                if {[string match BUF* $name] || [string match INV* $name]} {
+                    lappend todo [[[$iterm getInst] findITerm Y] getNet]
+                } elseif {![string match ICG* $name]} {
+                    lappend registers $iterm
+                }
+            }
+            if {![llength $registers] || $net eq $port_node_net} continue
+            lassign [centre_of $registers] x y
+            set distance [expr {abs($x - $fed_x) + abs($y - $fed_y)}]
+            if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+        }
+        if {$best eq ""} { stage_fail "the port branch has no leaf without a clock gate" }
+        lassign $best leaf_net distance
+        set leaf_driver ""
+        foreach iterm [$leaf_net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} { set leaf_driver [$iterm getInst] }
+        }
+        if {$leaf_driver eq ""} { stage_fail "leaf [$leaf_net getName] has no driver" }
+        set parent [[$leaf_driver findITerm A] getNet]
+        set fed_net [clock_buffer clk_port_fed [setting CTS_LEAF_BUFFER] $fed_x [expr {$fed_y - 1.0}] $parent]
+        set emptied {}
+        dict for {name clock_pin} $fed {
+            set old [$clock_pin getNet]
+            $clock_pin disconnect
+            $clock_pin connect $fed_net
+            lappend emptied $old
+            incr fed_count
+        }
+        # A buffer left without loads is taken out.
+        foreach old [lsort -unique $emptied] {
+            set loads 0
+            foreach iterm [$old getITerms] { if {[$iterm getIoType] eq "INPUT"} { incr loads } }
+            if {$loads} continue
+            foreach iterm [$old getITerms] {
+                if {[$iterm getIoType] eq "OUTPUT"} {
+                    set inst [$iterm getInst]
+                    foreach pin [$inst getITerms] { $pin disconnect }
+                    odb::dbInst_destroy $inst
+                }
+            }
+            odb::dbNet_destroy $old
+        }
+        puts [format "cts: %d registers fed by stream inputs moved to a port leaf beside %s, %.1f um away: %s" \
+            $fed_count [$leaf_driver getName] $distance [lsort [dict keys $fed]]]
+    } else {
+        puts "cts: no register outside the slices is fed by a stream input"
+    }
+    read_constraints
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
 # Slow edges in the clock network
 # ----------------------------------------------------------------------------
 # The tree builder aims at the limit at register pins, but some of its nets
@@ -469,42 +566,135 @@ proc split_net {net} {
 }
 
 set largest_buffer [setting CTS_SPLIT_BUFFER]
-for {set round 1} {$round <= 8} {incr round} {
-    estimate_parasitics -placement
-    set slow_nets {}
-    foreach net [clock_network] {
-        if {[net_driver $net] eq ""} continue
-        set worst [worst_load_slew $net]
-        if {$worst > $slew_target} {
-            lappend slow_nets $net
-        } elseif {$worst > $size_target} {
+proc repair_clock_slew {} {
+    for {set round 1} {$round <= 8} {incr round} {
+        estimate_parasitics -placement
+        set slow_nets {}
+        foreach net [clock_network] {
+            if {[net_driver $net] eq ""} continue
+            set worst [worst_load_slew $net]
+            if {$worst > $::slew_target} {
+                lappend slow_nets $net
+            } elseif {$worst > $::size_target} {
+                set driver [[net_driver $net] getInst]
+                if {[regexp {^BUFx(12f|16f)_} [[$driver getMaster] getName]]} {
+                    $driver setPlacementStatus PLACED
+                    replace_cell [get_cells [string map {[ \\[ ] \\]} [$driver getName]]] $::largest_buffer
+                    incr ::sized_count
+                }
+            }
+        }
+        puts [format "cts: slew round %d, %d nets over %.0f ps" $round [llength $slow_nets] $::slew_target]
+        foreach net $slow_nets {
             set driver [[net_driver $net] getInst]
-            if {[regexp {^BUFx(12f|16f)_} [[$driver getMaster] getName]]} {
+            puts [format "cts: slow net %s driver %s %s loads %d slew %.1f" [$net getName] [$driver getName] \
+                [[$driver getMaster] getName] [llength [tree_loads $net]] [worst_load_slew $net]]
+        }
+        if {![llength $slow_nets]} break
+        foreach net $slow_nets {
+            set driver [[net_driver $net] getInst]
+            set master [[$driver getMaster] getName]
+            if {[regexp {^BUFx(12f|16f)_} $master]} {
+                # Hand-placed buffers are FIRM: the larger cell must be free to move.
                 $driver setPlacementStatus PLACED
-                replace_cell [get_cells [string map {[ \\[ ] \\]} [$driver getName]]] $largest_buffer
-                incr sized_count
+                replace_cell [get_cells [string map {[ \\[ ] \\]} [$driver getName]]] $::largest_buffer
+                incr ::sized_count
+            } else {
+                split_net $net
             }
         }
     }
-    puts [format "cts: slew round %d, %d nets over %.0f ps" $round [llength $slow_nets] $slew_target]
-    foreach net $slow_nets {
-        set driver [[net_driver $net] getInst]
-        puts [format "cts: slow net %s driver %s %s loads %d slew %.1f" [$net getName] [$driver getName] \
-            [[$driver getMaster] getName] [llength [tree_loads $net]] [worst_load_slew $net]]
-    }
-    if {![llength $slow_nets]} break
-    foreach net $slow_nets {
-        set driver [[net_driver $net] getInst]
-        set master [[$driver getMaster] getName]
-        if {[regexp {^BUFx(12f|16f)_} $master]} {
-            # Hand-placed buffers are FIRM: the larger cell must be free to move.
-            $driver setPlacementStatus PLACED
-            replace_cell [get_cells [string map {[ \\[ ] \\]} [$driver getName]]] $largest_buffer
-            incr sized_count
-        } else {
-            split_net $net
+}
+set gate_late  [setting CTS_GATE_LATE none]
+set gate_span  [setting CTS_GATE_HOIST_SPAN none]
+set gate_stage [setting CTS_GATE_HOIST_STAGE slew]
+set hoisted 0
+# ----------------------------------------------------------------------------
+# Late gated branches
+# ----------------------------------------------------------------------------
+# The tree builder times a clock gate's clock pin as it times a register's,
+# so a gate's registers come a gate and a subtree after the registers beside
+# it. On the power candidate's top the registers of the pixel words and the
+# lane sums, which take the tiles' outputs, came up to 47 ps after the mean
+# of the top's registers at FF, and their hold from the tiles took two hold
+# cells an end where release 1.2 took one. A gate whose registers' mean
+# arrival at SS lies more than CTS_GATE_LATE ps after the mean of all the
+# top's registers takes its clock from the net ahead of its driver, once,
+# where that brings its registers nearer the mean. The step runs on the
+# built tree, ahead of the slew repair (CTS_GATE_HOIST_STAGE tree), or
+# behind it, and the repair then runs again (slew); CTS_GATE_HOIST_SPAN
+# bounds the new wire from the driver ahead, in um. Trunk, H-tree and
+# hand-placed nets are left alone: only the tree builder's buffers and the
+# slew repair's are passed.
+proc timer_pin {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc gated_registers {gate} {
+    set found {}
+    set todo [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $todo]} {
+        set net [lindex $todo 0]
+        set todo [lrange $todo 1 end]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            if {[string match BUF* $name] || [string match INV* $name]} {
+                lappend todo [[$inst findITerm Y] getNet]
+            } elseif {![string match ICG* $name]} {
+                lappend found [timer_pin $iterm]
+            }
         }
     }
+    return $found
+}
+proc hoist_late_gates {limit span} {
+    set count 0
+    estimate_parasitics -placement
+    set slow_scene [lindex [scene_names] 0]
+    lassign [arrival_spread [dict get [clock_sinks] registers] clk $slow_scene] count low all_mean high
+    foreach gate [$::block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        if {[regexp $::port_pattern [$gate getName]]} continue
+        set clock_net [[$gate findITerm CLK] getNet]
+        if {$clock_net eq "NULL"} continue
+        set driver ""
+        foreach iterm [$clock_net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^(clkbuf_|clk_split)} [$driver getName]]} continue
+        set registers [gated_registers $gate]
+        if {![llength $registers]} continue
+        lassign [arrival_spread $registers clk $slow_scene] count low mean high
+        set late [expr {$mean - $all_mean}]
+        if {$late <= $limit} continue
+        set here [clock_arrival [timer_pin [$gate findITerm CLK]] clk $slow_scene]
+        set ahead [clock_arrival [timer_pin [$driver findITerm A]] clk $slow_scene]
+        if {$here eq "" || $ahead eq ""} continue
+        set step [expr {$here - $ahead}]
+        if {abs($late - $step) >= $late} continue
+        set parent [[$driver findITerm A] getNet]
+        set ahead_driver [net_driver $parent]
+        if {$ahead_driver eq ""} continue
+        lassign [pin_centre [$gate findITerm CLK]] gate_x gate_y
+        lassign [pin_centre $ahead_driver] from_x from_y
+        if {$span ne "none" && abs($gate_x - $from_x) + abs($gate_y - $from_y) > $span} continue
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $parent
+        incr count
+        puts [format "cts: gate %s, registers %.1f ps after the mean at %s, clock taken %.1f ps earlier from %s" \
+            [$gate getName] $late $slow_scene $step [$parent getName]]
+    }
+    puts "cts: $count clock gates take their clock one stage earlier"
+    return $count
+}
+
+if {$gate_late ne "none" && $gate_stage eq "tree"} { set hoisted [hoist_late_gates $gate_late $gate_span] }
+repair_clock_slew
+if {$gate_late ne "none" && $gate_stage eq "slew"} {
+    set hoisted [hoist_late_gates $gate_late $gate_span]
+    if {$hoisted} { repair_clock_slew }
 }
 puts [format "cts: %d drivers sized up, %d buffers on slow nets" $sized_count $split_count]
 estimate_parasitics -placement
@@ -520,9 +710,12 @@ estimate_parasitics -placement
 set slow [lindex [scene_names] 0]
 set sinks [clock_sinks]
 set insertion [liberty_insertion [setting TILE_LIB]]
+# The view's insertion is that of the tile's latest register. The top's
+# registers aim CTS_TILE_LEAD ps ahead of it, at the tile registers' mean.
+set tile_lead [setting CTS_TILE_LEAD 0]
 proc tile_target {} {
     lassign [arrival_spread [dict get $::sinks tiles] clk $::slow] count low mean high
-    expr {$mean + $::insertion}
+    expr {$mean + $::insertion - $::tile_lead}
 }
 proc mean_of {kind} {
     lassign [arrival_spread [dict get $::sinks $kind] clk $::slow] count low mean high
@@ -624,6 +817,9 @@ set reports [setting FLOW_REPORTS]
 report_clock_arrivals $reports/cts_arrivals.txt $sinks
 set handle [open $reports/cts_balance.txt w]
 puts $handle [format "tile_insertion_ps   %.1f" $insertion]
+puts $handle [format "tile_lead_ps        %.1f" $tile_lead]
+puts $handle [format "port_fed_registers  %d" $fed_count]
+puts $handle [format "gates_hoisted       %d" $hoisted]
 puts $handle [format "delay_buffers       %d" $chain_count]
 puts $handle [format "registers_off_ps    %.1f" $top_error]
 puts $handle [format "ports_off_ps        %.1f" $port_error]

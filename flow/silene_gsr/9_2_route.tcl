@@ -82,6 +82,68 @@ port_reference {read_spef [setting FLOW_OUT].spef}
 set routed [list [worst max] [worst min]]
 
 # ----------------------------------------------------------------------------
+# Clock wires over the slew aim
+# ----------------------------------------------------------------------------
+# The clock slew repair behind the tree works on the placement estimate. A
+# few of the tree's long nets over the tiles, where only M6 and M7 are free,
+# are routed as stairs of short M6 and M7 pieces and read far above the
+# estimate once extracted: on the power candidate's top two nets of 80 and
+# 90 um, estimated at 33.6 and 43.6 ps, left clock pins at 58.6 and 61.5 ps
+# at SS in the flow's extraction and at 60.8 and 64.5 ps at sign-off, over
+# the SDC's 60 ps. In the repair round each clock pin whose extracted slew
+# lies within ROUTE_CLOCK_SLEW_MARGIN ps of the SDC's limit gets a buffer
+# (CTS_SPLIT_BUFFER) half way from its driver, which the round then routes;
+# the hold repair after it sees the branch's new latency.
+proc sdc_clock_slew_limit {} {
+    set handle [open [setting FLOW_SDC] r]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)} $text -> value]} {
+        stage_fail "[setting FLOW_SDC] sets no clock slew limit (set_max_transition -clock_path)"
+    }
+    return $value
+}
+
+proc timer_pin {iterm} {
+    get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Load pins of the clock networks from the clock ports through buffers,
+# inverters and clock gates whose slew exceeds target ps
+proc clock_pins_over {target} {
+    set found {}
+    set pending {}
+    foreach port {clk cfg_clk} {
+        set bterm [$::block findBTerm $port]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend pending [$bterm getNet] }
+    }
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set slew [get_property [timer_pin $iterm] slew_max]
+            if {$driver ne "" && [string is double -strict $slew] && $slew > $target} {
+                lappend found [list $iterm $driver $slew]
+            }
+            if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+            }
+        }
+    }
+    return $found
+}
+
+set clock_slew_target [expr {[sdc_clock_slew_limit] - [setting ROUTE_CLOCK_SLEW_MARGIN]}]
+set clock_slow_pins [clock_pins_over $clock_slew_target]
+
+# ----------------------------------------------------------------------------
 # Repair round
 # ----------------------------------------------------------------------------
 # Slew, setup and hold are repaired on the extracted wires. Every net of a
@@ -96,6 +158,22 @@ foreach inst [$block getInsts] {
 global_route
 global_route -start_incremental
 remove_fillers
+set clock_splits 0
+foreach entry $clock_slow_pins {
+    lassign $entry iterm driver slew
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    lassign [$iterm getAvgXY] ok load_x load_y
+    set x [expr {($driver_x + $load_x) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {($driver_y + $load_y) / 2.0 / [$block getDbUnitsPerMicron]}]
+    puts [format "route: clock pin %s at %.1f ps, buffer half way from %s" \
+        [get_full_name [timer_pin $iterm]] $slew [[$driver getInst] getName]]
+    set buffer [insert_buffer -buffer_cell [setting CTS_SPLIT_BUFFER] -load_pins [list [timer_pin $iterm]] \
+        -location [list $x $y] -buffer_name clk_route_split -net_name clk_route_split_net]
+    # The new net joins the clock network, on the clock layers.
+    [$iterm getNet] setSigType CLOCK
+    incr clock_splits
+}
+puts "route: $clock_splits clock pins over [format %.0f $clock_slew_target] ps get a buffer half way"
 repair_design -slew_margin [setting REPAIR_SLEW_MARGIN] -cap_margin [setting REPAIR_CAP_MARGIN]
 repair_timing -setup -skip_buffer_removal -setup_margin [setting ROUTE_SETUP_MARGIN]
 # For the hold repair alone, the tiles' arcs may take an early derate below

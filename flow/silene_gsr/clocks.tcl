@@ -65,14 +65,7 @@ proc arrival_spread {pins clock scene} {
 # Insertion delay of the tile's own tree at the smallest input slew, from
 # its Liberty view
 proc liberty_insertion {path} {
-    set handle [open $path r]
-    set text [read $handle]
-    close $handle
-    set at [string first max_clock_tree_path $text]
-    if {$at < 0 || ![regexp {values\s*\(\s*"\s*([-0-9.eE+]+)} [string range $text $at end] -> value]} {
-        stage_fail "no max_clock_tree_path in $path"
-    }
-    return $value
+    view_insertion $path
 }
 
 proc scene_names {} {

@@ -22,7 +22,46 @@ proc read_constraints {} {
     if {[setting FLOW_SCAN_FREE 0]} { set ::env(SDC_SCAN_FREE) 1 }
     if {[setting FLOW_CLOCK_TREE_BUILT 0]} { set ::clock_tree_built 1 }
     read_sdc [setting FLOW_SDC]
-    if {[setting FLOW_CLOCK_TREE_BUILT 0]} { set_propagated_clock [all_clocks] }
+    if {[setting FLOW_CLOCK_TREE_BUILT 0]} {
+        set_propagated_clock [all_clocks]
+    } else {
+        tile_ideal_latency
+    }
+}
+
+# Before the tree the clocks are ideal, but a tile's arcs count its own
+# insertion delay from its clock pin (211.6 ps at SS on the power candidate,
+# 164.6 ps on release 1.2), so that every path from a tile read that much
+# late, and every path into one that much early, and the repair rebuffered
+# the first kind for a lateness that the tree, balanced to that insertion,
+# takes back. With FLOW_TILE_IDEAL_LATENCY 1 the tiles' clock pins take the
+# negative of the view's insertion as ideal latency until the tree is built.
+proc tile_clock_pins {} {
+    set pins {}
+    foreach cell [get_cells -quiet *] {
+        if {[get_property $cell ref_name] eq "gsr_lane"} {
+            lappend pins [get_pins -of_objects $cell -filter "name == clk"]
+        }
+    }
+    return $pins
+}
+
+proc view_insertion {path} {
+    set handle [open $path r]
+    set text [read $handle]
+    close $handle
+    set at [string first max_clock_tree_path $text]
+    if {$at < 0 || ![regexp {values\s*\(\s*"\s*([-0-9.eE+]+)} [string range $text $at end] -> value]} {
+        stage_fail "no max_clock_tree_path in $path"
+    }
+    return $value
+}
+
+proc tile_ideal_latency {} {
+    if {![setting FLOW_TILE_IDEAL_LATENCY 0]} return
+    set pins [tile_clock_pins]
+    if {[llength $pins] == 0} return
+    set_clock_latency [expr {-[view_insertion [setting TILE_LIB]]}] $pins
 }
 
 # The SDC takes the port budgets' reference pin from the clock arrivals at

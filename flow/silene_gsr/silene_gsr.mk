@@ -147,6 +147,32 @@ silene_gsr.CTS_LEAF_OFFSET     := 3.0
 silene_gsr.CTS_SRAM_PIN_OFFSET := 3.0
 silene_gsr.CTS_SRAM_LEAD       := 60
 silene_gsr.CTS_BALANCE_LIMIT   := 15
+# The registers outside the stream slices that these stream inputs reach
+# through logic alone take their clock from a leaf of the port branch.
+silene_gsr.CTS_PORT_FED_INPUTS := s_gauss_* s_dloss_* m_color_tready m_grad_tready
+# The top's registers aim this many ps ahead of the tile view's insertion,
+# which is that of the tile's latest register; 0 aims at it. At 10 the
+# balance stopped on the same 49 delay cells as at 0, since a round moves a
+# branch by a whole delay cell, and the layout came out the same.
+silene_gsr.CTS_TILE_LEAD       := 0
+# Before the tree, the tiles' clock pins may take the negative of the view's
+# insertion as ideal latency (1), or none (0). At 1 the repair before the
+# tree added 9,436 rebuffer cells against 7,544, as the paths into the
+# tiles lost the insertion that had hidden them, and the top's cell area
+# rose from 9,210 to 9,257 um2.
+silene_gsr.FLOW_TILE_IDEAL_LATENCY := 0
+# A clock gate whose registers come more than CTS_GATE_LATE ps after the
+# mean of the top's registers at SS takes its clock one stage earlier; none
+# leaves the gates where the tree builder put them. The step runs on the
+# built tree (tree) or behind the clock slew repair (slew), and takes a net
+# ahead only within CTS_GATE_HOIST_SPAN um of its driver (none: anywhere).
+# On the built tree at 15 ps, 101 gates moved, the hold cells fell from
+# 6,756 to 6,205 and the top's cell area from 9,210 to 9,131 um2; behind
+# the slew repair within 100 um, 184 gates moved and the area stayed at
+# 9,203 um2.
+silene_gsr.CTS_GATE_LATE        := 15
+silene_gsr.CTS_GATE_HOIST_STAGE := tree
+silene_gsr.CTS_GATE_HOIST_SPAN  := none
 # The tree of the top's registers takes the kit's larger clock buffers.
 silene_gsr.CTS_TREE_ARGS       := -max_slew 40 -buf_list {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 # Bound on the skew of the tree of the top's registers, the stream slices
@@ -223,6 +249,9 @@ silene_gsr.ROUTE_SETUP_MARGIN  := 40
 # At 0 it put a delay cell on a net shared with the sequencer's cache
 # lookup and left that path 3.5 ps of setup.
 silene_gsr.ROUTE_HOLD_SETUP_KEEP := 30
+# Clock pins whose extracted slew lies within this many ps of the SDC's
+# limit get a buffer half way from their driver in the routed repair round.
+silene_gsr.ROUTE_CLOCK_SLEW_MARGIN := 5
 # Early derate of the tiles' arcs in the routed hold repair alone; 0 keeps
 # the SDC's 0.95. At 0.95 sign-off read one sum into the reduction tree at
 # +2.5 ps at FF; at 0.90 the worst end read +5.9 ps.
@@ -249,15 +278,16 @@ silene_gsr.VT_SETUP_KEEP       := 10
 TOP_FLOORPLAN_SETTINGS := FP_CORE_MARGIN FP_TOP_MARGIN FP_CHANNEL FP_SRAM_GAP FP_BAND FP_HALO \
                           FP_TAP_DISTANCE FP_PIN_ORDER FP_SOUTH_LAYER FP_WEST_LAYER
 TOP_PDN_SETTINGS       := PDN_M5_PITCH PDN_MESH_PITCH PDN_MESH_WIDTH PDN_SRAM_M5_PITCH PDN_STACK_ROWS
-TOP_GPL_SETTINGS       := FLOW_ROUTING_LAYERS GPL_DENSITY GPL_PAD
-TOP_STITCH_SETTINGS    := SCAN_BIN SCAN_OUT_BUFFER
-TOP_REPAIR_SETTINGS    := FLOW_ROUTING_LAYERS REPAIR_PORT_BUFFER REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN \
+TOP_GPL_SETTINGS       := FLOW_ROUTING_LAYERS GPL_DENSITY GPL_PAD FLOW_TILE_IDEAL_LATENCY
+TOP_STITCH_SETTINGS    := SCAN_BIN SCAN_OUT_BUFFER FLOW_TILE_IDEAL_LATENCY
+TOP_REPAIR_SETTINGS    := FLOW_ROUTING_LAYERS FLOW_TILE_IDEAL_LATENCY REPAIR_PORT_BUFFER REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN \
                           REPAIR_MAX_WIRE_LENGTH REPAIR_SETUP_MARGIN REPAIR_COPY_REGISTERS
 TOP_TILE_SETTINGS      := TILE_DB TILE_SDC
 TOP_CTS_SETTINGS       := FLOW_ROUTING_LAYERS CTS_TRUNK_BUFFER CTS_LEAF_BUFFER CTS_DELAY_BUFFER CTS_LEG_STEP \
                           CTS_PORT_LAG CTS_CLOCK_LAYERS CTS_LEAF_OFFSET CTS_SRAM_PIN_OFFSET \
                           CTS_SRAM_LEAD CTS_BALANCE_LIMIT CTS_TREE_ARGS CTS_SLEW_MARGIN CTS_SIZE_MARGIN \
-                          CTS_SPLIT_BUFFER CTS_GATE_SPAN CTS_TREE_MAX_SKEW
+                          CTS_SPLIT_BUFFER CTS_GATE_SPAN CTS_TREE_MAX_SKEW CTS_PORT_FED_INPUTS CTS_TILE_LEAD CTS_GATE_LATE \
+                          CTS_GATE_HOIST_STAGE CTS_GATE_HOIST_SPAN
 TOP_RESTITCH_SETTINGS  := SCAN_LOCKUP_CELL SCAN_LOCKUP_SPAN SCAN_RESTITCH_BAND SCAN_RESTITCH_ORDER SCAN_RESTITCH_RISE \
                           SCAN_LOCKUP_SKEW SCAN_LOCKUP_DERATE
 TOP_CTS_REPAIR_SETTINGS := FLOW_ROUTING_LAYERS REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN REPAIR_MAX_WIRE_LENGTH \
@@ -267,7 +297,8 @@ TOP_GRT_SETTINGS       := FLOW_ROUTING_LAYERS GRT_ADJUSTMENT GRT_SETUP_MARGIN GR
                           HOLD_REPAIR_STAGES HOLD_REPAIR_PAD
 TOP_ROUTE_SETTINGS     := FLOW_ROUTING_LAYERS DRT_END_ITERATION FILL_CELLS HOLD_CELLS CTS_CLOCK_LAYERS \
                           ROUTE_HOLD_MARGIN ROUTE_SETUP_MARGIN CTS_HOLD_BUFFERS REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN \
-                          HOLD_REPAIR_PAD ROUTE_HOLD_SETUP_KEEP ROUTE_TILE_EARLY_DERATE ROUTE_CLOCK_LATE_DERATE
+                          HOLD_REPAIR_PAD ROUTE_HOLD_SETUP_KEEP ROUTE_TILE_EARLY_DERATE ROUTE_CLOCK_LATE_DERATE \
+                          ROUTE_CLOCK_SLEW_MARGIN CTS_SPLIT_BUFFER
 TOP_VT_SETTINGS        := VT_SLVT_MAX VT_RVT_MIN VT_SETUP_KEEP
 TOP_FINAL_SETTINGS     := FLOW_ROUTING_LAYERS FILL_CELLS
 
@@ -286,7 +317,7 @@ FORCE:
 
 TOP_SYNTH_SETTINGS    := $(SYNTH_SETTINGS)
 TOP_SCAN_SETTINGS     := TOP
-TOP_PLACE_SETTINGS    := FLOW_ROUTING_LAYERS REPAIR_MAX_WIRE_LENGTH
+TOP_PLACE_SETTINGS    := FLOW_ROUTING_LAYERS REPAIR_MAX_WIRE_LENGTH FLOW_TILE_IDEAL_LATENCY
 
 # Inputs of every layout stage of the top
 TOP_LAYOUT_INPUTS := $(TOP_FLOW)/load.tcl $(TILE_LEF) $(TILE_LIB) $(silene_gsr.FUNC_SDC) $(FLOW_MAKEFILES)
