@@ -574,7 +574,29 @@ registers over 262 ps at SS, and every picosecond of that spread that a
 capturing register stands behind its launch costs hold cells. The slices are balanced first. The top's registers, the slices
 among them, are then balanced to the tiles' registers, so that the mean
 over both levels, against which the port budgets count when the block is
-read flat, stays within a few picoseconds of the top's own. The tree
+read flat, stays within a few picoseconds of the top's own. The registers
+outside the slices that a stream input reaches through logic alone, the nine
+bits of the loss stream's counter ``u_pixio.port_left``, take their clock
+from the slices' tree too, from a leaf buffer of their own beside the
+slices' nearest leaf that no clock gate drives. Their setup and hold count
+from the port budgets' reference register with the derate on both clock
+paths and no common path to take back; on the top's own tree the counter
+stood 57 ps ahead of the slices at SS and 30 ps behind them at FF, so that
+its hold cells for FF used up its setup at SS, and read flat, against a
+tile register as reference, its hold missed by 8 ps. The tree builder times
+a clock gate's clock pin as it times a register's, so that a gate's
+registers come a gate and a subtree after the registers beside it; on the
+built tree, each gate whose registers' mean arrival at SS lies more than
+15 ps after the mean of the top's registers takes its clock from the net
+ahead of its driver, once, where that brings them nearer the mean (101
+gates on release 1.3's top, among them those of the pixel words and lane
+sums that take the tiles' outputs, which cut the top's hold cells from
+6,756 to 6,205). The clock slew repair works on the placement estimate,
+and a few long nets of the tree over the tiles, where only M6 and M7 are
+free, are routed as stairs of short pieces and read up to 27 ps above it
+once extracted. The routed repair round therefore gives each clock pin
+whose extracted slew lies within 5 ps of the limit a buffer half way from
+its driver. The tree
 builder aims at the SDC's limit and the flow's repair behind it drives every
 clock net whose loads read more than 45 ps in the placement estimate with a
 larger buffer, or splits its loads behind a new buffer.
