@@ -12,11 +12,13 @@ the placed instances, and area is the cell area in um2. The rows of
 ``silene_gsr-clock`` give the flow's own extraction for runs 1 and 3 and
 sign-off's for runs 5 and 6. The ``close`` rows are ``make signoff`` or
 ``make release`` from a clean checkout; their records are
-``silene_gsr-clock.rst``, ``release-1.0.rst``, ``release-1.1.rst`` and
-``release-1.2.rst``; close-4 and close-5 built the same layouts, and
+``silene_gsr-clock.rst``, ``release-1.0.rst``, ``release-1.1.rst``,
+``release-1.2.rst`` and ``release-1.3.rst``; close-4 and close-5 built the same layouts, and
 close-4's hand-off SDC check missed; close-6 and close-7 built run 15 of
 ``hold-recovery.rst``, and close-6's top failed the record check alone,
-on its setup slack, before the record was renewed. The runs 12 to 15 of
+on its setup slack, before the record was renewed; close-8 built run M of
+``power-recovery.rst``, and its first start stopped at the tile's power
+check when the simulator's build ran out of memory beside other runs. The runs 12 to 15 of
 ``hold-recovery.rst`` were judged on an extraction made as sign-off's and
 have no row here. The ``silene_gsr-flat``
 rows give the flow's own extraction for run 1 and sign-off's for runs 3
@@ -29,10 +31,13 @@ made with settings given on make's command line. Their cells and area come
 from sign-off's placement check where it ran. The ``gsr_lane-scan-order``
 row is run 2 of ``gsr_lane-scan-order.rst``, with sign-off's slack check
 and the cell area summed from its DEF. The ``power-recovery`` rows
-(``power-recovery.rst``) were built on the branch ``power-rtl``, which has
-not replaced release 1.2 on main; run A's tile read 12.49 mW at sign-off's
+(``power-recovery.rst``) were built on the branch ``power-rtl``, which
+became release 1.3; run A's tile read 12.49 mW at sign-off's
 power check and was not timed, and run B's cells and area are the flow's. Runs E and F give the flow's own
-extraction, and their changes were taken back.
+extraction, and their changes were taken back. Runs G to M were made with
+settings of commit ``6ad8d20`` on make's command line; their cells and area
+are the flow's final report, the slacks of H, J, K and L the flow's own
+extraction, and those of G, I and M sign-off's.
 
 =========================  =======  ========  ===============  =======  =====  ========  ========  =====  ======  ======
 Run                        Commit   Level     Stage reached    WNS      TNS    Hold WNS  Overflow  DRC    Cells   Area
@@ -88,4 +93,14 @@ power-recovery D           a3239f1  gsr_lane  sign-off record  +0.040   0.000  +
 power-recovery D           a3239f1  top       sign-off record  +0.032   0.000  +0.009    0         --     55855   9196
 power-recovery E           --       top       GDS, flow        +0.015   0.000  +0.013    0         --     --      9200
 power-recovery F           --       top       GDS, flow        -0.010   0.020  +0.013    0         --     --      --
+power-recovery G           6ad8d20  top       sign-off slack   +0.056   0.000  +0.013    0         --     55898   9210
+power-recovery H           6ad8d20  top       GDS, flow        +0.043   0.000  +0.013    0         --     55898   9210
+power-recovery I           6ad8d20  top       sign-off record  +0.050   0.000  +0.013    0         --     55303   9131
+power-recovery J           6ad8d20  top       GDS, flow        +0.034   0.000  +0.013    0         --     55357   9203
+power-recovery K           6ad8d20  top       GDS, flow        +0.039   0.000  +0.014    0         --     57597   9257
+power-recovery L           6ad8d20  top       GDS, flow        +0.040   0.000  +0.007    0         --     55928   9162
+power-recovery M           6ad8d20  top       sign-off slack   +0.048   0.000  +0.013    0         --     55429   9143
+close-8 first start        d72c0d4  gsr_lane  FAIL (memory)    --       --     --        --        --     --      --
+close-8 (release 1.3)      d72c0d4  gsr_lane  sign-off PASS    +0.040   0.000  +0.010    0         0      49009   8139
+close-8 (release 1.3)      d72c0d4  top       sign-off PASS    +0.048   0.000  +0.013    0         0      55429   9143
 =========================  =======  ========  ===============  =======  =====  ========  ========  =====  ======  ======
