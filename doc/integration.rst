@@ -22,18 +22,16 @@ Specification.
 
 The outline, the pins and the stream pin order were fixed at the RTL freeze
 (commit ``4f8958c``). Every other layout figure in these notes comes from
-the closing run of release 1.2, which rebuilt the tile and the top from a
-clean checkout of commit ``e3a7d7e``, unless the figure names an earlier
+the closing run of release 1.3, which rebuilt the tile and the top from a
+clean clone of commit ``d72c0d4``, unless the figure names an earlier
 layout. Both levels gave SIGNOFF PASS under the release bars, and every
 check of ``make checks`` passed, flat timing across both levels and the
 hold cell limits included. The top's clock network meets the 60 ps slew
-limit, with a worst slew of 54.4 ps at SS and no pin over the limit at
-SS, TT or FF.
+limit, with a worst slew of 57.3 ps at SS and no pin over the limit at
+SS, TT or FF. The abstract and the pins are those of release 1.2.
 
-One of the project's own checks outside ``make checks`` fails on these
-layouts: the Liberty views check, because the views give the minimum
-output delay of one stream output bit 5.16 ps earlier than the routed top
-and ask 8.18 ps more hold on ``m_grad_tready``, both at SS and on the
+The project's Liberty views check, outside ``make checks``, was not run on
+release 1.3; on release 1.2 it failed at SS on three arcs, on the
 pessimistic side for the neighbour (section "Timing views").
 
 Outline and pins
@@ -43,7 +41,7 @@ Abstract
 --------
 
 The macro's abstract is summarized below, as read from the top's LEF of the
-closing run of ``e3a7d7e``. Coordinates are in the block's own frame, from
+closing run of ``d72c0d4``, equal to release 1.2's but for its header. Coordinates are in the block's own frame, from
 its lower-left corner.
 
 =====================  =======================================================
@@ -207,33 +205,33 @@ analysis takes each bump as an ideal source. Any drop in the package, the
 bumps or the parent's supply ahead of them therefore lies outside the
 2%, and the accelerator must hold it within a budget of its own.
 
-The drops measured by sign-off in the closing run of ``e3a7d7e`` are given
-below, each on the worse of the two rails (``VSS`` in the tile, ``VDD`` in
-the top). The top's analysis takes each tile at the power of its own
+The drops measured by sign-off in the closing run of ``d72c0d4`` are given
+below, each on the worse of the two rails (``VDD`` at both levels). The top's analysis takes each tile at the power of its own
 sign-off run and each SRAM at the power given in section "Supply power".
 
 =====================  ============  ==========  =============================
 Level                  Drop          Share       Run
 =====================  ============  ==========  =============================
-Tile                   0.280%        0.5%        sign-off of ``e3a7d7e``
-                       (1.95 mV)
-Top                    1.490%        1.5%        sign-off of ``e3a7d7e``
-                       (10.43 mV)
-Sum                    1.770%        2.0%
+Tile                   0.278%        0.5%        sign-off of ``d72c0d4``
+                       (1.94 mV)
+Top                    0.973%        1.5%        sign-off of ``d72c0d4``
+                       (6.81 mV)
+Sum                    1.251%        2.0%
 =====================  ============  ==========  =============================
 
-The 0.230% between the sum and the limit is margin of these layouts, not a
+The 0.749% between the sum and the limit is margin of these layouts, not a
 budget for the parent.
 
 Supply power
 ------------
 
-The top's sign-off run in the closing run of ``e3a7d7e`` reads 356.8 mW for
-the workload at the SS clock period. The 16 tiles count 301.9 mW of it, each
-at the 18.87 mW of its own sign-off run in the same closing run. Each SRAM
-counts 5.55 mW, the 2.55 mW of its typical-only Liberty view and the 3 mW
-(read every cycle) that the specification assumes, so the SRAMs' share is
-an estimate. The top's own cells take the remaining 10.6 mW.
+The top's sign-off run in the closing run of ``d72c0d4`` reads 249.5 mW for
+the workload at the SS clock period (release 1.2: 356.8 mW). The 16 tiles
+count 194.6 mW of it, each at the 12.16 mW of its own sign-off run in the
+same closing run. Each SRAM counts 5.55 mW, the 2.55 mW of its typical-only
+Liberty view and the 3 mW (read every cycle) that the specification
+assumes, so the SRAMs' share is an estimate. The top's own cells take the
+remaining 10.5 mW.
 
 Clocks
 ======
@@ -256,20 +254,20 @@ specification defines it, it is the mean over the registers of the clock
 arrival counted from the block's clock pin, each taken midway between its
 early and late arrival. The range gives the earliest and latest register.
 The figures come from the project's clock network checks (``make checks``)
-in the closing run of ``e3a7d7e``, on sign-off's extraction of both levels,
+in the closing run of ``d72c0d4``, on sign-off's extraction of both levels,
 in functional mode.
 
 =======================  =======  ============================  ======================
 Registers                Count    SS, mean (range), ps          FF, mean (range), ps
 =======================  =======  ============================  ======================
-``clk``, top             11,897   1,052.4 (1,011.2 to 1,153.6)  627.2 (590.9 to 697.1)
-``clk``, tiles in place  156,992  1,041.9 (1,008.2 to 1,063.8)  620.7 (599.3 to 634.0)
-``clk``, both levels     168,889  1,042.6 (1,008.2 to 1,153.6)  621.1 (590.9 to 697.1)
-``cfg_clk``, top         78       116.0 (115.0 to 117.3)        61.7 (61.0 to 65.3)
+``clk``, top             11,897   1,174.3 (1,117.8 to 1,335.6)  698.4 (667.2 to 796.5)
+``clk``, tiles in place  157,824  1,161.6 (1,130.0 to 1,183.0)  685.4 (666.4 to 700.3)
+``clk``, both levels     169,721  1,162.5 (1,117.8 to 1,335.6)  686.3 (666.4 to 796.5)
+``cfg_clk``, top         78       115.5 (114.0 to 116.8)        60.3 (58.8 to 63.9)
 =======================  =======  ============================  ======================
 
 The port budgets of section "Port timing" count from the mean of the top's
-registers, 1,052.4 ps at SS and 627.2 ps at FF for ``clk``.
+registers, 1,174.3 ps at SS and 698.4 ps at FF for ``clk``.
 
 Port timing
 ===========
@@ -306,21 +304,23 @@ not from the clock pin. The hand-off SDC of each corner writes this as
 ``-reference_pin`` on the register clock pin nearest that mean at that
 corner, which is the pin that sign-off takes when it reads that corner
 alone. In functional mode, as written by ``make handoff`` on the layouts of
-the closing run of ``e3a7d7e``, these are:
+the closing run of ``d72c0d4``, these are:
 
 ===========  ======  ======================================================
 Clock        Corner  Reference pin
 ===========  ======  ======================================================
-``clk``      SS      ``u_pixio.g_pix[4].word_q[52]$_DFF_P_/CLK``
-``clk``      TT      ``u_reduce.g_sum[12].word_q[0]$_DFF_P_/CLK``
-``clk``      FF      ``u_reduce.column_part[75]$_DFF_P_/CLK``
-``cfg_clk``  SS      ``u_regport.host_rdata[23]$_DFFE_PP_/CLK``
-``cfg_clk``  TT      ``scan_lockup_1316/CLK``
-``cfg_clk``  FF      ``scan_lockup_1313/CLK``
+``clk``      SS      ``u_reduce.g_sum[15].word_q[42]$_DFF_P_/CLK``
+``clk``      TT      ``u_reduce.g_entry[2].g_beat[2].beat_q[17]$_DFF_P_/CLK``
+``clk``      FF      ``u_reduce.g_entry[1].g_beat[2].beat_q[77]$_DFF_P_/CLK``
+``cfg_clk``  SS      ``u_regport.host_wdata[2]$_DFFE_PP_/CLK``
+``cfg_clk``  TT      ``u_regport.host_wdata[18]$_DFFE_PP_/CLK``
+``cfg_clk``  FF      ``u_regport.host_wdata[27]$_DFFE_PP_/CLK``
 ===========  ======  ======================================================
 
-The latches are lockup latches of scan chain 8, which sign-off's port
-budget helper counts among the registers of ``cfg_clk``. The parent's timer
+On release 1.2 the helper took lockup latches of scan chain 8 for
+``cfg_clk`` at TT and FF, since it counts latches among the registers; on
+release 1.3, whose chain 8 holds 8 latches, it takes registers at every
+corner. The parent's timer
 must accept a pin inside the block as a reference pin, and must read each
 corner with that corner's SDC.
 
@@ -333,10 +333,10 @@ delay.
 ===========  ======  =========  =============  ===============  ============
 Clock        Corner  Insertion  Input, latest  Input, earliest  Output valid
 ===========  ======  =========  =============  ===============  ============
-``clk``      SS        1,052.4        1,502.4          1,052.4       1,713.4
-``clk``      FF          627.2        1,077.2            627.2       1,288.2
-``cfg_clk``  SS          116.0        4,616.0            116.0       5,616.0
-``cfg_clk``  FF           61.8        4,561.8             61.8       5,561.8
+``clk``      SS        1,174.3        1,624.3          1,174.3       1,835.3
+``clk``      FF          698.4        1,148.4            698.4       1,359.4
+``cfg_clk``  SS          115.5        4,615.5            115.5       5,615.5
+``cfg_clk``  FF           60.3        4,560.3             60.3       5,560.3
 ===========  ======  =========  =============  ===============  ============
 
 Abutting neighbour
@@ -349,7 +349,7 @@ picosecond by which the neighbour's registers are clocked later than the
 block's comes off the neighbour's 450 ps into the block and off the hold
 margin of the streams out of it. Each picosecond earlier comes off its
 450 ps out of the block and off the hold margin of the streams into it.
-Note that the insertion delay falls from 1,052.4 ps at SS to 627.2 ps at
+Note that the insertion delay falls from 1,174.3 ps at SS to 698.4 ps at
 FF, so a neighbour's tree must track it at both corners, not at one. A
 parent timed with the block's Liberty views needs no such correction,
 because their arcs count from the clock pin (section "Timing views").
@@ -400,31 +400,31 @@ that clock.
 
 The chains are listed below, as traced and simulated by the project's scan
 shift check (``make checks``) on the routed netlists of the closing run of
-``e3a7d7e``. Each tile chain holds 4,906 flops and 306 or 496 lockup latches
-and shifts in phase. The chains are stitched by clock leaf, and a lockup
-latch, open while the clock is low, passes each change of leaf and each
-exit from a tile on to the next flop in the same cycle, so a latch adds no
-shift cycle. The kit's scan flop has an inverting output, so the check
+``d72c0d4``. Each tile chain holds 4,932 flops and 20 or 35 lockup latches
+and shifts in phase. The chains take their flops in the order of the clock
+tree, and a lockup latch, open while the clock is low, passes each hop
+whose clock skew at FF needs one, and each exit from a tile, on to the next
+flop in the same cycle, so a latch adds no shift cycle. The kit's scan flop has an inverting output, so the check
 traces the polarity of each chain, as given in the table.
 
 =======  ===========  =========  =========  =========  ==========  =========
 Chain    Clock        Lanes      Top flops  Latches    Length      Polarity
 =======  ===========  =========  =========  =========  ==========  =========
-0        ``clk``      0, 1       1,487      209        21,111      inverted
-1        ``clk``      2, 3       1,487      176        21,111      inverted
-2        ``clk``      4, 5       1,487      133        21,111      inverted
-3        ``clk``      6, 7       1,487      123        21,111      inverted
-4        ``clk``      8, 9       1,487      164        21,111      inverted
-5        ``clk``      10, 11     1,487      156        21,111      inverted
-6        ``clk``      12, 13     1,487      203        21,111      inverted
-7        ``clk``      14, 15     1,488      149        21,112      in phase
-8        ``cfg_clk``  none       78         13         78          in phase
+0        ``clk``      0, 1       1,487      82         21,215      inverted
+1        ``clk``      2, 3       1,487      66         21,215      inverted
+2        ``clk``      4, 5       1,487      54         21,215      inverted
+3        ``clk``      6, 7       1,487      39         21,215      inverted
+4        ``clk``      8, 9       1,487      72         21,215      inverted
+5        ``clk``      10, 11     1,487      64         21,215      inverted
+6        ``clk``      12, 13     1,487      50         21,215      inverted
+7        ``clk``      14, 15     1,488      54         21,216      in phase
+8        ``cfg_clk``  none       78         8          78          in phase
 =======  ===========  =========  =========  =========  ==========  =========
 
-A chain's length is the four tile chains it threads (4 x 4,906 = 19,624
+A chain's length is the four tile chains it threads (4 x 4,932 = 19,728
 flops) plus its top flops; its latches add no cycle. Loading one pattern while the previous one is
-unloaded takes as many shift cycles as the longest chain, 21,112, which is
-211.12 us at 100 MHz. Chain 8 finishes after 78 cycles, so the tester pads
+unloaded takes as many shift cycles as the longest chain, 21,216, which is
+212.16 us at 100 MHz. Chain 8 finishes after 78 cycles, so the tester pads
 it to the longest chain.
 
 Timing views
@@ -433,8 +433,9 @@ Timing views
 Views check
 -----------
 
-The top's SS and FF Liberty views were compared with the routed top of the
-closing layout of release 1.2 at each of its 496 ports other than the two
+This check was not run on release 1.3. On release 1.2, the top's SS and FF
+Liberty views were compared with the routed top of the closing layout of
+release 1.2 at each of its 496 ports other than the two
 clock pins, by ``make views-compare``. Both sides use the flow's extraction
 of the top, from which the views were written. The check reads input setup
 and hold against ``clk`` and ``cfg_clk``, and clock-to-output at minimum
@@ -490,7 +491,7 @@ The leakage of each level is given below at TT, 0.7 V and 25 C, with
 every cell counted once at the state-independent leakage of its Liberty
 view. Fill, decap and tap cells have no Liberty view and count as zero. The
 figures come from the Vt check (``make checks-vt``, part of ``make
-checks``) in the closing run of ``e3a7d7e``, on the routed layouts of both
+checks``) in the closing run of ``d72c0d4``, on the routed layouts of both
 levels after recovery and on the same run's routed layouts ahead of
 recovery. The hand-off Vt report is gathered from the reports of this
 check.
@@ -498,19 +499,20 @@ check.
 ============================  ===============  ===============
 Part                          Before recovery  After recovery
 ============================  ===============  ===============
-Tile, each                    143.6 uW         92.0 uW
-Top, own cells                100.7 uW         21.3 uW
+Tile, each                    161.7 uW         103.5 uW
+Top, own cells                78.5 uW          18.1 uW
 SRAMs, 8 x 128.9 uW           1.031 mW         1.031 mW
-Top level with 16 tiles       3.430 mW         2.524 mW
+Top level with 16 tiles       3.696 mW         2.706 mW
 ============================  ===============  ===============
 
-After recovery the top level is its own 21.3 uW, 16 tiles at 92.0 uW and
-8 SRAMs at 128.9 uW, 2.524 mW in all. It is an estimate, because the SRAM
+After recovery the top level is its own 18.1 uW, 16 tiles at 103.5 uW and
+8 SRAMs at 128.9 uW, 2.706 mW in all (release 1.2: 2.524 mW, with tiles at
+92.0 uW). It is an estimate, because the SRAM
 has a typical-only model.
 
 Sign-off's power check gives a lower figure, because it weights each
 leakage state of a cell by its probability under the workload. In the same
-closing run it reads 70.5 uW for the tile and 1.050 mW for the top's own
+closing run it reads 82.3 uW for the tile and 1.047 mW for the top's own
 cells and SRAMs, without the tiles.
 
 The Vt mix of the same runs is given below as shares of the logic cells,
@@ -520,10 +522,10 @@ and asks at least 35% RVT at each level after recovery.
 =====  ===============  ===============
 Level  Before recovery  After recovery
 =====  ===============  ===============
-Tile   SLVT 16.5%,      SLVT 7.1%,
-       RVT 56.5%        RVT 67.7%
-Top    SLVT 3.9%,       SLVT 0.8%,
-       RVT 90.3%        RVT 97.1%
+Tile   SLVT 18.8%,      SLVT 8.3%,
+       RVT 52.1%        RVT 65.4%
+Top    SLVT 3.2%,       SLVT 0.4%,
+       RVT 86.8%        RVT 98.6%
 =====  ===============  ===============
 
 Hand-off views
@@ -575,7 +577,7 @@ and says so in its first lines. It needs no file outside itself. Its port
 budgets keep the reference pins of section "Port timing". Each is read
 again in a fresh session on the hand-off netlist and parasitics and must
 time the level as its source does within 0.5 ps. On the layouts of the
-closing run of ``e3a7d7e``, all twelve agree with their sources to 0.0 ps.
+closing run of ``d72c0d4``, all twelve agree with their sources to 0.0 ps.
 The first closing run of release 1.2 (``c3a6be5``) had written one SDC a
 mode with all three corners loaded, so that one reference pin stood for
 every corner, and the top's shift-mode SDC at FF then missed its source by
@@ -591,11 +593,11 @@ The SRAM has one typical Liberty view for every corner, so the following
 figures rest on it and are estimates:
 
 - the SRAMs' leakage of 128.9 uW each, and with it the top's TT leakage of
-  2.524 mW (3.430 mW before recovery) and sign-off's 1.050 mW;
+  2.706 mW (3.696 mW before recovery) and sign-off's 1.047 mW;
 - every timing figure of the top that includes an SRAM path, which the
   block's constraints derate by 10% each way instead of 5%.
 
-The supply power of 356.8 mW and the static drop of the top take each SRAM
+The supply power of 249.5 mW and the static drop of the top take each SRAM
 at 5.55 mW, the 2.55 mW of the typical-only model and the specification's
 3 mW, which is an assumption rather than a figure of the model. No port arc
 of the Liberty views passes through an SRAM, because every port path
