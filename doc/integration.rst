@@ -30,9 +30,11 @@ hold cell limits included. The top's clock network meets the 60 ps slew
 limit, with a worst slew of 57.3 ps at SS and no pin over the limit at
 SS, TT or FF. The abstract and the pins are those of release 1.2.
 
-The project's Liberty views check, outside ``make checks``, was not run on
-release 1.3; on release 1.2 it failed at SS on three arcs, on the
-pessimistic side for the neighbour (section "Timing views").
+One of the project's own checks outside ``make checks`` fails on these
+layouts: the Liberty views check, because at SS the views give the earliest
+change of 41 stream output bits up to 13.33 ps earlier than the routed top
+and ask 5.45 ps more setup of ``s_dloss_tvalid``, all on the pessimistic
+side for the neighbour (section "Timing views").
 
 Outline and pins
 ================
@@ -433,9 +435,8 @@ Timing views
 Views check
 -----------
 
-This check was not run on release 1.3. On release 1.2, the top's SS and FF
-Liberty views were compared with the routed top of the closing layout of
-release 1.2 at each of its 496 ports other than the two
+The top's SS and FF Liberty views were compared with the routed top of the
+closing layout of release 1.3 at each of its 496 ports other than the two
 clock pins, by ``make views-compare``. Both sides use the flow's extraction
 of the top, from which the views were written. The check reads input setup
 and hold against ``clk`` and ``cfg_clk``, and clock-to-output at minimum
@@ -447,20 +448,21 @@ negative difference means that the view is earlier than the routed top.
 ======  =====  ====  ==========  =============================================
 Corner  Ports  Over  Largest     Arc
 ======  =====  ====  ==========  =============================================
-SS      496    3     +8.18 ps    ``m_grad_tready`` hold, rising
-FF      496    0     +3.62 ps    ``m_grad_tready`` hold, falling
+SS      496    42    -13.33 ps   ``m_color_tdata[57]`` minimum output, rising
+FF      496    0     +3.36 ps    ``s_dloss_tvalid`` setup, falling
 ======  =====  ====  ==========  =============================================
 
-At SS the views ask 8.18 and 8.07 ps more hold on ``m_grad_tready`` than
-the routed top needs, and give the earliest change of ``m_grad_tdata[24]``
-5.16 ps earlier than the routed top, so a neighbour's checks against the
-views are pessimistic by as much, not optimistic. Every other arc stays
-within 4.59 ps. Every port carries the same arcs in the views as in the
-layout. The output difference was traced on release 1.1, where 209 arcs
-were over at SS by up to 13.22 ps, to the stream slices' read multiplexer
-cell, whose minimum-path delay the layout tool reads lower than its own
-delay tables give; the input's was not traced. The path exceptions that the
-view writer leaves out shape no port arc, as found on the earlier layout of
+At SS the views give the earliest change of 25 bits of ``m_color_tdata``
+and 16 of ``m_grad_tdata`` up to 13.33 ps earlier than the routed top, and
+ask 5.45 ps more setup of ``s_dloss_tvalid``, so a neighbour's checks
+against the views are pessimistic by as much, not optimistic. Every other
+arc stays within the bound. Every port carries the same arcs in the views
+as in the layout. The output difference was traced on release 1.1, where
+209 arcs were over at SS by up to 13.22 ps, to the stream slices' read
+multiplexer cell, whose minimum-path delay the layout tool reads lower than
+its own delay tables give; release 1.2 had three arcs over, and why release
+1.3 has more was not traced. The path exceptions that the view writer
+leaves out shape no port arc, as found on the earlier layout of
 ``ad7ac4b``.
 
 Derates and reset arcs

@@ -411,6 +411,9 @@ Open
   clock slew buffers and the move of the late gates left the latest
   registers later. No limit binds it and flat timing passes, but it was not
   brought back.
+- The Liberty views check fails at SS on 42 arcs of 2,870 (three on release
+  1.2), all on the pessimistic side for the neighbour
+  (``silene_gsr-views.rst``).
 - Flat setup at SS is +22.3 ps, on a lockup latch's half-cycle hop into
   ``u_reduce.g_sum[3]``; its cause was not traced.
 - The top's mutant run on the changed RTL left three survivors: a constant

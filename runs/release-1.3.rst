@@ -88,8 +88,10 @@ Flat timing, shift mode              pass, +924.3 ps setup, +10.2 ps hold
 Floorplans of the routed levels      pass, 0 failures at either level
 Hold repair cells                    pass, 557 a tile (limit 600),
                                      6,327 at the top (limit 8,500)
-Liberty views against the routed     outside ``make signoff``; not run on
-top (``make views-compare``)         release 1.3
+Liberty views against the routed     outside ``make signoff``, run after
+top (``make views-compare``)         the release: FF passes, SS fails on
+                                     42 arcs of 2,870, all pessimistic
+                                     for the neighbour
 ===================================  =====================================
 
 Hand-off
@@ -121,8 +123,8 @@ Release bars and open items
 
 ``--release`` reported nothing open at either level. The items still open
 in the project are the top's cell area against the power job's target
-(9,143 against 9,101 um2, ``signoff/pending``), the views check, not run on
-this release, the top's register skew, the gap between the flow's
+(9,143 against 9,101 um2, ``signoff/pending``), the views check's 42 arcs
+at SS (``silene_gsr-views.rst``, ``signoff/pending``), the top's register skew, the gap between the flow's
 extraction and sign-off's, for which the routed hold repair's clock derate
 stands in, the lockup latches that sign-off's port budget helper may take
 as references, and the three surviving top mutants on the changed RTL.

@@ -234,6 +234,32 @@ port) is new in this layout: on that of ``1f027b2`` the port's minimum path
 runs through no hold cell, into ``u_grad_skid.spare_valid``. Which stage the
 layout tool's timer reads short was not traced.
 
+Release 1.3
+===========
+
+The check ran on the closing layout of release 1.3 (``d72c0d4``), in the
+clone of its closing run after ``make release``. FF passed, with its
+largest difference +3.36 ps (``s_dloss_tvalid`` setup). SS failed on 42 arcs
+of 2,870:
+
+::
+
+    stream inputs       201   740     0     1      +5.45  s_dloss_tvalid setup rise against clk
+    stream outputs      198  1584     0    41     -13.33  m_color_tdata[57] output_min rise against clk at load 46.08
+    FAULT s_dloss_tvalid setup rise against clk: model -674.98 ps, routed top -680.43 ps
+    FAULT m_color_tdata[57] output_min rise against clk at load 46.08: model 1459.91 ps, routed top 1473.24 ps
+    VIEWS FAIL: 42 faults
+
+The 41 output arcs are minimum clock-to-output of 25 bits of
+``m_color_tdata`` and 16 of ``m_grad_tdata``, where the views give the
+earliest change up to 13.33 ps earlier than the routed top, and the input
+arc asks 5.45 ps more setup of ``s_dloss_tvalid``; all lie on the
+pessimistic side for the neighbour. The register port, the resets, the scan
+pins and every arc at FF lie within the bound. Release 1.1's layout had 209
+arcs over at SS by up to 13.2 ps, traced to the stream slices' read
+multiplexer; why release 1.3's top has more than release 1.2's, whose port
+branch and slices are built the same way, was not traced.
+
 Not checked
 ===========
 
