@@ -4,7 +4,8 @@
 # make ci runs, in a fresh folder under build/ci:
 #   model and tables    floating-point bounds, table freshness, lane test
 #   sign-off, function  lock, design, bench and coverage at both levels
-#                       (coverage from RTL freeze on), mutants at the top
+#                       (coverage from RTL freeze on), mutants at the top,
+#                       and the four-state simulation through reset
 #   lane layout         through placement, flow and floorplan checks,
 #                       equivalence with the RTL, early sign-off
 #   top                 synthesis and early sign-off of the synthesized netlist
@@ -24,6 +25,7 @@ ci-model:
 ci-function:
 	signoff run signoff/silene_gsr.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff_top
 	signoff run signoff/gsr_lane.toml --only lock,design,bench,coverage --out $(CI_BUILD)/signoff_lane
+	$(MAKE) --no-print-directory BUILD_ROOT=$(CI_BUILD)/function checks-four-state
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow

@@ -24,9 +24,9 @@ set_timing_derate -late  -net_delay  1.05
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Shift mode: every scan flop takes its chain input
+# Shift mode: every scan flop takes its chain input, clock gates held open
 set_case_analysis 1 [get_ports scan_en]
-# Shift mode: test mode is on, clock gates are held open
+# Shift mode: test mode is on, registers reset from the rst pin
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------

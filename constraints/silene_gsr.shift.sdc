@@ -33,12 +33,15 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Shift mode: every scan flop takes its chain input
+# Shift mode: every scan flop takes its chain input, clock gates held open
 set_case_analysis 1 [get_ports scan_en]
-# Shift mode: test mode is on, clock gates are held open
+# Shift mode: test mode is on
 set_case_analysis 1 [get_ports test_mode]
-# The tester holds both resets inactive while the chains shift, because in
-# test mode the pins reach every register's reset directly.
+# The tester holds both resets inactive while the chains shift. The pins
+# reach the registers only through the reset synchronizers and distribution
+# registers, which are scan flops, so the chains set the reset state. Each
+# tile's test-mode reset follows its rst pin, which a distribution register
+# drives.
 set_case_analysis 1 [get_ports {rst_n cfg_rst_n}]
 
 # ----------------------------------------------------------------------------

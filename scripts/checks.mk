@@ -271,9 +271,19 @@ $(addprefix power-breakdown-,$(CHECKS_LEVELS)): power-breakdown-%:
 	  $(addprefix --liberty ,$(KIT_LIBS_FF)) $(POWER_VIEWS.$*) --report $(CHECKS_DIR)/$*/power_breakdown.txt
 
 # ----------------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------------
+# The RTL from unknown register and memory contents through both resets, with
+# every control output known from then on. It reads no layout.
+.PHONY: checks-four-state
+checks-four-state:
+	@echo "checks: four-state simulation of silene_gsr through reset"
+	@scripts/sim_four_state.sh --work $(CHECKS_DIR)/silene_gsr/four_state
+
+# ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 .PHONY: checks
-checks: checks-scan checks-vt checks-clock checks-cache checks-flat checks-floorplan checks-hold
+checks: checks-scan checks-vt checks-clock checks-cache checks-flat checks-floorplan checks-hold checks-four-state
 
 include tests/checks/checks_test.mk

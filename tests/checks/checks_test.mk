@@ -159,4 +159,12 @@ endif
 	  $(call checks_netlist,gsr_lane),$(CHECKS_TEST)/flat_fast.sdc,$(CHECKS_TEST)/flat_fast.txt))
 	@$(call checks_fail,flat_missing,is missing,$(call checks_flat,SS,func,$(call checks_netlist,silene_gsr),\
 	  $(CHECKS_TEST)/none.v,constraints/silene_gsr.func.sdc,$(CHECKS_TEST)/flat_missing.txt))
+	@# Four-state simulation: the RTL through both resets passes, with the
+	@# resets held off it fails on an unknown control output, and without
+	@# the simulator on the path it fails
+	@$(call checks_pass,four_state_good,scripts/sim_four_state.sh --work $(CHECKS_TEST)/four_state_good)
+	@$(call checks_fail,four_state_no_reset,control output unknown,\
+	  scripts/sim_four_state.sh --skip-reset --work $(CHECKS_TEST)/four_state_no_reset)
+	@$(call checks_fail,four_state_no_simulator,FAIL (exit 127),\
+	  env PATH=/usr/bin:/bin scripts/sim_four_state.sh --work $(CHECKS_TEST)/four_state_no_simulator)
 	@echo "checks-test: every bad input failed"
