@@ -386,8 +386,12 @@ Reset            Minimum length         Clears
 ``cfg_rst_n``    4 ``cfg_clk`` cycles   both halves of the register port
 ===============  =====================  ======================================
 
-In scan shift both reset pins must be held high, because in test mode they
-reach the registers' resets directly. The timing arcs that the Liberty
+In scan shift both reset pins are held high. They reach the registers only
+through the top's synchronizers and distribution registers, which are scan
+flops, so a reset pulse in test mode takes effect after three clock edges,
+and in shift the scan data sets the reset state. In test mode each tile's
+registers follow the tile's reset pin, which the top's distribution register
+drives. The timing arcs that the Liberty
 views give these pins are described in section "Timing views".
 
 Scan

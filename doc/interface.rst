@@ -78,9 +78,8 @@ Register port timing
 
 An access follows the four-phase handshake of the specification. A read
 returns the register's value at some cycle between the rise of ``reg_req`` and
-the rise of ``reg_ack``. The port takes about four ``cfg_clk`` cycles from the
-rise of ``reg_req`` to the rise of ``reg_ack``, and two from the fall of
-``reg_req`` to the fall of ``reg_ack``.
+the rise of ``reg_ack``. The port takes about four ``cfg_clk`` cycles from each
+edge of ``reg_req`` to the same edge of ``reg_ack``, rise and fall alike.
 
 Concurrent requests
 ===================
@@ -97,10 +96,11 @@ Read of a counter in the cycle that      Either the old or the new value is retu
 it changes
 Loss beats before the backward header    Held off by ``s_dloss_tready`` until the load
                                          phase
-Header of the next pass while colour     The header waits until every colour slot of the
-readout is still issuing                 pass has been issued. Colour beats of one pass
-                                         and gradient records of the next use different
-                                         ports, so their order is free
+Header of the next pass while colour     The input slice can take the header, and the
+readout is still issuing                 sequencer takes it from there once every colour
+                                         slot of the pass has been issued. Colour beats
+                                         of one pass and gradient records of the next
+                                         use different ports, so their order is free
 Register access while ``rst_n`` is low   Waits without acknowledge and completes once the
                                          reset ends
 ``rst_n`` low after ``reg_ack`` rose     ``reg_ack`` and ``reg_rdata`` hold until

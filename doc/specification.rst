@@ -194,9 +194,11 @@ keep their state. T stays at most 1.0, and C, Cg and B stay below 2.0, in every
 backward pass that mirrors its forward pass as section 5.1 requires. A backward
 pass that does not mirror its forward pass still gives one record for each
 Gaussian with the right index and flag, but its gradient values are not
-specified. All nine gradients have 16 fraction bits (s16.16). A lane
-sums each over its pixels with ``wrap``, and the reduction tree sums the lanes
-the same way, so the result does not depend on the order.
+specified. A backward pass mirrors only the forward pass directly before it,
+so after another backward pass its gradient values are not specified. All
+nine gradients have 16 fraction bits (s16.16). A lane sums each over its
+pixels with ``wrap``, and the reduction tree sums the lanes the same way, so
+the result does not depend on the order.
 
 For a cached group with index i, each pixel with ``i < last`` takes
 ``T = min(word[24:0], 2^24)`` and ``B[ch] += field[ch] << 12`` from its cache word. No
@@ -226,7 +228,8 @@ Quantity                           Bound against floating point
 =================================  =========================================
 rendered colour                    0.004 per channel
 recovered T of every item          2% of T, or 2 TMIN, whichever is larger
-colour gradient per Gaussian       2% of its magnitude plus 0.002
+colour gradient per Gaussian       2% of the sum of the magnitudes of its
+                                   pixels' terms, plus 0.002
 =================================  =========================================
 
 Streams
@@ -260,7 +263,8 @@ Bits not listed are ignored. A header starts a pass, and a header with
 ``tlast`` is an empty pass. A record that is not valid where it arrives (a
 reserved kind, a group begin, group end or header inside a backward pass, a
 group record in a forward pass, a header inside a pass, or any record outside
-a pass but a header) is dropped and sets error bit ``KIND``.
+a pass but a header) is dropped and sets error bit ``KIND``. The ``tlast`` of
+a dropped record still ends its pass.
 
 Loss stream
 -----------
@@ -302,11 +306,12 @@ Items and indices
 -----------------
 
 Every Gaussian outside a cached group is one item, and a cached group is one
-item. A forward pass holds at most 65,535 items. In a forward pass items are numbered from 0 in arrival order, and N, the
-number of items, is kept for the backward pass. In a backward pass the items
-are numbered from N - 1 down. The host sends the backward items in exactly the
-reverse order of the forward pass, with a cached group as one group record and
-each Gaussian of an overflowed group on its own.
+item. A forward pass holds at most 65,535 items. In a forward pass items are
+numbered from 0 in arrival order, and N, the number of items, is kept for the
+backward pass. In a backward pass the items are numbered from N - 1 down,
+modulo 2^16. The host sends the backward items in exactly the reverse order
+of the forward pass, with a cached group as one group record and each
+Gaussian of an overflowed group on its own.
 
 Sequencer and item slots
 ------------------------
@@ -333,8 +338,17 @@ gradient FIFO, and a colour slot only while it holds ``PIXELS`` credits from
 the colour FIFO. An empty slot is the only flow control: the lanes never stall.
 The gradient FIFO holds every record that can be in flight at ``PIXELS`` = 8,
 plus one, and the colour FIFO holds two colour slots (2 x ``PIXELS`` words).
+The credits of a colour slot return through the lanes later than two slots,
+so with ``m_color_tready`` held high the readout of a forward pass takes 366
+cycles from its first beat to its last, both included, at ``PIXELS`` = 8 (128
+beats) and 438 at ``PIXELS`` = 16 (256 beats). The sequencer takes the next
+header once the last colour slot has been issued.
 Records that need no slot (a dropped record, the begin or end of an overflowed
-group, a missed group record) are taken one per cycle.
+group, a missed group record) take no slot time. A group begin outside a
+group in a forward pass and a group record in a backward pass are taken no
+sooner than the second cycle after the record ahead of them, because their
+tag is looked up first. The other records without a slot are taken one per
+cycle.
 
 The load phase of a backward pass starts only after the lanes have put out the
 sums of the last command before it, so that no loss write lands while a
@@ -355,7 +369,8 @@ each an item, with no cache write. The host can predict both cases from the
 group IDs.
 
 A backward group record hits when its ID has a valid tag in its set. It then
-loads each lane's words for that entry. A miss is transparent.
+loads each lane's words for that entry. A miss is transparent. It takes no
+slot but takes its item index.
 
 The cache word of lane *l*, pixel *p*, entry *e* is held in SRAM *l/2*, at
 address ``e * 16 + p``, in bits [63:0] for an even lane and [127:64] for an
@@ -368,15 +383,17 @@ Errors
 The error register holds one sticky bit for each case below. Each is also a
 *pass error*: every gradient record issued after it in the same backward
 pass carries the error flag. An error in a forward pass flags every gradient
-record of the next backward pass, because the cache entries and item indices
-that it left are not trustworthy.
+record of each backward pass up to the next forward header, because the cache
+entries and item indices that it left are not trustworthy. An error outside a
+pass flags no record.
 
 =====  ===========  ============================================================
 Bit    Name         Case
 =====  ===========  ============================================================
 0      ``NOBEGIN``  group end without a begin (record dropped)
 1      ``NESTED``   group begin inside a group (record dropped)
-2      ``OPEN``     pass ends inside a group (group closed, tag left invalid)
+2      ``OPEN``     pass ends inside a group (group closed, a cached one
+                    counted as one item, tag left invalid)
 3      ``MISS``     backward group record misses (transparent)
 4      ``KIND``     record not valid where it arrives (dropped)
 5      ``DLOSS``    ``tlast`` of the loss stream misplaced
@@ -394,11 +411,14 @@ harmless. ``reg_addr`` is a byte address, and bits [1:0] are ignored.
 
 The registers are listed below. Unlisted addresses read 0 and ignore writes.
 ``STATUS`` bit 0 is set from a header until the last slot of the pass has been
-issued, colour readout included. Bit 1 is set from a backward header to the
-end of that pass, and bit 2 from a backward header to the end of its load
-phase. ``ITEMS`` changes at the end of a forward pass and ``OVERFLOW`` counts
-from the forward header on. A write of 1 to an ``ERROR`` bit in the cycle that
-the same error occurs leaves the bit set.
+issued, colour readout included. Bit 1 is set from a backward header and falls
+with bit 0, while gradient records of the pass can still follow on ``m_grad``.
+Bit 2 is set from a backward header to the end of its load phase. ``ITEMS``
+and the forward count of ``PASSES`` change when the last record of a forward
+pass is taken, before its colour readout, and the backward count when bit 0
+falls at the end of a backward pass. ``OVERFLOW`` counts from the forward
+header on. The counters wrap at 2^16. A write of 1 to an ``ERROR`` bit in the
+cycle that the same error occurs leaves the bit set.
 
 ======  ============  ======  =================================================
 Addr    Name          Access  Contents
