@@ -29,6 +29,9 @@ check of ``make checks`` passed, flat timing across both levels and the
 hold cell limits included. The top's clock network meets the 60 ps slew
 limit, with a worst slew of 57.3 ps at SS and no pin over the limit at
 SS, TT or FF. The abstract and the pins are those of release 1.2.
+``make signoff`` from a clean clone of commit ``1184a6b``, whose checks add
+the four-state simulation through reset, built the same layouts again, gave
+SIGNOFF PASS at both levels and passed every check.
 
 One of the project's own checks outside ``make checks`` fails on these
 layouts: the Liberty views check, because at SS the views give the earliest

@@ -13,12 +13,14 @@ the placed instances, and area is the cell area in um2. The rows of
 sign-off's for runs 5 and 6. The ``close`` rows are ``make signoff`` or
 ``make release`` from a clean checkout; their records are
 ``silene_gsr-clock.rst``, ``release-1.0.rst``, ``release-1.1.rst``,
-``release-1.2.rst`` and ``release-1.3.rst``; close-4 and close-5 built the same layouts, and
+``release-1.2.rst``, ``release-1.3.rst`` and ``signoff-four-state.rst``; close-4 and close-5 built the same layouts, and
 close-4's hand-off SDC check missed; close-6 and close-7 built run 15 of
 ``hold-recovery.rst``, and close-6's top failed the record check alone,
 on its setup slack, before the record was renewed; close-8 built run M of
 ``power-recovery.rst``, and its first start stopped at the tile's power
-check when the simulator's build ran out of memory beside other runs. The runs 12 to 15 of
+check when the simulator's build ran out of memory beside other runs;
+close-9 is ``make signoff`` with the four-state check among the own checks,
+and built release 1.3's layouts again. The runs 12 to 15 of
 ``hold-recovery.rst`` were judged on an extraction made as sign-off's and
 have no row here. The ``silene_gsr-flat``
 rows give the flow's own extraction for run 1 and sign-off's for runs 3
@@ -103,4 +105,6 @@ power-recovery M           6ad8d20  top       sign-off slack   +0.048   0.000  +
 close-8 first start        d72c0d4  gsr_lane  FAIL (memory)    --       --     --        --        --     --      --
 close-8 (release 1.3)      d72c0d4  gsr_lane  sign-off PASS    +0.040   0.000  +0.010    0         0      49009   8139
 close-8 (release 1.3)      d72c0d4  top       sign-off PASS    +0.048   0.000  +0.013    0         0      55429   9143
+close-9                    1184a6b  gsr_lane  sign-off PASS    +0.040   0.000  +0.010    0         0      49009   8139
+close-9                    1184a6b  top       sign-off PASS    +0.048   0.000  +0.013    0         0      55429   9143
 =========================  =======  ========  ===============  =======  =====  ========  ========  =====  ======  ======

@@ -13,8 +13,11 @@ copies of one hardened tile, `gsr_lane`, each own one pixel row.
 
 Release 1.3 is commit `d72c0d4` and its closing run below. **Both levels
 give SIGNOFF PASS under the sign-off command's release bars, with the lock
-check passing, every own check of `make signoff` passes, and `make
-handoff` writes and checks every view.** It cuts the workload power of the
+check passing, and `make handoff` writes and checks every view.** `make
+signoff` from a clean clone of commit `1184a6b`, whose own checks add the
+four-state simulation through reset, rebuilt the same layouts byte for
+byte, gave SIGNOFF PASS at both levels and passed every own check
+(`runs/signoff-four-state.rst`). Release 1.3 cuts the workload power of the
 block from 356.8 to 249.5 mW (estimate) and of a tile from 18.9 to
 12.2 mW. The previous release, 1.2, is commit `e3a7d7e`. Open: the top's
 cell area, 9,143 um2 against the target of 9,101, and the Liberty views
@@ -59,6 +62,7 @@ estimate.
 | Clock slew, own check, every clock pin | at most 60 ps at SS, TT and FF | tile 47.5 ps; top 57.3 / 48.3 / 45.2 ps, 0 pins over | `checks-clock` |
 | Clock skew and insertion at SS | reported | tile 32.4 / 201.4 ps, top 217.8 / 1174.3 ps, flat 217.8 / 1162.5 ps | `checks-clock` |
 | Clock skew and insertion at FF | reported | tile 22.1 / 127.9 ps, top 129.2 / 698.4 ps, flat 130.1 / 686.3 ps | `checks-clock` |
+| Control outputs after reset, four-state simulation of the RTL | no unknown `tvalid`, `tready`, `tlast` or `reg_ack` | none unknown (`xcheck`, `PIXELS` 8, 3,346 cycles) | `checks-four-state`, `make signoff` of `1184a6b` |
 | Scan shift | every chain | 2 tile chains of 4,932 flops with 20 and 35 lockup latches, 9 top chains (8 of 21,215 and 21,216 cycles) with 489 | `checks-scan` |
 
 Release 1.3 is compared with releases 1.1 and 1.2 below, each from its
@@ -109,11 +113,13 @@ Closed:
   cell limits and the slack targets are met.
 - The clock networks of both levels meet the 60 ps slew limit at every
   corner and mode.
-- Every own check of `make signoff` on the routed layouts passes: scan
-  shift through every chain and its lockup latches, Vt mix and leakage,
-  cache latency, clock networks with skew and insertion delay, the routed
-  floorplans and chains of both levels, flat timing across both levels in
-  both modes, and the hold cell counts.
+- Every own check of `make signoff` passes in its run on commit `1184a6b`
+  (`runs/signoff-four-state.rst`): scan shift through every chain and its
+  lockup latches, Vt mix and leakage, cache latency, clock networks with
+  skew and insertion delay, the routed floorplans and chains of both
+  levels, flat timing across both levels in both modes, the hold cell
+  counts, and the four-state simulation of the RTL through reset, in which
+  no control output is unknown.
 - Hand-off views (`make handoff`): GDS of the top with the tiles, LEF, SS, TT
   and FF Liberty of both levels, netlists, SPEF of both levels at each
   corner, one standalone SDC per level, mode and corner, the pin-order file,
@@ -164,7 +170,7 @@ The test command, which CI runs, is
 
 It runs the model checks and the lane test, the sign-off command's function
 checks (lock, design, bench and coverage at both levels, mutants at the top),
-the tile's flow through placement with its floorplan, constraint, supply and
+the four-state simulation through reset, the tile's flow through placement with its floorplan, constraint, supply and
 equivalence checks, and the early sign-off checks of both levels. It takes about 20
 minutes.
 
@@ -172,7 +178,9 @@ minutes.
 sign-off command on the tile and then on the top, and runs the project's own
 checks (scan shift, Vt mix and leakage before and after recovery, clock
 network slew, skew and insertion delay, cache latency, flat timing, the
-routed floorplans and the hold repair cells). `make handoff` gathers the views for chip integration,
+routed floorplans, the hold repair cells and the four-state simulation of
+the RTL through reset). `make checks-test` feeds the own checks bad inputs
+and expects each to fail. `make handoff` gathers the views for chip integration,
 and `make release` runs both under the sign-off command's release bars.
 Other targets are listed at the head of the `Makefile`.
 
