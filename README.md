@@ -31,7 +31,9 @@ comes from the closing run, `make release` from a clean clone of commit
 `d72c0d4` beside the project's checkout: both levels' sign-off under the
 release bars (excerpts `runs/gsr_lane-signoff.txt` and
 `runs/silene_gsr-signoff.txt`), the own checks as named, and `make handoff`
-(`runs/release-1.3.rst`). Later commits change no layout. The SRAM has a
+(`runs/release-1.3.rst`), except the four-state row, which comes from
+`make signoff` of `1184a6b`. That run rebuilt the same layouts and gave the
+same figures, and later commits change no layout. The SRAM has a
 typical view only, so every figure that includes its timing or power is an
 estimate.
 
