@@ -87,7 +87,10 @@ The four-state check's report, ``build/checks/silene_gsr/four_state/four_state.t
 The check was seen to fail before the run. With both resets held off
 (``--skip-reset``) the bench reports ``control output unknown: color valid
 x last 0, grad valid x last x, ready x x`` from 80 ns on and fails, and without the simulator on the path the script fails with exit
-127. ``make checks-test`` carries both cases.
+127. ``make checks-test`` carries both cases. Run on this build after
+``make signoff``, it ended with exit code 0: every good input passed and
+every bad input failed for its stated reason, the two four-state cases
+among them.
 
 What was not run
 ================
